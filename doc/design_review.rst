@@ -1,0 +1,200 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the plan and their cover
+.. ===========================================================================
+
+=====================
+Design review record
+=====================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second review of the plan added the R2
+findings, and design work added the D findings. Each row gives the failing
+case, its severity, the fix now in the specification or the design, and the
+test or run that covers it. Section 2 says which of those exist and pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The clock budget summed to 4.6 ns at most, so partition sinks had to
+       land within 0.2 ns to meet a 4.4 ns floor, and derate moved early
+       arrivals outside it.
+     - Serious
+     - Insertion and skew read at the slow corner with late derate. Nominal
+       mean 4.5 ns, every sink within 0.3 ns of it; partition tree 2.0 to
+       2.3 ns; top trunks padded per partition.
+     - Insertion and skew script on the flat layout, both corners
+   * - DR-2
+     - 69 sample input registers could not sit within 100 um of their pins
+       in the 50 um west channel; the east and north interfaces alike.
+     - Serious
+     - Input registers over the first 400 um of the west channel, output
+       registers over the last 400 um of the east channel, AHB registers at
+       the north end of the centre column.
+     - Top placement without legalization failure; CI floorplan check of
+       port register distances
+   * - DR-3
+     - Unturned coefficient SRAMs left 25 um of the centre column for 97
+       north-edge signals.
+     - Serious
+     - Both macros turned 90 degrees, side by side against the west side of
+       the column's north end, pins facing east.
+     - Top global route without overflow in the centre column
+   * - DR-4
+     - The hclk to clk_s4 handshake kept state across a reset of one side, so
+       a write could be replayed or lost and a short hresetn could hang the
+       next access.
+     - Serious
+     - Both ends cleared on either reset, ready flag from the released
+       clk_s4 side, ERROR for an access in flight, minimum reset length of
+       four clk_s4 periods.
+     - Bench runs ``rst_smp``, ``rst_ahb`` and ``rst_both``
+   * - DR-5
+     - Port B of the two macros gave two words per cycle where a cubic
+       window needs three in every other cycle, and the ends of the delay
+       range met the write word or the packing register.
+     - Serious
+     - Even and odd words in separate macros, a window of samples in flops
+       refilled ahead of use, newest samples in flops ahead of the SRAMs,
+       usable range 0 to 2,047 stated, slew of one sample per slot.
+     - Bench runs ``delay_ends`` and ``workload`` (FIGURE
+       combined_per_kcycle); the workload at INTERP_ORDER 2 by the project's
+       own build
+   * - DR-6
+     - The reset synchronizers were in the scan chains, and a 0 shifted into
+       the clk_smp synchronizer cleared the chain being shifted.
+     - Serious
+     - In test_mode each reset wrapper passes its port straight to the flops.
+     - Scan shift simulation of every chain, with patterns that hold 0 in
+       each synchronizer stage
+   * - DR-7
+     - With a synchronizer per domain, the clk_s4 flops left reset eight
+       cycles after the inputs started to accept samples and epochs.
+     - Serious
+     - One synchronizer resets every sample-domain flop, the dividers start
+       one cycle later, and inputs open at slot 0 (edge E0+4).
+     - Bench runs ``rst_smp`` (slot-0 alignment, samples and epochs right
+       after release) and ``epoch_phase``
+   * - DR-8
+     - A plain counter raises clk_s4 on the falling edge of clk_s2, so the
+       SDC would time clk_s2 to clk_s4 paths at 17.39 ns where silicon gives
+       8.695 ns.
+     - Serious
+     - clk_s4 toggles only where clk_s2 rises.
+     - RTL assertion in ``dme_clkgen``, active in every bench run; clk_s2 to
+       clk_s4 path periods in the flat timing report
+   * - DR-9
+     - 925 um of clock wire to the generator does not fit 0.3 ns.
+     - Minor
+     - 0.45 ns budgeted.
+     - Insertion script, segment figures
+   * - DR-10
+     - The SRAM read margin was overstated; a late SRAM clock leaves 0.44 ns.
+     - Minor
+     - SRAM clock pin and its DOUT flops on one leaf branch within 0.1 ns.
+     - Routed slow-corner timing of the SRAM read paths
+   * - DR-11
+     - Port budgets timed against a 4.5 ns mean arrival model the neighbours'
+       5.1 ns trees 0.6 ns early.
+     - Minor
+     - -max port delays also timed against a clock with 5.1 ns of latency.
+     - Top SDC, ``signoff run --early`` and the timing check
+   * - DR-12
+     - The clk_s4 to clk_smp reload is hold-limited, not setup-limited.
+     - Minor
+     - Hold padding expected on the 96 reload bits per partition.
+     - Fast-corner hold in sign-off and the flat report
+   * - DR-13
+     - Muxes alone do not match the roots; the divider adds 0.3 to 0.45 ns.
+     - Minor
+     - Delay cell on the clk_smp root, roots within 0.1 ns.
+     - Insertion script, generator root figures
+   * - DR-14
+     - An asynchronous divider reset can cut a clk_s4 high phase below the
+       SRAM's minimum pulse width.
+     - Minor
+     - Divider flops take the reset synchronously.
+     - Pulse-width check in sign-off; the RTL assertion of DR-8
+   * - DR-15
+     - The top unit table summed to 13,500 cells.
+     - Minor
+     - Register port planned at 3,500 cells.
+     - Cell counts at first synthesis (runs/)
+   * - R2-1
+     - No unit produced the phase that the reload loads, so the accumulator
+       drifted by the cubic terms and lost the accumulated phase at each
+       reload.
+     - Serious
+     - The sequential multiplier forms sky ratio times the model's delay at
+       the segment's first slot, modulo one turn, plus the loop's phase
+       correction, and the reload loads it (specification 4.4).
+     - Bench runs ``workload`` and ``segments`` against the model
+   * - R2-2
+     - Partition hold sign-off assumed aligned clocks, while the top may
+       deliver clk_smp 0.4 ns after clk_s2 or clk_s4.
+     - Serious
+     - The partition SDC adds 0.4 ns of inter-clock hold uncertainty, and the
+       top's trunks are checked against the same figure.
+     - Partition hold sign-off; flat timing report
+   * - R2-3
+     - A reset of one domain during a register transfer could write a mixture
+       of old, new and cleared bits into the other.
+     - Serious
+     - Held address and data have no reset, each foreign reset is
+       synchronized before it clears anything, and the toggles pass one stage
+       more than that clear.
+     - Bench runs ``rst_ahb`` and ``rst_both`` (write whole or not at all)
+   * - R2-4
+     - A gap in one stream's valid could shift that antenna by a sample.
+     - Serious
+     - Every clk_smp cycle is one sample slot; an invalid sample is stored as
+       zero and every pointer advances (specification 3.1).
+     - Bench run ``valid_gaps``
+   * - R2-5
+     - Output pauses accumulate until the FIFO overflows, with no defined
+       result.
+     - Serious
+     - A full FIFO discards the new sample without stalling, counts it in
+       LOSS and sets OVERFLOW (specification 3.7).
+     - Bench run ``fifo``
+   * - D-1
+     - An unannounced epoch leaves no time to read segment 0 and compute its
+       phase before the first sample needs them.
+     - Serious
+     - ARM loads segment 0 and computes its phase; only an epoch while armed
+       starts the timeline (specification 4.1).
+     - Bench runs ``workload`` and ``epoch_phase``
+   * - D-2
+     - A 48-bit delay wraps from 2,047.9 to -2,048 when a correction pushes
+       it up, and would then clamp to 0.
+     - Serious
+     - The delay sum is kept in 49 bits and clamped at both ends.
+     - Bench run ``delay_ends``
+   * - D-3
+     - A loop correction finishing near a preparation tick has no defined
+       segment.
+     - Minor
+     - Applied at the first preparation tick at least 32 ticks after the
+       window; between the bounds the order is free and tests avoid it.
+     - Bench run ``loop``; the case generator asserts the rule
+   * - D-4
+     - Slots just before the epoch can reach the accumulator after the
+       clk_s4 offset register already holds segment 0's value.
+     - Serious
+     - The slot record carries an idle select that loads zero.
+     - Bench run ``epoch_phase``
+   * - D-5
+     - A delay jump of more than one sample (ARM from idle, a new segment)
+       cannot be followed by the tap window.
+     - Serious
+     - The integer delay slews by one sample per slot, with a step flag.
+     - Bench runs ``delay_ends`` and ``workload``
