@@ -276,7 +276,8 @@ counts in slots, not cycles.
 The host loads a bank of coefficients, writes CTRL.ARM and waits for
 STATUS.ARMED. The next ``in_epoch`` (slot e) starts the timeline: slot e is
 timeline sample 0, and tick k covers slots e + 4k to e + 4k + 3. An
-``in_epoch`` while the model is not armed is ignored. Writing CTRL.STOP, or
+``in_epoch`` while the model is not armed is ignored. ``in_epoch`` is taken
+whatever the valid bits of its slot say. Writing CTRL.STOP, or
 CTRL.ARM while running, returns the model to idle. When idle or armed the
 model gives tau = 0, phi = 0 and rate 0 (the accumulator holds 0). The slot at
 which a STOP takes effect is unspecified.
@@ -342,7 +343,7 @@ computes, from the segment's F0 and F1, its delay correction dcorr and phase
 correction pcorr:
 
     tau0   = F0 + (dcorr << 12)                       (49-bit, as tau)
-    offset = ((R * tau0)[59:12] + (pcorr << 16)) mod 2^48
+    offset = ((R * tau0)[59:12] + (pcorr << 24)) mod 2^48
     rate   = (R * F1)[61:14]
 
 The products are signed (R unsigned, tau0 and F1 two's complement) and exact;
@@ -379,7 +380,8 @@ integers,
 
 Each of E_I, E_Q, P_I, P_Q, L_I, L_Q is a 24-bit two's complement sum. At the
 end of each window the six sums are copied to the dump registers and the
-accumulators restart.
+accumulators restart. The L sum of the first window uses v of the slot before
+the epoch, taken from the idle data path. The dump registers reset to 0.
 
 6. Tracking loop
 ================
@@ -392,13 +394,16 @@ After each dump the loop processes antennas 0 to 3 in turn. With LOOP_EN set:
     e_phi = P_I >= 0 ? P_Q : -P_Q
     e_tau = (|E_I| + |E_Q|) - (|L_I| + |L_Q|)
 
-    acc_phi[a] = acc_phi[a] - (e_phi >>> KI)        (all in 32 bits)
-    pcorr[a]   = acc_phi[a] - (e_phi >>> KP)
+    acc_phi[a] = acc_phi[a] + (e_phi >>> KI)        (all in 32 bits)
+    pcorr[a]   = acc_phi[a] + (e_phi >>> KP)
     acc_tau[a] = acc_tau[a] - (e_tau >>> KI)
     dcorr[a]   = acc_tau[a] - (e_tau >>> KP)
 
 acc and corr values are 32-bit two's complement and wrap. KP and KI are 0 to
-31. pcorr counts 2^-32 turns and dcorr 2^-24 samples. With LOOP_EN clear the
+31. ARM also clears the corrections that each model holds. pcorr counts 2^-24 turns and dcorr 2^-24 samples. Both loops are negative
+feedback: an antenna whose phase leads the reference gets a positive pcorr,
+which the rotator subtracts, and one that lags in delay (early power above
+late power) gets a smaller delay. With LOOP_EN clear the
 loop changes nothing. ARM clears every acc and corr to zero.
 
 6.2 Broadcast
