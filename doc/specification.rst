@@ -48,8 +48,9 @@ synchronously, one clk_smp cycle after the reset synchronizer releases, so that
 a divided clock stops low and never gives a short pulse. Each of the four clock
 roots leaves ``dme_clkgen`` through a clock mux wrapper that selects clk_smp
 when ``test_mode`` is 1. The clk_smp root passes a delay cell and a like mux
-with its select tied, so that all roots leave the generator within 0.1 ns of
-each other.
+whose other input is the undelayed clk_smp, with its select also on
+``test_mode``, so that all roots leave the generator within 0.1 ns of each
+other in ``func`` and bypass alike in ``shift``.
 
 An RTL assertion in ``dme_clkgen`` checks that clk_s4 rises only at a clk_smp
 edge where clk_s2 also rises.
@@ -103,6 +104,11 @@ stage samples ``rst_n`` high. The sample domain leaves reset at E0+1, the
 divided clocks first rise at E0+3 and slot 0 (section 3.1) is the sample
 presented to the input ports at edge E0+4. Samples and ``in_epoch`` presented
 at earlier edges are ignored.
+
+The AHB side leaves reset two hclk edges after ``hresetn`` rises, through its
+synchronizer. A transfer may start from the third rising hclk edge after
+``hresetn`` rises; one presented earlier is ignored and answered OKAY, as the
+bus master is held in the same reset.
 
 The AHB side accepts a sample-domain access only once a ready flag from the
 released clk_s4 side has passed its synchronizer. That takes at most
@@ -598,6 +604,6 @@ The partition has no parameter override. ``INTERP_ORDER`` is a parameter of
 ``dme_ant_farrow`` with its default set in the source.
 
 The top's sequencer answers a ``seg_preload`` of partition 0 (all four are in
-step) by sending the 16 coefficients of the next segment, four per antenna,
-within 16 clk_s4 cycles. ARM is sent as ``cmd_arm`` together with the 16
+step) by sending the 16 coefficients of the next segment, four per antenna, on
+consecutive clk_s4 cycles within 24 clk_s4 cycles of the strobe. ARM is sent as ``cmd_arm`` together with the 16
 coefficients of bank segment 0.

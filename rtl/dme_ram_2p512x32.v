@@ -12,6 +12,8 @@ module dme_ram_2p512x32 (
     output wire [31:0] rd_data
 );
 
+    wire [31:0] write_port_unused;
+
     // Port A writes, port B reads; rd_data is the macro's own output register
     RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
         .A_CLK       (clk),
@@ -21,7 +23,7 @@ module dme_ram_2p512x32 (
         .A_ADDR      (wr_addr),
         .A_DIN       (wr_data),
         .A_DLY       (1'b1),
-        .A_DOUT      (),
+        .A_DOUT      (write_port_unused),
         .A_BM        ({32{1'b1}}),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),
