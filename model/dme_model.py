@@ -18,6 +18,9 @@ import sys
 # Constants
 # ============================================================================
 
+# The build's interpolator order; it must equal INTERP_ORDER in dme_ant_farrow.v
+INTERP_ORDER = 2
+
 MASK24 = (1 << 24) - 1
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
@@ -95,7 +98,9 @@ def split_delay(tau):
     return (tau >> 36) & 2047, (tau >> 26) & 1023, False
 
 
-def farrow(a_m1, a_0, a_p1, a_p2, t, order=3):
+def farrow(a_m1, a_0, a_p1, a_p2, t, order=None):
+    if order is None:
+        order = INTERP_ORDER
     if order == 3:
         c3 = -a_m1 + 3 * a_0 - 3 * a_p1 + a_p2
         c2 = 3 * a_m1 - 6 * a_0 + 3 * a_p1
@@ -209,7 +214,9 @@ class Model:
     the 64-slot uncertainty of a write during the run.
     """
 
-    def __init__(self, interp_order=3, write_lag=0, trace=False):
+    def __init__(self, interp_order=None, write_lag=0, trace=False):
+        if interp_order is None:
+            interp_order = INTERP_ORDER
         self.interp_order = interp_order
         self.write_lag = write_lag
         self.slot = 0
@@ -732,7 +739,7 @@ def load_case(stem):
     return case
 
 
-def run_case(case, interp_order=3, write_lag=0, trace=False):
+def run_case(case, interp_order=None, write_lag=0, trace=False):
     model = Model(interp_order=interp_order, write_lag=write_lag, trace=trace)
     for addr, data in case["cfg"]:
         model.write(addr, data)

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dme_ant_farrow #(
-    parameter INTERP_ORDER = 3
+    parameter INTERP_ORDER = 2
 ) (
     input  wire        clk_smp,
     input  wire        rst_n,

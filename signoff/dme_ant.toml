@@ -36,3 +36,28 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; scan_out is tied low in the RTL"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every partition port is registered at both ends, so the channel wire gets a
+# whole cycle less the far register's clock-to-output and the near one's setup.
+[[timing.port]]
+name   = "clk_*"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.25, 2.1]
+output_ns = [-0.3, 2.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [-0.625, 30.0]
+output_pct = [-0.75, 30.0]
+driver     = "sg13g2_buf_2"
+load_ff    = 10

@@ -1,0 +1,299 @@
+.. ===========================================================================
+.. physical.rst : dme_ant floorplan, grid, clocks and scan
+.. ===========================================================================
+
+======================================
+Dornie-DME partition physical design
+======================================
+
+1. Partition
+============
+
+The antenna partition ``dme_ant`` is hardened once and placed four times by
+the top. It is a rectangle with its two SRAMs in a strip along the north edge
+and every port on the east edge, facing the centre column of the die. The
+partition is synthesized with ORFS and then built with the project's own
+OpenROAD stages, which find every object by query and save one database per
+stage in ``build/dme_ant/``.
+
+2. Floorplan
+============
+
+2.1 Outline
+-----------
+
+The width follows from the SRAM strip and the height from the starting
+utilization of 52%. Starting utilization is the standard-cell area after scan
+replacement plus the SRAM area, over the core area, as
+``initialize_floorplan -utilization`` counts it. The floorplan stage computes
+it from the synthesized netlist, with every flop counted at the area of its
+scan twin and the synthesis buffers removed, and rounds the core height up to
+whole rows. The outline derived from the current netlist is listed below.
+
+==============================================  ===============
+Quantity                                        Value
+==============================================  ===============
+SRAM width, two side by side                    1,370.98 um
+Gap between the SRAMs                              30.62 um
+Core width (2,920 sites of 0.48 um)             1,401.60 um
+Core margin, west and east                          9.60 um
+Core margin, south and north                        7.56 um
+Die width                                       1,420.80 um
+Standard-cell area after scan replacement        413,690 um2
+SRAM area                                        301,300 um2
+Core height (260 rows of 3.78 um)                 982.80 um
+Die height                                        997.92 um
+Starting utilization                               51.91 %
+==============================================  ===============
+
+The plan gave about 900 um of height for 18,000 cells. The first synthesis
+gave about 26,100 logic cells, so the outline is about 100 um taller. The CI
+check holds the height within 5% of 1,005.48 um, the height derived from the
+first synthesis, and the utilization within one point of 52%.
+
+The core origin and the tracks of Metal1 to Metal5 lie on the cells' own
+grid, 0.48 um across and 0.42 um up. The kit platform's tracks miss that grid.
+
+2.2 SRAM strip
+--------------
+
+The SRAMs (``u_dbuf_ram0/u_sram`` and ``u_dbuf_ram1/u_sram``,
+RM_IHPSG13_2P_512x32_c2_bm_bist, 685.49 x 219.77 um) are placed in R0, flush
+with the north edge of the core, the first by name against the west edge and
+the second against the east edge. Every signal pin of this macro lies on its
+bottom edge, so R0 faces the pins south, towards the logic. A mirrored
+placement (MX) would turn them to the die edge.
+
+The keep-outs around the strip are listed below.
+
+==================================  ====================================================
+Keep-out                            Extent
+==================================  ====================================================
+Halo (instance halo and cut rows)   10 um on the west, east and south sides
+Strip                               no rows from 10 um below the SRAMs to the core edge
+Mouth                               20 um below each halo, placement density 50%
+==================================  ====================================================
+
+The 30.62 um gap between the SRAMs holds no rows, because with both halos it
+would leave a column only 10 um wide. Each mouth carries about 150 signal and
+tie connections, which the density limit leaves room to route.
+
+2.3 Pins
+--------
+
+All 398 signal ports are on Metal3 on the east edge, from the south corner up
+to 30 um below the SRAM strip, at least three tracks apart. The clock pins
+``clk_smp``, ``clk_s2`` and ``clk_s4`` are placed first, 4.20 um apart at the
+middle of that stretch, so that every copy is clocked from one point near the
+centre of its logic. The other pins are placed after a first global placement,
+next to the cells that they serve.
+
+3. Power grid
+=============
+
+The grid of the partition is listed below. Signals route on Metal2 to Metal5,
+with Metal1 inside the cells, and TopMetal1 carries only supply.
+
+==========  =========  ==============  ========================================
+Layer       Width      Pitch           Use
+==========  =========  ==============  ========================================
+Metal1      0.44 um    3.78 um         rails on every row
+TopMetal1   2.20 um    30.0 um         vertical straps, VDD and VSS 15 um apart;
+                                       supply pins of the partition
+Metal5      2.00 um    20.0 um         horizontal straps over each SRAM, across
+                                       its Metal4 VDD!, VDDARRAY! and VSS!
+==========  =========  ==============  ========================================
+
+The rails join TopMetal1 through via stacks at every crossing. The Metal5
+straps join the SRAM columns below them and the TopMetal1 straps above them.
+Metal5 straps are not used over the logic, because a stack keeps its Metal5
+spacing to such a strap and leaves the rails beside the strap without a via.
+The top joins the TopMetal1 straps from TopMetal2 by vias alone.
+
+The IR-drop share of the partition is 1.0%. With sources on the TopMetal1
+pins and an input activity of 0.2, the slow corner gave a worst drop of 0.61%
+on VDD after placement. At a strap pitch of 60 um the same estimate gave 2.2%,
+almost all of it along the rails midway between straps.
+
+4. Clocks and constraints
+=========================
+
+4.1 Clocks
+----------
+
+The three clocks of the functional mode are created on their ports with
+rising edges aligned. They are listed below.
+
+=========  ===========  =============  =============  ====================
+Clock      Period (ns)  Setup (ns)     Hold (ns)      Hold to another
+                        uncertainty    uncertainty    clock (ns)
+=========  ===========  =============  =============  ====================
+clk_smp     8.695       0.26           0.05           0.45
+clk_s2     17.390       0.52           0.05           0.45
+clk_s4     34.780       1.04           0.05           0.45
+=========  ===========  =============  =============  ====================
+
+The top can deliver clk_smp up to 0.4 ns after clk_s2 and clk_s4 at the
+partition pins (0.1 ns between the generator roots, 0.2 ns between the trunks,
+and derate). Hold between two different clocks therefore carries 0.4 ns more
+than within one clock. Setup between clocks uses the capture clock's
+uncertainty. Every path between the three clocks is single-cycle, with no
+false or multicycle path. Cells and nets are derated by 5% early and late.
+
+In the functional mode ``scan_en`` is 0 by case analysis. In the shift mode
+one 40.0 ns clock (``clk_shift``, setup uncertainty 1.20 ns, hold 0.05 ns) is
+created on all three clock ports, because the top bypasses its dividers and
+drives each port from the shift clock, and ``scan_en`` is 1.
+
+4.2 Port budgets
+----------------
+
+The top registers the far end of every port, so the channel wire between the
+two registers has the cycle to itself. Each budget counts from the mean clock
+arrival of the partition's registers and is derived below.
+
+============================================  ===========  ===========
+Term                                          Max (ns)     Min (ns)
+============================================  ===========  ===========
+Top register clock-to-output (slow / fast)    0.40         0.13
+Channel wire, 2 mm repeated / shortest        1.05         0.05
+Offset of the two registers' clocks           0.60         -0.40
+**Input delay**                               **2.10**     **-0.25**
+Channel wire, 2 mm repeated / shortest        1.05         0.05
+Top register setup / minus its hold           0.35         0.10
+Offset of the two registers' clocks           0.60         -0.40
+**Output delay**                              **2.00**     **-0.30**
+============================================  ===========  ===========
+
+The clock offset allows for two port registers that each lie within 0.3 ns of
+the common mean of 4.5 ns, and for two thirds of that at the fast corner.
+Setup figures are rounded up and hold figures down. The same budgets serve
+all three clocks, because the wire does not scale with the period. Data ports
+are driven by sg13g2_buf_2 and clock ports by sg13g2_buf_8, and every output
+drives 10 fF, the first repeater of the channel. In the shift mode every port
+has 12.0 ns (30% of the shift period) outside the partition, with the same
+minimum delays.
+
+The clock of each port group is listed below.
+
+=========  ==================================================================
+Clock      Ports
+=========  ==================================================================
+clk_smp    ``rst_n``, ``scan_en``, ``scan_in``, ``smp_data``, ``smp_epoch``,
+           ``ref_data``, ``rot_data``, ``scan_out``
+clk_s2     ``dump_toggle``, ``dump_data``
+clk_s4     ``ant_id``, ``cfg_*``, ``cmd_*``, ``coef_*``, ``corr_*``,
+           ``seg_preload``, ``armed``, ``running``, ``flag_clamp``,
+           ``flag_step``
+=========  ==================================================================
+
+``rst_n`` is timed as a clk_smp input, so its release to clk_s2 and clk_s4
+flops is a recovery path. ``ant_id`` is tied in the top and timed on clk_s4 so
+that no path is left unclocked.
+
+5. Scan
+=======
+
+Every flop is replaced by its muxed-D twin (sg13g2_sdfrbpq_1 for
+sg13g2_dfrbpq_1, and alike for the other drives) after the floorplan and
+before the grid, because the kit's cells cannot be replaced once the grid
+exists. The scan enable of every flop is wired to ``scan_en``. After global
+placement the flops are stitched into two chains, ``scan_in[i]`` to
+``scan_out[i]``. The chains run through the domains in the order clk_smp,
+clk_s2 and clk_s4, each domain in bands of 20 um from south to north, and are
+cut into equal lengths. A lockup latch (sg13g2_dllrq_1, RESET_B tied high) is
+put where a chain passes from one clock tree to another. It is open while the
+launching clock is low, so the capturing flop may be clocked up to half a
+period late. No chain ends on a flop whose D comes straight from a register of
+another clock. The SRAMs are not in the chains.
+
+The chains of the current placement are listed below.
+
+=======  ======  ==============  =======================
+Chain    Flops   Lockup latches  Domains
+=======  ======  ==============  =======================
+0        1,516   0               clk_smp
+1        1,517   2               clk_smp, clk_s2, clk_s4
+=======  ======  ==============  =======================
+
+6. Flow
+=======
+
+The stages are make targets of ``flow/flow.mk``. Each stage reads the
+database that the one before it saved and runs again only when the content of
+one of its inputs has changed (``flow/common/stage.sh`` keeps a SHA-256 stamp
+beside each output). Every stage stops on a constraint that names nothing. The
+stages are listed below.
+
+================  ==========================  =================================================
+Target            Output in build/dme_ant/    Steps
+================  ==========================  =================================================
+ant-synth         synth/1_synth.v             ORFS synthesis, mapped at the slow corner, with
+                                              ABC_AREA = 1
+ant-floorplan     floorplan.odb               tie cells one per load, synthesis buffers
+                                              removed, outline, tracks, SRAMs, keep-outs, pins
+                  scan.odb                    scan flop replacement
+                  grid.odb                    power grid
+ant-place         place.odb                   global placement, pins, chains stitched, ports
+                                              buffered, repair_design, repair_timing,
+                                              detailed placement, placement, grid and
+                                              constraint checks, reports, global route estimate
+ant-abstract      abstract/                   LEF, and a Liberty view of each corner in a
+                                              session of its own
+ant-check                                     the CI floorplan check
+================  ==========================  =================================================
+
+A stage is run from the project root, for example ``make ant-place``, with
+``FLOW_THREADS`` (4 by default) threads. Reports are written to
+``build/dme_ant/reports/``. The timing views are written from the functional
+SDC without its driving cells, which would otherwise be counted into every arc
+from a port. Until the partition's own clock tree is built, the views come
+from a trial tree that the abstract stage builds and does not save. Its mean
+insertion at the slow corner is 1.47 ns on clk_smp, 0.81 ns on clk_s2 and
+0.92 ns on clk_s4, against the 2.0 to 2.3 ns that the real tree is built to.
+
+``scripts/check_floorplan.py`` runs after placement in CI. It reads the scan
+and placed databases and ``flow/dme_ant/settings.tcl``, and fails unless the
+starting utilization, the outline, the SRAM place, orientation and halos, the
+port edge, the routing layers and both scan chains with their lockup latches
+are as stated here. Given the top's placed database, it also measures each
+port register's distance from its pin against 400 um.
+
+7. Results
+==========
+
+The first synthesis of the partition gave 32,446 cells, of which 2 are SRAMs,
+6,318 are synthesis buffers and 3,084 are flops. The current netlist and its
+placement are summarized below.
+
+==========================================  ===============
+Figure                                      Value
+==========================================  ===============
+Cells after synthesis                       31,971
+of which synthesis buffers                  6,200
+Flops                                       3,033
+Cells after placement and repair            29,238
+Cell area after placement                   435,893 um2
+Utilization after placement                 53.5 %
+Global route overflow                       0
+Worst global route usage (Metal2)           47 %
+==========================================  ===============
+
+The setup slack after placement at the slow corner, with ideal clocks and
+estimated parasitics, is given below by clock pair.
+
+==========  ==========  ==========  ==========  ========
+From        To          WNS (ns)    TNS (ns)    Failing
+==========  ==========  ==========  ==========  ========
+clk_smp     clk_smp      0.087       0.000      0
+clk_smp     clk_s2       1.514       0.000      0
+clk_smp     clk_s4      -0.024      -0.064      6
+clk_s2      clk_s2       7.678       0.000      0
+clk_s2      clk_s4       6.977       0.000      0
+clk_s4      clk_smp      3.465       0.000      0
+clk_s4      clk_s4      23.231       0.000      0
+==========  ==========  ==========  ==========  ========
+
+Hold is not repaired before the clock tree. With ideal clocks the estimate is
+-0.38 ns worst over 566 endpoints at the fast corner, most of them on the
+paths between clocks, which carry the 0.45 ns allowance.

@@ -1,0 +1,60 @@
+# ============================================================================
+# place.tcl : dme_ant placement, scan stitching and repair
+# ============================================================================
+source flow/dme_ant/settings.tcl
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+source flow/common/reports.tcl
+source flow/dme_ant/pins.tcl
+
+load_stage grid
+read_constraints
+set_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# Placement is not timing driven, which fails with scan flops on this kit.
+global_placement -skip_io -density $place_density
+place_ports
+global_placement -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+foreach chain [scan_stitch $scan_chains $scan_in_port $scan_out_port $clock_ports \
+                   $lockup_cell $tie_high_cell] {
+    lassign $chain index length lockups last
+    puts "scan chain $index: $length flops, $lockups lockup latches, ends at $last"
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+
+detailed_placement
+optimize_mirroring
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+if {![check_setup -verbose]} {
+    error "check_setup: the constraints leave objects unclocked or unconstrained"
+}
+
+save_stage place
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_stage place
+report_congestion place

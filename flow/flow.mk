@@ -1,0 +1,68 @@
+# ============================================================================
+# flow.mk : physical flow stages with content stamps
+# ============================================================================
+
+FLOW_THREADS ?= 4
+export FLOW_THREADS
+
+STAGE    := flow/common/stage.sh
+OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# dme_ant
+# ----------------------------------------------------------------------------
+ANT_BUILD   := build/dme_ant
+ANT_ORFS    := $(ANT_BUILD)/orfs
+ANT_RESULTS := $(ANT_ORFS)/results/ihp-sg13g2/dme_ant/base
+ANT_LOGS    := $(ANT_BUILD)/logs
+ANT_RTL     := $(sort $(wildcard rtl/dme_ant*.v)) rtl/dme_ram_2p512x32.v
+ANT_COMMON  := flow/dme_ant/settings.tcl flow/common/setup.tcl constraints/dme_ant_func.sdc
+ANT_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(abspath flow/dme_ant/config.mk) \
+                 WORK_HOME=$(abspath $(ANT_ORFS)) NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: ant-synth ant-floorplan ant-place ant-abstract ant-check
+
+ant-synth:
+	@$(STAGE) $(ANT_BUILD)/synth/1_synth.v $(ANT_LOGS)/synth.log \
+	    flow/dme_ant/config.mk constraints/dme_ant_func.sdc $(ANT_RTL) -- \
+	    sh -c 'mkdir -p $(ANT_BUILD)/synth $(ANT_BUILD)/reports && \
+	           $(ANT_ORFS_MAKE) clean_synth && $(ANT_ORFS_MAKE) synth && \
+	           cp $(ANT_RESULTS)/1_2_yosys.v $(ANT_BUILD)/synth/1_synth.v && \
+	           cp $(ANT_ORFS)/reports/ihp-sg13g2/dme_ant/base/synth_stat.txt $(ANT_BUILD)/reports/synth_stat.txt'
+
+ant-floorplan: ant-synth
+	@$(STAGE) $(ANT_BUILD)/floorplan.odb $(ANT_LOGS)/floorplan.log \
+	    $(ANT_BUILD)/synth/1_synth.v $(ANT_COMMON) flow/common/scan.tcl flow/dme_ant/floorplan.tcl flow/dme_ant/pins.tcl -- \
+	    $(OPENROAD) flow/dme_ant/floorplan.tcl
+	@$(STAGE) $(ANT_BUILD)/scan.odb $(ANT_LOGS)/scan.log \
+	    $(ANT_BUILD)/floorplan.odb $(ANT_COMMON) flow/common/scan.tcl flow/dme_ant/scan.tcl -- \
+	    $(OPENROAD) flow/dme_ant/scan.tcl
+	@$(STAGE) $(ANT_BUILD)/grid.odb $(ANT_LOGS)/grid.log \
+	    $(ANT_BUILD)/scan.odb $(ANT_COMMON) flow/dme_ant/pdn.tcl -- \
+	    $(OPENROAD) flow/dme_ant/pdn.tcl
+
+ant-place: ant-floorplan
+	@$(STAGE) $(ANT_BUILD)/place.odb $(ANT_LOGS)/place.log \
+	    $(ANT_BUILD)/grid.odb $(ANT_COMMON) flow/common/scan.tcl flow/common/reports.tcl \
+	    flow/dme_ant/pins.tcl flow/dme_ant/place.tcl -- \
+	    $(OPENROAD) flow/dme_ant/place.tcl
+
+# One session a corner: with several corners loaded, every view would get the
+# slow corner's clock-to-output.
+ant-abstract: ant-place
+	@for corner in slow typ fast; do \
+	    FLOW_CORNER=$$corner $(STAGE) $(ANT_BUILD)/abstract/dme_ant_$$corner.lib \
+	        $(ANT_LOGS)/abstract_$$corner.log \
+	        $(ANT_BUILD)/place.odb $(ANT_COMMON) flow/dme_ant/abstract.tcl -- \
+	        $(OPENROAD) flow/dme_ant/abstract.tcl || exit 1; \
+	done
+
+ant-check: ant-place
+	openroad -python -exit scripts/check_floorplan.py --settings flow/dme_ant/settings.tcl \
+	    --start $(ANT_BUILD)/scan.odb --placed $(ANT_BUILD)/place.odb
+
+# ----------------------------------------------------------------------------
+# dme_top
+# ----------------------------------------------------------------------------
+include $(wildcard flow/dme_top/top.mk)
