@@ -89,8 +89,8 @@ The effect of each reset is listed below.
 |                  |                                               | has reached it completes whole.               |
 +------------------+-----------------------------------------------+-----------------------------------------------+
 
-The hclk to clk_s4 handshake (section 7.2) is cleared at both ends when either
-reset is asserted. A foreign reset is synchronized into the receiving clock
+The hclk to clk_s4 handshake (doc/interface.rst) is cleared at both ends when
+either reset is asserted. A foreign reset is synchronized into the receiving clock
 before it clears anything, and the request and acknowledge toggles pass one
 stage more than that clear, so that a toggle cleared by a reset is never taken
 for a new transfer.
@@ -256,22 +256,9 @@ discarded slots.
 3.8 Latencies
 -------------
 
-The latencies are fixed by the design and listed below. A latency from port to
-port counts rising clk_smp edges from the edge that samples the input to the
-edge that launches the output.
-
-=========================================================  =========
-Path                                                       Cycles
-=========================================================  =========
-``in<a>_data`` of slot n to ``out_data`` of slot n          LAT_IO
-(FIFO empty, ``out_ready`` 1, any delay)
-Edge launching partition ``rot_data`` of slot n to the      8
-edge at which the top launches ``ref_data`` of slot n
-(REF_LATENCY)
-=========================================================  =========
-
-LAT_IO is given in doc/interface.rst. The correlator alignment of section 5
-counts in slots, not cycles.
+The port-to-port latencies, LAT_IO and REF_LATENCY, are given in
+doc/interface.rst. The correlator alignment of section 5 counts in slots, not
+cycles.
 
 4. Delay and phase model
 ========================
@@ -432,82 +419,8 @@ in that interval.
 7. Register port
 ================
 
-7.1 Transfers
--------------
-
-The AHB-Lite slave accepts only 32-bit transfers (HSIZE = 2) to word
-addresses. Any other size ends with a two-cycle ERROR response. ``ahb_hburst``
-and ``ahb_hprot`` are ignored. Reads of unmapped addresses return 0 and writes
-to them are ignored, both OKAY.
-
-ID is served in the hclk domain. Every other register lives in the sample
-domain and is reached through the handshake of section 7.2, with wait states
-until the clk_s4 side answers. While the sample domain is in reset or not yet
-ready, such an access ends with ERROR.
-
-7.2 Handshake
--------------
-
-The AHB side holds address, write data and direction in hclk flops without
-reset and toggles a request. The clk_s4 side synchronizes the request in two
-flops and one stage more, performs the access in one clk_s4 cycle and toggles
-an acknowledge with held read data and response, which the AHB side
-synchronizes alike. An access that meets a reset of either domain ends with
-ERROR, and a write then took place whole or not at all.
-
-7.3 Register map
-----------------
-
-The registers are listed below. Reset values are for ``rst_n``, except ID.
-
-=======  ==============  ======  ==============================================================
-Offset   Name            Access  Fields
-=======  ==============  ======  ==============================================================
-0x000    ID              RO      0x444D4501
-0x004    CTRL            RW      0 ARM (W1, reads 0), 1 STOP (W1, reads 0), 2 LOOP_EN,
-                                 3 SWAP_REQ (W1 sets, reads pending), 8 COEF_BANK
-0x008    STATUS          RO      0 ARMED, 1 RUNNING, 2 ACTIVE_BANK, 3 SWAP_REQ
-0x00C    FLAGS           W1C     0 OVERFLOW, 1 SWAP_LATE, 2 COEF_REJECT, 7:4 CLAMP per antenna,
-                                 11:8 STEP per antenna
-0x010    LOSS            RW      15:0 discarded samples, saturating; any write clears
-0x014    SEG_LEN         RW      15:0, reset 256
-0x018    N_INT           RW      13:0, reset 128
-0x01C    SKY_RATIO       RW      31:0, reset 0
-0x020    SHIFTS          RW      3:0 ANT_SHIFT (reset 8), 11:8 REF_SHIFT (reset 10),
-                                 20:16 KP (reset 4), 28:24 KI (reset 8)
-0x030    WEIGHT0..3      RW      15:0 at 0x030, 0x034, 0x038, 0x03C, reset 0x4000
-0x040    DCORR0..3       RO      31:0 at 0x040 to 0x04C
-0x050    PCORR0..3       RO      31:0 at 0x050 to 0x05C
-0x100    DUMP            RO      antenna a, value v at 0x100 + 32 a + 4 v, v = 0 to 5 for
-                                 E_I, E_Q, P_I, P_Q, L_I, L_Q, sign-extended
-0x800    COEF window     RW      bank COEF_BANK, entry k = offset[10:3], word offset[2]
-=======  ==============  ======  ==============================================================
-
-A coefficient entry k holds segment k[7:4], antenna k[3:2] and coefficient
-k[1:0] (F0 to F3). Word 0 is bits 31:0 and word 1 bits 47:32 (bits 31:16 of
-word 1 read 0 and are ignored on write).
-
-7.4 Coefficient store conflicts
--------------------------------
-
-The host reaches only the bank that is not active, and the sequencer reads
-only the active bank, so the two never meet on one SRAM. The cases where
-requests meet are settled below.
-
-==============================================  ==============================================
-Case                                            Outcome
-==============================================  ==============================================
-Window access while COEF_BANK is the active     ERROR, nothing written, COEF_REJECT set
-bank
-Window access in the clk_s4 cycle of a bank     The swap is taken first. The access then finds
-swap                                            its bank active and is rejected as above.
-Host write against the sequencer's read         Cannot meet: different banks.
-Window access while the sample domain is in     ERROR (section 7.1)
-reset
-Correction broadcast in the cycle of a          The preparation tick samples the values held
-preparation tick                                before that cycle.
-Segment reload and correction arriving together Section 6.3.
-==============================================  ==============================================
+The register port, with its transfers, handshake, register map and the
+outcome of conflicting requests, is specified in doc/interface.rst.
 
 8. Ports
 ========
@@ -515,39 +428,7 @@ Segment reload and correction arriving together Section 6.3.
 8.1 Top ports
 -------------
 
-The ports of ``dme_top`` are grouped by interface below.
-
-=================  ===  =====  =======  ========================================
-Port               Dir  Width  Clock    Function
-=================  ===  =====  =======  ========================================
-clk_smp            in   1               sample clock, 115 MHz
-hclk               in   1               AHB clock, 100 MHz
-rst_n              in   1      async    sample-domain reset, active low
-hresetn            in   1      async    AHB reset, active low
-in0_data..in3_data in   16     clk_smp  antenna samples, I in 15:8, Q in 7:0
-in0_valid..        in   1      clk_smp  sample valid per antenna
-in3_valid
-in_epoch           in   1      clk_smp  epoch strobe
-out_data           out  32     clk_smp  combined sample, I in 31:16, Q in 15:0
-out_valid          out  1      clk_smp  output valid
-out_ready          in   1      clk_smp  output ready
-ahb_hsel           in   1      hclk     AHB-Lite slave select
-ahb_haddr          in   12     hclk     address
-ahb_htrans         in   2      hclk     transfer type
-ahb_hwrite         in   1      hclk     write
-ahb_hsize          in   3      hclk     size
-ahb_hburst         in   3      hclk     burst (ignored)
-ahb_hprot          in   4      hclk     protection (ignored)
-ahb_hwdata         in   32     hclk     write data
-ahb_hready         in   1      hclk     bus ready
-ahb_hrdata         out  32     hclk     read data
-ahb_hreadyout      out  1      hclk     slave ready
-ahb_hresp          out  1      hclk     response (1 is ERROR)
-test_mode          in   1      static   clock and reset bypass
-scan_en            in   1      static   scan shift enable
-scan_in            in   10     shift    chains 0 to 7 feed u_ant0 to u_ant3
-scan_out           out  10     shift    chains 8 and 9 are top flops
-=================  ===  =====  =======  ========================================
+The ports of ``dme_top`` are listed with their timing in doc/interface.rst.
 
 8.2 Partition ports
 -------------------

@@ -1,0 +1,336 @@
+.. ===========================================================================
+.. verification.rst : Dornie-DME top-level testbench and test plan
+.. ===========================================================================
+
+======================================
+Dornie-DME verification
+======================================
+
+1. Testbench
+============
+
+The testbench ``tb/dme_top_tb.sv`` places ``dme_top`` once, as ``dut``, and
+works only at its ports. It drives the four sample streams and ``in_epoch`` on
+clk_smp, acts as the AHB-Lite master and interconnect on hclk, and compares
+every output transfer with the expected values of the reference model. It was
+written from the specification alone, and it does not reach inside the design,
+override a parameter or write a file. It reads the model's cases from
+``tests/cases/``. The same runs check the partition ``dme_ant`` through its
+four instances.
+
+Each run is selected by plusargs (``+test=NAME``, optionally ``+seed=N``), and
+the clk_smp period is taken from ``+period_ns``. A run ends with ``BENCH PASS``
+when no check failed, and with ``BENCH FAIL`` otherwise. A watchdog stops any
+run after 60,000 clk_smp cycles, and an AHB access that is not answered within
+4,000 hclk cycles stops the run as a hang. A missing or malformed case file
+also ends the run with ``BENCH FAIL``.
+
+1.1 Clocks and resets
+---------------------
+
+The clocks are driven as listed below.
+
+=========  ===========  ==================================================
+Clock      Period (ns)  Phase
+=========  ===========  ==================================================
+clk_smp    8.695        from ``+period_ns``, rising edges counted from 0
+hclk       10.000       starts 0.1 to 9.9 ns late, chosen from the seed
+=========  ===========  ==================================================
+
+The two periods have no small common multiple, so the hclk edges sweep across
+the clk_s4 period during every run. Both resets start released for 60 ns and
+are then asserted, because a two-state simulator starts every flop at a fixed
+value and an asynchronous reset behind a synchronizer acts only on an edge of
+the synchronizer output. After 200 ns both are released, and from then on a
+reset is asserted at an arbitrary instant and held for the specification's
+minimum length of 140 ns, or up to 10 ns more where it must end on a given
+hclk edge.
+
+The testbench releases ``rst_n`` at least 0.3 ns away from a rising clk_smp
+edge, so it knows edge E0 exactly. Slot 0 is the sample presented for edge
+E0+4. At every earlier edge, and during the reset, the inputs carry random
+data with all four valid bits and ``in_epoch`` set, which the design must
+ignore.
+
+1.2 Normal operation
+--------------------
+
+A model case runs in four steps:
+
+1. The configuration writes of ``NAME.cfg.hex`` are applied in order. Until
+   the last one (CTRL with ARM) is started, ``in_epoch`` is driven at random,
+   because an epoch while the model is not armed must be ignored.
+2. STATUS is read until ARMED is 1.
+3. The stimulus starts at the next slot, or at the first slot that puts the
+   case's epoch in the clk_s4 phase that the run asks for. The slots before it
+   form the preamble, with every valid bit low.
+4. The writes of ``NAME.act.hex`` and the checks of ``NAME.rd.hex`` are
+   started when their slot is presented, while ``out_ready`` stays high.
+
+Output transfer n must carry the design's slot n. Preamble transfers must be
+zero, and transfer P+i must equal line i of ``NAME.exp.hex`` for a preamble of
+P slots, so a preamble of the wrong length fails every later slot. A case is
+complete when the output of its last stimulus slot has been compared. At the
+end, FLAGS.OVERFLOW and LOSS must read 0.
+
+The checks below apply in every run.
+
+===============================================  ========================================
+Check                                            When
+===============================================  ========================================
+Output transfer equals the model, in order       every transfer
+No transfer of a slot not yet presented          every transfer
+``out_valid`` 0                                  while ``rst_n`` is asserted
+``out_valid`` held and ``out_data`` stable       every cycle with ``out_valid`` 1 and
+until taken                                      ``out_ready`` 0
+No unknown value on ``out_*`` and ``ahb_*``      every cycle after the first reset
+``ahb_hreadyout`` 1 and ``ahb_hresp`` OKAY       while ``hresetn`` is asserted
+ERROR response exactly two cycles long           every ERROR
+IDLE transfer with ``ahb_hsel`` gets a           every IDLE transfer to the design
+zero-wait OKAY
+RTL assertions (divider phase)                   every cycle
+===============================================  ========================================
+
+1.3 Bus model
+-------------
+
+The AHB-Lite master keeps a queue of transfers and pipelines them, so that the
+address phase of one transfer overlaps the data phase of the one before. A
+transfer to another slave holds ``ahb_hready`` low for a chosen number of wait
+states, and the address phase to the design waits on the bus meanwhile. While
+``hresetn`` is asserted the master drives IDLE and drops its queue, and a
+transfer queued during the reset reaches the bus on the falling hclk edge at
+which ``hresetn`` rises. ``ahb_hwdata`` carries random data outside write data
+phases.
+
+2. Runs
+=======
+
+The eleven runs are listed below with what each adds to the checks of section
+1.2. Spec refers to the sections of the specification, and DR, R2 and D to the
+findings of the design review record.
+
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| Run                      | Case       | Checks                                           | Spec          | Review      |
++==========================+============+==================================================+===============+=============+
+| ``test=workload``        | workload   | Realistic delays and a bank swap against the     | 3, 4.2 to 4.4,| DR-5, R2-1, |
+|                          |            | model. Output transfers in 1,000 consecutive     | 3.7           | D-1, D-5    |
+|                          |            | clk_smp cycles at mid-case, printed as           |               |             |
+|                          |            | ``FIGURE combined_per_kcycle``.                  |               |             |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=delay_ends``      | delay_ends | Delays 0 and 2,047, clamps at both ends, steps   | 3.2, 3.3, 4.5 | DR-5, D-2,  |
+|                          |            | of one sample at both word parities, every mu,   |               | D-5         |
+|                          |            | FLAGS.CLAMP and STEP by register checks.         |               |             |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=segments``        | segments   | Coefficients written to the inactive bank during | 4.3, 7.4      | R2-1        |
+|                          |            | the run, swaps, a late swap and its extended     |               |             |
+|                          |            | segment, STATUS.ACTIVE_BANK and FLAGS.SWAP_LATE. |               |             |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=loop``            | loop       | LOOP_EN with corrections into tau and phi,       | 5, 6          | D-3         |
+|                          |            | DCORR, PCORR and DUMP values.                    |               |             |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=valid_gaps``      | valid_gaps | Independent gaps in each valid, an epoch in a    | 3.1, 3.5      | R2-4        |
+|                          |            | slot with every valid low, unequal weights.      |               |             |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=epoch_phase``     | short      | The case four times with ``rst_n`` between, the  | 4.1, 2.3      | D-1, D-4,   |
+|                          |            | epoch in each of the four clk_smp cycles of a    |               | DR-8        |
+|                          |            | clk_s4 period. Every repeat must match the same  |               |             |
+|                          |            | expected values.                                 |               |             |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=fifo``            | short      | Section 3.                                       | 3.7, 7.3      | R2-5        |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=rst_smp +seed=1`` | short      | Section 4.1.                                     | 2.3, 7.1, 7.2 | DR-4, DR-7  |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=rst_ahb +seed=2`` | delay_ends | Section 4.2.                                     | 2.3, 7.2      | DR-4, R2-3  |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=rst_both +seed=3``| short      | Section 4.3.                                     | 2.3, 7.2, 7.3 | DR-4, R2-3, |
+|                          |            |                                                  |               | DR-7        |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=ahb``             | none       | Section 5.                                       | 7.1, 7.3, 7.4 |             |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+
+Every model case except ``epoch_phase`` places its epoch in a fixed clk_s4
+phase (workload 1, delay_ends 2, segments 3, loop 1, valid_gaps 2, fifo 3,
+rst_smp 3 then 1, rst_ahb 1, rst_both 2 then 3), so that a result does not
+depend on how long the configuration took. Phase k means that the epoch's slot
+is 4m + k counted from slot 0, so phase 0 is the slot sampled one clk_smp edge
+after clk_s4 rises.
+
+3. Output FIFO
+==============
+
+The ``fifo`` run holds ``out_ready`` high until stimulus slot 300, toggles it
+at random with equal odds until slot 600, then holds it low for 1,200 cycles
+and high again to the end. The FIFO must hold exactly 1,024 samples counting
+every stage to ``out_data``, so the first sample lost is the one 1,024
+transfers after the last transfer before the hold. After the hold the bench
+reads LOSS (L) and FLAGS. The output sequence must then continue with the
+slot L slots later, so the lost slots form one contiguous run whose length is
+LOSS. The checks are listed below.
+
+=====================================================  ==========================
+Check                                                  Limit
+=====================================================  ==========================
+FLAGS.OVERFLOW and LOSS before the first output        0
+First lost slot, in transfers after the hold began     1,024
+Slots lost against cycles with ``out_ready`` low, N    N - 1,024 to N - 1,008
+FLAGS.OVERFLOW after the hold                          1
+FLAGS.OVERFLOW after writing 1 to it                   0
+LOSS after a write                                     0
+=====================================================  ==========================
+
+The window of 16 on the loss count allows for samples that are in the FIFO's
+own pipeline when ``out_ready`` falls, which the specification counts as
+stored. While this run overflows on purpose, the case's own checks of LOSS and
+FLAGS.OVERFLOW are not applied.
+
+4. Reset runs
+=============
+
+A register that takes effect only at ARM (SKY_RATIO, else N_INT or SEG_LEN,
+whichever the case neither writes nor checks) serves as the scratch register
+for writes during a run, so the running case does not see them. Before each
+transfer that a reset cuts, one more sample-domain read is made at random, so
+that the handshake's request toggle meets the reset at either value.
+
+The bench allows an access in flight when ``rst_n`` asserts to end OKAY only
+if it ends within 40 ns of the assertion, which covers the synchronizer that
+carries the reset to the AHB side. Any later end must be ERROR. Every access
+must end.
+
+4.1 ``rst_smp``
+---------------
+
+During the case, at a random slot from 1,000 to 1,500, a STATUS read is
+started and ``rst_n`` alone is asserted 0 to 7 hclk cycles after its address
+phase, for 140 to 150 ns. During the reset an ID read must end OKAY with the
+ID, and a SKY_RATIO write must end with ERROR. The access presented at the
+first rising hclk edge after the release must end with ERROR, since the sample
+domain cannot be ready yet. STATUS is then read back to back until the first
+OKAY, which must come within 10 clk_s4 periods of E0 plus one handshake. All
+registers must then hold their reset values, the case is run again from its
+configuration, and it must match the model again with the slot-0 alignment of
+section 1.1.
+
+4.2 ``rst_ahb``
+---------------
+
+The length of a register write in hclk cycles, from its address phase to its
+end, is measured first (18 to 20 cycles). For every offset from 0 to that
+length, a write and then a read of the scratch register are started, and
+``hresetn`` alone is asserted that many hclk cycles after the address phase
+plus 1 to 4 ns, for 140 to 150 ns. Meanwhile the case keeps running and must
+match the model throughout. The specification lets a transfer start from the
+third rising hclk edge after ``hresetn`` rises. A transfer at the first edge
+must end OKAY and change nothing, and the transfer at the third edge (a read
+of the scratch register after a cut write, of the ID after a cut read) must
+return the right value, or end with ERROR while the sample domain is not yet
+ready for the AHB side. Then:
+
+* the scratch register holds either its old or its new value (a cut read
+  leaves the old one), so the write took place whole or not at all,
+* SHIFTS still reads the case's value, so no answer belongs to another access,
+* 20 hclk cycles later the scratch register reads the same, so no held write
+  lands late.
+
+4.3 ``rst_both``
+----------------
+
+While the case runs and random register reads and scratch writes go on, both
+resets are asserted together at a random slot from 200 to 2,000 and a random
+sub-cycle instant. ``hresetn`` is released on the first falling hclk edge at
+least 140 ns later and ``rst_n`` with it. A write queued during the reset
+reaches the first rising edge and must end OKAY and change nothing, the ID
+read at the third edge must return the ID, and every register must then hold
+its reset value. Then, for every hclk cycle of a write and of a read of
+SKY_RATIO, ``rst_n`` alone is asserted in that cycle (plus 0 to 9.9 ns) for
+140 to 150 ns. The cut access must end as stated above, the access at the first
+hclk edge after the release must end with ERROR, and after the domain is ready
+SKY_RATIO, SEG_LEN, SHIFTS and N_INT must hold their reset values, with
+SKY_RATIO read again 30 hclk cycles later. The case finally runs again and
+must match the model.
+
+The coefficient banks are not reset, so a case repeated after a reset
+(``epoch_phase``, ``rst_smp``, ``rst_both``) skips its coefficient writes and
+also shows that the SRAM contents survive the reset.
+
+5. Register port
+================
+
+The ``ahb`` run checks the register map with the sample inputs idle, so every
+output transfer must be zero. It covers:
+
+* the reset value of every register, DCORR, PCORR and DUMP included,
+* the width of each read-write field (all ones written, the field read back)
+  and writes of patterns,
+* writes to ID, STATUS, DCORR, PCORR and DUMP that change nothing,
+* CTRL: ARM and STOP read 0, ARMED follows them, LOOP_EN and COEF_BANK read
+  back, and a SWAP_REQ while idle swaps the banks at once and reads 0,
+* the coefficient window on the inactive bank at 13 entries that set every
+  address bit, both words, with bits 31:16 of word 1 reading 0,
+* a write and a read to the active bank ending with ERROR and setting
+  FLAGS.COEF_REJECT, which a write of 0 leaves set and a write of 1 clears,
+  with the inactive bank unchanged,
+* byte, halfword and doubleword transfers ending with ERROR for ID, a
+  sample-domain register, an unmapped address and the window, and writing
+  nothing,
+* ten unmapped addresses reading 0 and ignoring writes, OKAY,
+* back-to-back transfers with reads straight after writes, transfers between
+  another slave's waited transfers, IDLE transfers with ``ahb_hsel`` set, and
+  an INCR4 burst of writes and one of reads (SEQ beats).
+
+6. Running
+==========
+
+The runs are built and run by the make fragment ``tb/sim.mk`` in
+``build/sim/``:
+
+::
+
+    make -f tb/sim.mk sim TEST=fifo
+    make -f tb/sim.mk sim TEST=rst_both SEED=3
+    make -f tb/sim.mk sim-all
+
+Verilator builds the testbench with all of ``rtl/*.v``, the kit's SRAM models
+with FUNCTIONAL defined, and the kit's standard-cell models as libraries. The
+build takes about a minute on two threads.
+
+7. Results
+==========
+
+The results against the RTL as it stands are given below, with Verilator 5.046
+on one simulation thread. Cycles are clk_smp cycles, and the time is the
+simulation's wall time.
+
+=========================  =======  ========  ==========================================
+Run                        Cycles   Time (s)  Result
+=========================  =======  ========  ==========================================
+``test=workload``          31,791   0.18      pass, ``FIGURE combined_per_kcycle 1000``
+``test=delay_ends``        19,044   0.14      pass
+``test=segments``          39,599   0.21      pass
+``test=loop``              19,044   0.11      pass
+``test=valid_gaps``        12,044   0.09      pass
+``test=epoch_phase``       19,716   0.11      fail at phase 0, see below
+``test=fifo``               9,939   0.07      pass, 1,360 cycles low, LOSS 343
+``test=rst_smp +seed=1``   11,213   0.10      pass
+``test=rst_ahb +seed=2``   19,040   0.17      pass
+``test=rst_both +seed=3``  21,354   0.20      pass
+``test=ahb``                4,360   0.04      pass
+=========================  =======  ========  ==========================================
+
+All runs together take about 1.4 s. The configuration writes are most of the
+cycles of the longer runs, because each register write waits for the
+handshake to clk_s4 (about 200 ns). The latency from slot 0 to its output
+transfer is 36 clk_smp edges, and the sample domain answers OKAY 214 to 244 ns
+after the ``rst_n`` release.
+
+In ``epoch_phase`` the case fails when its epoch falls in phase 0 and passes
+in phases 1 to 3. The outputs differ from slot e - 4 on (slot 19 of ``short``,
+whose epoch is slot 23), so the timeline starts one tick early when
+``in_epoch`` is sampled one clk_smp edge after clk_s4 rises. The run stands in
+``tb/pending`` until the design is fixed.
+
+The testbench does not observe the divided clocks, so the phase of clk_s2 and
+clk_s4 (DR-8) is checked by the RTL assertion in ``dme_clkgen`` and, from the
+ports, by ``epoch_phase``. Scan shift (DR-6) and the clock structure are
+outside this testbench.
