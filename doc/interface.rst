@@ -513,9 +513,9 @@ settled below.
 +---------------------------------+--------------------------------------------+
 | WEIGHT write during traffic     | The new weight applies whole from one      |
 |                                 | slot on, and the other weights are         |
-|                                 | unchanged. The slot lies within 16 slots   |
-|                                 | after the write completes (specification   |
-|                                 | section 3.5).                              |
+|                                 | unchanged. The slot lies within 64 slots   |
+|                                 | of the write (specification section 3.5).  |
+|                                 |                                            |
 +---------------------------------+--------------------------------------------+
 | SHIFTS or LOOP_EN written       | Each field changes whole at one clk_s4     |
 | during a run                    | edge. Which slot, tick or dump first sees  |

@@ -74,20 +74,27 @@ reset.
 
 The effect of each reset is listed below.
 
-+------------------+-----------------------------------------------+-----------------------------------------------+
-| Reset            | Own domain                                    | Seen by the other domain                      |
-+==================+===============================================+===============================================+
-| ``rst_n`` alone  | Sample domain returns to its reset state. The | An AHB access in flight ends with ERROR. While|
-|                  | register file takes its reset values, the     | the sample domain is in reset or not yet      |
-|                  | model goes idle, the output FIFO empties and  | ready, every access to a sample-domain address|
-|                  | ``out_valid`` is 0. Sample inputs are ignored.| ends with ERROR after one wait state. ID reads|
-|                  | Bank 0 becomes the active bank.               | stay OKAY.                                    |
-+------------------+-----------------------------------------------+-----------------------------------------------+
-| ``hresetn`` alone| The AHB side returns to idle. ``ahb_hreadyout``| The sample domain keeps running with its      |
-|                  | is 1 and ``ahb_hresp`` is OKAY.               | registers. A transfer that has not reached the|
-|                  |                                               | clk_s4 side is dropped whole. A transfer that |
-|                  |                                               | has reached it completes whole.               |
-+------------------+-----------------------------------------------+-----------------------------------------------+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Own domain
+     - Seen by the other domain
+   * - ``rst_n`` alone
+     - The sample domain returns to its reset state. The register file takes
+       its reset values, the model goes idle, the output FIFO empties and
+       ``out_valid`` is 0. Sample inputs are ignored. Bank 0 becomes the
+       active bank.
+     - An AHB access in flight ends with ERROR. While the sample domain is in
+       reset or not yet ready, every access to a sample-domain address ends
+       with ERROR. ID reads stay OKAY.
+   * - ``hresetn`` alone
+     - The AHB side returns to idle. ``ahb_hreadyout`` is 1 and ``ahb_hresp``
+       is OKAY.
+     - The sample domain keeps running with its registers. A transfer that has
+       not reached the clk_s4 side is dropped whole. A transfer that has
+       reached it completes whole.
 
 The hclk to clk_s4 handshake (doc/interface.rst) is cleared at both ends when
 either reset is asserted. A foreign reset is synchronized into the receiving clock
@@ -222,8 +229,10 @@ With the weights w_a (16-bit two's complement, 0x4000 is unity):
     out_Q[n] = sat16((sum_a w_a * r_aQ[n] + 8192) >>> 14)
 
 ``out_data`` carries out_I in bits 31:16 and out_Q in bits 15:0. A weight
-change takes effect at an unspecified slot within 16 slots after its AHB
-write completes.
+change, like a change of REF_SHIFT or ANT_SHIFT, takes effect at an
+unspecified slot within 64 slots of its AHB write, because slots still in the
+pipeline may already use it. The host changes them where that does not
+matter.
 
 3.6 Reference and requantization
 --------------------------------
@@ -244,7 +253,8 @@ holds exactly 1,024 samples, counting every stage from the SRAMs to
 ``out_data``. A sample that arrives while the FIFO holds 1,024 is discarded:
 the combiner never stalls, the loss counter (LOSS) counts it, and the sticky
 flag OVERFLOW is set. Because the input never stops, output pauses accumulate:
-after the demodulator has held ``out_ready`` low for 1,024 slots in total, the
+once the demodulator has held ``out_ready`` low for about 1,024 slots in total
+(less the samples in flight ahead of the FIFO, given in interface.rst), the
 next sample is lost. When the FIFO is empty, ``out_valid`` is 0 (underflow is
 not an error).
 
@@ -385,7 +395,7 @@ the epoch, taken from the idle data path. The dump registers reset to 0.
 After each dump the loop processes antennas 0 to 3 in turn. With LOOP_EN set:
 
     e_phi = P_I >= 0 ? P_Q : -P_Q
-    e_tau = (|E_I| + |E_Q|) - (|L_I| + |L_Q|)
+    e_tau = (abs(E_I) + abs(E_Q)) - (abs(L_I) + abs(L_Q))
 
     acc_phi[a] = acc_phi[a] + (e_phi >>> KI)        (all in 32 bits)
     pcorr[a]   = acc_phi[a] + (e_phi >>> KP)

@@ -387,6 +387,12 @@ class Model:
             else:
                 self._arm()
 
+        # A request still pending when the model returns to idle is taken then
+        if self.swap_request and not self.armed and not self.running:
+            self.active_bank ^= 1
+            self.swap_request = False
+            self.events.append((self.slot, "swap"))
+
     def _write_coef(self, addr, data):
         if self.coef_bank == self.active_bank:
             self.flags |= FLAG_COEF_REJECT
