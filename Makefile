@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 4
 
-.PHONY: all test model-test cases lock-bench early ci-flow signoff views clean
+.PHONY: all test model-test cases lock-bench early ci-flow
 
 all: test
 
@@ -24,8 +24,24 @@ cases:
 # ----------------------------------------------------------------------------
 lock-bench:
 	signoff lock
-	signoff run signoff/dme_ant.toml --only lock,design,bench,mutants --out build/signoff/dme_ant
-	signoff run signoff/dme_top.toml --only lock,design,bench,mutants --out build/signoff/dme_top
+	signoff run signoff/dme_ant.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/dme_ant
+	signoff run signoff/dme_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/dme_top
+
+# ----------------------------------------------------------------------------
+# Flow through placement of the partition, with its floorplan check
+# ----------------------------------------------------------------------------
+# ant-place stops on an unconstrained endpoint, a constraint that names
+# nothing, an illegal placement or a supply net that is not connected.
+ci-flow:
+	$(MAKE) --no-print-directory ant-place ant-check FLOW_THREADS=$(THREADS)
+
+# ----------------------------------------------------------------------------
+# Constraints and taps of every level before routing
+# ----------------------------------------------------------------------------
+early: ci-flow
+	$(MAKE) --no-print-directory top-synth FLOW_THREADS=$(THREADS)
+	signoff run signoff/dme_ant.toml -j $(THREADS) --early build/dme_ant/place.odb --out build/signoff/dme_ant.early
+	signoff run signoff/dme_top.toml -j $(THREADS) --early build/dme_top/synth.v --out build/signoff/dme_top.early
 
 # ----------------------------------------------------------------------------
 # CI: the test command named in the README

@@ -102,6 +102,7 @@ module dme_ant (
 
     dme_ant_slot u_slot (
         .clk_smp    (clk_smp),
+        .clk_s4     (clk_s4),
         .rst_n      (rst_n),
         .smp_epoch  (smp_epoch),
         .armed      (armed),

@@ -74,10 +74,10 @@ module dme_ant_dbuf (
 
     // The two-port macro does not arbitrate one address on both ports
     always @(posedge clk_smp) begin
-        if (ram0_wr_en && ram0_rd_en) begin
+        if (rst_n && ram0_wr_en && ram0_rd_en) begin
             assert (ram_wr_addr != ram_rd_addr);
         end
-        if (ram1_wr_en && ram1_rd_en) begin
+        if (rst_n && ram1_wr_en && ram1_rd_en) begin
             assert (ram_wr_addr != ram_rd_addr);
         end
     end

@@ -4,6 +4,7 @@
 
 module dme_ant_slot (
     input  wire        clk_smp,
+    input  wire        clk_s4,
     input  wire        rst_n,
     input  wire        smp_epoch,
     input  wire        armed,
@@ -29,22 +30,57 @@ module dme_ant_slot (
     reg [1:0]  group_phase;
     reg        step_acc;
 
+    reg        s4_toggle;
+    reg        s4_seen;
+    reg        s4_seen_q;
+    reg [1:0]  s4_count;
+    reg        start_hold;
+
+    wire        s4_next    = (s4_count == 2'd3);
+    wire        start_want = (epoch_q | start_hold) & armed & ~start;
     wire        accept   = epoch_q & armed & ~start;
     wire        capture  = (tick_phase == 2'd0);
     wire        dly_up   = (tick_dly > dly);
     wire        dly_down = (tick_dly < dly);
     wire [10:0] dly_next = dly_up ? dly + 11'd1 : (dly_down ? dly - 11'd1 : dly);
 
-    // Epoch and start level
-    // The model starts at the first clk_s4 edge that sees start, 2 to 5 cycles
-    // after the epoch register; start falls once armed has dropped.
+    // clk_s4 phase
+    // A clk_s4 toggle seen on clk_smp marks the clk_s4 edges, so that s4_next
+    // is high in the cycle before each of them.
+    always @(posedge clk_s4 or negedge rst_n) begin
+        if (!rst_n) begin
+            s4_toggle <= 1'b0;
+        end else begin
+            s4_toggle <= ~s4_toggle;
+        end
+    end
+
     always @(posedge clk_smp or negedge rst_n) begin
         if (!rst_n) begin
-            epoch_q <= 1'b0;
-            start   <= 1'b0;
+            s4_seen   <= 1'b0;
+            s4_seen_q <= 1'b0;
+            s4_count  <= 2'd0;
         end else begin
-            epoch_q <= smp_epoch;
-            start   <= start ? armed : (epoch_q & armed);
+            s4_seen   <= s4_toggle;
+            s4_seen_q <= s4_seen;
+            s4_count  <= (s4_seen ^ s4_seen_q) ? 2'd2 : s4_count + 2'd1;
+        end
+    end
+
+    // Epoch and start level
+    // start never changes at a clk_s4 edge: a start due there waits one cycle.
+    // The model's flops then see it at the same edge in silicon and in a
+    // zero-delay simulation, 2 to 5 cycles after the epoch register, and
+    // start falls once armed has dropped.
+    always @(posedge clk_smp or negedge rst_n) begin
+        if (!rst_n) begin
+            epoch_q    <= 1'b0;
+            start      <= 1'b0;
+            start_hold <= 1'b0;
+        end else begin
+            epoch_q    <= smp_epoch;
+            start      <= start ? armed : (start_want & ~s4_next);
+            start_hold <= start_want & s4_next;
         end
     end
 

@@ -39,16 +39,16 @@ module dme_clkgen (
     assign div2_next = run & ~div2;
     assign div4_next = run & (div4 ^ ~div2);
 
-    // Blocking assignments put the divided edges in the same simulation step
-    // as the clk_smp edge, so that divided-clock flops sample clk_smp data from
-    // before a shared edge, as the balanced trees do in silicon. Nothing but
-    // the root muxes and the check below reads these two flops.
+    always @(posedge clk_smp) begin
+        div2 <= div2_next;
+        div4 <= div4_next;
+    end
+
+    // clk_s4 rises only with clk_s2
     always @(posedge clk_smp) begin
         if (!div4 && div4_next) begin
             assert (!div2 && div2_next);
         end
-        div2 = div2_next;
-        div4 = div4_next;
     end
 
     // ------------------------------------------------------------------------

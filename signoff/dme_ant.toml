@@ -28,6 +28,11 @@ sdc  = ["constraints/dme_ant_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The partition is tested where it stands in the top's bench, which also
+# holds the coefficient store's macros.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@ design  = "design.json"
 patience = 6
 
 [files]
-synth = "build/dme_top/synth/1_synth.v"
+synth = "build/dme_top/synth.v"
 odb   = "build/dme_top/final/6_final.odb"
 gds   = "build/dme_top/final/6_final.gds"
 
