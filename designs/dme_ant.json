@@ -74,7 +74,8 @@
       "+test=rst_smp +seed=1",
       "+test=rst_ahb +seed=2",
       "+test=rst_both +seed=3",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

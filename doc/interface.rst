@@ -239,6 +239,43 @@ The outcome of a reset that meets traffic is listed below.
 |                              | until the ready flag has passed.            |
 +------------------------------+---------------------------------------------+
 
+3.5 Test mode
+-------------
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, every clock root is the
+``clk_smp`` port, the AHB clock included, and the ``hclk`` port is not used.
+The bus is then sampled at the rising edges of clk_smp. Each reset port drives
+its flops directly, without a synchronizer, and the minimum lengths of section
+3.1 still apply. The outcome at the register port is listed below, with edges
+counted on clk_smp.
+
++------------------------------+---------------------------------------------+
+| Event                        | Outcome at the ports                        |
++==============================+=============================================+
+| ``hresetn`` asserted         | ``ahb_hreadyout`` is 1 and ``ahb_hresp``    |
+|                              | OKAY at once.                               |
++------------------------------+---------------------------------------------+
+| ``hresetn`` released         | A transfer sampled at the first rising edge |
+|                              | after the release is served. The registers  |
+|                              | of the sample domain keep their values.     |
++------------------------------+---------------------------------------------+
+| ``rst_n`` asserted           | The registers take their reset values at    |
+|                              | once. A sample-domain access sampled after  |
+|                              | the assertion ends with ERROR, one in       |
+|                              | flight ends as in section 3.4, and ID and   |
+|                              | unmapped addresses answer OKAY.             |
++------------------------------+---------------------------------------------+
+| ``rst_n`` released           | The ready flag is set at the first rising   |
+|                              | edge and passes two flops. A sample-domain  |
+|                              | access sampled at the first or second edge  |
+|                              | ends with ERROR, and one sampled at the     |
+|                              | third edge or later is served.              |
++------------------------------+---------------------------------------------+
+
+The sample path has no slot timing in test mode, because clk_s2 and clk_s4
+run at the clk_smp rate. With every valid bit low and the model idle, every
+output transfer carries zero.
+
 4. Register port
 ================
 

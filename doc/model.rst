@@ -131,7 +131,13 @@ at the delay and fringe phase that the antenna's programmed delay exactly
 compensates, with the sky ratio 73.04 (SKY_RATIO 0x490A3D71). Once the
 integer delays have slewed to their targets, the combined power is about 3.7
 times the summed antenna powers, against 4 for perfect coherence and 1
-without compensation. All cases use ANT_SHIFT 4 and REF_SHIFT 6.
+without compensation. Most cases requantize with ANT_SHIFT 4 and REF_SHIFT 6.
+The segments case uses the reset values of SHIFTS (8 and 10), and valid_gaps
+uses 9 and 11, which leaves two levels of each requantized component as in a
+one-bit correlator. The shifts change only the dump values, never the
+combined output. Every case checks all six DUMP words of every antenna after
+the first dump, and the loop case checks DCORR and PCORR of every antenna in
+six windows.
 
 The cases are listed below. Writes counts the cfg and act lines without their
 terminators.
@@ -139,29 +145,32 @@ terminators.
 ============  ======  =======  =====  =======  =========  ====  ================================================
 Case          Slots   SEG_LEN  N_INT  LOOP_EN  Writes     rd    Content
 ============  ======  =======  =====  =======  =========  ====  ================================================
-workload      12,000  128      128    0        808 + 1    25    Delays 140 to 1,843 samples, drifting by up to
+workload      12,000  128      128    0        808 + 1    33    Delays 140 to 1,843 samples, drifting by up to
                                                                 3.1e-3 samples per slot. SWAP_REQ during the
                                                                 run, bank swap at slot 7,845.
-delay_ends    10,000  256      128    0        360        24    D from 0 to 2,047, clamps below 0 and above
+delay_ends    10,000  256      128    0        360        32    D from 0 to 2,047, clamps below 0 and above
                                                                 2,047, jumps that slew D for up to 1,197 slots,
                                                                 every mu value, steps of +1 and -1 at both
                                                                 parities of the newest tap.
-segments      17,500  128      128    0        904 + 195  28    Coefficients of the inactive bank written in
+segments      17,500  128      128    0        904 + 195  36    Coefficients of the inactive bank written in
                                                                 the run, swaps at slots 7,837 and 16,541, a
                                                                 late swap at 16,029 with an extended segment.
-loop          10,000  256      256    1        360        59    Residual delays of +0.45 and -0.3 samples and a
+                                                                Reset shifts.
+loop          10,000  256      258    1        360        99    Residual delays of +0.45 and -0.3 samples and a
                                                                 phase of 0.12 turn, KP 0 and KI 3. Checks of
-                                                                DCORR, PCORR and DUMP.
-valid_gaps    6,000   256      128    0        235        22    Single and multi-slot gaps per antenna (21% of
+                                                                DCORR, PCORR and DUMP. A window lasts 129
+                                                                ticks, an odd number of clk_s4 cycles.
+valid_gaps    6,000   256      128    0        235        30    Single and multi-slot gaps per antenna (21% of
                                                                 samples invalid), the epoch in a slot with
-                                                                every valid low, unequal weights.
-short         3,000   128      128    0        232        16    Like workload with delays of 52 to 656 samples.
+                                                                every valid low, unequal weights, two-level
+                                                                requantization.
+short         3,000   128      128    0        232        30    Like workload with delays of 52 to 656 samples.
 ============  ======  =======  =====  =======  =========  ====  ================================================
 
 The workload, short and valid_gaps cases also carry an ``in_epoch`` strobe
 during the run, which the running timeline ignores. The loop gains of the specification are small against a case of this
-length: after 19 windows the loop case's DCORR values are a few thousandths of
-a sample, so the case checks the loop arithmetic and the path of each
+length: after 19 windows the loop case's DCORR values stay below a thousandth
+of a sample, so the case checks the loop arithmetic and the path of each
 correction into tau and phi rather than a closed loop.
 
 6. Regenerating the cases
@@ -183,7 +192,8 @@ changes an output between lag 0 and lag 64, if a window of a LOOP_EN case ends
 within 32 ticks before a preparation tick, if a coefficient is read before it
 was written, or if a case misses what it exists for (both clamps, all four
 step kinds and every mu value in delay_ends, the swap, late swap and swap in
-segments, and the required STATUS and FLAGS checks).
+segments, a check of every DUMP word of every antenna, and the required STATUS
+and FLAGS checks).
 
 7. Unit tests
 =============

@@ -238,8 +238,17 @@ ant-place         place.odb                   global placement, pins, chains sti
                                               buffered, repair_design, repair_timing,
                                               detailed placement, placement, grid and
                                               constraint checks, reports, global route estimate
+ant-cts           cts.odb                     clock tree, root and SRAM branch padding, SDC
+                                              read again, repair_design, setup and hold
+                                              repair, detailed placement
+ant-route         route.odb                   global route, incremental repair, antenna
+                                              diodes, fill, detailed route, antenna rounds
+ant-final         final/6_final.odb           DEF, netlist, SDC, extracted SPEF, reports
+                  final/6_final.gds           GDS of the DEF with the kit's cells and SRAM
+ant-views         abstract/                   the views of ant-abstract, from the routed
+                                              database and its SPEF
 ant-abstract      abstract/                   LEF, and a Liberty view of each corner in a
-                                              session of its own
+                                              session of its own, from the placed database
 ant-check                                     the CI floorplan check
 ================  ==========================  =================================================
 
@@ -247,10 +256,10 @@ A stage is run from the project root, for example ``make ant-place``, with
 ``FLOW_THREADS`` (4 by default) threads. Reports are written to
 ``build/dme_ant/reports/``. The timing views are written from the functional
 SDC without its driving cells, which would otherwise be counted into every arc
-from a port. Until the partition's own clock tree is built, the views come
-from a trial tree that the abstract stage builds and does not save. Its mean
-insertion at the slow corner is 1.47 ns on clk_smp, 0.81 ns on clk_s2 and
-0.92 ns on clk_s4, against the 2.0 to 2.3 ns that the real tree is built to.
+from a port. ``ant-views`` writes them from the routed database with its
+extracted parasitics, and these are the views handed to the top.
+``ant-abstract`` remains for work on the top before the partition is routed,
+and builds a trial tree that it does not save.
 
 ``scripts/check_floorplan.py`` runs after placement in CI. It reads the scan
 and placed databases and ``flow/dme_ant/settings.tcl``, and fails unless the
@@ -259,8 +268,110 @@ port edge, the routing layers and both scan chains with their lockup latches
 are as stated here. Given the top's placed database, it also measures each
 port register's distance from its pin against 400 um.
 
-7. Results
-==========
+7. Clock tree
+=============
+
+7.1 Structure
+-------------
+
+Each clock port gets its own tree from OpenROAD's tree builder, with
+sg13g2_buf_16 at the root, sg13g2_buf_4 and sg13g2_buf_8 below it, leaf
+clusters of at most 8 sinks within 50 um, and a buffer every 100 um along
+the trunks. Every clock net therefore keeps Liberty's fanout limit of 8. The
+non-default rule is left off the tree, because repair after the tree stops on
+it (ODB-0445).
+
+The clock budget gives the partition 2.0 to 2.3 ns from each clock pin to its
+sinks at the slow corner, and the top pads its trunks so that the mean lands
+on 4.5 ns. The builder alone reaches a mean of 1.32 ns on clk_smp, 0.86 ns on
+clk_s2 and 0.97 ns on clk_s4. Pad cells are therefore put in series right
+after each pin (sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd1_1, sg13g2_buf_4 and
+sg13g2_buf_2, the largest that does not pass the target first), each
+legalized before the arrivals are measured again, until the middle of the
+spread of each clock lies within 0.04 ns of 2.15 ns.
+
+7.2 SRAM read branches
+----------------------
+
+The read path of each SRAM keeps only about 1.1 ns after the scan flop's
+setup, so each SRAM clock pin and the flops that take its ``B_DOUT`` must be
+clocked within 0.1 ns of each other. ``A_CLK``, ``B_CLK`` and the 32 DOUT
+flops of each SRAM are taken off the clk_smp net before the tree is built,
+because the builder would spread them over its own leaves. Each group then
+gets a branch of its own, built as listed below.
+
+==========================  =====================================================
+Part                        Cells
+==========================  =====================================================
+Trunk                       sg13g2_buf_8 repeaters every 200 um from the clk_smp
+                            pin, west and then north
+Pad                         pad cells right after the pin, as for the roots, to
+                            the mean of the clk_smp register tree
+Branch buffer               sg13g2_buf_8 at the centroid of the 34 sinks
+Leaves                      five sg13g2_buf_4, each driving at most 7 sinks
+                            grouped from west to east
+==========================  =====================================================
+
+7.3 Repair
+----------
+
+Once the tree is built, the SDC is read again with ``::clock_tree_built``
+set, so that every port delay counts from the mean arrival of its clock.
+repair_design runs first, then setup repair with 0.1 ns of margin and hold
+repair at both corners with 0.05 ns, and detailed placement. The hold check
+between two clocks carries the 0.4 ns allowance of section 4.1, so most hold
+buffers go on the paths between clocks.
+
+8. Routing and GDS
+==================
+
+Signals are routed on Metal2 to Metal5, and Metal1 is used only inside the
+cells and for pin access. The global router runs with the capacity
+adjustments of the placement estimate (0.65 on Metal2, 0.50 on Metal3 and
+0.15 on Metal4 and Metal5), which keep Metal2 and Metal3 free for pin access.
+Setup and hold are repaired once more on the global-route parasitics,
+incrementally, so that the guides of unchanged nets stay as they are.
+
+Antenna diodes (sg13g2_antennanp) are put in after global routing with a
+ratio margin of 20%. Filler cells (sg13g2_fill_1 to sg13g2_fill_8) fill every
+free site before detailed routing. Decap cells are not used as filler,
+because they break the Metal1 spacing rule M1.b next to some cells. If
+``check_antennas`` still finds a violation after detailed routing, the fill
+is removed, diodes are added and the design is routed again, at most three
+times.
+
+The GDS is streamed by KLayout from the final DEF, with the kit's GDS of the
+standard cells and of RM_IHPSG13_2P_512x32_c2_bm_bist from the kit's SRAM
+library. The DEF is written before extraction, which drops the router's
+patches.
+
+9. Hand-off views
+=================
+
+The files handed to the top are listed below. All of them are written from
+the routed database.
+
+==========================================  ==================================
+File in build/dme_ant/                      Content
+==========================================  ==================================
+final/6_final.gds                           layout
+final/6_final.v                             netlist, without fill cells
+final/6_final.sdc                           constraints as read after the tree
+final/6_final.spef                          extracted parasitics
+abstract/dme_ant.lef                        abstract LEF
+abstract/dme_ant_slow.lib                   timing view, slow corner
+abstract/dme_ant_typ.lib                    timing view, typical corner
+abstract/dme_ant_fast.lib                   timing view, fast corner
+==========================================  ==================================
+
+Each timing view is written in a session that loads only its own corner.
+With several corners loaded, the fast view would get the slow corner's
+clock-to-output and hide hold misses at the top. The clock latency in each
+view is the partition's own tree, which the top's tree builder takes into
+account at each partition clock pin.
+
+10. Results
+===========
 
 The first synthesis of the partition gave 32,446 cells, of which 2 are SRAMs,
 6,318 are synthesis buffers and 3,084 are flops. The current netlist and its

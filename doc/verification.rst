@@ -11,12 +11,12 @@ Dornie-DME verification
 
 The testbench ``tb/dme_top_tb.sv`` places ``dme_top`` once, as ``dut``, and
 works only at its ports. It drives the four sample streams and ``in_epoch`` on
-clk_smp, acts as the AHB-Lite master and interconnect on hclk, and compares
-every output transfer with the expected values of the reference model. It was
-written from the specification alone, and it does not reach inside the design,
-override a parameter or write a file. It reads the model's cases from
-``tests/cases/``. The same runs check the partition ``dme_ant`` through its
-four instances.
+clk_smp, acts as the AHB-Lite master and interconnect on hclk (on clk_smp in
+test mode), and compares every output transfer with the expected values of
+the reference model. It was written from the specification alone, and it
+does not reach inside the design, override a parameter or write a file. It
+reads the model's cases from ``tests/cases/``. The same runs check the
+partition ``dme_ant`` through its four instances.
 
 Each run is selected by plusargs (``+test=NAME``, optionally ``+seed=N``), and
 the clk_smp period is taken from ``+period_ns``. A run ends with ``BENCH PASS``
@@ -34,7 +34,8 @@ The clocks are driven as listed below.
 Clock      Period (ns)  Phase
 =========  ===========  ==================================================
 clk_smp    8.695        from ``+period_ns``, rising edges counted from 0
-hclk       10.000       starts 0.1 to 9.9 ns late, chosen from the seed
+hclk       10.000       starts 0.1 to 9.9 ns late, chosen from the seed,
+                        held low in the ``test_mode`` run
 =========  ===========  ==================================================
 
 The two periods have no small common multiple, so the hclk edges sweep across
@@ -86,6 +87,7 @@ until taken                                      ``out_ready`` 0
 No unknown value on ``out_*`` and ``ahb_*``      every cycle after the first reset
 ``ahb_hreadyout`` 1 and ``ahb_hresp`` OKAY       while ``hresetn`` is asserted
 ERROR response exactly two cycles long           every ERROR
+``ahb_hrdata`` 0 in the last cycle               every write and every ERROR
 IDLE transfer with ``ahb_hsel`` gets a           every IDLE transfer to the design
 zero-wait OKAY
 RTL assertions (divider phase)                   every cycle
@@ -106,7 +108,7 @@ phases.
 2. Runs
 =======
 
-The eleven runs are listed below with what each adds to the checks of section
+The twelve runs are listed below with what each adds to the checks of section
 1.2. Spec refers to the sections of the specification, and DR, R2 and D to the
 findings of the design review record.
 
@@ -147,6 +149,8 @@ findings of the design review record.
 |                          |            |                                                  |               | DR-7        |
 +--------------------------+------------+--------------------------------------------------+---------------+-------------+
 | ``test=ahb``             | none       | Section 5.                                       | 7.1, 7.3, 7.4 |             |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=test_mode``       | none       | Section 6.                                       | 2.1, 2.3      | DR-6        |
 +--------------------------+------------+--------------------------------------------------+---------------+-------------+
 
 Every model case except ``epoch_phase`` places its epoch in a fixed clk_s4
@@ -247,8 +251,10 @@ SKY_RATIO, ``rst_n`` alone is asserted in that cycle (plus 0 to 9.9 ns) for
 140 to 150 ns. The cut access must end as stated above, the access at the first
 hclk edge after the release must end with ERROR, and after the domain is ready
 SKY_RATIO, SEG_LEN, SHIFTS and N_INT must hold their reset values, with
-SKY_RATIO read again 30 hclk cycles later. The case finally runs again and
-must match the model.
+SKY_RATIO read again 30 hclk cycles later. The same sweep is repeated over
+every hclk cycle of a coefficient window read of the inactive bank, which
+holds the SRAM for two more clk_s4 cycles, and CTRL must then read 0. The
+case finally runs again and must match the model.
 
 The coefficient banks are not reset, so a case repeated after a reset
 (``epoch_phase``, ``rst_smp``, ``rst_both``) skips its coefficient writes and
@@ -279,7 +285,36 @@ output transfer must be zero. It covers:
   another slave's waited transfers, IDLE transfers with ``ahb_hsel`` set, and
   an INCR4 burst of writes and one of reads (SEQ beats).
 
-6. Running
+6. Test mode
+============
+
+The ``test_mode`` run sets ``test_mode`` to 1 with ``scan_en`` at 0 and holds
+the ``hclk`` port low, so the register port works only if its clock root is
+clk_smp. The bus master runs on clk_smp, the sample inputs carry no valid
+sample and every output transfer must be zero. The run checks the outcomes of
+interface section 3.5 in the order below.
+
+1. Both resets are asserted, and ``ahb_hreadyout`` and ``ahb_hresp`` must stay
+   1 and OKAY. ``hresetn`` is released with an ID read and a STATUS read
+   queued. The ID read, sampled at the first edge, must return the ID, and the
+   STATUS read must end with ERROR while ``rst_n`` is still asserted.
+2. ``rst_n`` is released with two STATUS reads queued. The first, sampled at
+   the first edge, must end with ERROR. The second, sampled at the fourth
+   edge right after that ERROR, must be served.
+3. Every register must read its reset value. Patterns written to SEG_LEN,
+   N_INT, SKY_RATIO, SHIFTS, the four weights, CTRL and four coefficient
+   window entries of the inactive bank must read back.
+4. ``hresetn`` alone is pulsed. The ID read at the first edge after the
+   release must return the ID, and SEG_LEN must keep its written value.
+5. ``rst_n`` alone is pulsed. A SEG_LEN read sampled after the assertion must
+   end with ERROR and an ID read with OKAY. After the release the reads of
+   step 2 apply again, every register must read its reset value, and the
+   window entries must keep what was written.
+
+With ``test_mode`` held at 0, the same sequence fails at steps 1, 2, 4 and 5,
+so the run tells the bypassed clocks and resets from the functional ones.
+
+7. Running
 ==========
 
 The runs are built and run by the make fragment ``tb/sim.mk`` in
@@ -295,7 +330,7 @@ Verilator builds the testbench with all of ``rtl/*.v``, the kit's SRAM models
 with FUNCTIONAL defined, and the kit's standard-cell models as libraries. The
 build takes about a minute on two threads.
 
-7. Results
+8. Results
 ==========
 
 The results against the RTL as it stands are given below, with Verilator 5.046
@@ -305,32 +340,54 @@ simulation's wall time.
 =========================  =======  ========  ==========================================
 Run                        Cycles   Time (s)  Result
 =========================  =======  ========  ==========================================
-``test=workload``          31,791   0.18      pass, ``FIGURE combined_per_kcycle 1000``
-``test=delay_ends``        19,044   0.14      pass
-``test=segments``          39,599   0.21      pass
-``test=loop``              19,044   0.11      pass
-``test=valid_gaps``        12,044   0.09      pass
-``test=epoch_phase``       19,716   0.11      fail at phase 0, see below
-``test=fifo``               9,939   0.07      pass, 1,360 cycles low, LOSS 343
-``test=rst_smp +seed=1``   11,213   0.10      pass
-``test=rst_ahb +seed=2``   19,040   0.17      pass
-``test=rst_both +seed=3``  21,354   0.20      pass
-``test=ahb``                4,360   0.04      pass
+``test=workload``          31,790   0.18      pass, ``FIGURE combined_per_kcycle 1000``
+``test=delay_ends``        19,043   0.10      pass
+``test=segments``          39,595   0.21      pass
+``test=loop``              19,043   0.17      pass
+``test=valid_gaps``        12,043   0.11      pass
+``test=epoch_phase``       19,711   0.12      pass, epoch in all four clk_s4 phases
+``test=fifo``               9,939   0.10      pass, 1,351 cycles low, LOSS 334
+``test=rst_smp +seed=1``   11,230   0.10      pass
+``test=rst_ahb +seed=2``   19,043   0.14      pass
+``test=rst_both +seed=3``  29,839   0.16      pass
+``test=ahb``                4,358   0.03      pass
+``test=test_mode``          1,502   0.02      pass, served 4 cycles after ``rst_n``
 =========================  =======  ========  ==========================================
 
-All runs together take about 1.4 s. The configuration writes are most of the
+All runs together take about 1.5 s. The configuration writes are most of the
 cycles of the longer runs, because each register write waits for the
 handshake to clk_s4 (about 200 ns). The latency from slot 0 to its output
-transfer is 36 clk_smp edges, and the sample domain answers OKAY 214 to 244 ns
+transfer is 36 clk_smp edges, and the sample domain answers OKAY 214 to 284 ns
 after the ``rst_n`` release.
-
-In ``epoch_phase`` the case fails when its epoch falls in phase 0 and passes
-in phases 1 to 3. The outputs differ from slot e - 4 on (slot 19 of ``short``,
-whose epoch is slot 23), so the timeline starts one tick early when
-``in_epoch`` is sampled one clk_smp edge after clk_s4 rises. The run stands in
-``tb/pending`` until the design is fixed.
 
 The testbench does not observe the divided clocks, so the phase of clk_s2 and
 clk_s4 (DR-8) is checked by the RTL assertion in ``dme_clkgen`` and, from the
-ports, by ``epoch_phase``. Scan shift (DR-6) and the clock structure are
-outside this testbench.
+ports, by ``epoch_phase``. Scan shift itself (DR-6) is outside this testbench,
+and the ``test_mode`` run covers the clock and reset bypass that it relies on.
+
+9. Mutation check
+=================
+
+The sign-off mutation check of ``dme_top`` catches 26 of the 30 mutants of its
+main draw (26 needed) and 16 of the 20 of its control draw (14 needed). The
+four survivors of the main draw are listed below with the reason that no
+test of the specification reaches them.
+
+=====================================  =========================================================
+Survivor                               Reason
+=====================================  =========================================================
+``u_combiner.rot_q0`` never reset      Its old value reaches ``product_q0`` only at the first edge
+                                       after the release, where it is multiplied by ``weight0``,
+                                       which still holds its reset value 0.
+``u_ant1.u_rotator.sine_mag`` never    It is reloaded from the table at every edge, and its old
+reset                                  value meets only interpolator outputs that are still zero
+                                       after the reset.
+``u_ant0.u_model.next_f1`` never       Every ARM broadcasts all coefficients of bank segment 0
+reset                                  before the multiplier or the forward differences read it,
+                                       and every later use follows a complete preload.
+Preload tick compare of ``u_ant0``,    The preload moves 4 ticks later. The coefficients still
+bit 2 of ``seg_len - 96`` inverted     arrive long before the preparation tick. The bank swap
+                                       check moves by 16 slots, while the specification places a
+                                       host access only within 64 slots, so no test can put a
+                                       SWAP_REQ or a STATUS read between the two ticks.
+=====================================  =========================================================

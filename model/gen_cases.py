@@ -32,8 +32,6 @@ import dme_model as dme  # noqa: E402
 
 SKY_RATIO = round(73.04 * (1 << 24))
 RATIO = SKY_RATIO / float(1 << 24)
-ANT_SHIFT = 4
-REF_SHIFT = 6
 AHB_SPACING = 48
 COMMON_DELAY = 2100.0
 
@@ -152,7 +150,7 @@ def segments_touched(count, epoch, seg_len):
 
 class Case:
     def __init__(self, name, count, epoch, seg_len, n_int, loop_enable=False,
-                 weights=(0x4000,) * 4, kp=4, ki=8):
+                 weights=(0x4000,) * 4, kp=4, ki=8, ant_shift=4, ref_shift=6):
         self.name = name
         self.count = count
         self.epochs = [epoch]
@@ -163,6 +161,8 @@ class Case:
         self.weights = weights
         self.kp = kp
         self.ki = ki
+        self.ant_shift = ant_shift
+        self.ref_shift = ref_shift
         self.streams = None
         self.valid = [[1] * count for _ in range(4)]
         self.cfg = []
@@ -172,7 +172,7 @@ class Case:
         self.summary = {}
 
     def setup_writes(self):
-        shifts = ANT_SHIFT | (REF_SHIFT << 8) | (self.kp << 16) | (self.ki << 24)
+        shifts = self.ant_shift | (self.ref_shift << 8) | (self.kp << 16) | (self.ki << 24)
         writes = [(dme.ADDR_SHIFTS, shifts),
                   (dme.ADDR_SEG_LEN, self.seg_len),
                   (dme.ADDR_N_INT, self.n_int),
@@ -334,10 +334,13 @@ def dump_checks(case, models, count, stride):
     # The dump registers have no reset value, so checks start after the first dump.
     first_dump = case.epoch + 2 * case.n_int
     for antenna in range(4):
-        for index in (0, 2, 3, 4):
+        for index in range(6):
             addr = dme.ADDR_DUMP + 32 * antenna + 4 * index
-            add_checks(case, models, addr, count=count, stride=stride,
-                       after=first_dump + antenna * 600)
+            after = first_dump + antenna * 600
+            added = add_checks(case, models, addr, count=count, stride=stride, after=after)
+            if not added:
+                added = add_checks(case, models, addr, count=1, after=first_dump)
+            assert added, "%s: no stable slot for a check of 0x%03x" % (case.name, addr)
 
 
 # ============================================================================
@@ -524,7 +527,7 @@ def case_segments():
             polynomial(1377.0, 0.6e-3, 1e-10),
             polynomial(1655.2, -1.9e-3)]
     seg_len = 128
-    case = Case("segments", 17500, 29, seg_len=seg_len, n_int=128)
+    case = Case("segments", 17500, 29, seg_len=seg_len, n_int=128, ant_shift=8, ref_shift=10)
     sky = Sky(41)
     rng = random.Random(42)
     case.streams = [antenna_stream(sky, tau, case.epoch, case.count, rng) for tau in taus]
@@ -578,7 +581,7 @@ def case_loop():
             polynomial(1422.9, -5e-4)]
     offsets = [0.0, 0.45, 0.0, -0.3]
     phases = [0.0, 0.0, 0.12, 0.0]
-    case = Case("loop", 10000, 61, seg_len=256, n_int=256, loop_enable=True, kp=0, ki=3)
+    case = Case("loop", 10000, 61, seg_len=256, n_int=258, loop_enable=True, kp=0, ki=3)
     sky = Sky(51)
     rng = random.Random(52)
     case.streams = []
@@ -594,8 +597,8 @@ def case_loop():
 
     def loop_checks(c, m):
         for antenna in range(4):
-            add_checks(c, m, dme.ADDR_DCORR + 4 * antenna, count=3, stride=6)
-            add_checks(c, m, dme.ADDR_PCORR + 4 * antenna, count=3, stride=6)
+            add_checks(c, m, dme.ADDR_DCORR + 4 * antenna, count=6, stride=3)
+            add_checks(c, m, dme.ADDR_PCORR + 4 * antenna, count=6, stride=3)
         dump_checks(c, m, 2, 5)
 
     finish_checks(case, models, loop_checks)
@@ -611,7 +614,7 @@ def case_valid_gaps():
             polynomial(1210.8, -1.4e-3),
             polynomial(760.0, 0.4e-3)]
     case = Case("valid_gaps", 6000, 45, seg_len=256, n_int=128,
-                weights=(0x4000, 0x2C00, 0x5000, 0x3A00))
+                weights=(0x4000, 0x2C00, 0x5000, 0x3A00), ant_shift=9, ref_shift=11)
     sky = Sky(61)
     rng = random.Random(62)
     case.streams = [antenna_stream(sky, tau, case.epoch, case.count, rng) for tau in taus]

@@ -46,3 +46,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; the top's own scan outputs are tied low in the RTL"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+# The scan ports are static in func; they still get a bound there so that no
+# path through them is left unconstrained.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver    = "sg13g2_buf_2"
+load_ff   = 10

@@ -75,6 +75,7 @@ module dme_top_tb;
 
     logic        clk_smp       = 1'b0;
     logic        hclk          = 1'b0;
+    wire         bus_clk;
     logic        rst_n         = 1'b1;
     logic        hresetn       = 1'b1;
 
@@ -164,8 +165,8 @@ module dme_top_tb;
     longint smp_edges     = 0;
     longint smp_cycles    = 0;
     longint smp_rise_ps   = 0;
-    longint hclk_cycles   = 0;
-    longint hclk_rise_ps  = 0;
+    longint bus_cycles    = 0;
+    longint bus_rise_ps   = 0;
 
     // sample-domain reset bookkeeping
     longint release_edge  = 0;
@@ -232,17 +233,25 @@ module dme_top_tb;
     end
 
     // hclk starts at a seed-dependent phase, so the two clocks meet at a
-    // different offset in every run
+    // different offset in every run. It stays low in test mode, where the
+    // design must not use it.
     initial begin : hclk_source
         wait (clocks_on);
+        wait (!test_mode);
         #(hclk_phase_ps * 1ps);
         forever begin
             hclk = 1'b1;
-            hclk_rise_ps = now_ps();
             #(HCLK_HALF_PS * 1ps);
             hclk = 1'b0;
             #(HCLK_HALF_PS * 1ps);
         end
+    end
+
+    // The bus master follows clk_smp in test mode, as every clock root does
+    assign bus_clk = test_mode ? clk_smp : hclk;
+
+    always @(posedge bus_clk) begin
+        bus_rise_ps = now_ps();
     end
 
     initial begin : watchdog
@@ -417,6 +426,14 @@ module dme_top_tb;
         end
 
         drive_slot = smp_edges - release_edge - 4;
+
+        // With the clocks bypassed no slot timing is defined, so no sample is
+        // valid and every output must be zero.
+        if (test_mode) begin
+            drive_junk(1'b0);
+            return;
+        end
+
         if (drive_slot < 0) begin
             // edges E0 to E0+3 must be ignored by the design
             drive_junk(1'b1);
@@ -647,8 +664,8 @@ module dme_top_tb;
         index = slot_of(ticket);
         tk_resp[index]      = resp;
         tk_rdata[index]     = rdata;
-        tk_end_cycle[index] = hclk_cycles;
-        tk_end_ns[index]    = real'(hclk_rise_ps) / 1000.0;
+        tk_end_cycle[index] = bus_cycles;
+        tk_end_ns[index]    = real'(bus_rise_ps) / 1000.0;
         tk_done[index]      = 1'b1;
     endtask
 
@@ -673,10 +690,11 @@ module dme_top_tb;
         ahb_hprot  = 4'(rand32());
     endtask
 
-    // Bus signals change on the falling edge of hclk and are read 1 ns later.
+    // Bus signals change on the falling edge of the bus clock and are read
+    // 1 ns later.
     task automatic ahb_drive();
         int index;
-        hclk_cycles = hclk_cycles + 1;
+        bus_cycles = bus_cycles + 1;
 
         if (hresetn_release || (!hresetn && $realtime >= ahb_release_at)) begin
             hresetn = 1'b1;
@@ -721,7 +739,7 @@ module dme_top_tb;
             if (data_valid) begin
                 index = slot_of(data_ticket);
                 tk_accepted[index] = 1'b1;
-                tk_accept_cycle[index] = hclk_cycles;
+                tk_accept_cycle[index] = bus_cycles;
                 data_dut   = tk_dut[index];
                 data_other = !tk_dut[index];
                 other_left = tk_waits[index];
@@ -770,6 +788,11 @@ module dme_top_tb;
             if (tk_trans[index] == 2'b00 && (!ahb_hreadyout || ahb_hresp)) begin
                 fail("IDLE transfer not answered with a zero-wait OKAY");
             end
+            if (checks_on && tk_trans[index][1] && ahb_hreadyout && (tk_write[index] || ahb_hresp) &&
+                ahb_hrdata !== 32'd0) begin
+                fail($sformatf("hrdata %08h in the last cycle of a %s to %03h, expected 0", ahb_hrdata,
+                               ahb_hresp ? "ERROR" : "write", tk_addr[index]));
+            end
             error_first = ahb_hresp && !ahb_hreadyout;
             data_waits = data_waits + 1;
             if (data_waits > AHB_HANG_CYCLES) begin
@@ -785,7 +808,7 @@ module dme_top_tb;
     initial begin : ahb_master
         wait (clocks_on);
         forever begin
-            @(negedge hclk);
+            @(negedge bus_clk);
             ahb_drive();
             #(1ns);
             ahb_sample();
@@ -796,10 +819,10 @@ module dme_top_tb;
         int index;
         longint limit;
         index = slot_of(ticket);
-        limit = hclk_cycles + AHB_HANG_CYCLES + 200;
+        limit = bus_cycles + AHB_HANG_CYCLES + 200;
         while (!tk_done[index]) begin
-            @(negedge hclk);
-            if (hclk_cycles > limit) fatal($sformatf("AHB access to %03h never completed", tk_addr[index]));
+            @(negedge bus_clk);
+            if (bus_cycles > limit) fatal($sformatf("AHB access to %03h never completed", tk_addr[index]));
         end
     endtask
 
@@ -846,7 +869,7 @@ module dme_top_tb;
     endtask
 
     task automatic wait_bus_idle();
-        while (queue_head != queue_tail || addr_valid || data_valid) @(negedge hclk);
+        while (queue_head != queue_tail || addr_valid || data_valid) @(negedge bus_clk);
     endtask
 
     // =========================================================================
@@ -881,7 +904,7 @@ module dme_top_tb;
     task automatic release_ahb();
         #(200ps);
         hresetn_release = 1'b1;
-        while (!hresetn) @(negedge hclk);
+        while (!hresetn) @(negedge bus_clk);
     endtask
 
     // Returns just after the falling edge that puts a newly queued transfer on
@@ -907,7 +930,7 @@ module dme_top_tb;
         #(150ns);
         release_smp();
         release_ahb();
-        repeat (4) @(negedge hclk);
+        repeat (4) @(negedge bus_clk);
     endtask
 
     task automatic reset_both();
@@ -1004,7 +1027,7 @@ module dme_top_tb;
         int resp;
         for (int i = 0; i < act_count; i++) begin
             wait_stim_slot(int'(case_act[i][67:44]), generation);
-            while (host_hold) @(negedge hclk);
+            while (host_hold) @(negedge bus_clk);
             if (run_generation != generation) return;
             ahb_write(case_act[i][43:32], case_act[i][31:0], resp);
             for (int retry = 0; retry < 50 && resets_expected && resp != RESP_OKAY; retry++) begin
@@ -1025,7 +1048,7 @@ module dme_top_tb;
         logic [31:0] mask;
         for (int i = 0; i < rd_count; i++) begin
             wait_stim_slot(int'(case_rd[i][99:76]), generation);
-            while (host_hold) @(negedge hclk);
+            while (host_hold) @(negedge bus_clk);
             if (run_generation != generation) return;
             ahb_read(case_rd[i][75:64], data, resp);
             for (int retry = 0; retry < 50 && resets_expected && resp != RESP_OKAY; retry++) begin
@@ -1221,10 +1244,10 @@ module dme_top_tb;
     // on the bus in the first hclk cycle after the release.
     task automatic release_smp_with_access(output int ticket);
         wait_bus_idle();
-        @(negedge hclk);
+        @(negedge bus_clk);
         #(200ps);
         ticket = issue_read(ADDR_STATUS);
-        @(negedge hclk);
+        @(negedge bus_clk);
         #(200ps);
         release_smp();
     endtask
@@ -1245,8 +1268,8 @@ module dme_top_tb;
         // an access in flight when rst_n asserts
         wait_bus_idle();
         in_flight = issue_read(ADDR_STATUS);
-        while (!tk_accepted[slot_of(in_flight)]) @(negedge hclk);
-        repeat (rand_range(0, 6)) @(negedge hclk);
+        while (!tk_accepted[slot_of(in_flight)]) @(negedge bus_clk);
+        repeat (rand_range(0, 6)) @(negedge bus_clk);
         #(rand_range(0, 9000) * 1ps);
         assert_smp();
         check_in_flight(in_flight, "STATUS read");
@@ -1259,7 +1282,7 @@ module dme_top_tb;
             fail("ID read during rst_n did not return the ID with OKAY");
         end
         expect_error(during_write, "SKY_RATIO write during rst_n");
-        while ($realtime < rst_assert_ns + real'(RESET_MIN_PS) / 1000.0 - 20.0) @(negedge hclk);
+        while ($realtime < rst_assert_ns + real'(RESET_MIN_PS) / 1000.0 - 20.0) @(negedge bus_clk);
 
         // first hclk cycle after the release, then the first cycles after ready
         release_smp_with_access(after);
@@ -1312,12 +1335,12 @@ module dme_top_tb;
         wait_bus_idle();
         host_hold = 1'b1;
         ticket = write ? issue_write(scratch_addr, new_value) : issue_read(scratch_addr);
-        while (!tk_accepted[slot_of(ticket)]) @(negedge hclk);
-        repeat (offset) @(negedge hclk);
+        while (!tk_accepted[slot_of(ticket)]) @(negedge bus_clk);
+        repeat (offset) @(negedge bus_clk);
         #(rand_range(1000, 4000) * 1ps);
         hresetn = 1'b0;
         start_ns = $realtime;
-        while ($realtime < start_ns + real'(RESET_MIN_PS) / 1000.0 - 10.0) @(negedge hclk);
+        while ($realtime < start_ns + real'(RESET_MIN_PS) / 1000.0 - 10.0) @(negedge bus_clk);
 
         // a transfer at the first edge after the release is ignored, and the
         // first one allowed reads the register itself, or the ID
@@ -1354,7 +1377,7 @@ module dme_top_tb;
                            write ? $sformatf(" or %08h", new_value) : ""));
         end
         expect_reg(ADDR_SHIFTS, case_shifts, 32'hFFFF_FFFF);
-        repeat (20) @(negedge hclk);
+        repeat (20) @(negedge bus_clk);
         read_ok(scratch_addr, again);
         if (again != seen) begin
             fail($sformatf("scratch register changed from %08h to %08h after hresetn (late write)", seen, again));
@@ -1420,7 +1443,7 @@ module dme_top_tb;
                 ticket = issue_read(addr);
             end
             if (rand32()[0]) ahb_wait(ticket);
-            repeat (rand_range(0, 3)) @(negedge hclk);
+            repeat (rand_range(0, 3)) @(negedge bus_clk);
         end
     endtask
 
@@ -1431,18 +1454,31 @@ module dme_top_tb;
         if (rand32()[0]) read_ok(ADDR_STATUS, data);
     endtask
 
-    task automatic rst_n_during(input bit write, input int offset);
+    // The cut access is a SKY_RATIO write or read, or a read of the
+    // coefficient window, which holds the SRAM for two more clk_s4 cycles.
+    task automatic rst_n_during(input bit write, input bit window, input int offset);
         int ticket;
         int after;
+        string what;
+        if (window) write_ok(ADDR_CTRL, CTRL_COEF_BANK);
         shuffle_toggle();
         wait_bus_idle();
-        ticket = write ? issue_write(ADDR_SKY_RATIO, rand32() | 32'h1) : issue_read(ADDR_SKY_RATIO);
-        while (!tk_accepted[slot_of(ticket)]) @(negedge hclk);
-        repeat (offset) @(negedge hclk);
+        if (window) begin
+            ticket = issue_read(ADDR_COEF + 12'h008);
+            what = "coefficient window read";
+        end else if (write) begin
+            ticket = issue_write(ADDR_SKY_RATIO, rand32() | 32'h1);
+            what = "SKY_RATIO write";
+        end else begin
+            ticket = issue_read(ADDR_SKY_RATIO);
+            what = "SKY_RATIO read";
+        end
+        while (!tk_accepted[slot_of(ticket)]) @(negedge bus_clk);
+        repeat (offset) @(negedge bus_clk);
         #(rand_range(0, 9900) * 1ps);
         assert_smp();
-        check_in_flight(ticket, write ? "SKY_RATIO write" : "SKY_RATIO read");
-        while ($realtime < rst_assert_ns + real'(RESET_MIN_PS) / 1000.0 - 20.0) @(negedge hclk);
+        check_in_flight(ticket, what);
+        while ($realtime < rst_assert_ns + real'(RESET_MIN_PS) / 1000.0 - 20.0) @(negedge bus_clk);
         release_smp_with_access(after);
         expect_error(after, "STATUS read in the first hclk cycle after rst_n");
         wait_sample_ready();
@@ -1452,9 +1488,10 @@ module dme_top_tb;
         expect_reg(ADDR_SKY_RATIO, 32'd0, 32'hFFFF_FFFF);
         expect_reg(ADDR_SEG_LEN, 32'd256, 32'hFFFF_FFFF);
         expect_reg(ADDR_SHIFTS, SHIFTS_RESET, 32'hFFFF_FFFF);
-        repeat (30) @(negedge hclk);
+        repeat (30) @(negedge bus_clk);
         expect_reg(ADDR_SKY_RATIO, 32'd0, 32'hFFFF_FFFF);
         expect_reg(ADDR_N_INT, 32'd128, 32'hFFFF_FFFF);
+        expect_reg(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF);
     endtask
 
     task automatic test_rst_both();
@@ -1508,8 +1545,19 @@ module dme_top_tb;
         length = int'(tk_end_cycle[slot_of(ticket)] - tk_accept_cycle[slot_of(ticket)]) + 1;
         $display("write handshake: %0d hclk cycles", length);
         for (int offset = 0; offset <= length; offset++) begin
-            rst_n_during(1'b1, offset);
-            rst_n_during(1'b0, offset);
+            rst_n_during(1'b1, 1'b0, offset);
+            rst_n_during(1'b0, 1'b0, offset);
+        end
+
+        // and in every cycle of a coefficient window read
+        write_ok(ADDR_CTRL, CTRL_COEF_BANK);
+        wait_bus_idle();
+        ticket = issue_read(ADDR_COEF + 12'h008);
+        ahb_wait(ticket);
+        length = int'(tk_end_cycle[slot_of(ticket)] - tk_accept_cycle[slot_of(ticket)]) + 1;
+        $display("window read handshake: %0d hclk cycles", length);
+        for (int offset = 0; offset <= length; offset++) begin
+            rst_n_during(1'b0, 1'b1, offset);
         end
 
         check_reset_values();
@@ -1723,6 +1771,158 @@ module dme_top_tb;
         $display("ahb: %0d transfers queued, %0d idle outputs checked", queue_tail, xfer_count);
     endtask
 
+    // Test mode with scan_en low. Every clock root is clk_smp, the bus runs
+    // on it while hclk stays low, and both resets bypass their synchronizers.
+    task automatic test_test_mode();
+        int id_first;
+        int status_first;
+        int refused;
+        int served;
+        int ticket;
+        longint release_cycle;
+        logic [31:0] data;
+        logic [7:0]  entries [4];
+
+        test_mode = 1'b1;
+        clocks_on = 1'b1;
+        #(60ns);
+        assert_smp();
+        hresetn = 1'b0;
+        #(50ns);
+        checks_on = 1'b1;
+
+        // hresetn alone released: the first edge already serves a transfer
+        repeat (3) @(negedge bus_clk);
+        #(200ps);
+        id_first     = issue_read(ADDR_ID);
+        status_first = issue_read(ADDR_STATUS);
+        while ($realtime < rst_assert_ns + real'(RESET_MIN_PS) / 1000.0) @(negedge bus_clk);
+        release_ahb();
+        ahb_wait(status_first);
+        if (tk_resp[slot_of(id_first)] != RESP_OKAY || tk_rdata[slot_of(id_first)] != ID_VALUE) begin
+            fail($sformatf("ID read at the first edge after hresetn: response %0d, %08h",
+                           tk_resp[slot_of(id_first)], tk_rdata[slot_of(id_first)]));
+        end
+        expect_error(status_first, "STATUS read while rst_n is asserted in test mode");
+
+        // rst_n released with two reads queued: the first is sampled at the
+        // first edge, before the ready flag, the second right after its ERROR
+        wait_bus_idle();
+        @(negedge bus_clk);
+        #(200ps);
+        refused = issue_read(ADDR_STATUS);
+        served  = issue_read(ADDR_STATUS);
+        @(negedge bus_clk);
+        #(200ps);
+        release_smp();
+        release_cycle = bus_cycles;
+        ahb_wait(served);
+        expect_error(refused, "STATUS read at the first edge after rst_n in test mode");
+        if (tk_resp[slot_of(served)] != RESP_OKAY) begin
+            fail($sformatf("STATUS read %0d cycles after rst_n in test mode not served",
+                           tk_accept_cycle[slot_of(served)] - release_cycle));
+        end
+        if (tk_accept_cycle[slot_of(served)] - release_cycle > 4) begin
+            fail("second read after rst_n in test mode not sampled at the fourth edge");
+        end
+        $display("test mode: sample domain served an access taken %0d cycles after rst_n release",
+                 tk_accept_cycle[slot_of(served)] - release_cycle);
+        ready_pending = 1'b0;
+        check_reset_values();
+
+        // registers and the coefficient window on clk_smp
+        write_ok(ADDR_SEG_LEN, 32'h0000_A5C3);
+        write_ok(ADDR_N_INT, 32'h0000_2D4B);
+        write_ok(ADDR_SKY_RATIO, 32'h5A3C_96E1);
+        write_ok(ADDR_SHIFTS, 32'h1509_0B0E);
+        for (int a = 0; a < 4; a++) begin
+            write_ok(ADDR_WEIGHT0 + 12'(4 * a), 32'(16'h8421 << a));
+        end
+        write_ok(ADDR_CTRL, CTRL_LOOP_EN | CTRL_COEF_BANK);
+        expect_reg(ADDR_SEG_LEN, 32'h0000_A5C3, 32'hFFFF_FFFF);
+        expect_reg(ADDR_N_INT, 32'h0000_2D4B, 32'hFFFF_FFFF);
+        expect_reg(ADDR_SKY_RATIO, 32'h5A3C_96E1, 32'hFFFF_FFFF);
+        expect_reg(ADDR_SHIFTS, 32'h1509_0B0E, 32'hFFFF_FFFF);
+        for (int a = 0; a < 4; a++) begin
+            expect_reg(ADDR_WEIGHT0 + 12'(4 * a), 32'(16'(16'h8421 << a)), 32'hFFFF_FFFF);
+        end
+        expect_reg(ADDR_CTRL, CTRL_LOOP_EN | CTRL_COEF_BANK, 32'hFFFF_FFFF);
+        expect_reg(ADDR_STATUS, 32'd0, 32'hFFFF_FFFF);
+        entries = '{8'h00, 8'h5A, 8'hA5, 8'hFF};
+        foreach (entries[i]) begin
+            write_ok(ADDR_COEF + 12'({entries[i], 3'b000}), {~entries[i], 8'h3C, entries[i], 8'(i)});
+            write_ok(ADDR_COEF + 12'({entries[i], 3'b100}), {16'hFFFF, entries[i], 8'(i)});
+        end
+        foreach (entries[i]) begin
+            expect_reg(ADDR_COEF + 12'({entries[i], 3'b000}), {~entries[i], 8'h3C, entries[i], 8'(i)}, 32'hFFFF_FFFF);
+            expect_reg(ADDR_COEF + 12'({entries[i], 3'b100}), {16'h0000, entries[i], 8'(i)}, 32'hFFFF_FFFF);
+        end
+
+        // hresetn alone keeps the sample domain and serves the first edge
+        wait_bus_idle();
+        @(negedge bus_clk);
+        #(rand_range(1000, 4000) * 1ps);
+        hresetn = 1'b0;
+        rst_assert_ns = $realtime;
+        repeat (3) @(negedge bus_clk);
+        #(200ps);
+        id_first     = issue_read(ADDR_ID);
+        status_first = issue_read(ADDR_SEG_LEN);
+        while ($realtime < rst_assert_ns + real'(RESET_MIN_PS) / 1000.0) @(negedge bus_clk);
+        release_ahb();
+        ahb_wait(status_first);
+        if (tk_resp[slot_of(id_first)] != RESP_OKAY || tk_rdata[slot_of(id_first)] != ID_VALUE) begin
+            fail("ID read at the first edge after hresetn alone not served in test mode");
+        end
+        if (tk_resp[slot_of(status_first)] != RESP_OKAY || tk_rdata[slot_of(status_first)] != 32'h0000_A5C3) begin
+            fail($sformatf("SEG_LEN after hresetn alone in test mode: response %0d, %08h",
+                           tk_resp[slot_of(status_first)], tk_rdata[slot_of(status_first)]));
+        end
+        write_ok(ADDR_SEG_LEN, 32'h0000_3C5A);
+        expect_reg(ADDR_SEG_LEN, 32'h0000_3C5A, 32'hFFFF_FFFF);
+
+        // rst_n alone: ERROR at once, then reset values
+        wait_bus_idle();
+        @(negedge bus_clk);
+        #(rand_range(1000, 7000) * 1ps);
+        assert_smp();
+        @(negedge bus_clk);
+        #(200ps);
+        refused = issue_read(ADDR_SEG_LEN);
+        ticket  = issue_read(ADDR_ID);
+        ahb_wait(ticket);
+        expect_error(refused, "SEG_LEN read right after rst_n in test mode");
+        if (tk_resp[slot_of(ticket)] != RESP_OKAY || tk_rdata[slot_of(ticket)] != ID_VALUE) begin
+            fail("ID read during rst_n in test mode did not return the ID with OKAY");
+        end
+        while ($realtime < rst_assert_ns + real'(RESET_MIN_PS) / 1000.0) @(negedge bus_clk);
+        wait_bus_idle();
+        @(negedge bus_clk);
+        #(200ps);
+        refused = issue_read(ADDR_STATUS);
+        served  = issue_read(ADDR_SEG_LEN);
+        @(negedge bus_clk);
+        #(200ps);
+        release_smp();
+        release_cycle = bus_cycles;
+        ahb_wait(served);
+        expect_error(refused, "STATUS read at the first edge after rst_n in test mode");
+        if (tk_resp[slot_of(served)] != RESP_OKAY || tk_rdata[slot_of(served)] != 32'd256) begin
+            fail($sformatf("SEG_LEN read after rst_n in test mode: response %0d, %08h",
+                           tk_resp[slot_of(served)], tk_rdata[slot_of(served)]));
+        end
+        ready_pending = 1'b0;
+        check_reset_values();
+        write_ok(ADDR_CTRL, CTRL_COEF_BANK);
+        expect_reg(ADDR_COEF + 12'({8'h5A, 3'b000}), {8'hA5, 8'h3C, 8'h5A, 8'd1}, 32'hFFFF_FFFF);
+
+        // zero inputs give zero outputs, and none was lost
+        repeat (200) @(negedge clk_smp);
+        expect_no_loss();
+        if (xfer_count == 0) fail("no output transfer in test mode");
+        $display("test mode: %0d zero outputs checked", xfer_count);
+    endtask
+
     // =========================================================================
     // Main
     // =========================================================================
@@ -1755,11 +1955,12 @@ module dme_top_tb;
             "rst_ahb":     test_rst_ahb();
             "rst_both":    test_rst_both();
             "ahb":         test_ahb();
+            "test_mode":   test_test_mode();
             default:       fatal($sformatf("unknown test %s", test_name));
         endcase
 
         if (first_bad >= 0) $display("first failing slot %0d, %0d output mismatches", first_bad, mismatches);
-        $display("run: %0d clk_smp cycles, %0d hclk cycles", smp_cycles, hclk_cycles);
+        $display("run: %0d clk_smp cycles, %0d bus cycles", smp_cycles, bus_cycles);
         finish_run();
     end
 

@@ -31,7 +31,8 @@ SIM_RUNS     := test=workload \
                 test=rst_smp+seed=1 \
                 test=rst_ahb+seed=2 \
                 test=rst_both+seed=3 \
-                test=ahb
+                test=ahb \
+                test=test_mode
 
 SIM_FLAGS := --binary --timing -j 2 --threads 1 \
                    --top-module dme_top_tb --timescale 1ns/1ps \

@@ -1,0 +1,244 @@
+# ============================================================================
+# floorplan.tcl : dme_top outline, partitions, SRAMs and pins
+# ============================================================================
+source flow/dme_top/settings.tcl
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+
+load_netlist $build/synth.v
+read_constraints
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc insts_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# ----------------------------------------------------------------------------
+# Netlist clean-up
+# ----------------------------------------------------------------------------
+# One tie cell per load, before any buffer goes
+foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+    repair_tie_fanout -separation 5 [lindex [get_lib_pins */$tie] 0]
+}
+
+# The clock generator's delay cell is a buffer to the netlist, so it is kept
+# out of the buffer removal. ABC's buffers go, and repair_design buffers again
+# once the cells are placed.
+set_dont_touch [get_cells u_clkgen/*]
+remove_buffers
+unset_dont_touch [get_cells u_clkgen/*]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Two partitions a side with a channel between them, and the centre column
+# between the sides. Every edge is snapped to the placement grid.
+foreach lib [$db getLibs] {
+    if {[$lib findSite CoreSite] ne "NULL"} {
+        set site [$lib findSite CoreSite]
+    }
+}
+set site_w   [um [$site getWidth]]
+set row_h    [um [$site getHeight]]
+set ant      [$db findMaster dme_ant]
+set ant_w    [um [$ant getWidth]]
+set ant_h    [um [$ant getHeight]]
+
+set column_west  [expr {ceil($ant_w / $site_w - 1e-6) * $site_w}]
+set column_east  [expr {$column_west + round($column_width / $site_w) * $site_w}]
+set edge_x       [expr {$column_west - $ant_w}]
+set die_w        [expr {$column_east + $ant_w + $edge_x}]
+set channel_low  [expr {ceil($ant_h / $row_h - 1e-6) * $row_h}]
+set channel_high [expr {$channel_low + $channel_rows * $row_h}]
+set edge_y       [expr {$channel_low - $ant_h}]
+set die_h        [expr {$channel_high + $ant_h + $edge_y}]
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_w $die_h] \
+    -core_area [list 0 0 $die_w $die_h]
+
+puts [format "outline: die %.2f x %.2f um, centre column %.2f to %.2f um, channels %.2f to %.2f um" \
+    $die_w $die_h $column_west $column_east $channel_low $channel_high]
+
+# Tracks on the cells' own grid: 0.48 um across, 0.42 um up
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
+set_layers
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# Each copy is mirrored so that its port edge faces the centre column and its
+# SRAM strip lies on the die's outer edge.
+set found [lmap inst [insts_of dme_ant] {$inst getName}]
+if {[lsort $found] ne [lsort [dict keys $partitions]]} {
+    error "partitions in the netlist ($found) differ from the plan"
+}
+dict for {name place} $partitions {
+    lassign $place orient side end
+    set x [expr {$side eq "west" ? $edge_x : $column_east}]
+    set y [expr {$end eq "south" ? $edge_y : $channel_high}]
+    place_macro -macro_name $name -orientation $orient -exact -location [list $x $y]
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    set halo [expr {round($partition_halo * $dbu)}]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# ----------------------------------------------------------------------------
+# Coefficient SRAMs
+# ----------------------------------------------------------------------------
+# Turned by 90 degrees with their pins facing east, against the west side of
+# the column's north end. The escape lets the west partition's ports reach
+# Metal5 before they cross the SRAMs, and the channel between the two holds
+# the first SRAM's pins and output flops.
+set coef_srams [insts_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+set x [expr {$column_west + $coef_escape}]
+foreach sram $coef_srams {
+    set master [$sram getMaster]
+    set width  [um [$master getHeight]]
+    set height [um [$master getWidth]]
+    place_macro -macro_name [$sram getName] -orientation $coef_orient -exact \
+        -location [list $x [expr {$die_h - $macro_edge - $height}]]
+    $sram setPlacementStatus FIRM
+    set x [expr {$x + $width + $coef_channel}]
+}
+set coef_east   [expr {$x - $coef_channel}]
+set coef_bottom [expr {$die_h - $macro_edge - [um [[[lindex $coef_srams 0] getMaster] getWidth]]}]
+
+# ----------------------------------------------------------------------------
+# Output FIFO SRAMs
+# ----------------------------------------------------------------------------
+# Unturned and stacked at the column's south end, pins facing north. The
+# channel between them holds the lower SRAM's pins and output flops.
+set fifo_srams [insts_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+set fifo_w [um [[[lindex $fifo_srams 0] getMaster] getWidth]]
+set fifo_x [expr {$column_west + round(($column_width - $fifo_w) / 2 / $site_w) * $site_w}]
+set y $macro_edge
+foreach sram $fifo_srams {
+    set height [um [[$sram getMaster] getHeight]]
+    place_macro -macro_name [$sram getName] -orientation $fifo_orient -exact \
+        -location [list $fifo_x $y]
+    $sram setPlacementStatus FIRM
+    set y [expr {$y + $height + $fifo_channel}]
+}
+set fifo_top [expr {$y - $fifo_channel}]
+
+# ----------------------------------------------------------------------------
+# Rows and keep-outs
+# ----------------------------------------------------------------------------
+foreach sram [concat $coef_srams $fifo_srams] {
+    set halo [expr {round($sram_halo * $dbu)}]
+    odb::dbBox_create $sram $halo $halo $halo $halo
+}
+
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# The escape between the west partition and the coefficient SRAMs is for
+# wires only, and cut_rows does not see blockages, so its rows are split here.
+proc clear_rows {x0 y0 x1 y1} {
+    set lx [expr {round($x0 * $::dbu)}]
+    set ux [expr {round($x1 * $::dbu)}]
+    set ly [expr {round($y0 * $::dbu)}]
+    set uy [expr {round($y1 * $::dbu)}]
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $ly || [$box yMin] >= $uy || [$box xMax] <= $lx || [$box xMin] >= $ux} {
+            continue
+        }
+        set site   [$row getSite]
+        set step   [$site getWidth]
+        set name   [$row getName]
+        set orient [$row getOrient]
+        set xmin   [$box xMin]
+        set xmax   [$box xMax]
+        set y      [$box yMin]
+        odb::dbRow_destroy $row
+        set west [expr {($lx - $xmin) / $step}]
+        if {$west > 0} {
+            odb::dbRow_create $::block ${name}_w $site $xmin $y $orient HORIZONTAL $west $step
+        }
+        set start [expr {$xmin + (($ux - $xmin + $step - 1) / $step) * $step}]
+        set east  [expr {($xmax - $start) / $step}]
+        if {$east > 0} {
+            odb::dbRow_create $::block ${name}_e $site $start $y $orient HORIZONTAL $east $step
+        }
+    }
+}
+clear_rows $column_west $coef_bottom [expr {$column_west + $coef_escape}] $die_h
+create_blockage -region [list $column_west $coef_bottom [expr {$column_west + $coef_escape}] $die_h]
+
+# The SRAM mouths carry about 200 signal and tie pins each, so cells there
+# are kept sparse to leave the router room.
+set mouth_depth 20.0
+set last_coef [lindex $coef_srams end]
+set box [$last_coef getBBox]
+create_blockage -max_density 50 -region [list [um [$box xMax]] [um [$box yMin]] \
+    [expr {[um [$box xMax]] + $mouth_depth}] [um [$box yMax]]]
+set box [[lindex $fifo_srams end] getBBox]
+create_blockage -max_density 50 -region [list [um [$box xMin]] [um [$box yMax]] \
+    [um [$box xMax]] [expr {[um [$box yMax]] + $mouth_depth}]]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Samples enter at the west channel, the combined output leaves at the east
+# channel, AHB, clocks and resets use the north edge east of the coefficient
+# SRAMs, and the test ports the south edge beside the FIFO SRAMs.
+proc port_names {patterns} {
+    return [lsort -unique [lmap port [get_ports $patterns] {get_full_name $port}]]
+}
+
+set west_ports  [port_names {in*}]
+set east_ports  [port_names {out_*}]
+set north_ports [port_names {ahb_* clk_smp hclk rst_n hresetn}]
+set south_ports [port_names {test_mode scan_en scan_in* scan_out*}]
+
+set north_start [expr {$coef_east + $sram_halo + 10.0}]
+set south_end   [expr {$fifo_x - $sram_halo}]
+set_io_pin_constraint -pin_names $west_ports \
+    -region left:[format %.2f $channel_low]-[format %.2f $channel_high]
+set_io_pin_constraint -pin_names $east_ports \
+    -region right:[format %.2f $channel_low]-[format %.2f $channel_high]
+set_io_pin_constraint -pin_names $north_ports \
+    -region top:[format %.2f $north_start]-[format %.2f $column_east]
+set_io_pin_constraint -pin_names $south_ports \
+    -region bottom:[format %.2f $column_west]-[format %.2f $south_end]
+
+# The clock ports enter straight above the clock generator.
+set centre_x [expr {round(($column_west + $column_east) / 2 / 0.48) * 0.48}]
+set centre_y [expr {($channel_low + $channel_high) / 2}]
+place_pin -pin_name clk_smp -layer Metal4 -pin_size {0.30 1.00} -force_to_die_boundary \
+    -location [list $centre_x $die_h]
+place_pin -pin_name hclk    -layer Metal4 -pin_size {0.30 1.00} -force_to_die_boundary \
+    -location [list [expr {$centre_x + 4.80}] $die_h]
+
+place_pins -hor_layers $pin_layers_x -ver_layers $pin_layers_y \
+    -min_distance 2 -min_distance_in_tracks -corner_avoidance 0
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# The swap comes before the grid, since the kit's cells cannot be replaced
+# once it exists. The top's own chains are stitched after global placement.
+set swapped [scan_swap $scan_enable]
+puts "scan: $swapped flops replaced by scan flops"
+
+report_design_area
+save_stage floorplan

@@ -1,0 +1,85 @@
+# ============================================================================
+# settings.tcl : dme_top flow settings
+# ============================================================================
+
+set design          dme_top
+set build           build/dme_top
+set threads         4
+set macros          {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set flow_sdc        constraints/dme_top_func.sdc
+
+# The stages up to placement time the slow corner alone. Hold is repaired
+# after the tree, at both corners.
+set corners         {slow}
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# ANT_VIEWS points the top at another copy of the placed partition's views.
+set ant_views       build/dme_ant/abstract
+if {[info exists ::env(ANT_VIEWS)]} {
+    set ant_views   $::env(ANT_VIEWS)
+}
+set extra_lefs      [list $ant_views/dme_ant.lef]
+set extra_libs      [dict create slow [list $ant_views/dme_ant_slow.lib] \
+                                 fast [list $ant_views/dme_ant_fast.lib] \
+                                 typ  [list $ant_views/dme_ant_typ.lib]]
+
+# ----------------------------------------------------------------------------
+# Coefficient SRAM views
+# ----------------------------------------------------------------------------
+# The platform's copy of the 1P Liberty gives A_DOUT a max_capacitance of
+# 6.4e-14 pF, which stops repair_design, so the kit's own views are read.
+set coef_sram       RM_IHPSG13_1P_256x64_c2_bm_bist
+set coef_views      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+lappend extra_lefs  $coef_views/lef/$coef_sram.lef
+dict lappend extra_libs slow $coef_views/lib/${coef_sram}_slow_1p08V_125C.lib
+dict lappend extra_libs fast $coef_views/lib/${coef_sram}_fast_1p32V_m55C.lib
+dict lappend extra_libs typ  $coef_views/lib/${coef_sram}_typ_1p20V_25C.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set column_width    810.0
+set channel_rows    13
+set partitions      {u_ant0 {R0 west north}  u_ant1 {MX west south}
+                     u_ant2 {MY east north}  u_ant3 {R180 east south}}
+set partition_halo  2.0
+set coef_escape     20.0
+set coef_channel    40.0
+set coef_orient     R90
+set fifo_channel    40.0
+set fifo_orient     MX
+set macro_edge      0.0
+set sram_halo       5.0
+set port_reach      400.0
+set clkgen_box      60.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_route_layer Metal2
+set max_route_layer Metal5
+set pin_layers_x    {Metal3 Metal5}
+set pin_layers_y    {Metal2 Metal4}
+set supply_layer    TopMetal2
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable     scan_en
+set scan_in_port    scan_in
+set scan_out_port   scan_out
+set top_chains      {8 9}
+set lockup_cell     sg13g2_dllrq_1
+set tie_high_cell   sg13g2_tiehi
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density   0.55
+
+# Before the tree, registers are timed at the planned mean arrival and the
+# partition clock pins earlier by the partition's insertion (2.0 to 2.3 ns).
+set planned_latency 4.5
+set ant_insertion   2.15

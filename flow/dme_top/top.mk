@@ -1,0 +1,93 @@
+# ============================================================================
+# top.mk : dme_top stages with content stamps
+# ============================================================================
+# Included by flow/flow.mk, whose STAGE, OPENROAD and FLOW_THREADS it uses.
+# ANT_VIEWS selects the partition's placed views (LEF and Liberty).
+
+TOP_BUILD   := build/dme_top
+TOP_ORFS    := $(TOP_BUILD)/orfs
+TOP_RESULTS := $(TOP_ORFS)/results/ihp-sg13g2/dme_top/base
+TOP_LOGS    := $(TOP_BUILD)/logs
+TOP_RTL     := $(sort $(wildcard rtl/*.v))
+TOP_COMMON  := flow/dme_top/settings.tcl flow/common/setup.tcl constraints/dme_top_func.sdc
+
+ANT_VIEWS   ?= build/dme_ant/abstract
+export ANT_VIEWS
+TOP_VIEWS   := $(ANT_VIEWS)/dme_ant.lef $(ANT_VIEWS)/dme_ant_slow.lib
+
+TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(abspath flow/dme_top/config.mk) \
+                 WORK_HOME=$(abspath $(TOP_ORFS)) NUM_CORES=$(FLOW_THREADS)
+
+FLAT_BUILD  := build/flat
+FLAT_MODES  := func shift
+FLAT_CORNERS := slow fast
+
+.PHONY: top-synth top-floorplan top-grid top-place top-flat
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# ORFS maps the top alone, with the partition as a black box, so only its
+# netlist is taken: the partition has no LEF at this point.
+top-synth:
+	@$(STAGE) $(TOP_BUILD)/synth.v $(TOP_LOGS)/synth.log \
+	    flow/dme_top/config.mk constraints/dme_top_func.sdc $(TOP_RTL) -- \
+	    sh -c '$(TOP_ORFS_MAKE) clean_synth && \
+	           $(TOP_ORFS_MAKE) $(abspath $(TOP_RESULTS))/1_2_yosys.v && \
+	           mkdir -p $(TOP_BUILD)/reports && \
+	           cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v && \
+	           cp $(TOP_ORFS)/reports/ihp-sg13g2/dme_top/base/synth_stat.txt $(TOP_BUILD)/reports/synth_stat.txt'
+
+# ----------------------------------------------------------------------------
+# Floorplan and grid
+# ----------------------------------------------------------------------------
+top-floorplan: top-synth
+	@$(STAGE) $(TOP_BUILD)/floorplan.odb $(TOP_LOGS)/floorplan.log \
+	    $(TOP_BUILD)/synth.v $(TOP_VIEWS) $(TOP_COMMON) flow/common/scan.tcl \
+	    flow/dme_top/floorplan.tcl -- \
+	    $(OPENROAD) flow/dme_top/floorplan.tcl
+	@$(MAKE) --no-print-directory -f flow/flow.mk top-grid
+
+top-grid:
+	@$(STAGE) $(TOP_BUILD)/grid.odb $(TOP_LOGS)/grid.log \
+	    $(TOP_BUILD)/floorplan.odb $(TOP_COMMON) flow/dme_top/pdn.tcl -- \
+	    $(OPENROAD) flow/dme_top/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+top-place: top-floorplan
+	@$(STAGE) $(TOP_BUILD)/place.odb $(TOP_LOGS)/place.log \
+	    $(TOP_BUILD)/grid.odb $(TOP_COMMON) flow/common/scan.tcl \
+	    flow/dme_top/reports.tcl flow/dme_top/place.tcl -- \
+	    $(OPENROAD) flow/dme_top/place.tcl
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# Each level's placed netlist with parasitics estimated from its placement,
+# until extracted SPEF replaces them. Then every mode at both corners, one
+# session each.
+$(FLAT_BUILD)/dme_top.v: $(TOP_BUILD)/place.odb flow/dme_top/export_level.tcl
+	@mkdir -p $(FLAT_BUILD)
+	LEVEL_DB=$< LEVEL_OUT=$(FLAT_BUILD)/dme_top $(OPENROAD) flow/dme_top/export_level.tcl \
+	    > $(FLAT_BUILD)/export_dme_top.log 2>&1
+
+$(FLAT_BUILD)/dme_ant.v: build/dme_ant/place.odb flow/dme_top/export_level.tcl
+	@mkdir -p $(FLAT_BUILD)
+	LEVEL_DB=$< LEVEL_OUT=$(FLAT_BUILD)/dme_ant $(OPENROAD) flow/dme_top/export_level.tcl \
+	    > $(FLAT_BUILD)/export_dme_ant.log 2>&1
+
+top-flat: $(FLAT_BUILD)/dme_top.v $(FLAT_BUILD)/dme_ant.v
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD) \
+	        TOP_NETLIST=$(FLAT_BUILD)/dme_top.v TOP_SPEF=$(FLAT_BUILD)/dme_top_estimated.spef \
+	        ANT_NETLIST=$(FLAT_BUILD)/dme_ant.v ANT_SPEF=$(FLAT_BUILD)/dme_ant_estimated.spef \
+	        $(OPENROAD) scripts/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$${corner}.log 2>&1 || status=1; \
+	        tail -n 4 $(FLAT_BUILD)/$${mode}_$${corner}.rpt; \
+	    done; \
+	done; \
+	exit $$status
