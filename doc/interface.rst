@@ -91,10 +91,12 @@ register to ``out_data``. With ``out_ready`` high, 6 samples are in it at every
 edge. Each cycle in which ``out_valid`` is 1 and ``out_ready`` is 0 adds one
 sample, and because the combiner delivers one sample per slot without pause,
 the level never falls again until the next ``rst_n``. A sample that reaches
-the write register while the FIFO holds 1,024 is discarded, even when a
-transfer takes place in the same cycle. It is counted in LOSS and sets
-FLAGS.OVERFLOW. Once such pauses since ``rst_n`` add up to N cycles, with N at
-least 1,018, LOSS reads N - 1,017 after the last of them has ended.
+the write register while the FIFO holds 1,024 is discarded, and a sample
+transferred in the same or the previous cycle still counts as held, because
+``out_ready`` reaches the count through one register. It is counted in LOSS
+and sets FLAGS.OVERFLOW. Once such pauses since ``rst_n`` add up to N cycles,
+with N at least 1,018, LOSS reads N - 1,017, or one more where a transfer
+came in the cycle before a discard (run ``fifo``: 1,351 cycles, LOSS 335).
 
 2.4 Latencies
 -------------

@@ -29,9 +29,12 @@ module dme_ofifo (
     // Occupancy and admission
     // ------------------------------------------------------------------------
 
-    // count covers every stored sample, from the SRAMs through out_data.
+    // count covers every stored sample, from the SRAMs through out_data, and
+    // takes a transfer off one cycle late: out_ready arrives late from the
+    // east edge and must not reach the count through its adder.
     // A sample that arrives while it reads 1,024 is discarded.
     reg  [10:0] count;
+    reg         take_q;
     wire        accept;
     wire        discard;
     wire        take;
@@ -42,11 +45,15 @@ module dme_ofifo (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count <= 11'd0;
-        end else if (accept && !take) begin
-            count <= count + 11'd1;
-        end else if (take && !accept) begin
-            count <= count - 11'd1;
+            take_q <= 1'b0;
+            count  <= 11'd0;
+        end else begin
+            take_q <= take;
+            if (accept && !take_q) begin
+                count <= count + 11'd1;
+            end else if (take_q && !accept) begin
+                count <= count - 11'd1;
+            end
         end
     end
 
