@@ -122,9 +122,9 @@ foreach sram $srams {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# All ports are on the east edge beside the logic. The clock pins sit together
+# All ports are on the south end of the east edge. The clock pins sit together
 # at the middle of that stretch, so every copy is clocked from one point.
-set pin_top [expr {$strip_bottom - $sram_halo - $mouth_depth}]
+set pin_top [expr {$core_margin_y + $port_span}]
 set middle  [expr {round(($core_margin_y + $pin_top) / 2 / 0.42) * 0.42}]
 set offset  [expr {-(([llength $clock_ports] - 1) / 2.0) * $clock_pitch}]
 foreach port $clock_ports {

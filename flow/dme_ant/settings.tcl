@@ -23,6 +23,10 @@ set sram_halo       10.0
 set mouth_depth     20.0
 set mouth_density   50
 set port_edge       east
+# Ports keep to the south end of the east edge. In the top the copies are
+# mirrored so that all four port groups meet near the die's middle, clear of
+# the coefficient SRAMs north and the output FIFO SRAMs south.
+set port_span       190.0
 set clock_ports     {clk_smp clk_s2 clk_s4}
 set clock_pitch     4.20
 
@@ -32,6 +36,7 @@ set clock_pitch     4.20
 set min_route_layer Metal2
 set max_route_layer Metal5
 set pin_layer       Metal3
+set pin_layers      {Metal3 Metal5}
 set supply_layer    TopMetal1
 
 # ----------------------------------------------------------------------------
