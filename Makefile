@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 4
 
-.PHONY: all test model-test cases lock-bench early ci-flow
+.PHONY: all test model-test cases order3 lock-bench early ci-flow
 
 all: test
 
@@ -18,6 +18,10 @@ model-test:
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# The cubic interpolator, which the build does not use, against its own cases
+order3:
+	scripts/order3_runs.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off groups that need only the sources
