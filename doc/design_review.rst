@@ -67,8 +67,8 @@ test or run that covers it. Section 2 says which of those exist and pass.
        refilled ahead of use, newest samples in flops ahead of the SRAMs,
        usable range 0 to 2,047 stated, slew of one sample per slot.
      - Bench runs ``delay_ends`` and ``workload`` (FIGURE
-       combined_per_kcycle); the workload at INTERP_ORDER 2 by the project's
-       own build
+       combined_per_kcycle) at INTERP_ORDER 2; the same two at
+       INTERP_ORDER 3 by ``make order3``
    * - DR-6
      - The reset synchronizers were in the scan chains, and a 0 shifted into
        the clk_smp synchronizer cleared the chain being shifted.
@@ -198,3 +198,61 @@ test or run that covers it. Section 2 says which of those exist and pass.
      - Serious
      - The integer delay slews by one sample per slot, with a step flag.
      - Bench runs ``delay_ends`` and ``workload``
+
+2. Status of the covers
+=======================
+
+The state of each cover at the latest runs is listed below. A cover that has
+not run is marked so; none of those counts as passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - ID
+     - Cover
+     - State
+   * - DR-1
+     - Insertion and skew script, flat layout
+     - Not written: no level has a clock tree in this revision.
+   * - DR-2
+     - Top placement; CI port-distance check
+     - The top places without legalization failure. The CI check runs on the
+       partition; the top's port-register distances are not checked yet.
+   * - DR-3
+     - Top global route, centre column
+     - Fails at the first top placement (overflow 2,748). The partition ports
+       were moved to the south end of the east edge to clear the SRAMs; the
+       top is being placed again.
+   * - DR-4, R2-3
+     - ``rst_smp``, ``rst_ahb``, ``rst_both``
+     - Pass.
+   * - DR-5, D-2, D-5
+     - ``delay_ends``, ``workload``, ``make order3``
+     - Pass at both orders, FIGURE combined_per_kcycle 1000.
+   * - DR-6
+     - Scan shift simulation of every chain
+     - Not written yet.
+   * - DR-7
+     - ``rst_smp``, ``epoch_phase``
+     - Pass.
+   * - DR-8
+     - RTL assertion; flat clk_s2 to clk_s4 periods
+     - The assertion holds in every run. The flat timing script times every
+       clk_s2 to clk_s4 path from a flop over 17.39 ns on the placed netlists.
+   * - R2-1, D-1, D-4
+     - ``workload``, ``segments``, ``epoch_phase``
+     - Pass.
+   * - R2-2
+     - Partition SDC allowance; flat timing
+     - The allowance is in the partition SDC; flat hold is not judged before
+       the clock trees exist.
+   * - R2-4
+     - ``valid_gaps``
+     - Pass.
+   * - R2-5
+     - ``fifo``
+     - Pass.
+   * - D-3
+     - ``loop``; generator assertion
+     - Pass.
