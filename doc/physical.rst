@@ -326,11 +326,27 @@ buffers go on the paths between clocks.
 ==================
 
 Signals are routed on Metal2 to Metal5, and Metal1 is used only inside the
-cells and for pin access. The global router runs with the capacity
-adjustments of the placement estimate (0.65 on Metal2, 0.50 on Metal3 and
-0.15 on Metal4 and Metal5), which keep Metal2 and Metal3 free for pin access.
+cells and for pin access. The global router's capacity adjustments are listed
+below. The placement estimate uses the first set, which keeps Metal2 and
+Metal3 free for pin access and speeds up detailed routing. With the ports in
+the south 190 um of the east edge, that set overflowed at the port corner
+after the tree and its hold buffers (397 overflows), so the router uses the
+second.
+
+==========  ====================  ====================
+Layer       Placement estimate    Routing
+==========  ====================  ====================
+Metal2      0.65                  0.30
+Metal3      0.50                  0.15
+Metal4      0.15                  0.15
+Metal5      0.15                  0.00
+==========  ====================  ====================
+
 Setup and hold are repaired once more on the global-route parasitics,
-incrementally, so that the guides of unchanged nets stay as they are.
+incrementally, so that the guides of unchanged nets stay as they are. The
+margins (0.15 ns setup, 0.1 ns hold) cover the difference between that
+estimate and the extracted layout, which was 0.13 ns for setup and 0.08 ns
+for hold on the first routed database.
 
 Antenna diodes (sg13g2_antennanp) are put in after global routing with a
 ratio margin of 20%. Filler cells (sg13g2_fill_1 to sg13g2_fill_8) fill every
@@ -342,8 +358,8 @@ times.
 
 The GDS is streamed by KLayout from the final DEF, with the kit's GDS of the
 standard cells and of RM_IHPSG13_2P_512x32_c2_bm_bist from the kit's SRAM
-library. The DEF is written before extraction, which drops the router's
-patches.
+library. The database and the DEF are written before extraction, which
+drops the router's patches.
 
 9. Hand-off views
 =================
@@ -408,3 +424,34 @@ clk_s4      clk_s4      23.231       0.000      0
 Hold is not repaired before the clock tree. With ideal clocks the estimate is
 -0.38 ns worst over 566 endpoints at the fast corner, most of them on the
 paths between clocks, which carry the 0.45 ns allowance.
+
+The routed partition was built from the pin plan that had every port on the
+east edge below the SRAM strip. Its figures at the slow corner, after
+extraction, are listed below. Insertion is the nominal arrival at every
+register and SRAM clock pin, midway between the early and late arrival.
+
+==========  ==========  ==========  ==========  ==========
+Clock       Min (ns)    Mean (ns)   Max (ns)    Spread (ns)
+==========  ==========  ==========  ==========  ==========
+clk_smp     2.052       2.223       2.302       0.251
+clk_s2      1.993       2.123       2.163       0.170
+clk_s4      2.036       2.189       2.229       0.193
+==========  ==========  ==========  ==========  ==========
+
+The two SRAM branches span 2.082 to 2.120 ns and 2.052 to 2.157 ns. The
+other figures of the routed partition are listed below.
+
+==========================================  ===============
+Figure                                      Value
+==========================================  ===============
+Global route overflow                       0
+Detailed route violations                   0
+Antenna violations                          0
+Wire length                                 1,110,615 um
+Vias                                        192,380
+Hold violations in the flow, both corners   0
+==========================================  ===============
+
+The routed partition with the ports in the south 190 um of the east edge did
+not reach a clean detailed route. Its results and the sign-off of the routed
+partition are kept in the run records.

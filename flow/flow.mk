@@ -22,6 +22,7 @@ ANT_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  WORK_HOME=$(abspath $(ANT_ORFS)) NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: ant-synth ant-floorplan ant-place ant-abstract ant-check
+.PHONY: ant-cts ant-route ant-final ant-views
 
 ant-synth:
 	@$(STAGE) $(ANT_BUILD)/synth/1_synth.v $(ANT_LOGS)/synth.log \
@@ -55,6 +56,36 @@ ant-abstract: ant-place
 	    FLOW_CORNER=$$corner $(STAGE) $(ANT_BUILD)/abstract/dme_ant_$$corner.lib \
 	        $(ANT_LOGS)/abstract_$$corner.log \
 	        $(ANT_BUILD)/place.odb $(ANT_COMMON) flow/dme_ant/abstract.tcl -- \
+	        $(OPENROAD) flow/dme_ant/abstract.tcl || exit 1; \
+	done
+
+ant-cts: ant-place
+	@$(STAGE) $(ANT_BUILD)/cts.odb $(ANT_LOGS)/cts.log \
+	    $(ANT_BUILD)/place.odb $(ANT_COMMON) flow/common/reports.tcl \
+	    flow/dme_ant/clocks.tcl flow/dme_ant/cts.tcl -- \
+	    $(OPENROAD) flow/dme_ant/cts.tcl
+
+ant-route: ant-cts
+	@$(STAGE) $(ANT_BUILD)/route.odb $(ANT_LOGS)/route.log \
+	    $(ANT_BUILD)/cts.odb $(ANT_COMMON) flow/common/reports.tcl \
+	    flow/dme_ant/clocks.tcl flow/dme_ant/route.tcl -- \
+	    $(OPENROAD) flow/dme_ant/route.tcl
+
+ant-final: ant-route
+	@$(STAGE) $(ANT_BUILD)/final/6_final.odb $(ANT_LOGS)/final.log \
+	    $(ANT_BUILD)/route.odb $(ANT_COMMON) flow/common/reports.tcl \
+	    flow/dme_ant/clocks.tcl flow/dme_ant/final.tcl -- \
+	    $(OPENROAD) flow/dme_ant/final.tcl
+	@$(STAGE) $(ANT_BUILD)/final/6_final.gds $(ANT_LOGS)/gds.log \
+	    $(ANT_BUILD)/final/6_final.odb flow/dme_ant/gds.sh -- \
+	    flow/dme_ant/gds.sh $(ANT_BUILD)/final
+
+# Views of the routed partition, one session a corner as for ant-abstract
+ant-views: ant-final
+	@for corner in slow typ fast; do \
+	    FLOW_CORNER=$$corner FLOW_SOURCE=final/6_final $(STAGE) \
+	        $(ANT_BUILD)/abstract/dme_ant_$$corner.lib $(ANT_LOGS)/views_$$corner.log \
+	        $(ANT_BUILD)/final/6_final.odb $(ANT_COMMON) flow/dme_ant/abstract.tcl -- \
 	        $(OPENROAD) flow/dme_ant/abstract.tcl || exit 1; \
 	done
 

@@ -46,3 +46,69 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - not run
      - 406,397
      - ant_placement.rst
+   * - A3
+     - 9e09a08, working tree
+     - dme_ant
+     - clock tree
+     - 0.162
+     - 0.000
+     - 0.051
+     - -
+     - -
+     - 442,380
+     - ant_clock_tree.rst
+   * - A4
+     - 9e09a08, working tree
+     - dme_ant
+     - GDS, sign-off
+     - 0.298
+     - 0.000
+     - 0.036
+     - 0
+     - 0
+     - 444,956
+     - ant_route.rst
+   * - A5
+     - 9e09a08, working tree
+     - dme_ant
+     - detailed route, stopped
+     - -0.005
+     - -
+     - -
+     - 0
+     - 55
+     - -
+     - ant_route.rst
+   * - T1
+     - 9e09a08
+     - dme_top
+     - placement (stand-in partition views)
+     - -0.675
+     - -10.262
+     - -
+     - 2,874
+     - not run
+     - 416,873
+     - top_placement.rst
+   * - T2
+     - 0cee2ca
+     - dme_top
+     - placement (placed partition views)
+     - -0.228
+     - -0.567
+     - -
+     - 30
+     - not run
+     - 419,796
+     - top_placement.rst
+   * - T3
+     - 0cee2ca
+     - dme_top
+     - placement (routed partition views, earlier ports)
+     - -0.578
+     - -2.176
+     - -
+     - not run
+     - not run
+     - 420,077
+     - top_placement.rst

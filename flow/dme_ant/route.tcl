@@ -1,0 +1,74 @@
+# ============================================================================
+# route.tcl : dme_ant global route, antennas, fill and detailed route
+# ============================================================================
+source flow/dme_ant/settings.tcl
+source flow/common/setup.tcl
+source flow/common/reports.tcl
+
+load_stage cts
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_layers 1
+file mkdir $build/reports/route
+
+# The ports fill the south 190 um of the east edge on Metal3 and Metal5, and
+# the stock adjustments overflowed there (397 at global route). These left
+# none, at the cost of a slower detailed route.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.0
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build/reports/route/congestion.rpt
+estimate_parasitics -global_routing
+report_stage groute
+
+# Repair only what the routed estimate still misses, and keep the guides.
+# Extraction read setup 0.13 ns and hold 0.08 ns worse than this estimate,
+# hence the margins.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.15 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fill only: the decap cells break M1.b next to some cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $build/reports/route/drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# A diode needs a free site, so the fill is taken out around a repair.
+set antenna_rounds 0
+while {[check_antennas -report_file $build/reports/route/antennas.txt] && $antenna_rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $build/reports/route/drc.rpt -verbose 1
+    incr antenna_rounds
+}
+
+save_stage route
