@@ -6,6 +6,10 @@ include = "signoff/dme_ant.limits.toml"
 design  = "designs/dme_ant.json"
 patience = 4
 
+# The three clock pins carry clk_smp and its two divided clocks from the top's
+# generator, with aligned rising edges.
+related_clocks = [["clk_smp", "clk_s2", "clk_s4"]]
+
 [files]
 synth = "build/dme_ant/synth/1_synth.v"
 odb   = "build/dme_ant/final/6_final.odb"
@@ -66,3 +70,17 @@ input_pct  = [-0.625, 30.0]
 output_pct = [-0.75, 30.0]
 driver     = "sg13g2_buf_2"
 load_ff    = 10
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what   = "unread_input"
+names  = ["corr_phase[24]", "corr_phase[25]", "corr_phase[26]", "corr_phase[27]",
+          "corr_phase[28]", "corr_phase[29]", "corr_phase[30]", "corr_phase[31]"]
+reason = "pcorr enters the 48-bit phase offset shifted left by 24, so its top 8 bits fall outside it"
