@@ -19,23 +19,28 @@ use the north edge.
 1.1 Outline
 -----------
 
-The outline follows from the partition's size, which the floorplan script
-reads from the partition's LEF. Each edge is snapped to the placement grid
-(0.48 um sites, 3.78 um rows). The sizes are derived as below.
+The outline follows from the partition's size and port positions, which the
+floorplan script reads from the partition's LEF. Each edge is snapped to the
+placement grid (0.48 um sites, 3.78 um rows). The sizes are derived as below.
 
-====================  ======================================  ==============
-Quantity              Rule                                    Value (um)
-====================  ======================================  ==============
-Partition             placed partition's LEF                  1,420.80 x 997.92
-Centre column         810 um on the site grid                 810.24
-West and east channel 13 rows                                 49.14
-Die width             2 x partition + column                  3,651.84
-Die height            2 x partition + channel                 2,044.98
-====================  ======================================  ==============
+======================  ========================================  =================
+Quantity                Rule                                      Value (um)
+======================  ========================================  =================
+Partition               partition's LEF                           1,420.80 x 960.12
+Partition ports         highest signal pin above its south edge   197.50
+Centre column           810 um on the site grid                   810.24
+West and east channel   13 rows                                   49.14
+North strip             ports, 60 um clearance and a turned SRAM  83.16
+                        (784.48 um) above the north partition,
+                        in whole rows
+Die width               2 x partition + column                    3,651.84
+Die height              2 x partition + channel + north strip     2,052.54
+======================  ========================================  =================
 
-The core is the whole die. The plan's partition of 1,420 x 900 um gives a die
-of 3,651.84 x 1,855.98 um with the same rules. At 997.92 um the partition is
-taller than planned, and the die keeps a ratio of 1.79.
+The core is the whole die, and the die keeps a ratio of 1.78. The north
+partitions' ports meet the column just above the channel, and a turned
+coefficient SRAM is 784.48 um tall, so without the north strip the SRAMs
+would stand beside those ports.
 
 1.2 Regions
 -----------
@@ -54,21 +59,33 @@ West channel        between ``u_ant0`` and       \-            sample input pins
                     ``u_ant1``
 East channel        between ``u_ant2`` and       \-            combined output pins, output registers
                     ``u_ant3``                                 and skid buffer
-``u_coef_ram0/1``   column's north end, west     R90           coefficient SRAMs, pins facing east
+``u_coef_ram0``     column's north end, west     R90           coefficient SRAM, pins facing east
+                    side
+``u_coef_ram1``     column's north end, east     R270          coefficient SRAM, pins facing west
                     side
 ``u_ofifo_ram0/1``  column's south end, centred  MX            output FIFO SRAMs, pins facing north
-Clock generator     die centre                   \-            ``u_clkgen`` in a 60 um box
-AHB port            north end, east of the       \-            AHB port registers
+Clock generator     die centre                   \-            ``u_clkgen``, ``u_rstgen`` in a 60 um box
+AHB port            north end, between the       \-            AHB port registers
                     coefficient SRAMs
+North strip         above ``u_ant0`` and         \-            wires only
+                    ``u_ant2``
 ==================  ===========================  ============  =============================================
 
-The coefficient SRAMs stand 20 um east of ``u_ant0``. This escape carries no
-rows, so that the partition's ports can leave its edge and climb to Metal5,
-on which they cross the SRAMs. The two coefficient SRAMs, and the two FIFO
-SRAMs, are 40 um apart, because the first SRAM of each pair faces its pins to
-the back of the second. Its output flops stand in that channel. A band of
-20 um at 50% density lies in front of the pins of the other SRAM of each
-pair. Every SRAM has a halo of 5 um and every partition one of 2 um.
+The coefficient SRAMs stand 5.28 um from the partitions, 61.30 um above
+the north partitions' ports and 562.12 um apart. Each faces the column's
+middle. Their supply via stacks close Metal5 at both ends of a turned SRAM
+over its full height, and Metal1 to Metal4 are blocked by the SRAM itself,
+so no signal can cross one. Behind each lies a partition edge without
+ports. The FIFO SRAMs are 40 um apart, because the lower one faces its pins
+to the back of the upper one, and its output flops stand in that channel. A
+band of 20 um at 50% density lies in front of the pins of each coefficient
+SRAM and of the upper FIFO SRAM. Every SRAM has a halo of 5 um and every
+partition one of 2 um.
+
+The channels keep rows only within 400 um of the die edge, for the port
+registers. Logic placed further in took tracks that the channel needs for
+the wires between the column and the port registers, and routes then
+detoured over the partitions, which have none.
 
 1.3 Ports and port registers
 ----------------------------
@@ -81,7 +98,7 @@ Ports                                          Edge     Span
 =============================================  =======  ======================================
 ``in*`` (69)                                   west     west channel
 ``out_*`` (34)                                 east     east channel
-``ahb_*``, ``rst_n``, ``hresetn`` (95)         north    east of the coefficient SRAMs
+``ahb_*``, ``rst_n``, ``hresetn`` (95)         north    between the coefficient SRAMs
 ``clk_smp``, ``hclk``                          north    above the clock generator, 4.8 um apart
 ``test_mode``, ``scan_en``, ``scan_in``,       south    between ``u_ant1`` and the FIFO SRAMs
 ``scan_out`` (22)
@@ -90,9 +107,15 @@ Ports                                          Edge     Span
 The registers behind each port are kept in a box that ends 400 um from the
 die edge: the first 400 um of the west channel for the sample inputs, the
 last 400 um of the east channel for the combined output, and a 400 um deep
-box at the north end of the column, east of the coefficient SRAMs, for the
-AHB port. The cells are found by tracing the netlist from each port, so that
-the boxes follow the RTL's register names.
+box at the north end of the column, between the coefficient SRAMs, for the
+AHB port. The output box takes the whole cone of ``out_ready`` down to the
+66 output and skid registers that it enables. The top's registers on each
+partition's own ports (``rot_data``, ``dump_data``, ``ref_data``,
+``smp_data`` and the flags) stand in a box 200 um deep in front of that
+partition's port stretch. Registers that drive all four partitions
+(configuration, coefficients and corrections) are left to the placer, which
+keeps them between the groups. The cells are found by tracing the netlist
+from each port, so that the boxes follow the RTL's register names.
 
 2. Power grid
 =============
@@ -103,15 +126,15 @@ the boxes follow the RTL's register names.
 The grid uses the layers below. The partitions bring their own grid up to
 TopMetal1 straps, which are their supply pins.
 
-==============  ===========  =========  ==========  ==============================
-Layer           Direction    Width (um) Pitch (um)  Reach
-==============  ===========  =========  ==========  ==============================
-Metal1          rails        0.44       3.78        the top's rows
-TopMetal1       vertical     4.0        60          centre column and channels
-TopMetal2       horizontal   10.0       50          whole die, the block's pins
-Metal5          horizontal   2.0        20          over the FIFO SRAMs
-TopMetal1       vertical     4.0        106         both ends of each coefficient SRAM
-==============  ===========  =========  ==========  ==============================
+==============  ===========  ==========  ==========  ==================================
+Layer           Direction    Width (um)  Pitch (um)  Reach
+==============  ===========  ==========  ==========  ==================================
+Metal1          rails        0.44        3.78        the top's rows
+TopMetal1       vertical     4.0         60          centre column and channels
+TopMetal2       horizontal   10.0        50          whole die, the block's pins
+Metal5          horizontal   2.0         20          over the FIFO SRAMs
+TopMetal1       vertical     4.0         106         both ends of each coefficient SRAM
+==============  ===========  ==========  ==========  ==================================
 
 The TopMetal2 straps run the full width of the die and reach both edges,
 where the chip's grid feeds them. Over the partitions they join the
@@ -119,9 +142,9 @@ partitions' TopMetal1 straps by TopVia2 arrays alone, and the top draws no
 other shape there. The FIFO SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4
 columns that run north to south, and Metal5 straps cross them. The turned
 coefficient SRAMs have those columns running west to east, and a pair of
-TopMetal1 straps at each end joins them through stacked vias. Straps across
-the whole SRAM would take the Metal5 tracks that the west partition's ports
-need.
+TopMetal1 straps at each end joins them through stacked vias. The floorplan
+lets no signal cross these SRAMs, because those stacks close Metal5 along
+both ends.
 
 2.2 TopMetal2 spacing
 ---------------------
@@ -182,7 +205,7 @@ derate cells and nets by 5%, early and late.
 --------------
 
 The ``clk_smp`` and ``hclk`` pins enter the north edge straight above the
-clock generator at the die centre, about 1,000 um away, within the 0.45 ns
+clock generator at the die centre, about 1,070 um away, within the 0.45 ns
 budgeted for that segment. Until the tree is built the clocks are ideal, and
 the placement stage times every top register at the planned mean arrival of
 4.5 ns and every partition clock pin at 4.5 ns less the partition's own
@@ -195,17 +218,17 @@ will put them.
 Port delays count from the mean clock arrival of the port registers
 (``at_mean_arrival``). The budgets are listed below.
 
-=========================  =========  ======================  =================
-Ports                      Clock      Input (min / max, ns)   Output (min / max, ns)
-=========================  =========  ======================  =================
-``in*``                    clk_smp    0.0 / 3.5               \-
-``out_data``, ``out_valid``  clk_smp  \-                      0.0 / 4.3
-``out_ready``              clk_smp    0.0 / 4.3               \-
-``ahb_*``                  hclk       0.0 / 4.5               0.0 / 5.0
-``scan_in``, ``scan_en``   clk_smp    0.0 / 2.6 (func)        \-
-``scan_out``               clk_smp    \-                      0.0 / 2.6 (func)
-every port (shift)         clk_smp    0.0 / 12.0              0.0 / 12.0
-=========================  =========  ======================  =================
+=============================  =========  ======================  ======================
+Ports                          Clock      Input (min / max, ns)   Output (min / max, ns)
+=============================  =========  ======================  ======================
+``in*``                        clk_smp    0.0 / 3.5               \-
+``out_data``, ``out_valid``    clk_smp    \-                      0.0 / 4.3
+``out_ready``                  clk_smp    0.0 / 4.3               \-
+``ahb_*``                      hclk       0.0 / 4.5               0.0 / 5.0
+``scan_in``, ``scan_en``       clk_smp    0.0 / 2.6 (func)        \-
+``scan_out``                   clk_smp    \-                      0.0 / 2.6 (func)
+every port (shift)             clk_smp    0.0 / 12.0              0.0 / 12.0
+=============================  =========  ======================  ======================
 
 The neighbours balance their trees to the 5.1 ns insertion limit, while this
 block's registers sit near 4.5 ns. The sample and ready inputs are therefore
@@ -237,9 +260,10 @@ bypass inputs of the root muxes carry their reasons in the SDC as well.
 
 Synthesis is ORFS's, with the partition as a black box. The stages after it
 are the top's own scripts in ``flow/dme_top/``: ``floorplan.tcl`` (outline,
-macros, pins, fences, scan flop swap), ``pdn.tcl`` and ``place.tcl`` (port
-buffers, global placement, stitching of chains 8 and 9, repair, legalization
-and reports). ``make top-place`` runs them, each only when the content of its
+macros, pins, row cuts, scan flop swap), ``pdn.tcl`` and ``place.tcl`` (port
+and reset buffers, global placement, the port register groups, an
+incremental global placement around them, stitching of chains 8 and 9,
+repair, legalization and reports). ``make top-place`` runs them, each only when the content of its
 inputs has changed. ``ANT_VIEWS`` names the partition's placed views. The
 stages through placement time the slow corner alone. Placement holds
 ``scan_en`` at 0, because the chain paths belong to the shift mode and their
@@ -257,23 +281,25 @@ three clocks and on a negative crossing slack.
 5. Results
 ==========
 
-The figures below come from the first placement of the top with the RTL of
-this session. They are estimates: the partition's views were an abstract
-written from its placed database without a tree and a Liberty model whose
-arcs assume 2.15 ns of insertion, not the partition's own timing views. The
-top's clocks were ideal at the planned arrivals, and the wires were
-estimated from placement.
+The figures below are those of the best placement so far (run T2 in
+``runs/top_placement.rst``). They are estimates. The partition was read
+through views written by ``flow/dme_ant/abstract.tcl`` from its placed
+database, with the ports of the current partition and a trial clock tree
+(mean insertion 1.55 ns at the slow corner). The top's clocks were ideal at
+the planned arrivals, and the wires were estimated from placement. The
+routed partition views that exist were written from a database with the
+earlier ports, and placement on them is recorded there as run T3.
 
 The placement results are listed below.
 
 =====================================  =======================
 Figure                                 Value
 =====================================  =======================
-Top cells after placement              27,434
-Standard-cell area                     409,984 um2
-Utilization of the top's rows          33.3%
-Global-route overflow, centre column   2,668
-Global-route overflow, channels        0 west, 51 east
+Top cells after placement              28,494
+Standard-cell area                     419,796 um2
+Utilization of the top's rows          36.0%
+Global-route overflow, centre column   14
+Global-route overflow, channels        0 west, 16 east
 Unconstrained endpoints                0
 =====================================  =======================
 
@@ -282,30 +308,33 @@ The slow-corner setup slack of each clock pair with paths is listed below.
 ======================  ========  =========  ==========  =======================
 Launch                  Capture   WNS (ns)   TNS (ns)    Share of the period
 ======================  ========  =========  ==========  =======================
-clk_smp                 clk_smp   -0.292     -0.568      3.4%
-clk_smp                 clk_s4    3.406      0.000       met
-clk_s2                  clk_s4    15.205     0.000       met
-clk_s4                  clk_smp   3.966      0.000       met
-clk_s4                  clk_s4    21.975     0.000       met
-clk_s4                  hclk      6.608      0.000       met (10 ns bound)
-hclk                    clk_s4    2.159      0.000       met (10 ns bound)
-hclk                    hclk      2.940      0.000       met
-clk_smp_neighbour       clk_smp   -0.892     -3.860      10.3%
+clk_smp                 clk_smp   0.029      0.000       met
+clk_smp                 clk_s2    0.301      0.000       met
+clk_smp                 clk_s4    -0.228     -0.567      0.7%
+clk_s2                  clk_s4    16.805     0.000       met
+clk_s4                  clk_smp   3.880      0.000       met
+clk_s4                  clk_s4    22.794     0.000       met
+clk_s4                  hclk      7.002      0.000       met (10 ns bound)
+hclk                    clk_s4    2.428      0.000       met (10 ns bound)
+hclk                    hclk      1.694      0.000       met
+clk_smp_neighbour       clk_smp   0.619      0.000       met
 ======================  ========  =========  ==========  =======================
 
-The worst clk_smp path runs from ``u_combiner/weight2`` through the weight
-multiply into ``u_combiner/product_i2`` in one cycle. The worst input path
-runs from ``out_ready``, launched at the neighbour's 5.1 ns, through the
-occupancy count of ``u_ofifo`` into ``u_ofifo/count[10]``, with no register
-at the port.
+The only miss is the release of the sample reset from
+``u_rstgen/u_sync_smp/stage2`` into a partition's ``rst_n``, launched by
+clk_smp and captured by the partition's clk_s4 flops. It is read against
+the partition view's setup arc of 3.4 ns, which comes from the placed
+partition's reset tree. The worst input path, from ``out_ready`` at the
+neighbour's 5.1 ns into the output registers, keeps 0.62 ns.
 
 Flat timing of the placed netlists of both levels found every crossing among
 clk_smp, clk_s2 and clk_s4 timed, no unconstrained endpoint and no exception
-among those clocks, in both modes at both corners. Every clk_s2 to clk_s4
-path from a flop is timed over 17.39 ns. The functional mode failed at the
-slow corner on the release of the sample reset, which reaches the
-partitions' clk_s4 flops 0.81 ns late and their clk_s2 flops 0.03 ns late.
-The fast corner and the shift mode passed.
+among those clocks, in both modes at both corners. The sample reset release
+meets recovery at the partitions' clk_s4 flops with 1.60 ns and at their
+clk_s2 flops with 2.10 ns. The functional mode fails at the slow corner on
+one path inside the partition (``u_slot/start`` to ``u_model/f2``, -0.047
+ns). The fast corner and the shift mode pass.
 
-Not run yet: the clock tree, routing, extraction, the partition's own views,
-hold repair, and the static IR drop of the routed grid.
+Not run yet: placement on routed views of the current partition, the clock
+tree, routing, extraction, hold repair, and the static IR drop of the routed
+grid.

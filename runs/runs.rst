@@ -47,7 +47,7 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 406,397
      - ant_placement.rst
    * - A3
-     - 9e09a08, working tree
+     - 9e09a08 (flow as committed in 7805386)
      - dme_ant
      - clock tree
      - 0.162
@@ -58,7 +58,7 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 442,380
      - ant_clock_tree.rst
    * - A4
-     - 9e09a08, working tree
+     - 9e09a08 (flow as committed in 7805386)
      - dme_ant
      - GDS, sign-off
      - 0.298
@@ -69,7 +69,7 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 444,956
      - ant_route.rst
    * - A5
-     - 9e09a08, working tree
+     - 9e09a08 (flow as committed in 7805386)
      - dme_ant
      - detailed route, stopped
      - -0.005

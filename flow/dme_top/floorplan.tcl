@@ -64,7 +64,22 @@ set die_w        [expr {$column_east + $ant_w + $edge_x}]
 set channel_low  [expr {ceil($ant_h / $row_h - 1e-6) * $row_h}]
 set channel_high [expr {$channel_low + $channel_rows * $row_h}]
 set edge_y       [expr {$channel_low - $ant_h}]
-set die_h        [expr {$channel_high + $ant_h + $edge_y}]
+
+# The partition's signal ports keep to the south end of its east edge (R0),
+# so the north partitions' ports meet the column just above the channel. The
+# turned coefficient SRAMs must clear them, which takes a strip above the
+# north partitions.
+set port_top 0.0
+foreach mterm [$ant getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        set port_top [expr {max($port_top, [um [[$mterm getBBox] yMax]])}]
+    }
+}
+set coef_master  [$db findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
+set coef_height  [um [$coef_master getWidth]]
+set coef_floor   [expr {$channel_high + $port_top + $coef_clearance}]
+set north_strip  [expr {max(0.0, ceil(($coef_floor + $coef_height + $macro_edge - $channel_high - $ant_h) / $row_h - 1e-6) * $row_h)}]
+set die_h        [expr {$channel_high + $ant_h + $north_strip + $edge_y}]
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_w $die_h] \
@@ -72,6 +87,7 @@ initialize_floorplan -site CoreSite \
 
 puts [format "outline: die %.2f x %.2f um, centre column %.2f to %.2f um, channels %.2f to %.2f um" \
     $die_w $die_h $column_west $column_east $channel_low $channel_high]
+puts [format "north ports end %.2f um above the channel, north strip %.2f um" $port_top $north_strip]
 
 # Tracks on the cells' own grid: 0.48 um across, 0.42 um up
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -104,23 +120,24 @@ dict for {name place} $partitions {
 # ----------------------------------------------------------------------------
 # Coefficient SRAMs
 # ----------------------------------------------------------------------------
-# Turned by 90 degrees with their pins facing east, against the west side of
-# the column's north end. The escape lets the west partition's ports reach
-# Metal5 before they cross the SRAMs, and the channel between the two holds
-# the first SRAM's pins and output flops.
+# Turned by 90 degrees, one against each side of the column's north end and
+# clear of the north partitions' ports, both facing the column's middle. The
+# supply via stacks at each SRAM's ends close Metal5 over its full height, so
+# no signal may have to cross an SRAM: behind each lies a partition with no
+# ports there.
 set coef_srams [insts_of RM_IHPSG13_1P_256x64_c2_bm_bist]
-set x [expr {$column_west + $coef_escape}]
-foreach sram $coef_srams {
-    set master [$sram getMaster]
-    set width  [um [$master getHeight]]
-    set height [um [$master getWidth]]
-    place_macro -macro_name [$sram getName] -orientation $coef_orient -exact \
-        -location [list $x [expr {$die_h - $macro_edge - $height}]]
+set coef_width [um [$coef_master getHeight]]
+set coef_gap   [expr {ceil($sram_halo / $site_w) * $site_w}]
+set coef_west  [expr {$column_west + $coef_gap + $coef_width}]
+set coef_east  [expr {$column_east - $coef_gap - $coef_width}]
+set coef_bottom [expr {$die_h - $macro_edge - $coef_height}]
+foreach sram $coef_srams orient $coef_orient x [list [expr {$column_west + $coef_gap}] $coef_east] {
+    place_macro -macro_name [$sram getName] -orientation $orient -exact \
+        -location [list $x $coef_bottom]
     $sram setPlacementStatus FIRM
-    set x [expr {$x + $width + $coef_channel}]
 }
-set coef_east   [expr {$x - $coef_channel}]
-set coef_bottom [expr {$die_h - $macro_edge - [um [[[lindex $coef_srams 0] getMaster] getWidth]]}]
+puts [format "coefficient SRAMs: %.2f um apart, %.2f um above the north ports" \
+    [expr {$coef_east - $coef_west}] [expr {$coef_bottom - $channel_high - $port_top}]]
 
 # ----------------------------------------------------------------------------
 # Output FIFO SRAMs
@@ -150,8 +167,8 @@ foreach sram [concat $coef_srams $fifo_srams] {
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# The escape between the west partition and the coefficient SRAMs is for
-# wires only, and cut_rows does not see blockages, so its rows are split here.
+# cut_rows does not see blockages, so the rows of the areas kept for wires
+# alone are split here.
 proc clear_rows {x0 y0 x1 y1} {
     set lx [expr {round($x0 * $::dbu)}]
     set ux [expr {round($x1 * $::dbu)}]
@@ -181,16 +198,32 @@ proc clear_rows {x0 y0 x1 y1} {
         }
     }
 }
-clear_rows $column_west $coef_bottom [expr {$column_west + $coef_escape}] $die_h
-create_blockage -region [list $column_west $coef_bottom [expr {$column_west + $coef_escape}] $die_h]
+# Past the port registers, the channels carry wires alone. Logic pulled into
+# them from the column leaves the channel's tracks to detours over the
+# partitions, which have none.
+set middle [list [list $port_reach $column_west] [list $column_east [expr {$die_w - $port_reach}]]]
+foreach span $middle {
+    lassign $span x0 x1
+    clear_rows $x0 $channel_low $x1 $channel_high
+    create_blockage -region [list $x0 $channel_low $x1 $channel_high]
+}
+
+if {$north_strip > 0} {
+    set strip_low [expr {$channel_high + $ant_h}]
+    foreach span [list [list 0 $column_west] [list $column_east $die_w]] {
+        lassign $span x0 x1
+        clear_rows $x0 $strip_low $x1 $die_h
+        create_blockage -region [list $x0 $strip_low $x1 $die_h]
+    }
+}
 
 # The SRAM mouths carry about 200 signal and tie pins each, so cells there
 # are kept sparse to leave the router room.
 set mouth_depth 20.0
-set last_coef [lindex $coef_srams end]
-set box [$last_coef getBBox]
-create_blockage -max_density 50 -region [list [um [$box xMax]] [um [$box yMin]] \
-    [expr {[um [$box xMax]] + $mouth_depth}] [um [$box yMax]]]
+create_blockage -max_density 50 -region [list $coef_west $coef_bottom \
+    [expr {$coef_west + $mouth_depth}] $die_h]
+create_blockage -max_density 50 -region [list [expr {$coef_east - $mouth_depth}] $coef_bottom \
+    $coef_east $die_h]
 set box [[lindex $fifo_srams end] getBBox]
 create_blockage -max_density 50 -region [list [um [$box xMin]] [um [$box yMax]] \
     [um [$box xMax]] [expr {[um [$box yMax]] + $mouth_depth}]]
@@ -199,7 +232,7 @@ create_blockage -max_density 50 -region [list [um [$box xMin]] [um [$box yMax]] 
 # Pins
 # ----------------------------------------------------------------------------
 # Samples enter at the west channel, the combined output leaves at the east
-# channel, AHB, clocks and resets use the north edge east of the coefficient
+# channel, AHB, clocks and resets use the north edge between the coefficient
 # SRAMs, and the test ports the south edge beside the FIFO SRAMs.
 proc port_names {patterns} {
     return [lsort -unique [lmap port [get_ports $patterns] {get_full_name $port}]]
@@ -210,14 +243,15 @@ set east_ports  [port_names {out_*}]
 set north_ports [port_names {ahb_* clk_smp hclk rst_n hresetn}]
 set south_ports [port_names {test_mode scan_en scan_in* scan_out*}]
 
-set north_start [expr {$coef_east + $sram_halo + 10.0}]
+set north_start [expr {$coef_west + $sram_halo + 10.0}]
+set north_end   [expr {$coef_east - $sram_halo - 10.0}]
 set south_end   [expr {$fifo_x - $sram_halo}]
 set_io_pin_constraint -pin_names $west_ports \
     -region left:[format %.2f $channel_low]-[format %.2f $channel_high]
 set_io_pin_constraint -pin_names $east_ports \
     -region right:[format %.2f $channel_low]-[format %.2f $channel_high]
 set_io_pin_constraint -pin_names $north_ports \
-    -region top:[format %.2f $north_start]-[format %.2f $column_east]
+    -region top:[format %.2f $north_start]-[format %.2f $north_end]
 set_io_pin_constraint -pin_names $south_ports \
     -region bottom:[format %.2f $column_west]-[format %.2f $south_end]
 

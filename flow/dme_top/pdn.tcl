@@ -61,8 +61,8 @@ add_pdn_connect -grid fifo_sram -layers {Metal5 TopMetal1}
 
 # The turned coefficient SRAMs have their Metal4 columns running west to
 # east. A pair of TopMetal1 straps at each end joins them through stacked
-# vias, because the west partition's ports cross the SRAMs on Metal5 and
-# every via stack in between would take Metal5 tracks.
+# vias. Those close Metal5 along both ends, so the floorplan lets no signal
+# cross these SRAMs.
 define_pdn_grid -macro -name coef_sram -cells RM_IHPSG13_1P_256x64_c2_bm_bist \
     -voltage_domains CORE -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] \
     -grid_over_boundary

@@ -43,36 +43,37 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode -buffer_name test_mode_buffer \
     -net_name test_mode_buffered
 
+# A reset bypass mux (mux2_2 at most) cannot drive the first level of its
+# reset tree, so each gets a buf_16 at its output. The sample reset release
+# to the far partitions needs it. The timing-driven placer removes buffers
+# that it did not insert itself, so these are kept by dont_touch.
+foreach inst [$block getInsts] {
+    if {![string match {u_rstgen/*} [string map {\\ {}} [$inst getName]]] || ![is_register $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {![$load isInputSignal] || [[$cell getMaster] isBlock] || [is_register $cell]} {
+                continue
+            }
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set_dont_touch [insert_buffer -buffer_cell sg13g2_buf_16 -net [[$output getNet] getName] \
+                        -buffer_name reset_buffer -net_name reset_buffered]
+                }
+            }
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -density $place_density -timing_driven
-
-# ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
-# The stitcher numbers its chains from 0, and the top's own chains are 8 and
-# 9, so their ports are renamed for the call and back after it. The hclk
-# flops come first, so that no chain ends in the hclk domain and scan_out
-# keeps to clk_smp in the functional mode.
-set index 0
-foreach chain $top_chains {
-    [$block findBTerm "$scan_in_port\[$chain\]"] rename "top_$scan_in_port\[$index\]"
-    [$block findBTerm "$scan_out_port\[$chain\]"] rename "top_$scan_out_port\[$index\]"
-    incr index
-}
-set chains [scan_stitch [llength $top_chains] top_$scan_in_port top_$scan_out_port \
-    {hclk clk_smp} $lockup_cell $tie_high_cell]
-set index 0
-foreach chain $top_chains {
-    [$block findBTerm "top_$scan_in_port\[$index\]"] rename "$scan_in_port\[$chain\]"
-    [$block findBTerm "top_$scan_out_port\[$index\]"] rename "$scan_out_port\[$chain\]"
-    incr index
-}
-foreach chain $chains {
-    lassign $chain number length lockups last
-    puts "scan chain [lindex $top_chains $number]: $length flops, $lockups lockup latches, ends on $last"
-}
 
 # ----------------------------------------------------------------------------
 # Port registers and the clock generator
@@ -89,14 +90,20 @@ set column_west  [expr {[[[$block findInst u_ant0] getBBox] xMax] / double($dbu)
 set column_east  [expr {[[[$block findInst u_ant3] getBBox] xMin] / double($dbu)}]
 set channel_low  [expr {[[[$block findInst u_ant3] getBBox] yMax] / double($dbu)}]
 set channel_high [expr {[[[$block findInst u_ant2] getBBox] yMin] / double($dbu)}]
-set coef_east    $column_west
+set coef_west    $column_west
+set coef_east    $column_east
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $coef_sram} {
-        set coef_east [expr {max($coef_east, [[$inst getBBox] xMax] / double($dbu) + $sram_halo)}]
+        set box [$inst getBBox]
+        if {[$box xMin] / double($dbu) < ($column_west + $column_east) / 2} {
+            set coef_west [expr {[$box xMax] / double($dbu) + $sram_halo}]
+        } else {
+            set coef_east [expr {[$box xMin] / double($dbu) - $sram_halo}]
+        }
     }
 }
 
-proc port_cells {ports} {
+proc port_cells {ports {levels 4}} {
     set found {}
     foreach port $ports {
         set bterm [$::block findBTerm $port]
@@ -106,7 +113,7 @@ proc port_cells {ports} {
         }
         set input [expr {[$bterm getIoType] eq "INPUT"}]
         set front [list $net]
-        for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+        for {set depth 0} {$depth < $levels && [llength $front]} {incr depth} {
             set next {}
             foreach net $front {
                 foreach iterm [$net getITerms] {
@@ -136,43 +143,194 @@ proc port_cells {ports} {
     return [lsort -unique $found]
 }
 
+set group_cells {}
 proc move_into {name insts x0 y0 x1 y1} {
-    set moved 0
+    lappend ::group_cells {*}$insts
+    set lx [expr {round($x0 * $::dbu)}]
+    set ly [expr {round($y0 * $::dbu)}]
+    set ux [expr {round($x1 * $::dbu)}]
+    set uy [expr {round($y1 * $::dbu)}]
+
+    # Cells from outside are spread along the box's long side in their own
+    # order, so that they do not pile up on its near edge.
+    set outside {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
-        set width  [[$inst getMaster] getWidth]
-        set height [[$inst getMaster] getHeight]
-        set nx [expr {min(max($x, round($x0 * $::dbu)), round($x1 * $::dbu) - $width)}]
-        set ny [expr {min(max($y, round($y0 * $::dbu)), round($y1 * $::dbu) - $height)}]
-        if {$nx != $x || $ny != $y} {
-            $inst setLocation $nx $ny
-            incr moved
+        if {$x < $lx || $x >= $ux || $y < $ly || $y >= $uy} {
+            lappend outside [list $inst $x $y]
         }
     }
-    puts [format "%s: %d cells, %d moved into %.1f %.1f %.1f %.1f" $name [llength $insts] $moved $x0 $y0 $x1 $y1]
+    set across [expr {($ux - $lx) >= ($uy - $ly)}]
+    set outside [lsort -integer -index [expr {$across ? 1 : 2}] $outside]
+    set count [llength $outside]
+    set index 0
+    foreach entry $outside {
+        lassign $entry inst x y
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        if {$across} {
+            set x [expr {$lx + round(($index + 0.5) * ($ux - $lx) / $count)}]
+        } else {
+            set y [expr {$ly + round(($index + 0.5) * ($uy - $ly) / $count)}]
+        }
+        set nx [expr {min(max($x, $lx), $ux - $width)}]
+        set ny [expr {min(max($y, $ly), $uy - $height)}]
+        $inst setLocation $nx $ny
+        incr index
+    }
+    puts [format "%s: %d cells, %d moved into %.1f %.1f %.1f %.1f" $name [llength $insts] $count $x0 $y0 $x1 $y1]
+}
+
+# The top's registers on one partition's own ports, with the gates between.
+# Registers that drive every partition (configuration, coefficients and
+# corrections) are left to the placer, which keeps them central.
+proc partition_cells {name} {
+    set found {}
+    set inst [$::block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [$iterm isSpecial] || [regexp {^(clk_|rst_n|scan_|ant_id)} $pin]} {
+            continue
+        }
+        set output [$iterm isOutputSignal]
+        if {!$output && [llength [lsearch -all -inline \
+                [lmap other [$net getITerms] {[[$other getInst] getMaster] isBlock}] 1]] > 1} {
+            continue
+        }
+        set front [list $net]
+        for {set depth 0} {$depth < 3 && [llength $front]} {incr depth} {
+            set next {}
+            foreach net $front {
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {[[$cell getMaster] isBlock] || [$other isSpecial] || \
+                        ($output && ![$other isInputSignal]) || (!$output && ![$other isOutputSignal])} {
+                        continue
+                    }
+                    lappend found $cell
+                    if {[is_register $cell]} {
+                        continue
+                    }
+                    foreach far [$cell getITerms] {
+                        if {[$far getNet] ne "NULL" && ![$far isSpecial] && \
+                            (($output && [$far isOutputSignal]) || (!$output && [$far isInputSignal]))} {
+                            lappend next [$far getNet]
+                        }
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+    return [lsort -unique $found]
 }
 
 set names [lmap port [$block getBTerms] {$port getName}]
 move_into sample_inputs [port_cells [lsearch -all -inline $names in*]] \
     0 $channel_low $port_reach $channel_high
-move_into combined_output [port_cells [lsearch -all -inline $names out_*]] \
+
+# The whole out_ready cone down to the 66 output and skid registers goes to
+# the east pins with the output registers. Split from its registers, the
+# enable gates drove 0.8 ns of wire back into the column.
+set output_cells [lsort -unique [concat [port_cells out_ready 8] \
+    [port_cells [lsearch -all -inline $names out_*]]]]
+move_into combined_output $output_cells \
     [expr {$die_w - $port_reach}] $channel_low $die_w $channel_high
 move_into ahb_port [port_cells [lsearch -all -inline $names ahb_*]] \
-    $coef_east [expr {$die_h - $port_reach}] $column_east $die_h
+    $coef_west [expr {$die_h - $port_reach}] $coef_east $die_h
+
+# Each partition's own port registers stand in front of its port stretch.
+foreach name {u_ant0 u_ant1 u_ant2 u_ant3} {
+    set inst [$block findInst $name]
+    set ports {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isSpecial] && [$iterm getNet] ne "NULL"} {
+            lappend ports [$iterm getBBox]
+        }
+    }
+    set low  [expr {[tcl::mathfunc::min {*}[lmap box $ports {$box yMin}]] / double($dbu)}]
+    set high [expr {[tcl::mathfunc::max {*}[lmap box $ports {$box yMax}]] / double($dbu)}]
+    if {[[$inst getBBox] xMax] / double($dbu) <= $column_west} {
+        move_into $name [partition_cells $name] $column_west $low [expr {$column_west + $group_depth}] $high
+    } else {
+        move_into $name [partition_cells $name] [expr {$column_east - $group_depth}] $low $column_east $high
+    }
+}
 
 set centre_x [expr {($column_west + $column_east) / 2}]
 set centre_y [expr {($channel_low + $channel_high) / 2}]
 set half     [expr {$clkgen_box / 2}]
 set clkgen [lmap inst [$block getInsts] {
-    expr {[string match u_clkgen/* [string map {\\ {}} [$inst getName]]] ? $inst : [continue]}}]
+    expr {[string match {u_clkgen/*} [string map {\\ {}} [$inst getName]]] || \
+          [string match {u_rstgen/*} [string map {\\ {}} [$inst getName]]] || \
+          [string match {reset_buffer*} [$inst getName]] ? $inst : [continue]}}]
+
+# The reset bypass muxes are plain gates behind the synchronizers. Left to
+# the placer they follow rst_n to the north edge, 600 um from the partitions
+# that they reset.
+foreach inst $clkgen {
+    if {![string match {u_rstgen/*} [string map {\\ {}} [$inst getName]]] || ![is_register $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {[$load isInputSignal] && ![[$cell getMaster] isBlock] && ![is_register $cell]} {
+                lappend clkgen $cell
+            }
+        }
+    }
+}
+set clkgen [lsort -unique $clkgen]
 move_into clock_generator $clkgen [expr {$centre_x - $half}] [expr {$centre_y - $half}] \
     [expr {$centre_x + $half}] [expr {$centre_y + $half}]
+
+# The moved cells are held while the rest is placed again around them, so
+# that the logic behind each group follows it.
+foreach inst $group_cells {
+    $inst setPlacementStatus FIRM
+}
+global_placement -incremental -density $place_density -timing_driven
+foreach inst $group_cells {
+    $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The stitcher numbers its chains from 0, and the top's own chains are 8 and
+# 9, so their ports are renamed for the call and back after it. The hclk
+# flops come first, so that no chain ends in the hclk domain and scan_out
+# keeps to clk_smp in the functional mode.
+set index 0
+foreach chain $top_chains {
+    [$block findBTerm "$scan_in_port\[$chain\]"] rename "top_$scan_in_port\[$index\]"
+    [$block findBTerm "$scan_out_port\[$chain\]"] rename "top_$scan_out_port\[$index\]"
+    incr index
+}
+set chains [scan_stitch [llength $top_chains] top_$scan_in_port top_$scan_out_port \
+    {hclk clk_smp} $lockup_cell $tie_high_cell]
+set index 0
+foreach chain $top_chains {
+    [$block findBTerm "top_$scan_in_port\[$index\]"] rename "$scan_in_port\[$chain\]"
+    [$block findBTerm "top_$scan_out_port\[$index\]"] rename "$scan_out_port\[$chain\]"
+    incr index
+}
+foreach chain $chains {
+    lassign $chain number length lockups last
+    puts "scan chain [lindex $top_chains $number]: $length flops, $lockups lockup latches, ends on $last"
+}
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+
 detailed_placement
 check_placement -verbose
 
@@ -215,3 +373,4 @@ report_congestion_regions place [dict create \
     centre_column   [list $column_west 0 $column_east $die_h] \
     west_channel    [list 0 $channel_low $column_west $channel_high] \
     east_channel    [list $column_east $channel_low $die_w $channel_high]]
+report_congestion_map place 200.0

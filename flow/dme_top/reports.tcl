@@ -99,3 +99,40 @@ proc report_congestion_regions {stage regions} {
     close $summary
     puts [exec cat $::build/reports/${stage}_congestion_regions.rpt]
 }
+
+# Global-route overflow in square tiles over the die, north row first
+proc report_congestion_map {stage tile} {
+    set file $::build/reports/${stage}_congestion.rpt
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set columns [expr {int(ceil([$die xMax] / double($dbu) / $tile))}]
+    set rows    [expr {int(ceil([$die yMax] / double($dbu) / $tile))}]
+    set overflow [dict create]
+    if {[file exists $file]} {
+        set text [exec cat $file]
+        set pattern {overflow:(\d+)\s*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+        foreach {match count x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+            set key [list [expr {int(($x0 + $x1) / 2 / $tile)}] [expr {int(($y0 + $y1) / 2 / $tile)}]]
+            dict incr overflow $key $count
+        }
+    }
+    set map [open $::build/reports/${stage}_congestion_map.rpt w]
+    puts -nonewline $map [format "%7s" y/x]
+    for {set column 0} {$column < $columns} {incr column} {
+        puts -nonewline $map [format " %5d" [expr {int($column * $tile)}]]
+    }
+    puts $map ""
+    for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
+        puts -nonewline $map [format "%7d" [expr {int($row * $tile)}]]
+        for {set column 0} {$column < $columns} {incr column} {
+            set count 0
+            if {[dict exists $overflow [list $column $row]]} {
+                set count [dict get $overflow [list $column $row]]
+            }
+            puts -nonewline $map [format " %5d" $count]
+        }
+        puts $map ""
+    }
+    close $map
+}

@@ -45,14 +45,20 @@ set channel_rows    13
 set partitions      {u_ant0 {R0 west north}  u_ant1 {MX west south}
                      u_ant2 {MY east north}  u_ant3 {R180 east south}}
 set partition_halo  2.0
-set coef_escape     20.0
-set coef_channel    40.0
-set coef_orient     R90
+
+# The coefficient SRAMs stand this far above the north partitions' port
+# stretch, so that the ports leave on Metal3 and Metal5 below them.
+set coef_clearance  60.0
+set coef_orient     {R90 R270}
 set fifo_channel    40.0
 set fifo_orient     MX
 set macro_edge      0.0
 set sram_halo       5.0
+
+# Port register boxes. The registers on the partition ports stand in front
+# of each port stretch.
 set port_reach      400.0
+set group_depth     200.0
 set clkgen_box      60.0
 
 # ----------------------------------------------------------------------------
