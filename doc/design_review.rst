@@ -198,6 +198,19 @@ test or run that covers it. Section 2 says which of those exist and pass.
      - Serious
      - The integer delay slews by one sample per slot, with a step flag.
      - Bench runs ``delay_ends`` and ``workload``
+   * - D-6
+     - With both coefficient SRAMs against the west side of the column (the
+       fix of DR-3), their supply via stacks closed Metal5 over their whole
+       height and they covered u_ant0's port edge; the output FIFO SRAMs
+       covered the south partitions' edges. Top global route overflowed by
+       2,748 in the centre column.
+     - Serious
+     - Partition ports on the lowest 190 um of the port edge, so the four
+       mirrored copies bring them to the die's middle; one coefficient SRAM
+       on each side of the column, facing the middle, lifted above u_ant0's
+       ports. This changes the plan's floorplan and has not yet been
+       reviewed as the plan was.
+     - Top global route without overflow (run T2: 30 left)
 
 2. Status of the covers
 =======================
@@ -221,9 +234,9 @@ not run is marked so; none of those counts as passed.
        partition; the top's port-register distances are not checked yet.
    * - DR-3
      - Top global route, centre column
-     - Fails at the first top placement (overflow 2,748). The partition ports
-       were moved to the south end of the east edge to clear the SRAMs; the
-       top is being placed again.
+     - Failed at the first top placement (overflow 2,748, run T1). After
+       D-6 the overflow is 14 in the centre column and 16 in the east channel
+       (run T2), so the cover still fails.
    * - DR-4, R2-3
      - ``rst_smp``, ``rst_ahb``, ``rst_both``
      - Pass.
@@ -256,3 +269,6 @@ not run is marked so; none of those counts as passed.
    * - D-3
      - ``loop``; generator assertion
      - Pass.
+   * - D-6
+     - Top global route
+     - Fails with 30 overflows (run T2).
