@@ -91,7 +91,7 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 416,873
      - top_placement.rst
    * - T2
-     - 0cee2ca
+     - 0cee2ca (top flow as committed in bf07fd2)
      - dme_top
      - placement (placed partition views)
      - -0.228
@@ -102,7 +102,7 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 419,796
      - top_placement.rst
    * - T3
-     - 0cee2ca
+     - 0cee2ca (top flow as committed in bf07fd2)
      - dme_top
      - placement (routed partition views, earlier ports)
      - -0.578

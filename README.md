@@ -24,7 +24,7 @@ routed. The targets are those of the specification; figures name their run
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
-| Sample clock | 8.695 ns at 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | partition routed and extracted: setup +0.298 ns, reset recovery -0.273 ns (open), hold +0.034 ns at the fast corner; top placed: worst -0.228 ns (clk_smp to clk_s4, within 5%), ideal clocks | A4 at 9e09a08 with flow of 7805386; T2 at 0cee2ca |
+| Sample clock | 8.695 ns at 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | partition routed and extracted: setup +0.298 ns, reset recovery -0.273 ns (open), hold +0.034 ns at the fast corner; top placed: worst -0.228 ns (clk_smp to clk_s4, within 5%), ideal clocks | A4 at 9e09a08 with flow of 7805386; T2 at 0cee2ca with top flow of bf07fd2 |
 | Throughput | one combined sample per clk_smp cycle (goal 1000 per 1,000 cycles) | FIGURE combined_per_kcycle 1000, at INTERP_ORDER 2 and 3 | bench `workload`, `make order3`, f0b786b |
 | Insertion delay | at most 5.1 ns port to sink; partition tree 2.0 to 2.3 ns | partition tree 1.99 to 2.30 ns (slow, extracted); top tree not built | A4 |
 | Skew | 0.7 ns per domain and at crossings | partition spread 0.25 ns (clk_smp); flat skew not measured | A4 |
