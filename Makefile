@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 4
 
-.PHONY: all test model-test cases order3 lock-bench early ci-flow
+.PHONY: all test model-test cases order3 lock-bench early ci-flow fourstate
 
 all: test
 
@@ -22,6 +22,10 @@ cases:
 # The cubic interpolator, which the build does not use, against its own cases
 order3:
 	scripts/order3_runs.sh
+
+# Four-state reset simulation (Icarus)
+fourstate:
+	scripts/fourstate.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off groups that need only the sources
@@ -50,7 +54,7 @@ early: ci-flow
 # ----------------------------------------------------------------------------
 # CI: the test command named in the README
 # ----------------------------------------------------------------------------
-test: model-test lock-bench ci-flow early
+test: model-test fourstate lock-bench ci-flow early
 
 include tb/sim.mk
 include flow/flow.mk

@@ -43,7 +43,8 @@ RTL of both levels (INTERP_ORDER 2, the order nearer the planned size:
 28,902 cells against 32,446 at order 3 in the first synthesis), the
 self-checking bench (12 runs, every output compared
 with the model, mutants 26 of 30 and 16 of 20 at the top, passing at the
-partition), the constraints of both modes at both levels, the partition
+partition), the four-state reset simulation (`make fourstate`, in CI: no control output
+unknown after reset), the constraints of both modes at both levels, the partition
 through GDS with its views, and the top through placement on the designed
 floorplan with all 12 SRAMs.
 
@@ -51,7 +52,7 @@ Open, each listed in signoff/pending or doc/design_review.rst: the partition's
 reset recovery and SRAM DOUT load; routing of the partition with its new
 port stretch (run A5 stopped at 55 violations); the top's clock tree,
 routing and sign-off; the insertion and skew script on the flat layout; the
-scan shift simulation; the four-state reset simulation; coverage; TopMetal2
+scan shift simulation; coverage; TopMetal2
 spacing measured on the layout; RTL freeze has not been declared.
 
 ## Layout of the repository
