@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 4
 
-.PHONY: all test model-test cases order3 lock-bench early ci-flow fourstate
+.PHONY: all test model-test cases order3 lock-bench early ci-flow fourstate tm2-check
 
 all: test
 
@@ -50,6 +50,12 @@ early: ci-flow
 	$(MAKE) --no-print-directory top-synth FLOW_THREADS=$(THREADS)
 	signoff run signoff/dme_ant.toml -j $(THREADS) --early build/dme_ant/place.odb --out build/signoff/dme_ant.early
 	signoff run signoff/dme_top.toml -j $(THREADS) --early build/dme_top/synth.v --out build/signoff/dme_top.early
+
+# ----------------------------------------------------------------------------
+# TopMetal2 wide-line spacing (TM2.bR) of the top grid
+# ----------------------------------------------------------------------------
+tm2-check:
+	openroad -python -exit scripts/check_tm2_spacing.py build/dme_top/grid.odb
 
 # ----------------------------------------------------------------------------
 # CI: the test command named in the README

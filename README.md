@@ -53,7 +53,8 @@ reset recovery and SRAM DOUT load; routing of the partition with its new
 port stretch (run A5 stopped at 55 violations); the top's clock tree,
 routing and sign-off; the insertion and skew script on the flat layout; the
 scan shift simulation; coverage; TopMetal2
-spacing measured on the layout; RTL freeze has not been declared.
+spacing on the routed top (the grid itself passes `make tm2-check`, closest
+wide pair 15 um apart, run T2); RTL freeze has not been declared.
 
 ## Layout of the repository
 
@@ -77,7 +78,7 @@ Verilog, KLayout, python3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: model tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with the floorplan check, and `signoff run --early` at both levels |
+| `make test` | the CI test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with the floorplan check, and `signoff run --early` at both levels |
 | `make -f tb/sim.mk sim-all` | all bench runs on the RTL |
 | `make cases` | regenerates tests/cases/ from the model |
 | `make ant-place` | the partition through placement (content-stamped stages under build/) |
