@@ -112,3 +112,4 @@ ant-check: ant-place
 # dme_top
 # ----------------------------------------------------------------------------
 include $(wildcard flow/dme_top/top.mk)
+include $(wildcard flow/flat.mk flow/handoff.mk flow/checks.mk)

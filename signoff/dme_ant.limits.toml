@@ -33,3 +33,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.20]
+
+# Die area: outline at the specification's 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1365000

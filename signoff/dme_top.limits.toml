@@ -87,3 +87,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_combined_per_kcycle"
 min = 1000
+
+# Die area: 2:1 outline of four partitions, two channels and the centre column
+[[goal]]
+figure = "die_area_um2"
+max = 7300000
