@@ -97,8 +97,8 @@ clock-check:
 # step runs, and the target fails if any of them failed. Their verdicts are
 # collected in build/signoff/summary.txt.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_STEPS  := ant-sign-off top-sign-off ant-check tm2-final clock-check scan-shift \
-                  top-flat-final fourstate coverage
+SIGNOFF_STEPS  := ant-sign-off top-sign-off ant-check top-check-final tm2-final clock-check \
+                  scan-shift top-flat-final fourstate coverage
 
 signoff:
 	@mkdir -p build/signoff

@@ -9,241 +9,462 @@ Dornie-DME integration notes
 1. Design
 =========
 
-Dornie-DME is handed to the chip as one hard block, ``dme_top``, a rectangle
-of 3,651.84 x 1,855.98 um in IHP SG13G2. It contains four placed copies of the
-hardened partition ``dme_ant`` and the shared logic with four SRAMs. The chip
-sees a sample interface on the west edge, the combined output on the east
-edge, the AHB-Lite port, clocks and resets on the north edge and the test
-ports on the south edge. What is seen at those ports is specified in
-doc/interface.rst, and the function in doc/specification.rst.
+Dornie-DME is handed to the chip as one hard block, ``dme_top``, in IHP
+SG13G2. It contains four placed copies of the hardened partition ``dme_ant``,
+the shared logic and four SRAMs. The sample interface is on the west edge,
+the combined output on the east edge, the AHB-Lite port, clocks and resets on
+the north edge and the test ports on the south edge. What is seen at those
+ports is specified in doc/interface.rst, and the function in
+doc/specification.rst.
+
+The block is not signed off. The views described here come from the best
+routed databases, run A6 for ``dme_ant`` and run T5 for ``dme_top``
+(runs/runs.rst), and every figure below names the run that gave it. The die
+of T5 is 3,651.84 x 2,052.54 um (1.78:1). The outline will change towards
+the specification's 2:1, which moves the pins, so the pin table of section 3
+is generated from the database and must be regenerated with it.
 
 2. Hand-off views
 =================
 
-The views for the chip and the make targets that build them are listed
-below. Paths are relative to the checkout, and ``build/`` is not committed.
+2.1 Views
+---------
 
-+-------------+---------+--------------+-------------------------------------+-----------------------+
-| View        | Level   | Target       | File                                | State                 |
-+=============+=========+==============+=====================================+=======================+
-| RTL         | both    | none         | ``rtl/``, listed in ``design.json`` | complete              |
-|             |         |              | and ``designs/dme_ant.json``        |                       |
-+-------------+---------+--------------+-------------------------------------+-----------------------+
-| SDC, both   | both    | none         | ``constraints/dme_top_func.sdc``,   | complete              |
-| modes       |         |              | ``dme_top_shift.sdc``,              |                       |
-|             |         |              | ``dme_ant_func.sdc``,               |                       |
-|             |         |              | ``dme_ant_shift.sdc``               |                       |
-+-------------+---------+--------------+-------------------------------------+-----------------------+
-| Netlist     | dme_ant | ant-synth    | ``build/dme_ant/synth/1_synth.v``   | synthesized, before   |
-|             |         |              |                                     | scan                  |
-+-------------+---------+--------------+-------------------------------------+-----------------------+
-| Netlist     | dme_top | top-synth    | ``build/dme_top/synth.v``           | synthesized, with the |
-|             |         |              |                                     | partitions as black   |
-|             |         |              |                                     | boxes                 |
-+-------------+---------+--------------+-------------------------------------+-----------------------+
-| Netlist     | both    | top-flat     | ``build/flat/dme_top.v``,           | from placement        |
-|             |         |              | ``build/flat/dme_ant.v``            |                       |
-+-------------+---------+--------------+-------------------------------------+-----------------------+
-| SPEF        | both    | top-flat     | ``build/flat/*_estimated.spef``     | estimated from        |
-|             |         |              |                                     | placement, not        |
-|             |         |              |                                     | extracted             |
-+-------------+---------+--------------+-------------------------------------+-----------------------+
-| LEF         | dme_ant | ant-abstract | ``build/dme_ant/abstract/``         | from placement        |
-|             |         |              | ``dme_ant.lef``                     |                       |
-+-------------+---------+--------------+-------------------------------------+-----------------------+
-| Liberty     | dme_ant | ant-abstract | ``build/dme_ant/abstract/``         | from placement, with  |
-|             |         |              | ``dme_ant_slow.lib``, ``_typ.lib``, | a trial clock tree    |
-|             |         |              | ``_fast.lib``                       |                       |
-+-------------+---------+--------------+-------------------------------------+-----------------------+
-| LEF         | dme_top |              |                                     | not built yet         |
-+-------------+---------+--------------+-------------------------------------+-----------------------+
-| Liberty     | dme_top |              |                                     | not built yet         |
-+-------------+---------+--------------+-------------------------------------+-----------------------+
-| GDS         | both    |              |                                     | not built yet         |
-+-------------+---------+--------------+-------------------------------------+-----------------------+
-| Routed      | both    |              |                                     | not built yet         |
-| netlist and |         |              |                                     |                       |
-| extracted   |         |              |                                     |                       |
-| SPEF        |         |              |                                     |                       |
-+-------------+---------+--------------+-------------------------------------+-----------------------+
+``make handoff`` copies the views of both levels from the flow into
+``build/handoff/dme_ant/`` and ``build/handoff/dme_top/`` and reads every view
+back. It does not run the flow, so ``make ant-views`` and ``make top-views``
+must have run first. ``make ant-abstract`` writes the partition's LEF and
+Liberty to the same folder from the placed database, and the check fails on
+those (their insertion record names the placement, and the LEF size is not the
+GDS's), so ``make ant-views`` must write them last. Each level folder holds a
+``MANIFEST.tsv`` with the size, sha256 and source of every file. The views and
+their sources in the flow are listed below.
 
-The flow stages exist up to placement at both levels (``make ant-place`` and
-``make top-place``). The clock tree, routing, extraction and GDS stages do not
-exist yet, and no single target builds every view. Sign-off reads the final
-database and GDS of each level from ``build/dme_ant/final/`` and
-``build/dme_top/final/`` (``signoff/dme_ant.toml`` and
-``signoff/dme_top.toml``).
+============================  ===================================  ======================================
+File                          Content                              Source (``build/<level>/``)
+============================  ===================================  ======================================
+LEVEL.gds                     layout with every cell and SRAM      ``final/6_final.gds``
+LEVEL.lef                     abstract                             ``abstract/dme_ant.lef``,
+                                                                   ``views/dme_top.lef``
+LEVEL_CORNER.lib              timing model of one corner           ``abstract/`` or ``views/``
+LEVEL.v                       final netlist, without fill cells    ``final/6_final.v``
+LEVEL_CORNER.spef             extracted parasitics of one corner   ``pre/6_final_CORNER.spef`` (dme_ant),
+                                                                   ``final/6_final_CORNER.spef``
+                                                                   (dme_top)
+LEVEL_MODE.sdc                constraints of ``func`` and          ``constraints/LEVEL_MODE.sdc`` of the
+                              ``shift``                            checkout
+dme_ant_CORNER_insertion.tcl  mean tree insertion of the           ``abstract/``
+                              partition per clock
+============================  ===================================  ======================================
 
-The timing views use three corners. The slow corner is 1.08 V and 125 C, the
-typical corner 1.20 V and 25 C, and the fast corner 1.32 V with the standard
-cells at -40 C and the SRAMs at -55 C, as the kit characterizes them. The
-partition's Liberty views carry a clock insertion of 2.15 ns from pin to sink,
-the planned mean, until the partition's own tree is built.
+The final stage of A6 wrote only the base SPEF. Its corner copies come from
+the extraction pass ahead of the timing ECO, whose database is the final one,
+and ``make handoff`` takes them only while both the databases and the base
+SPEF files match. Every timing view is written in a session that loads its
+own corner alone, from the routed database with its extracted parasitics.
 
-3. Clocks
+The three corners are listed below. Each SPEF carries the corner's scale of
+the extracted capacitance in its ``*C_UNIT``, so a tool that applies its own
+scale must read the typical file.
+
+=======  ===============  ===============  =================
+Corner   Standard cells   SRAMs            SPEF ``*C_UNIT``
+=======  ===============  ===============  =================
+slow     1.08 V, 125 C    1.08 V, 125 C    1.12 PF
+typ      1.20 V, 25 C     1.20 V, 25 C     1.0 PF
+fast     1.32 V, -40 C    1.32 V, -55 C    0.88 PF
+=======  ===============  ===============  =================
+
+2.2 Read-back check
+-------------------
+
+``scripts/handoff_check.py`` reads each view back as listed below. An
+OpenROAD session per level and corner or mode is run by
+``scripts/handoff_check.tcl``, and every ``[WARNING`` or ``[ERROR`` line in
+its log fails the check, as do a non-zero exit, a session that does not reach
+its end and a time-out of 1,800 s.
+
+=========  =====================================  ===============================================
+View       Read with                              Fails on
+=========  =====================================  ===============================================
+manifest   Python                                 a view missing or unlisted, a size or sha256
+                                                  not as listed
+GDS        KLayout                                a read error, a top cell other than the level,
+                                                  no shapes, an empty leaf cell (the kit's SRAM
+                                                  bit-cell subcells excepted), a bounding box
+                                                  more than 1 um from the LEF SIZE
+LEF        ``read_lef``                           no MACRO of the level, signal pins or
+                                                  directions other than the netlist's ports
+Liberty    ``read_liberty``                       a library name, voltage or temperature not the
+                                                  corner's, pins other than the netlist's ports
+netlist    ``read_verilog``, ``link_design``      an instance without a Liberty cell
+SPEF       ``read_spef`` on the linked netlist    a ``*DESIGN`` or ``*C_UNIT`` not the corner's,
+                                                  a driver with a load and no parasitics
+SDC        ``read_sdc`` on the netlist with       a constraint that names nothing, a mode without
+           the slow SPEF, ``check_setup``         clocks, any ``check_setup`` finding except the
+                                                  reset ports of section 5.4
+insertion  Python                                 a record not written from the routed
+                                                  partition, a clock missing
+=========  =====================================  ===============================================
+
+The top is linked against the partition's LEF and Liberty from
+``build/handoff/dme_ant/``. On the views of A6 and T5 the check passes. The
+netlists have 398 and 222 ports, and the drivers without parasitics (293 and
+394) all drive nothing: dummy clock loads, unused SRAM outputs and the unread
+inputs of section 5.4. ``make handoff-selftest`` first requires the views in
+``build/handoff/`` to pass. It then runs the collection on a flow without the
+top's typical SPEF, and the check on damaged copies in
+``build/handoff_selftest/`` (a truncated LEF, a truncated GDS, a missing SPEF,
+an SDC that names a missing port), and passes only if each of them fails with
+the damaged view named.
+
+3. Pins
+=======
+
+.. include:: pin_table.rst
+
+``make pin-table PIN_RUN=name`` writes the table from
+``build/dme_top/final/6_final.odb`` (``PIN_DB`` names another database).
+
+4. Clocks
 =========
 
-3.1 Clock ports
----------------
+4.1 Clock definitions
+---------------------
 
-Two clocks enter the block, and clk_s2 and clk_s4 are divided inside it. The
-clocks at the ports are listed below.
+Two clocks enter the block, and clk_s2 and clk_s4 are divided inside it.
+The clocks of both modes are listed below.
 
-=========  =======  ============  ==================================================
-Port       Mode     Period (ns)   Use
-=========  =======  ============  ==================================================
-clk_smp    func     8.695         master clock, 115 MHz, divided by 2 and 4 inside
-hclk       func     10.000        AHB clock, 100 MHz, asynchronous to clk_smp
-clk_smp    shift    40.000        scan shift clock, 25 MHz, reaches every flop and
-                                  SRAM through the bypass muxes
-hclk       shift                  not used, bypassed in ``test_mode``
-=========  =======  ============  ==================================================
+=================  =====  ===========  =====================================================
+Clock              Mode   Period (ns)  Source
+=================  =====  ===========  =====================================================
+clk_smp            func    8.695       port, 115 MHz
+clk_s2             func   17.390       ``u_clkgen/u_mux_s2/u_cell/X``, clk_smp divided by 2
+clk_s4             func   34.780       ``u_clkgen/u_mux_s4/u_cell/X``, clk_smp divided by 4
+hclk               func   10.000       port, 100 MHz, asynchronous to clk_smp
+clk_smp_neighbour  func    8.695       virtual, the neighbours' clk_smp (section 4.2)
+clk_smp            shift  40.000       port, 25 MHz, reaches every flop and SRAM through the
+                                       bypass muxes
+=================  =====  ===========  =====================================================
 
-Every flop and SRAM clock pin is reached within 5.1 ns of the ``clk_smp`` port,
-divider included, at the slow corner with the 5% late derate. The arrivals in
-each domain, and those of clk_smp against clk_s2 or clk_s4 at crossing
-registers, lie within 0.7 ns of each other. The tree aims at a nominal mean
-arrival of 4.5 ns with every sink within 0.3 ns of it. The neighbours that
-exchange data with the block on clk_smp balance their own trees to the same
-5.1 ns. hclk has no insertion target, and the AHB budgets count from its mean
-arrival inside the block.
+The setup uncertainty is 3% of each period (0.26, 0.52, 1.04 and 0.30 ns,
+1.20 ns in shift), and the hold uncertainty 0.05 ns. Cells and nets are
+derated by 5% early and late. The divided clocks rise with clk_smp, and all
+paths among clk_smp, clk_s2 and clk_s4 are timed as single-cycle paths, so
+the chip needs no exception on the block's ports.
 
-The only asynchronous crossing is inside the block, between hclk and clk_s4.
-All paths between clk_smp, clk_s2 and clk_s4 are timed as single-cycle paths,
-so the chip needs no exception on the block's ports.
+4.2 Insertion delay and skew
+----------------------------
 
-3.2 Port budgets
-----------------
+Every flop and SRAM clock pin is reached within 5.1 ns of the ``clk_smp``
+port, divider included, at the slow corner with the 5% late derate. The
+arrivals in each domain, and those of clk_smp against clk_s2 or clk_s4 at
+crossing registers, lie within 0.7 ns of each other, and the three generator
+roots within 0.1 ns. The tree aims at a mean arrival of 4.5 ns.
 
-The block takes the share of each port path listed below. Every delay counts
-from the block's mean clock arrival at its port registers, as the sign-off
-tool's ``at_mean_arrival`` gives it, not from the clock port. Every minimum
-delay is 0.
+The neighbours that exchange data with the block on clk_smp balance their
+own trees to the same 5.1 ns. The functional SDC models them by the virtual
+clock ``clk_smp_neighbour``, whose latency is 5.1 ns at the slow corner and
+scales with the block's own mean arrival at the typical and fast corners. It
+launches ``in*`` and ``out_ready`` a second time and captures ``out_data``
+and ``out_valid`` for hold, so both the block's mean arrival and the
+neighbours' 5.1 ns are timed. hclk has no insertion target, and the AHB
+budgets count from its mean arrival inside the block.
 
-==========================================  =====  =======  =========  ==========
-Ports                                       Edge   Clock    Input max  Output max
-                                                            (ns)       (ns)
-==========================================  =====  =======  =========  ==========
-``in0_data`` to ``in3_data``, valid bits,   west   clk_smp  3.5
-``in_epoch``
-``out_data``, ``out_valid``                 east   clk_smp             4.3
-``out_ready``                               east   clk_smp  4.3
-``ahb_*`` inputs                            north  hclk     4.5
-``ahb_*`` outputs                           north  hclk                5.0
-``scan_in``, ``scan_en``, ``scan_out``      south  clk_smp  2.6        2.6
-(functional mode)
-every port (shift mode)                            clk_smp  12.0       12.0
-==========================================  =====  =======  =========  ==========
+The arrivals measured by ``make clock-check`` on T5 with partition A6 are
+listed below, late-derated, from the clock port. They will change with the
+next top run.
+
+=======  =======================  =======================  ===================
+Clock    Slow min / mean / max    Fast min / mean / max    Spread slow / fast
+         (ns)                     (ns)                     (ns)
+=======  =======================  =======================  ===================
+clk_smp  4.263 / 4.681 / 4.929    1.828 / 1.998 / 2.087    0.666 / 0.259
+clk_s2   4.382 / 4.539 / 4.642    1.841 / 1.909 / 1.940    0.260 / 0.099
+clk_s4   4.346 / 4.552 / 4.966    1.820 / 1.905 / 2.044    0.620 / 0.224
+hclk     4.658 / 4.709 / 4.957    2.000 / 2.019 / 2.152    0.298 / 0.152
+=======  =======================  =======================  ===================
+
+The largest arrival (4.966 ns, ``u_coef_ram0`` clock) meets the 5.1 ns, and
+the crossing registers lie 0.448 ns (clk_smp and clk_s2) and 0.486 ns
+(clk_smp and clk_s4) apart. The generator roots leave 0.208 ns apart at the
+slow corner, against the 0.1 ns limit, and 0.086 ns at the fast corner. The
+output registers (``u_ofifo/out_data``) clock from 4.263 ns, up to 0.84 ns
+ahead of a neighbour at 5.1 ns. In shift mode the slow-corner arrivals span
+3.799 to 4.967 ns, for which no limit is set.
+
+The partition's own tree, from its clock pin to its sinks, is recorded with
+each Liberty view in ``dme_ant_CORNER_insertion.tcl``, and the top pads its
+trunks so that the partition's registers land on the top's mean. The means
+of A6 are listed below.
+
+=======  ===========  ==========  ===========
+Clock    Slow (ns)    Typ (ns)    Fast (ns)
+=======  ===========  ==========  ===========
+clk_smp  2.113        1.342       0.919
+clk_s2   2.220        1.406       0.947
+clk_s4   1.982        1.256       0.841
+=======  ===========  ==========  ===========
+
+5. Port budgets and constraints
+===============================
+
+5.1 Top ports
+-------------
+
+The block takes the share of each port path listed below. Each delay counts
+from the block's mean clock arrival at its port registers, as the procedure
+``at_mean_arrival`` gives it, not from the clock port.
+
++------------------------------------+---------+----------------+----------------+
+| Ports                              | Clock   | Input min /    | Output min /   |
+|                                    |         | max (ns)       | max (ns)       |
++====================================+=========+================+================+
+| ``in*``                            | clk_smp | 0.0 / 3.5      | \-             |
++------------------------------------+---------+----------------+----------------+
+| ``out_data``, ``out_valid``        | clk_smp | \-             | 0.0 / 4.3      |
++------------------------------------+---------+----------------+----------------+
+| ``out_ready``                      | clk_smp | 0.0 / 4.3      | \-             |
++------------------------------------+---------+----------------+----------------+
+| ``ahb_*``                          | hclk    | 0.0 / 4.5      | 0.0 / 5.0      |
++------------------------------------+---------+----------------+----------------+
+| ``scan_in``, ``scan_en``,          | clk_smp | 0.0 / 2.6      | 0.0 / 2.6      |
+| ``scan_out`` (func)                |         |                |                |
++------------------------------------+---------+----------------+----------------+
+| every port except the resets       | clk_smp | 0.0 / 12.0     | 0.0 / 12.0     |
+| (shift)                            |         |                |                |
++------------------------------------+---------+----------------+----------------+
 
 Data inputs are driven by sg13g2_buf_2 and the clock ports by sg13g2_buf_8.
-``out_data`` and ``out_valid`` drive 20 fF and every other output 10 fF.
+``out_data`` and ``out_valid`` drive 20 fF and every other output 10 fF. In
+``func`` the scan ports are static but keep the shift mode's share of 30% of
+the period, so that no path through them is left unconstrained.
 
-The neighbours launch from trees balanced to 5.1 ns, while the block's port
-registers sit near the 4.5 ns mean, so a sample or ``out_ready`` can arrive
-about 0.6 ns later than a budget from the mean assumes. The functional SDC
-therefore also times the maximum input delay of ``in*`` and ``out_ready``
-against a virtual clock, ``clk_smp_neighbour``, with 5.1 ns of latency. Both
-checks must pass.
+5.2 Modes
+---------
 
-4. Resets
+``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis and cuts
+the bypass input (A1 to X) of the four root muxes, because OpenSTA keeps a
+clock on a mux input that case analysis deselects. ``shift`` holds both at 1
+and defines the one shift clock on ``clk_smp``.
+
+5.3 Partition ports
+-------------------
+
+The partition is placed only inside ``dme_top``, whose registers take the far
+end of each of its ports. Its budgets are listed below for a reuse of the
+partition. They count from the mean arrival of its own registers.
+
+=========  ==========================  ==========================
+Mode       Input min / max (ns)        Output min / max (ns)
+=========  ==========================  ==========================
+func       -0.25 / 2.1                 -0.3 / 2.0
+shift      -0.25 / 12.0                -0.3 / 12.0
+=========  ==========================  ==========================
+
+Between two of its clocks the partition's hold uncertainty is 0.45 ns, which
+covers clk_smp arriving up to 0.4 ns after clk_s2 or clk_s4 at its pins. In
+shift one 40 ns clock, ``clk_shift``, is defined on all three clock pins.
+
+5.4 Exceptions
+--------------
+
+No exception lies among clk_smp, clk_s2 and clk_s4, and the partition's SDC
+has none. The exceptions of the top are listed below, each with its reason in
+the SDC.
+
++----------------------------------+-------+---------------------------+--------------------------------+
+| Paths                            | Mode  | Constraint                | Reason                         |
++==================================+=======+===========================+================================+
+| ``rst_n``, ``hresetn`` to their  | func  | max delay 4.3 ns without  | asynchronous, reach only the   |
+| loads                            |       | clock latency, no hold    | first synchronizer stages      |
++----------------------------------+-------+---------------------------+--------------------------------+
+| ``rst_n``, ``hresetn`` to their  | shift | max delay 12.0 ns without | reach every flop directly and  |
+| loads                            |       | clock latency, no hold    | are held inactive in shift     |
++----------------------------------+-------+---------------------------+--------------------------------+
+| hclk to clk_s4, clk_s4 to hclk   | func  | max delay 10.0 ns without | toggle handshake with held     |
+|                                  |       | clock latency, no hold    | data                           |
++----------------------------------+-------+---------------------------+--------------------------------+
+| sample domain to the SCD pins of | func  | max delay 10.0 ns without | scan links of chains 8 and 9,  |
+| hclk flops, and back             |       | clock latency, no hold    | unused while ``scan_en`` is 0  |
++----------------------------------+-------+---------------------------+--------------------------------+
+
+The reset ports have no input delay, and in shift the partitions' ``rst_n``
+pins are reached from the ``rst_n`` port alone, so ``check_setup`` reports
+them as unconstrained. ``make handoff`` accepts exactly these findings. The
+sign-off configurations (``signoff/dme_top.toml``, ``signoff/dme_ant.toml``)
+also list, with reasons, the lockup latches (``scan_lockup_*``), the unread
+inputs (``ahb_haddr[1:0]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``
+and the partition's ``corr_phase[31:24]``), the scan ports inserted at
+layout, and the crossings of the register port: the request and acknowledge
+toggles and each side's reset state into two-flop synchronizers, the held
+request and answer, and the two reset synchronizers.
+
+6. Resets
 =========
 
 The two resets are active low, asserted asynchronously and released through
-two-flop synchronizers inside the block. They are listed below.
+two-flop synchronizers (``dme_rst_sync``) inside the block. They are listed
+below.
 
-=========  ==============  ==================  ===================================
-Port       Minimum (ns)    Clocks that run     Domain
-=========  ==============  ==================  ===================================
-rst_n      140             clk_smp and hclk    sample domain (clk_smp, clk_s2,
-                                               clk_s4), register file
-hresetn    140             clk_smp and hclk    AHB side of the register port
-=========  ==============  ==================  ===================================
+=========  ============  ================  ====================================
+Port       Minimum (ns)  Clocks that run   Resets
+=========  ============  ================  ====================================
+rst_n      140           clk_smp and hclk  sample domain (clk_smp, clk_s2,
+                                           clk_s4), divider, register file
+hresetn    140           clk_smp and hclk  AHB side of the register port
+=========  ============  ================  ====================================
 
-Both clocks must run throughout either reset, and the two may be asserted and
-released in any order. The bus master on hclk must be held in reset with
-``hresetn``, because transfers presented during the AHB side's release are
-ignored. Each reset port reaches only its synchronizer in the functional mode,
-within 4.3 ns and without a removal check. In the shift mode both must be held
-high. The behaviour at the ports after each release is given in
-doc/interface.rst section 3.
+The minimum is four clk_s4 periods (139.12 ns), rounded up. It covers the two-flop
+synchronizer, the divider start one clk_smp cycle after the release, and the
+three clk_s4 periods that a synchronized clear needs to reach the far end of
+the hclk to clk_s4 handshake. Both clocks must therefore run throughout
+either reset, and the two may be asserted and released in any order. The bus
+master on hclk must be held in reset with ``hresetn``, because transfers
+presented during the AHB side's release are ignored. In ``test_mode`` each
+reset port drives its flops directly, and the same minimum applies. The
+behaviour at the ports after each release is given in doc/interface.rst
+section 3.
 
-5. Test mode and scan
+7. Test mode and scan
 =====================
 
-The test ports are listed below.
+7.1 Shift mode
+--------------
 
-===================  ============================================================
-Port                 Function
-===================  ============================================================
-``test_mode``        1 selects clk_smp for all four clock roots and passes each
-                     reset port straight to its flops
-``scan_en``          1 makes every scan flop take its scan input
-``scan_in[7:0]``,    two chains per partition, chains 2a and 2a+1 in ``u_ant<a>``
-``scan_out[7:0]``
-``scan_in[9:8]``,    two chains of top flops, stitched after placement
-``scan_out[9:8]``
-===================  ============================================================
+The shift mode is entered in the steps below, as ``make scan-shift`` drives
+it in simulation.
 
-In the functional mode ``test_mode`` and ``scan_en`` are static at 0. In the
-shift mode both are 1 and a 25 MHz clock drives ``clk_smp``. Lockup latches
-are placed where a chain passes from one clock tree to another, and no chain
-ends on the first stage of a synchronizer. The SRAMs are not in the chains,
-and the RTL drives ``scan_out[9:8]`` low until the top's chains are stitched.
+1. Assert ``rst_n`` and ``hresetn``.
+2. Set ``test_mode`` and ``scan_en`` to 1. Every clock root then follows
+   ``clk_smp``, the ``hclk`` port is not used (the simulation holds it low)
+   and the synchronizers are bypassed. The roots are plain mux cells, so
+   ``test_mode`` is changed only while both resets are asserted.
+3. Run ``clk_smp`` at 25 MHz and keep both resets asserted for at least
+   140 ns, which four shift cycles cover.
+4. Release both resets and hold them high while the chains shift. Change
+   ``scan_in`` after the falling edge of ``clk_smp``, and read ``scan_out``
+   before it.
 
-6. Power
+A full load takes as many cycles as the longest chain, 1,472. The shift mode
+is the only test mode constrained, and the SRAMs are not in the chains.
+
+7.2 Chains
+----------
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains of T5, as
+``make scan-shift`` measured them on the final netlists of T5 and A6, are
+listed below. A lockup latch (sg13g2_dllrq_1) is open while the clock ahead
+of it is low, so it adds no shift cycle.
+
+======  ================================  ======  =======  ==========================
+Chain   Content                           Flops   Lockup   Last flop
+                                                  latches
+======  ================================  ======  =======  ==========================
+2a      ``u_ant<a>`` chain 0, clk_smp     1,471   0        ``u_dbuf/ram_wr_data[22]``
+2a+1    ``u_ant<a>`` chain 1, clk_smp,    1,472   2        ``u_model/rec_dly[1]``
+        clk_s2 and clk_s4
+8       top flops                         1,433   1        ``u_loop/dump_value[73]``
+9       top flops, hclk domain included   1,434   0        ``u_ahb/rdata_hold[31]``
+======  ================================  ======  =======  ==========================
+
+Here ``a`` runs from 0 to 3. Every flop is in exactly one chain, 2,943 in
+each partition and 2,867 in the top.
+
+8. Power
 ========
 
+8.1 Supply connection
+---------------------
+
 The block has one supply, VDD and VSS, at 1.2 V nominal. Its supply pins are
-its TopMetal2 straps, which run horizontally across the whole width of the
-die to its west and east edges, 10 um wide at a 50 um pitch, with VDD and VSS
-15 um apart. Inside, the partitions' TopMetal1 straps are joined from
-TopMetal2 by vias only, and the SRAM supplies (``VDD!``, ``VDDARRAY!`` and
-``VSS!``) are tied to VDD and VSS. The block uses every layer up to TopMetal2,
-so the chip routes nothing over it. Chip TopMetal2 that runs beside the
-block's straps for over 50 um must keep 5 um from them where either line is
-wider than 5 um (TM2.bR).
+its TopMetal2 straps, which run horizontally across the whole die to its west
+and east edges, 10 um wide at a pitch of 50 um, 41 of each net, with VDD and
+VSS alternating 25 um apart. The chip's grid feeds them at both edges. Inside,
+the partitions' TopMetal1 straps are joined from TopMetal2 by vias only, and
+the SRAM supplies (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are tied to VDD and
+VSS. The block's LEF also lists short TopMetal1 and Metal1 supply shapes at
+its edges, where straps and rails end. Its obstruction covers Metal1 to
+TopMetal2 over the whole die, so the chip routes nothing over the block.
 
-The static IR-drop limit of 2% per rail is counted from the block's supply
-pins. Since the drops of the two levels add, it is shared as 1.0% inside each
+Between neighbouring straps the gap is 25 - 10 = 15 um, and
+``make tm2-final`` measured 15.000 um as the closest wide parallel pair on
+T5. The kit's TM2.bR asks for 5 um between TopMetal2 lines that run side by
+side for more than 50 um where one is wider than 5 um, so chip TopMetal2 that
+runs beside the block's outermost straps must keep 5 um from them.
+
+8.2 IR drop and power
+---------------------
+
+The 2% static IR-drop limit per rail is counted from the block's supply pins.
+Because the drops of the two levels add, it is shared as 1.0% inside each
 partition, from its TopMetal1 pins to its cells, and 1.0% in the top, from
-the TopMetal2 pins to the partition pins and the top's own cells. The drop of
-the chip grid up to the block's pins is outside this limit.
+the TopMetal2 pins to the partition pins and the top's cells. The drop of the
+chip's grid up to the block's pins is outside this limit.
 
-7. Pins
-=======
+The figures below are those of the sign-off runs (``ir`` and ``power``
+groups, ``build/signoff/LEVEL/report.json``). The power is computed with the
+activity of the testbench's ``workload`` run. The figures will change with
+the next runs.
 
-The pins of the current floorplan are listed below by edge. Positions are in
-um from the block's lower left corner.
+=========  ======  ====================  ===========================================
+Level      Run     Static IR drop        Power at the workload's activity
+=========  ======  ====================  ===========================================
+dme_ant    A6      0.042% (0.50 mV)      22.65 mW per partition
+dme_top    T5      0.103% (1.23 mV)      116.56 mW in all, 25.95 mW of top logic and
+                                         SRAMs and four partitions of 22.65 mW
+=========  ======  ====================  ===========================================
 
-======  ==========================================  =====  =========================  ==============
-Edge    Ports                                       Pins   Span                       Layers
-======  ==========================================  =====  =========================  ==============
-West    ``in0_data`` to ``in3_data``, valid bits,   69     y 903.42 to 952.56         Metal3, Metal5
-        ``in_epoch``
-East    ``out_data``, ``out_valid``, ``out_ready``  34     y 903.42 to 952.56         Metal3, Metal5
-North   ``ahb_*``, ``rst_n``, ``hresetn``           95     x 1,733.36 to 2,231.04     Metal2, Metal4
-North   ``clk_smp``, ``hclk``                       2      x 1,825.92 and 1,830.72    Metal4
-South   ``test_mode``, ``scan_en``, ``scan_in``,    22     x 1,420.80 to 1,478.20     Metal2, Metal4
-        ``scan_out``
-======  ==========================================  =====  =========================  ==============
+9. Memories
+===========
 
-The west and east spans face the 50 um channels between the partitions, where
-the port registers are placed. The clock pins enter above the clock generator
-at the centre of the die.
+The block holds 12 SRAMs, the kit's macros, each behind a wrapper that ties
+its ``*_DLY`` inputs high and its BIST inputs low. They are listed below.
 
-8. Known limitations
-====================
+============================  ===============================  =======  ================  ==========================
+Instance                      Macro                            Clock    Size (um)         Place
+============================  ===============================  =======  ================  ==========================
+``u_ant<a>/u_dbuf_ram0/1``    RM_IHPSG13_2P_512x32_c2_bm_bist  clk_smp  685.49 x 219.77   outer long edge of each
+                                                                                          partition
+``u_ofifo_ram0/1``            RM_IHPSG13_2P_512x32_c2_bm_bist  clk_smp  685.49 x 219.77   south end of the centre
+                                                                                          column
+``u_coef_ram0/1``             RM_IHPSG13_1P_256x64_c2_bm_bist  clk_s4   784.48 x 118.78   north end of the centre
+                                                                                          column, turned 90 degrees
+============================  ===============================  =======  ================  ==========================
 
-1. The block is not signed off. Its flow ends at placement, so the hand-off
-   views of section 2 that exist are estimates from placement.
-2. The SDC files read the sign-off tool's procedures
+The SRAMs have no test access, and their contents are not reset.
+
+10. Open items and limitations
+==============================
+
+Every miss of sign-off and of the project's own checks stands in
+``signoff/pending`` with its figure and cause. In short:
+
+- ``dme_ant`` (A6): reset recovery -0.166 ns at the slow corner, and hold
+  -0.054 and -0.083 ns from ``scan_in[1]`` at the fast corner.
+- ``dme_top`` (T5): setup -0.190 ns on two combiner paths at the slow corner
+  and -0.329 ns from ``out_ready`` at the fast corner, hold -0.199 ns into the
+  output FIFO SRAMs at the slow corner and -0.376 ns in shift mode, clock
+  slew of 227.8 ps on one leaf in ``u_coef`` (limit 150 ps), capacitance and
+  slew on nets through the channels, and no buffer on the scan ports of
+  chains 8 and 9.
+- The generator roots leave 0.208 ns apart (limit 0.1 ns), and the flat
+  timing misses a clk_smp to clk_s4 hold at the fast corner by 0.009 ns.
+
+The views have the limitations below.
+
+1. The SDC files read the sign-off tool's procedures
    (``source /opt/signoff/sdc.tcl``) for the mean clock arrival, so a tool
    without them cannot load the SDC as it stands.
-3. The shift mode is the only test mode constrained. There is no capture or
-   at-speed mode, and the SRAM wrappers tie the BIST inputs low, so the twelve
-   SRAMs have no test access.
-4. The output FIFO never drains while the inputs run, because the combiner
-   delivers one sample in every slot. Every ``out_ready`` pause since the last
-   ``rst_n`` adds to its level, and samples are lost once the pauses add up to
-   the figure given in doc/interface.rst section 2.3. The demodulator must keep
-   its pauses below that total, or reset the block.
+2. The Liberty views, written by OpenROAD's ``write_timing_model``, give VDD
+   and VSS as plain input pins and carry no power data. Power is taken from
+   section 8.2.
+3. The outline of T5 is 1.78:1. The next outline moves the pins, and the pin
+   table, the LEF and every figure of sections 4 and 8 must be taken again.
+4. The shift mode is the only test mode constrained. There is no capture or
+   at-speed mode.
+5. The output FIFO never drains while the inputs run, because the combiner
+   delivers one sample in every slot. Every ``out_ready`` pause since the
+   last ``rst_n`` adds to its level, and samples are lost once the pauses add
+   up to the figure given in doc/interface.rst section 2.3. The demodulator
+   must keep its pauses below that total, or reset the block.

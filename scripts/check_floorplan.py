@@ -4,8 +4,9 @@
 # ============================================================================
 # Run inside OpenROAD:
 #   openroad -python -exit scripts/check_floorplan.py --settings flow/dme_ant/settings.tcl \
-#       --start build/dme_ant/scan.odb --placed build/dme_ant/place.odb [--top TOP.odb]
+#       --start build/dme_ant/scan.odb --placed build/dme_ant/place.odb
 import argparse
+import os
 import re
 import sys
 
@@ -40,6 +41,9 @@ def read_settings(path):
 
 
 def load(path):
+    # read_db aborts the whole session on a missing file, without a message
+    if not os.path.isfile(path):
+        sys.exit(f"cannot read {path}")
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     return db.getChip().getBlock()
@@ -89,6 +93,31 @@ def micron(value, dbu):
     return value / dbu
 
 
+def signal_pins(inst):
+    """Centres of an instance's signal pins"""
+    points = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND") or not iterm.getMTerm().getMPins():
+            continue
+        found, x, y = iterm.getAvgXY()
+        if found:
+            points.append((x, y))
+    return points
+
+
+def pin_edge(inst):
+    """The edge of an instance that its signal pins lie on"""
+    box = inst.getBBox()
+    points = signal_pins(inst)
+    if not points:
+        return None
+    pin_x = sum(x for x, _ in points) / len(points)
+    pin_y = sum(y for _, y in points) / len(points)
+    gaps = {"south": pin_y - box.yMin(), "north": box.yMax() - pin_y,
+            "west": pin_x - box.xMin(), "east": box.xMax() - pin_x}
+    return min(gaps, key=gaps.get)
+
+
 # ----------------------------------------------------------------------------
 # Partition floorplan
 # ----------------------------------------------------------------------------
@@ -128,13 +157,7 @@ def check_macros(block, settings):
               f"{name} flush with the north core edge")
 
         # Pins face the logic when they lie on the edge turned towards the core centre.
-        pins = [iterm.getBBox() for iterm in inst.getITerms()
-                if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getMTerm().getMPins()]
-        pin_y = sum((pin.yMin() + pin.yMax()) / 2 for pin in pins) / len(pins)
-        pin_x = sum((pin.xMin() + pin.xMax()) / 2 for pin in pins) / len(pins)
-        gaps = {"south": pin_y - box.yMin(), "north": box.yMax() - pin_y,
-                "west": pin_x - box.xMin(), "east": box.xMax() - pin_x}
-        edge = min(gaps, key=gaps.get)
+        edge = pin_edge(inst)
         centre_x, centre_y = (core.xMin() + core.xMax()) / 2, (core.yMin() + core.yMax()) / 2
         facing = {"south": centre_y < box.yMin(), "north": centre_y > box.yMax(),
                   "west": centre_x < box.xMin(), "east": centre_x > box.xMax()}[edge]
@@ -249,38 +272,11 @@ def check_scan(block, settings):
     check(seen == flops, f"{len(seen)} of {len(flops)} scan flops in the chains")
 
 
-# ----------------------------------------------------------------------------
-# Top level
-# ----------------------------------------------------------------------------
-def check_port_registers(block, limit):
-    """Each registered top port's register within the limit of its pin (DR-2)"""
-    dbu = block.getDbUnitsPerMicron()
-    far = []
-    for bterm in block.getBTerms():
-        if not re.match(r"(in|out_|ahb_)", bterm.getName()) or not bterm.getBPins():
-            continue
-        pin = bterm.getBPins()[0].getBBox()
-        if bterm.getIoType() == "INPUT":
-            registers = [load.getInst() for load in loads_through_buffers(bterm.getNet())
-                         if isinstance(load, odb.dbITerm) and load.getInst().getMaster().findMTerm("CLK")]
-        else:
-            driver = driver_through_buffers(bterm.getNet())
-            registers = [driver.getInst()] if isinstance(driver, odb.dbITerm) else []
-        for register in registers:
-            box = register.getBBox()
-            distance = abs(box.xCenter() - pin.xCenter()) + abs(box.yCenter() - pin.yCenter())
-            if distance > limit * dbu:
-                far.append(f"{bterm.getName()} {micron(distance, dbu):.0f} um")
-    check(not far, f"port registers within {limit} um of their pins {far[:5]}")
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--start", required=True, help="database right after scan replacement")
     parser.add_argument("--placed", required=True, help="database after placement")
-    parser.add_argument("--top", help="placed top-level database")
-    parser.add_argument("--port-distance", type=float, default=400.0)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -289,11 +285,10 @@ def main():
     check_macros(placed, settings)
     check_ports(placed, settings)
     check_scan(placed, settings)
-    if args.top:
-        check_port_registers(load(args.top), args.port_distance)
 
     print(f"check_floorplan: {len(failures)} failed")
     sys.exit(1 if failures else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,164 @@
+.. ===========================================================================
+.. crossings.rst : clock-domain crossings, budgets and flat timing figures
+.. ===========================================================================
+
+3.6 Clock-domain crossings
+--------------------------
+
+clk_s2 and clk_s4 are generated from the ``clk_smp`` port on the outputs of
+the clock generator's root muxes and rise with clk_smp. Every path between the
+three clocks is synchronous and is timed as a single-cycle path against the
+generated clocks. No false path, multicycle path, path delay or clock group
+lies among them, so the timer's relation is the distance to the next capture
+edge. The crossings are reported in the groups below, each defined by the
+launch registers' clock pins and the capture registers' data pins in
+``scripts/flat_timing.tcl``.
+
+=============  ========  ========  ===========================================  =========  ========
+Group          Launch    Capture   Registers                                    Endpoints  Relation
+                                                                                           (ns)
+=============  ========  ========  ===========================================  =========  ========
+reload         clk_s4    clk_smp   ``u_model/phase_rate``, ``phase_offset`` to  384        8.695
+                                   ``u_rotator/rate``, ``phase_low``,
+                                   ``phase_high`` (96 bits a partition)
+accumulator    clk_smp   clk_smp   ``u_rotator`` registers to ``phase_low``,    196        8.695
+                                   ``phase_carry``, ``phase_high``
+pairs          clk_smp   clk_s2    ``u_corr/pair_*`` to ``u_corr/cap_*`` (32    204        8.695
+                                   sample bits, 16 reference bits and 3 flags)
+dumps          clk_s2    clk_s4    ``u_corr/dump_data``, ``dump_toggle`` to     580        17.390
+                                   ``u_loop/dump_value``, ``toggle_sampled``
+corrections    clk_s4    clk_s4    ``u_loop/corr_*`` to each partition's        236        34.780
+                                   ``u_model/corr_*_q``
+other          any       any       every other path between two different       8,412      8.695
+                                   clocks of the three
+=============  ========  ========  ===========================================  =========  ========
+
+The endpoint counts follow from the RTL and are checked in every run. The
+accumulator recurrence is a same-clock group, and the corrections cross from
+the top to the four partitions on one clock, so both are reported beside the
+crossings. The group ``other`` holds the release of the sample reset to the
+clk_s2 and clk_s4 flops (recovery and removal), the model's configuration
+and slot strobes, and the scan links between the domains, which are timed in
+this mode as well.
+
+3.6.1 Margin budget
+~~~~~~~~~~~~~~~~~~~
+
+The budgets are set at the slow corner. The clock plan lands every sink on a
+nominal mean of 4.5 ns, and the arrivals of a launch and a capture register
+may differ by the 0.7 ns skew limit at crossing registers. The 5% derate
+moves two arrivals of 4.5 ns apart by 0.45 ns, less the pessimism removed on
+their common path. The uncertainty is the SDC's (capture clock for setup,
+0.05 ns for hold). Library times are those of sg13g2_sdfrbpq_1 as the timer
+reads them at the slow corner, at most 0.45 ns for setup and 0.28 ns for
+hold. The setup budget is listed below, rounded down.
+
+=============  ========  ===========  =====  ======  ========  ===============
+Group          Relation  Uncertainty  Skew   Derate  Library   Left for the
+               (ns)      (ns)         (ns)   (ns)    (ns)      data path (ns)
+=============  ========  ===========  =====  ======  ========  ===============
+reload         8.695     0.26         0.70   0.45    0.45      6.83
+accumulator    8.695     0.26         0.70   0.45    0.45      6.83
+pairs          8.695     0.52         0.70   0.45    0.45      6.57
+dumps          17.390    1.04         0.70   0.45    0.45      14.75
+corrections    34.780    1.04         0.70   0.45    0.45      32.14
+other          8.695     1.04         0.70   0.45    0.45      6.05
+=============  ========  ===========  =====  ======  ========  ===============
+
+At the slow corner a late capture clock must be covered by the data path
+alone, which needs at least 0.70 + 0.45 + 0.05 + 0.28 = 1.48 ns. A register
+feeding a mux gives about 0.40 ns (clock-to-output and one gate), so such a
+path needs about 1.1 ns of hold padding. The partition repairs hold between
+different clocks against 0.45 ns of uncertainty, 0.4 ns of it for the skew
+and derate above (Dornie-DME partition physical design, section 4.1), and
+the top repairs hold at the fast corner. The hold budget is listed below
+beside the padding found on the worst hold pair of each group at the slow
+corner.
+
+=============  ============  ========  ===================================================
+Group          Minimum data  Padding   Padding on the worst pair (slow corner)
+               path (ns)     (ns)
+=============  ============  ========  ===================================================
+reload         1.48          1.1       two sg13g2_dlygate4sd3_1 in the partition, 1.129 ns
+accumulator    1.48          1.1       none, one clock and one leaf region (pessimism
+                                       removal 0.460 ns)
+pairs          1.48          1.1       one sg13g2_dlygate4sd3_1 in the partition, 0.660 ns
+dumps          1.48          1.1       one sg13g2_dlygate4sd3_1 in the partition, 0.660 ns
+corrections    1.48          1.1       one sg13g2_dlygate4sd3_1 in the partition, 0.680 ns
+other          1.48          1.1       none, a scan link wired straight to ``SCD``
+=============  ============  ========  ===================================================
+
+The arrivals fall to about 2.0 ns at the fast corner, and the skew, the
+derate and the delay cells shrink with them, so hold is least at the fast
+corner in every group (section 3.6.3).
+
+3.6.2 Flat crossing report
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-flat-final`` times the routed top with its four partitions, in
+both modes at the slow, typical and fast corners, one OpenROAD session each.
+Each session reads the top's SPEF of its RC corner and the partition's SPEF
+under each instance path. A level without a SPEF for the corner is read
+through a copy scaled by 1.12 (slow) or 0.88 (fast), as sign-off scales it.
+The typical corner reads the kit's typ_1p20V_25C views with the SPEF
+unscaled.
+``FLAT_OUT`` names the output folder (``build/flat/final`` by default). The
+figures of every group and corner of the functional mode are collected in
+``crossings.rpt``, with each worst pair's clock arrivals, the relation of
+every endpoint and every exception of ``constraints/*.sdc`` with its reason.
+The reason of an exception is the comment block directly above it.
+
+The report fails on any of the conditions below.
+
+* An endpoint that a crossing clock reaches without a check, or any
+  unconstrained endpoint.
+* An exception without a reason, or an exception, as written or as the
+  timer resolved it, whose launch and capture sides both reach clk_smp,
+  clk_s2 or clk_s4.
+* A group pattern that matches no pin, an endpoint count other than the
+  RTL's, or different counts for setup and hold.
+* A relation other than a single cycle, or an endpoint timed by a path
+  delay.
+* A negative slack in any group at any corner.
+
+``make flat-selftest`` runs the functional mode at the slow corner on four
+bad inputs in ``build/flat_selftest/``: a ``set_false_path`` from clk_s2 to
+clk_s4 with a reason, an exception without a reason, the clk_s2 tree of
+``u_ant0`` cut at its root, and a reload pattern that matches nothing. It
+passes only if the session and the summary both fail on each, with the
+expected message.
+
+3.6.3 Measured figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from run T5 with partition A6, flat, extracted
+(``make top-flat-final FLAT_OUT=build/flat_xing`` on the routed databases,
+with the constraints of this revision). The partition has no SPEF per RC
+corner, so its SPEF was scaled as described above. Skew is the capture minus
+the launch clock arrival of the worst pair, for setup at the slow corner and
+for hold at the fast corner.
+
+=============  =========  ===============================  ===============================  ===============
+Group          Endpoints  Setup slack (ns)                 Hold slack (ns)                  Skew (ns)
+                          slow / typ / fast                slow / typ / fast                setup / hold
+=============  =========  ===============================  ===============================  ===============
+reload         384        5.301 / 6.596 / 7.286            1.109 / 0.662 / 0.391            -0.293 / 0.396
+accumulator    196        0.475 / 3.644 / 5.376            0.699 / 0.408 / 0.253            -0.386 / 0.193
+pairs          204        5.423 / 6.446 / 7.008            1.032 / 0.644 / 0.437            -0.697 / 0.070
+dumps          580        13.741 / 14.809 / 15.401         0.851 / 0.474 / 0.259            -0.481 / 0.279
+corrections    236        30.537 / 31.761 / 32.413         1.246 / 0.773 / 0.519            -0.494 / 0.090
+other          8,412      0.040 / 3.014 / 3.274            0.009 / 0.002 / -0.009           -0.580 / 0.202
+=============  =========  ===============================  ===============================  ===============
+
+Every named group meets setup and hold at every corner, and the clk_s2 to
+clk_s4 dumps are timed over 17.390 ns. The reload keeps 0.391 ns of hold at
+the fast corner, where its padding has shrunk with the corner. The only miss
+is a hold of -0.009 ns at the fast corner in ``other``, from
+``u_inport/smp_data2[3]`` (clk_smp) into the scan input of
+``u_loop/dump_value[351]`` (clk_s4), a scan link that the functional mode
+times although ``scan_en`` is 0. It has no padding and no lockup latch
+between the two trees. The least setup slack of ``other`` is 0.040 ns at the
+slow corner, from ``u_slot/start`` into ``u_model/f1``. No
+endpoint is unconstrained, and no exception lies among the three clocks.
+The partition's SPEF was scaled by the report itself, because run A6 has
+no copy per RC corner.
