@@ -19,11 +19,30 @@ create_generated_clock -name clk_s2 -source [get_ports clk_smp] -divide_by 2 \
 create_generated_clock -name clk_s4 -source [get_ports clk_smp] -divide_by 4 \
     [get_pins u_clkgen/u_mux_s4/u_cell/X]
 
-# The neighbours balance their clk_smp trees to the 5.1 ns insertion limit,
-# while port delays count from this block's mean arrival. This virtual clock
-# launches the sample and ready inputs again at 5.1 ns of latency.
+# The neighbours balance their clk_smp trees to the 5.1 ns insertion limit at
+# the slow corner, while port delays count from this block's mean arrival.
+# This virtual clock launches the sample and ready inputs and captures the
+# combined output at the neighbours' latency. A balanced tree speeds up with
+# the corner as this block's own does, so the latency is scaled by the ratio
+# of this block's mean clk_smp arrival to its slow-corner mean (derived in
+# doc/interface.rst). A session with several corners takes the slow figure.
+proc neighbour_latency {} {
+    set latency {slow 5.10 typ 3.22 fast 2.18}
+    set loaded {}
+    foreach {name library} {slow sg13g2_stdcell_slow_1p08V_125C
+                            typ  sg13g2_stdcell_typ_1p20V_25C
+                            fast sg13g2_stdcell_fast_1p32V_m40C} {
+        if {[llength [get_libs -quiet $library]]} {
+            lappend loaded $name
+        }
+    }
+    if {[llength $loaded] == 1} {
+        return [dict get $latency [lindex $loaded 0]]
+    }
+    return [dict get $latency slow]
+}
 create_clock -name clk_smp_neighbour -period 8.695
-set_clock_latency 5.1 [get_clocks clk_smp_neighbour]
+set_clock_latency [neighbour_latency] [get_clocks clk_smp_neighbour]
 
 set_clock_uncertainty -setup 0.26 [get_clocks {clk_smp clk_smp_neighbour}]
 set_clock_uncertainty -setup 0.52 [get_clocks clk_s2]
@@ -81,6 +100,7 @@ set_input_delay -clock clk_smp_neighbour -max 3.5 -add_delay [get_ports in*]
 
 set_output_delay {*}$smp_outside -max 4.3 [get_ports {out_data[*] out_valid}]
 set_output_delay {*}$smp_outside -min 0.0 [get_ports {out_data[*] out_valid}]
+set_output_delay -clock clk_smp_neighbour -min 0.0 -add_delay [get_ports {out_data[*] out_valid}]
 
 set_input_delay {*}$smp_outside -max 4.3 [get_ports out_ready]
 set_input_delay {*}$smp_outside -min 0.0 [get_ports out_ready]

@@ -139,6 +139,32 @@ slot n (specification section 3.2), so an impulse at the input of slot k
 appears in the output of slot k+2 at zero delay, 38 edges after it was
 sampled.
 
+2.5 Neighbour clock
+-------------------
+
+The neighbours that exchange samples with the block on clk_smp balance their
+trees to the 5.1 ns insertion limit at the slow corner. The SDC models them
+with the virtual clock ``clk_smp_neighbour``, which launches ``in*`` and
+``out_ready`` and holds ``out_data`` and ``out_valid``.
+
+A neighbour's tree is a balanced tree of the same cells and wires, so its
+latency scales with the corner as this block's own does. The latency of
+``clk_smp_neighbour`` at each corner is 5.1 ns times the ratio of this
+block's mean clk_smp register arrival at that corner to its mean at the slow
+corner, from the routed run T5 (flat, extracted, functional mode).
+
+========  ======================  =======  ==========================
+Corner    Mean clk_smp arrival    Ratio    Neighbour latency
+========  ======================  =======  ==========================
+slow      4.681 ns                1.000    5.10 ns
+typical   2.952 ns                0.631    3.22 ns
+fast      1.998 ns                0.427    2.18 ns
+========  ======================  =======  ==========================
+
+The SDC picks the figure of the one corner whose cell library is loaded, as
+sign-off loads one corner a session. A flow session with several corners
+takes the slow figure.
+
 3. Resets
 =========
 

@@ -22,9 +22,12 @@ stage in ``build/dme_ant/``.
 2.1 Outline
 -----------
 
-The width follows from the SRAM strip and the height from the starting
-utilization of 52%. Starting utilization is the standard-cell area after scan
-replacement plus the SRAM area, over the core area, as
+The outline is set by the top. With two partitions side by side on each side
+of an 810 um centre column and a 49 um channel between the north and south
+partitions, a partition of about 1,483 x 920 um gives a die of 2:1. The width
+is fixed at 1,483.20 um (3,090 sites), and the height follows from the
+starting utilization of 52%. Starting utilization is the standard-cell area
+after scan replacement plus the SRAM area, over the core area, as
 ``initialize_floorplan -utilization`` counts it. The floorplan stage computes
 it from the synthesized netlist, with every flop counted at the area of its
 scan twin and the synthesis buffers removed, and rounds the core height up to
@@ -33,23 +36,23 @@ whole rows. The outline derived from the current netlist is listed below.
 ==============================================  ===============
 Quantity                                        Value
 ==============================================  ===============
-SRAM width, two side by side                    1,370.98 um
-Gap between the SRAMs                              30.62 um
-Core width (2,920 sites of 0.48 um)             1,401.60 um
+Die width                                       1,483.20 um
+Core width (3,050 sites of 0.48 um)             1,464.00 um
 Core margin, west and east                          9.60 um
 Core margin, south and north                        7.56 um
-Die width                                       1,420.80 um
-Standard-cell area after scan replacement        413,690 um2
+Standard-cell area after scan replacement        385,313 um2
 SRAM area                                        301,300 um2
-Core height (260 rows of 3.78 um)                 982.80 um
-Die height                                        997.92 um
+Core height (239 rows of 3.78 um)                 903.42 um
+Die height                                        918.54 um
+Die area                                      1,362,383 um2
 Starting utilization                               51.91 %
+SRAM width, two side by side                    1,370.98 um
+Gap between the SRAMs                              93.02 um
 ==============================================  ===============
 
-The plan gave about 900 um of height for 18,000 cells. The first synthesis
-gave about 26,100 logic cells, so the outline is about 100 um taller. The CI
-check holds the height within 5% of 1,005.48 um, the height derived from the
-first synthesis, and the utilization within one point of 52%.
+The die area is within the specification's goal of 1,365,000 um2. The CI
+check holds the height within 5% of 918.54 um and the utilization within one
+point of 52%.
 
 The core origin and the tracks of Metal1 to Metal5 lie on the cells' own
 grid, 0.48 um across and 0.42 um up. The kit platform's tracks miss that grid.
@@ -81,12 +84,44 @@ tie connections, which the density limit leaves room to route.
 2.3 Pins
 --------
 
-All 398 signal ports are on Metal3 on the east edge, from the south corner up
-to 30 um below the SRAM strip, at least three tracks apart. The clock pins
-``clk_smp``, ``clk_s2`` and ``clk_s4`` are placed first, 4.20 um apart at the
-middle of that stretch, so that every copy is clocked from one point near the
-centre of its logic. The other pins are placed after a first global placement,
-next to the cells that they serve.
+The 398 signal ports and the three clock pins lie on the south end of the
+east edge. In the top, the turned coefficient SRAMs hang 784.48 um from the
+die's north edge in the middle of the centre column, and the north
+partitions' ports must end below them with 20 um to spare for the wires that
+pass the SRAMs' lower ends. The port stretch is therefore the die height less
+804.48 um, or 114.06 um. The derivation of its layers and spacing is listed
+below.
+
+==============================================  ======================
+Quantity                                        Value
+==============================================  ======================
+Pins                                            401
+Stretch length                                  114.06 um
+Horizontal layers at the east edge              Metal3, Metal5
+Track pitch on both layers                      0.42 um
+Tracks in the stretch, both layers              543
+Pin spacing                                     one track
+Tracks taken by pins                            74 %
+Cell-free escape zone behind the stretch        80 um deep
+Sparse zone behind it                           to 200 um, density 40%
+Height of both zones                            to 100 um above the stretch
+==============================================  ======================
+
+The vertical layers cannot carry pins on an east edge, so the pins take most
+tracks of Metal3 and Metal5 in the stretch. Each net turns onto Metal2 or
+Metal4 behind the stretch and runs north or west from there, and 401 nets
+need about 96 um of both vertical layers at 0.48 um. With cells behind the
+stretch, their own pins on Metal1 and Metal2 took those tracks: run A8,
+with a 40% zone alone, left 3,631 routing markers after five detailed
+routing iterations, nearly all on Metal2 within 180 um of the stretch. The
+first 80 um are therefore kept free of cells for the turns, and the 40% zone
+behind them leaves the nets room to spread. Runs A8 to A10 are recorded in
+``runs/ant_route_a8.rst``.
+
+The clock pins ``clk_smp``, ``clk_s2`` and ``clk_s4`` are placed first, 4.20 um
+apart at the middle of the stretch, so that every copy is clocked from one
+point. The other pins are placed after a first global placement, next to the
+cells that they serve.
 
 3. Power grid
 =============
@@ -248,8 +283,9 @@ ant-route         route.odb                   global route, incremental repair, 
                                               them (nothing to do when it left none)
 ant-final         pre/6_final.odb             extracted database for the timing ECO
                   timing_eco.odb              repair of setup, recovery and hold on the
-                                              extracted wires at both RC corners, reroute of
-                                              every net on a changed cell
+                                              extracted wires at both RC corners, with only
+                                              new and resized cells legalized, and reroute
+                                              of the nets on them
                   final/6_final.odb           DEF, netlist, SDC, extracted SPEF with a copy
                                               for each RC corner, reports
                   final/6_final.gds           GDS of the DEF with the kit's cells and SRAM
@@ -257,6 +293,8 @@ ant-views         abstract/                   the views of ant-abstract, from th
                                               database and its SPEF
 ant-abstract      abstract/                   LEF, and a Liberty view of each corner in a
                                               session of its own, from the placed database
+ant-abstract-cts  abstract/                   the same from the database with its tree,
+                                              for a top that starts before routing
 ant-check                                     the CI floorplan check
 ================  ==========================  =================================================
 
@@ -267,7 +305,8 @@ SDC without its driving cells, which would otherwise be counted into every arc
 from a port. ``ant-views`` writes them from the routed database with its
 extracted parasitics, and these are the views handed to the top.
 ``ant-abstract`` remains for work on the top before the partition is routed,
-and builds a trial tree that it does not save.
+and builds a trial tree that it does not save. ``ant-abstract-cts`` writes
+them from the built tree with estimated wires.
 
 Extracted capacitance is scaled by 1.12 at the slow corner and by 0.88 at
 the fast corner, as sign-off scales it. ``flow/common/spef.tcl`` writes a
@@ -280,8 +319,7 @@ better than sign-off did.
 and placed databases and ``flow/dme_ant/settings.tcl``, and fails unless the
 starting utilization, the outline, the SRAM place, orientation and halos, the
 port edge, the routing layers and both scan chains with their lockup latches
-are as stated here. Given the top's placed database, it also measures each
-port register's distance from its pin against 400 um.
+are as stated here. The top has a check of its own, ``make top-check``.
 
 7. Clock tree
 =============
@@ -302,8 +340,10 @@ on 4.5 ns. The builder alone reaches a mean of 1.32 ns on clk_smp, 0.86 ns on
 clk_s2 and 0.97 ns on clk_s4. Pad cells are therefore put in series right
 after each pin (sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd1_1, sg13g2_buf_4 and
 sg13g2_buf_2, the largest that does not pass the target first), each
-legalized before the arrivals are measured again, until the middle of the
-spread of each clock lies within 0.04 ns of 2.15 ns.
+legalized before the arrivals are measured again, until the mean of each
+clock lies within 0.04 ns of 2.10 ns. The routed tree comes out later than
+the placed one (2.302 ns for clk_smp in run A6), so the target lies 0.05 ns
+below the window's centre.
 
 7.2 SRAM read branches
 ----------------------
@@ -337,16 +377,30 @@ repair at both corners with 0.05 ns, and detailed placement. The hold check
 between two clocks carries the 0.4 ns allowance of section 4.1, so most hold
 buffers go on the paths between clocks.
 
+7.4 Reset tree
+--------------
+
+``rst_n`` reaches 2,943 flops in all three clock domains. Left to fanout
+repair, it became a tree of seven levels of sg13g2_buf_1 driving 100 to
+170 fF each, which missed recovery at the slow corner in run A6 by
+0.166 ns. It is built at the tree stage like a clock tree instead
+(``build_reset_tree`` in ``flow/dme_ant/clocks.tcl``). The fanout buffers are
+taken out, and the loads are split by recursive bisection along the longer
+side into eight groups a level, each driven by a buffer at the centroid of
+what it drives, until no buffer drives more than eight loads. That gives a
+sg13g2_buf_16 next to the port and three levels below it (sg13g2_buf_16,
+sg13g2_buf_8, sg13g2_buf_4 at the leaves), 585 buffers in all. Recovery and
+removal are timed in every later repair, with the corner-scaled wires.
+
 8. Routing and GDS
 ==================
 
 Signals are routed on Metal2 to Metal5, and Metal1 is used only inside the
 cells and for pin access. The global router's capacity adjustments are listed
-below. The placement estimate uses the first set, which keeps Metal2 and
-Metal3 free for pin access and speeds up detailed routing. With the ports in
-the south 190 um of the east edge, that set overflowed at the port corner
-after the tree and its hold buffers (397 overflows), so the router uses the
-second.
+below. The stock set keeps Metal2 and Metal3 free for pin access, but it
+overflowed at the port stretch, so the partition uses the routing set for
+its placement estimate too (``route_adjustments`` in
+``flow/dme_ant/settings.tcl``).
 
 ==========  ====================  ====================
 Layer       Placement estimate    Routing

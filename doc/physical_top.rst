@@ -19,34 +19,44 @@ use the north edge.
 1.1 Outline
 -----------
 
-The outline follows from the partition's size and port positions, which the
-floorplan script reads from the partition's LEF. Each edge is snapped to the
+The die is a rectangle of 2:1, wide west to east. Its outline follows from
+the partition's size, which the floorplan script reads from the partition's
+LEF, and from the column and channel widths. Each edge is snapped to the
 placement grid (0.48 um sites, 3.78 um rows). The sizes are derived as below.
 
 ======================  ========================================  =================
 Quantity                Rule                                      Value (um)
 ======================  ========================================  =================
-Partition               partition's LEF                           1,420.80 x 960.12
-Partition ports         highest signal pin above its south edge   197.50
+Partition               partition's LEF                           1,483.20 x 918.54
+Partition ports         highest signal pin above its south edge   114.06
 Centre column           810 um on the site grid                   810.24
 West and east channel   13 rows                                   49.14
-North strip             ports, 60 um clearance and a turned SRAM  83.16
-                        (784.48 um) above the north partition,
-                        in whole rows
-Die width               2 x partition + column                    3,651.84
-Die height              2 x partition + channel + north strip     2,052.54
+Die width               2 x partition + column                    3,776.64
+Die height              2 x partition + channel                   1,886.22
+Ratio                   width over height                         2.002
+Die area                                                          7,123,574 um2
 ======================  ========================================  =================
 
-The core is the whole die, and the die keeps a ratio of 1.78. The north
-partitions' ports meet the column just above the channel, and a turned
-coefficient SRAM is 784.48 um tall, so without the north strip the SRAMs
-would stand beside those ports.
+The core is the whole die, and no part of it is closed to both cells and
+wires. The die area is within the specification's goal of 7,300,000 um2.
+
+The centre column is sized for the top's own cells and its wires. The top
+has about 428,000 um2 of standard cells (run T5), of which about 60,000 um2
+stand in the channels. At a placement density of 55% the rest needs about
+0.67 mm2 of rows, and the four SRAMs with their halos take about 0.52 mm2,
+so the column needs at least 1.19 mm2, or 630 um over the die's height.
+Each partition brings 398 signals to its port stretch, and every stretch
+lies within 200 um of the channel, so about 1,600 nets enter the column's
+middle third, where the clock generator, combiner and tracking loop also
+stand. At 810 um the column leaves 180 um of extra width, which holds that
+middle at about 60% of Metal2 to Metal5 in global routing.
 
 1.2 Regions
 -----------
 
 The regions and their content are listed below. Orientations are those of
-OpenROAD (MX mirrors about the x axis).
+OpenROAD (MX mirrors about the x axis, R270 turns the pins of a coefficient
+SRAM to the west).
 
 ==================  ===========================  ============  =============================================
 Instance or region  Place                        Orientation   Content
@@ -55,37 +65,33 @@ Instance or region  Place                        Orientation   Content
 ``u_ant1``          south-west corner            MX            partition, ports on its east edge
 ``u_ant2``          north-east corner            MY            partition, ports on its west edge
 ``u_ant3``          south-east corner            R180          partition, ports on its west edge
-West channel        between ``u_ant0`` and       \-            sample input pins and registers
-                    ``u_ant1``
-East channel        between ``u_ant2`` and       \-            combined output pins, output registers
-                    ``u_ant3``                                 and skid buffer
-``u_coef_ram0``     column's north end, west     R90           coefficient SRAM, pins facing east
-                    side
-``u_coef_ram1``     column's north end, east     R270          coefficient SRAM, pins facing west
-                    side
+West channel        between ``u_ant0`` and       \-            sample input pins and registers in the
+                    ``u_ant1``                                 first 340 um, repeaters beyond
+East channel        between ``u_ant2`` and       \-            combined output pins, output registers and
+                    ``u_ant3``                                 skid buffer in the last 340 um, repeaters
+                                                               beyond
+``u_coef_ram0``     column's north end, west of  R270          coefficient SRAM, pins facing west
+                    the middle
+``u_coef_ram1``     column's north end, east of  R90           coefficient SRAM, pins facing east
+                    the middle
 ``u_ofifo_ram0/1``  column's south end, centred  MX            output FIFO SRAMs, pins facing north
 Clock generator     die centre                   \-            ``u_clkgen``, ``u_rstgen`` in a 60 um box
-AHB port            north end, between the       \-            AHB port registers
-                    coefficient SRAMs
-North strip         above ``u_ant0`` and         \-            wires only
-                    ``u_ant2``
+AHB port            north end, on both sides of  \-            AHB port registers, within 150 um of the
+                    the coefficient SRAMs                      north edge and next to their pins
 ==================  ===========================  ============  =============================================
 
-The coefficient SRAMs stand 5.28 um from the partitions, 61.30 um above
-the north partitions' ports and 562.12 um apart. Each faces the column's
-middle. Their supply via stacks close Metal5 at both ends of a turned SRAM
-over its full height, and Metal1 to Metal4 are blocked by the SRAM itself,
-so no signal can cross one. Behind each lies a partition edge without
-ports. The FIFO SRAMs are 40 um apart, because the lower one faces its pins
-to the back of the upper one, and its output flops stand in that channel. A
-band of 20 um at 50% density lies in front of the pins of each coefficient
-SRAM and of the upper FIFO SRAM. Every SRAM has a halo of 5 um and every
-partition one of 2 um.
-
-The channels keep rows only within 400 um of the die edge, for the port
-registers. Logic placed further in took tracks that the channel needs for
-the wires between the column and the port registers, and routes then
-detoured over the partitions, which have none.
+The coefficient SRAMs hang from the north edge, back to back, 4.80 um apart
+in the middle of the column (242.36 um across together). Their lower ends
+stand at 1,101.74 um, 20 um above the north partitions' port stretches,
+which end at 1,081.74 um. Their supply via stacks close Metal5 at both ends
+of a turned SRAM over its full height, and Metal1 to Metal4 are blocked by
+the SRAM itself, so no signal crosses them: the AHB logic on the two sides
+joins below their lower ends. Each side of the column's north end keeps
+about 280 um between an SRAM and a partition for the AHB registers, the
+SRAM's pins and the clock feeds. Their instance halo reaches 5 um beyond the
+north die edge, where it keeps nothing out. The FIFO SRAMs are 40 um apart,
+because the lower one faces its pins to the back of the upper one, and its
+output flops stand in that channel.
 
 1.3 Ports and port registers
 ----------------------------
@@ -93,29 +99,47 @@ detoured over the partitions, which have none.
 The ports are placed on the edges below, on Metal3 and Metal5 across and
 Metal2 and Metal4 up, at least two tracks apart.
 
-=============================================  =======  ======================================
+=============================================  =======  ============================================
 Ports                                          Edge     Span
-=============================================  =======  ======================================
+=============================================  =======  ============================================
 ``in*`` (69)                                   west     west channel
 ``out_*`` (34)                                 east     east channel
-``ahb_*``, ``rst_n``, ``hresetn`` (95)         north    between the coefficient SRAMs
-``clk_smp``, ``hclk``                          north    above the clock generator, 4.8 um apart
+``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,   north    west of the coefficient SRAMs
+``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``,
+``ahb_hprot``, ``ahb_hready``, ``ahb_hwdata``
+(61)
+``ahb_hrdata``, ``ahb_hreadyout``,             north    east of the coefficient SRAMs
+``ahb_hresp``, ``rst_n``, ``hresetn`` (36)
+``clk_smp``, ``hclk``                          north    just east of the coefficient SRAMs,
+                                                        4.8 um apart
 ``test_mode``, ``scan_en``, ``scan_in``,       south    between ``u_ant1`` and the FIFO SRAMs
 ``scan_out`` (22)
-=============================================  =======  ======================================
+=============================================  =======  ============================================
 
-The registers behind each port are kept in a box that ends 400 um from the
-die edge: the first 400 um of the west channel for the sample inputs, the
-last 400 um of the east channel for the combined output, and a 400 um deep
-box at the north end of the column, between the coefficient SRAMs, for the
-AHB port. The output box takes the whole cone of ``out_ready`` down to the
-66 output and skid registers that it enables. The top's registers on each
-partition's own ports (``rot_data``, ``dump_data``, ``ref_data``,
-``smp_data`` and the flags) stand in a box 200 um deep in front of that
-partition's port stretch. Registers that drive all four partitions
-(configuration, coefficients and corrections) are left to the placer, which
-keeps them between the groups. The cells are found by tracing the netlist
-from each port, so that the boxes follow the RTL's register names.
+The clock ports enter beside the coefficient SRAMs, and their feeds run down
+beside them to the clock generator at the die's centre.
+
+Every port register must stand within 400 um of its pin (Manhattan). The
+registers behind each port are kept in a box sized for that: the first
+340 um of the west channel for the sample inputs and the last 340 um of the
+east channel for the combined output (340 um plus the channel's 49.14 um),
+and a box 150 um deep on each side of the coefficient SRAMs for the AHB
+port, where each cell is put next to its own pin. The output box takes the
+whole cone of ``out_ready`` down to the 66 output and skid registers that it
+enables. The top's registers on each partition's own ports (``rot_data``,
+``dump_data``, ``ref_data``, ``smp_data`` and the flags) stand in a box
+200 um deep in front of that partition's port stretch. Registers that drive
+all four partitions (configuration, coefficients and corrections) are left
+to the placer, which keeps them between the groups. The cells are found by
+tracing the netlist from each port through up to six gates, so that the
+boxes follow the RTL's register names. ``make top-check`` measures every
+port register's distance on the placed and final databases.
+
+The channel middles carry the wires between the column and the port
+registers. Their rows stay, and a placement blockage keeps logic out of them
+during global placement. It is taken away before repair, so that the
+repeaters of the channel wires (about 1 mm from the output FIFO to the
+output registers) can be placed along them.
 
 2. Power grid
 =============
@@ -191,7 +215,7 @@ clk_smp                func      port ``clk_smp``                        8.695  
 clk_s2                 func      ``u_clkgen/u_mux_s2/u_cell/X``, /2      17.390       0.52 / 0.05
 clk_s4                 func      ``u_clkgen/u_mux_s4/u_cell/X``, /4      34.780       1.04 / 0.05
 hclk                   func      port ``hclk``                           10.000       0.30 / 0.05
-clk_smp_neighbour      func      virtual, 5.1 ns latency                 8.695        0.26 / 0.05
+clk_smp_neighbour      func      virtual, 5.1 / 3.22 / 2.18 ns latency   8.695        0.26 / 0.05
 clk_smp                shift     port ``clk_smp``                        40.000       1.20 / 0.05
 =====================  ========  ======================================  ===========  ============
 
@@ -228,28 +252,38 @@ corner on the nominal arrival (midway between early and late).
    region: the far ends of the two channels, more than 700 um from the
    generator, and the centre column. Each region gets a chain to a tap at its
    centroid and a tree of its own below. One tree over the whole die spread
-   its arrivals over 1.4 ns. The channels have rows only in their outer
-   400 um, so a chain's middle buffers stand at the column's edge and the
-   last one drives about 1 mm of wire.
+   its arrivals over 1.4 ns.
 4. Each SRAM clock pin and the flops on its read data hang from one branch
    of at most seven sinks a leaf, fed by a chain from the generator.
 5. Each partition clock pin gets a chain from its root mux, which leaves
    the generator westward or eastward and turns along the partition's edge.
-6. The three root muxes are padded at their functional input until the
-   trunks to ``u_ant0`` start within 0.03 ns of each other. The delay cell
-   ahead of the clk_smp mux does not match the divider flop, and the two
-   dividers differ by their loads.
-7. Every tap, SRAM branch and trunk is padded at its first buffer with
+6. Every clock net whose estimated slew at the slow corner passes 0.10 ns
+   gets a larger driver, up to sg13g2_buf_16. Sign-off allows 150 ps at
+   every clock pin, and one u_coef leaf of run T5 read 228 ps once routed.
+7. The three root muxes are padded at their functional input until their
+   outputs leave within 0.03 ns of each other. The delay cell ahead of the
+   clk_smp mux does not match the divider flop, and the two dividers differ
+   by their loads. What lies behind the muxes, such as the buffer that takes
+   the partition trunks off a root with more than eight loads, is evened out
+   by the trunks' own pads. Aligned at the first trunk buffer instead, the
+   roots of run T5 left 0.208 ns apart against the plan's 0.1 ns.
+8. Every tap, SRAM branch and trunk is padded at its first buffer with
    delay cells, the largest that does not pass the target each time, so
    that its registers' mean lands on 4.5 ns. A partition's registers lie its
    own mean tree insertion behind its clock pin, as its timing view records
    it (``dme_ant_slow_insertion.tcl`` beside the views).
 
 Setup is then repaired with the built tree at the slow corner. Hold is
-repaired by ``flow/dme_top/hold.tcl`` in a session with the fast corner
-alone. With both corners loaded, the divided clocks get the slow corner's
-latency up to the divider at the fast corner too (0.37 ns late at the
-partitions' clk_s4 pins), and hold would be repaired against that.
+repaired by ``flow/dme_top/hold.tcl`` in six sessions, one corner and one
+mode each: functional and shift at the fast, typical and slow corners, the
+slow corner last so that its setup check sees every hold buffer. With two
+corners loaded, the divided clocks get the slow corner's latency up to the
+divider at the fast corner too (0.37 ns late at the partitions' clk_s4
+pins), and hold would be repaired against that. The SRAMs' input hold is
+largest at the slow corner (0.8 to 1.2 ns on A_DIN), and the shift mode
+times the scan links and the SRAM inputs at its own clock, so the fast
+corner alone, as in run T5, left misses at the other corners and in shift
+mode.
 
 3.4 Port budgets
 ----------------
@@ -269,13 +303,18 @@ Ports                          Clock      Input (min / max, ns)   Output (min / 
 every port (shift)             clk_smp    0.0 / 12.0              0.0 / 12.0
 =============================  =========  ======================  ======================
 
-The neighbours balance their trees to the 5.1 ns insertion limit, while this
-block's registers sit near 4.5 ns. The sample and ready inputs are therefore
-launched a second time, with ``-add_delay``, from ``clk_smp_neighbour``,
-whose latency is 5.1 ns. For the outputs the later neighbour clock only
-loosens the check, so it is not applied there. Drivers are sg13g2_buf_8 on
-the clock ports and sg13g2_buf_2 elsewhere. Loads are 20 fF on ``out_*`` and
-10 fF on every other output.
+The neighbours balance their trees to the 5.1 ns insertion limit at the slow
+corner, while this block's registers sit near 4.5 ns. The sample and ready
+inputs are therefore launched a second time, with ``-add_delay``, from
+``clk_smp_neighbour``, and the combined output is also held against it with
+a ``-min`` output delay of 0.0 ns, because the demodulator captures up to
+0.6 ns after this block's mean arrival. For the ``-max`` output delays the
+later neighbour clock only loosens the check, so it is not applied there.
+
+The neighbour clock's latency at the typical and fast corners is derived in
+the interface description (``doc/interface.rst``, section 2.5). Drivers are sg13g2_buf_8 on the clock ports and
+sg13g2_buf_2 elsewhere. Loads are 20 fF on ``out_*`` and 10 fF on every
+other output.
 
 3.5 Exceptions
 --------------
@@ -292,7 +331,11 @@ hclk to clk_s4 and clk_s4 to hclk          func    max delay 10.0 ns without clo
 =========================================  ======  ===============================================
 
 The case analysis of each mode (``test_mode``, ``scan_en``) and the disabled
-bypass inputs of the root muxes carry their reasons in the SDC as well.
+bypass inputs of the root muxes carry their reasons in the SDC as well. The
+scan links between the hclk flops and the sample-domain flops are bounded by
+10 ns without clock latency in the functional mode, where ``scan_en`` is 0.
+
+.. include:: crossings.rst
 
 4. Flow
 =======

@@ -25,7 +25,7 @@ ANT_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  WORK_HOME=$(abspath $(ANT_ORFS)) NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: ant-synth ant-floorplan ant-place ant-abstract ant-check
-.PHONY: ant-cts ant-route ant-final ant-views
+.PHONY: ant-cts ant-abstract-cts ant-route ant-final ant-views
 
 ant-synth:
 	@$(STAGE) $(ANT_BUILD)/synth/1_synth.v $(ANT_LOGS)/synth.log \
@@ -62,6 +62,16 @@ ant-abstract: ant-place
 	        $(OPENROAD) flow/dme_ant/abstract.tcl || exit 1; \
 	done
 
+# Views with the built tree and estimated wires, so that the top can start
+# before the partition is routed
+ant-abstract-cts: ant-cts
+	@for corner in slow typ fast; do \
+	    FLOW_CORNER=$$corner FLOW_SOURCE=cts $(STAGE) $(ANT_BUILD)/abstract/dme_ant_$$corner.lib \
+	        $(ANT_LOGS)/abstract_$$corner.log \
+	        $(ANT_BUILD)/cts.odb $(ANT_COMMON) flow/dme_ant/abstract.tcl -- \
+	        $(OPENROAD) flow/dme_ant/abstract.tcl || exit 1; \
+	done
+
 ant-cts: ant-place
 	@$(STAGE) $(ANT_BUILD)/cts.odb $(ANT_LOGS)/cts.log \
 	    $(ANT_BUILD)/place.odb $(ANT_COMMON) flow/common/reports.tcl \
@@ -71,7 +81,7 @@ ant-cts: ant-place
 ant-route: ant-cts
 	@$(STAGE) $(ANT_BUILD)/route.odb $(ANT_LOGS)/route.log \
 	    $(ANT_BUILD)/cts.odb $(ANT_COMMON) flow/common/reports.tcl \
-	    flow/dme_ant/clocks.tcl flow/dme_ant/route.tcl -- \
+	    flow/dme_ant/clocks.tcl flow/dme_ant/pins.tcl flow/dme_ant/route.tcl -- \
 	    $(OPENROAD) flow/dme_ant/route.tcl
 	@$(STAGE) $(ANT_BUILD)/route_eco.odb $(ANT_LOGS)/eco.log \
 	    $(ANT_BUILD)/route.odb $(ANT_COMMON) flow/dme_ant/eco.tcl -- \

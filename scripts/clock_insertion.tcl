@@ -66,8 +66,8 @@ foreach variable {top_spef ant_spef} {
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams        {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
-set cell_suffix  [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_suffix  [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cell_suffix  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_suffix  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
 set libraries [list $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib]
 foreach sram $srams {

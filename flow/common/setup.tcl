@@ -119,9 +119,12 @@ proc read_rc {} {
 proc set_layers {{adjust 0}} {
     set_routing_layers -signal $::min_route_layer-$::max_route_layer
     if {$adjust} {
-        set_global_routing_layer_adjustment Metal2 0.65
-        set_global_routing_layer_adjustment Metal3 0.50
-        set_global_routing_layer_adjustment Metal4 0.15
-        set_global_routing_layer_adjustment Metal5 0.15
+        set adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+        if {[info exists ::route_adjustments]} {
+            set adjustments $::route_adjustments
+        }
+        dict for {layer value} $adjustments {
+            set_global_routing_layer_adjustment $layer $value
+        }
     }
 }

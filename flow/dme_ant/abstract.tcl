@@ -36,6 +36,15 @@ if {$source eq "place"} {
         -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
+} elseif {$source eq "cts"} {
+    # The built tree with estimated wires lets the top start before the
+    # partition is routed.
+    set ::clock_tree_built 1
+    read_rc
+    estimate_parasitics -placement
+    read_sdc $build/abstract/view.sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
 } else {
     # The SDC places its port delays at the mean arrival, so the parasitics
     # are read before it, and again after its loads.

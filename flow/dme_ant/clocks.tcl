@@ -208,3 +208,104 @@ proc report_sram_branches {channel corner} {
         incr index
     }
 }
+
+# ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+# The reset port reaches about 2,900 flops in all three clock domains. Stock
+# fanout repair left seven levels of sg13g2_buf_1 on 100 to 170 fF, which
+# missed recovery at the slow corner, so the tree is planned like a clock
+# tree: eight branches a level by recursive bisection, each buffer at the
+# centroid of what it drives.
+set reset_fanout 8
+set reset_cells  {leaf sg13g2_buf_4 branch sg13g2_buf_8 trunk sg13g2_buf_16}
+
+proc reset_loads {net} {
+    set loads {}
+    set buffers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return [list $loads $buffers]
+}
+
+proc bisect {iterms ways} {
+    if {$ways <= 1 || [llength $iterms] <= 1} {
+        return [list $iterms]
+    }
+    set xs [lmap iterm $iterms {lindex [location_of $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [location_of $iterm] 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap iterm $iterms {
+        list $iterm [lindex [location_of $iterm] $axis]}]]
+    set half [expr {[llength $sorted] / 2}]
+    set low  [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
+    set high [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+    return [concat [bisect $low [expr {$ways / 2}]] [bisect $high [expr {$ways / 2}]]]
+}
+
+proc grow_reset {net loads name} {
+    set count [llength $loads]
+    if {$count <= $::reset_fanout} {
+        foreach iterm $loads {
+            $iterm connect $net
+        }
+        return 0
+    }
+    set ways 2
+    while {$ways < $::reset_fanout && $ways * $::reset_fanout < $count} {
+        set ways [expr {$ways * 2}]
+    }
+    set block [ord::get_db_block]
+    set added 0
+    set index 0
+    foreach group [bisect $loads $ways] {
+        set kind [expr {[llength $group] <= $::reset_fanout ? "leaf" :
+                        [llength $group] <= $::reset_fanout * $::reset_fanout ? "branch" : "trunk"}]
+        set child [odb::dbNet_create $block reset_net_${name}_$index]
+        new_buffer [dict get $::reset_cells $kind] reset_tree_${name}_$index $net $child \
+            [centroid $group]
+        incr added
+        incr added [grow_reset $child $group ${name}_$index]
+        incr index
+    }
+    return $added
+}
+
+proc build_reset_tree {port} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set net   [[$block findBTerm $port] getNet]
+    lassign [reset_loads $net] loads buffers
+    foreach inst $buffers {
+        set output [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set root_location [list [expr {[$box xCenter] / double($dbu) - 15.0}] \
+                            [expr {[$box yCenter] / double($dbu)}]]
+    set root_net [odb::dbNet_create $block reset_net_root]
+    new_buffer [dict get $::reset_cells trunk] reset_tree_root $net $root_net $root_location
+    set added [expr {1 + [grow_reset $root_net $loads r]}]
+    return [list [llength $loads] [llength $buffers] $added]
+}

@@ -33,9 +33,10 @@ foreach clock $clock_ports {
 # ----------------------------------------------------------------------------
 # The partition's own tree is short of the 2.0 to 2.3 ns that the top's
 # budget gives it, so each root gets delay cells right after its pin until
-# the middle of its spread lies at the window's centre. The largest cell that
-# does not pass the target is taken each time.
-set target_insertion 2.15
+# its mean lies 0.05 ns below the window's centre, since the routed tree came
+# out later than placed (2.302 ns in run A6). The largest cell that does not
+# pass the target is taken each time.
+set target_insertion 2.10
 set pad_tolerance    0.04
 
 # remove_buffers strips every buffer when a name misses, so a trial cell is
@@ -81,8 +82,7 @@ proc pad_net {loads name measure} {
 foreach clock $clock_ports {
     set loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
     set count [pad_net $loads clock_pad_$clock [list apply {{clock} {
-        lassign [insertion $clock slow] count low mean high
-        expr {($low + $high) / 2}}} $clock]]
+        lindex [insertion $clock slow] 2}} $clock]]
     puts [format "%s: %d pad cells, mean %.3f ns" $clock $count [lindex [insertion $clock slow] 2]]
 }
 
@@ -103,6 +103,12 @@ foreach branch $branches {
     puts [format "sram branch %d: %d pad cells" $index $count]
     incr index
 }
+
+# ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+lassign [build_reset_tree rst_n] loads removed added
+puts "reset tree: $loads loads, $removed fanout buffers replaced by $added"
 
 detailed_placement
 estimate_parasitics -placement

@@ -7,11 +7,7 @@ source flow/common/setup.tcl
 load_stage route
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set_layers
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.0
+set_layers 1
 
 # ----------------------------------------------------------------------------
 # Markers of the last detailed route

@@ -15,11 +15,7 @@ set_propagated_clock [all_clocks]
 # timed into every scan enable pin against the functional clocks.
 set_case_analysis 0 [get_ports $scan_enable]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set_layers
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.0
+set_layers 1
 read_corner_spefs $build/pre/6_final.spef $corners
 
 proc report_state {label} {
@@ -32,13 +28,12 @@ report_state "extracted"
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The reset tree of the routed partition missed recovery to clk_s4 through
-# sg13g2_buf_1 fanout buffers on 100 to 170 fF, while removal at the fast
-# corner kept 0.16 ns. Sizing is left to repair_timing, which sees both. A
-# scan input missed hold into one SCD pin by 0.05 ns.
-# A database that already meets setup, recovery and hold is kept as it is,
-# because any change costs a detailed route of the whole partition.
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+# A database that meets setup and recovery, and hold with 0.05 ns to spare,
+# is kept as it is, because any change costs a detailed route. Shift mode
+# read hold up to 0.03 ns worse than the functional mode (run A6), and the
+# margins below cover it.
+set hold_floor 0.05e-9
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= $hold_floor} {
     puts "eco: nothing to repair"
     save_stage timing_eco
     exit
@@ -51,8 +46,24 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer" -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
+
+# Only new and resized cells move in legalization. Moving the rest as well
+# put every net near a new cell into the reroute, which did not converge
+# behind the port stretch (run A6).
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # Wires of every net on a new, moved or resized cell are rebuilt.
 set touched {}

@@ -124,14 +124,25 @@ foreach sram $srams {
 # ----------------------------------------------------------------------------
 # All ports are on the south end of the east edge. The clock pins sit together
 # at the middle of that stretch, so every copy is clocked from one point.
-set pin_top [expr {$core_margin_y + $port_span}]
-set middle  [expr {round(($core_margin_y + $pin_top) / 2 / 0.42) * 0.42}]
+set pin_top [port_top]
+set middle  [expr {round($pin_top / 2 / 0.42) * 0.42}]
 set offset  [expr {-(([llength $clock_ports] - 1) / 2.0) * $clock_pitch}]
 foreach port $clock_ports {
     place_pin -pin_name $port -layer $pin_layer -pin_size {1.0 0.2} \
         -location [list [expr {$die_width - 0.5}] [expr {$middle + $offset}]]
     set offset [expr {$offset + $clock_pitch}]
 }
+puts [format "port stretch: %.2f um of the east edge" $pin_top]
+
+# About 400 nets fan out from the stretch and turn onto Metal2 and Metal4,
+# one vertical track each, or about 96 um of both layers. The first
+# escape_depth behind the stretch is kept free of cells for that, and cells
+# further in are kept sparse.
+set escape_x [expr {$die_width - $core_margin_x - $escape_depth}]
+set zone_top [expr {$pin_top + $port_reach_y}]
+create_blockage -region [list $escape_x $core_margin_y [expr {$die_width - $core_margin_x}] $zone_top]
+create_blockage -max_density $port_density -region [list \
+    [expr {$die_width - $core_margin_x - $port_depth}] $core_margin_y $escape_x $zone_top]
 
 place_ports
 

@@ -11,8 +11,8 @@ set flow_sdc        constraints/dme_ant_func.sdc
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set die_width       1420.80
-set planned_height  1005.48
+set die_width       1483.20
+set planned_height  918.54
 set height_tol      0.05
 set core_margin_x   9.60
 set core_margin_y   7.56
@@ -23,10 +23,15 @@ set sram_halo       10.0
 set mouth_depth     20.0
 set mouth_density   50
 set port_edge       east
-# Ports keep to the south end of the east edge. In the top the copies are
-# mirrored so that all four port groups meet near the die's middle, clear of
-# the coefficient SRAMs north and the output FIFO SRAMs south.
-set port_span       190.0
+# Ports keep to the south end of the east edge, below the top's turned
+# coefficient SRAMs, which hang coef_length from the die's north edge, less
+# coef_clearance for the wires that pass their lower ends.
+set coef_length     784.48
+set coef_clearance  20.0
+set escape_depth    80.0
+set port_depth      200.0
+set port_reach_y    100.0
+set port_density    40
 set clock_ports     {clk_smp clk_s2 clk_s4}
 set clock_pitch     4.20
 
@@ -38,6 +43,11 @@ set max_route_layer Metal5
 set pin_layer       Metal3
 set pin_layers      {Metal3 Metal5}
 set supply_layer    TopMetal1
+
+# About 400 ports leave through 114 um of the east edge on Metal3 and Metal5,
+# and the stock adjustments overflowed behind them at global route. These
+# leave none, at the cost of a slower detailed route.
+set route_adjustments {Metal2 0.30 Metal3 0.15 Metal4 0.15 Metal5 0.0}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -417,3 +417,64 @@ proc pad_all {jobs} {
 proc net_loads {net} {
     return [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
 }
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# Sign-off limits the slew at every clock pin to 150 ps, while Liberty allows
+# far more. Each clock net whose estimated slew passes the target gets a
+# larger driver, with room left for detours in routing.
+set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin]} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+proc repair_clock_slew {target} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set resized 0
+    for {set round 0} {$round < 3} {incr round} {
+        set changed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [net_slew $net] <= $target} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            set index [lsearch $::clock_sizes [[$inst getMaster] getName]]
+            if {$index < 0 || $index == [llength $::clock_sizes] - 1} {
+                continue
+            }
+            $inst swapMaster [$db findMaster [lindex $::clock_sizes [expr {$index + 1}]]]
+            incr changed
+        }
+        if {!$changed} {
+            break
+        }
+        incr resized $changed
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    set left {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [set slew [net_slew $net]] > $target} {
+            lappend left [format "%s %.3f" [$net getName] $slew]
+        }
+    }
+    return [list $resized $left]
+}

@@ -38,7 +38,14 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(COEF_SRAM)_slow_1p08V_125C.lib \
                               $(SRAM_DIR)/lib/$(FIFO_SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(COEF_SRAM)_fast_1p32V_m55C.lib \
                               $(SRAM_DIR)/lib/$(FIFO_SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# Mapping reads the slow corner, where the top has to close. Mapped at the
+# typical corner, the combiner's multipliers came out 0.19 ns slow at the
+# slow corner after every repair (run T5).
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(ADDITIONAL_SLOW_LIBS)
+export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # ----------------------------------------------------------------------------
 # Synthesis

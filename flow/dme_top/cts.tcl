@@ -57,7 +57,11 @@ clock_tree_synthesis -clk_nets $tap_nets -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
     -distance_between_buffers 100 -apply_ndr none
-repair_clock_nets
+
+# The tree builder leaves leaf nets of 0.5 to 1 mm in the column, which a
+# sg13g2_buf_16 drives with about 0.2 ns of slew at the slow corner, and the
+# resizer's own wire limit (1,388 um) lets them stand. Sign-off allows 150 ps.
+repair_clock_nets -max_wire_length 250
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -98,20 +102,30 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# The target leaves 50 ps for routing: one u_coef leaf of run T5 read 228 ps
+# once routed.
+lassign [repair_clock_slew 0.10] resized left
+puts "clock slew: $resized drivers resized, [llength $left] nets over 0.10 ns: $left"
+
+# ----------------------------------------------------------------------------
 # Generator roots
 # ----------------------------------------------------------------------------
 # The delay cell ahead of the clk_smp root mux does not match the divider
 # flops' clock-to-output time, and the two dividers differ by their loads.
-# Each root mux input is padded until the three roots leave together, as
-# seen at the first buffers of the trunks to u_ant0, which lie alike.
+# Each root mux input is padded until the three mux outputs leave together.
+# What lies behind them, such as the split buffers, is evened out by the
+# trunks' own pads.
 set root_probes {}
-foreach clock {clk_smp clk_s2 clk_s4} {
-    dict set root_probes $clock [pin_arrival trunk_u_ant0_${clock}_0/A $clock slow]
+foreach {clock mux} {clk_smp u_mux_smp clk_s2 u_mux_s2 clk_s4 u_mux_s4} {
+    dict set root_probes $clock [pin_arrival $generator/$mux/u_cell/X $clock slow]
 }
+puts "generator roots before padding: $root_probes"
 set latest [tcl::mathfunc::max {*}[dict values $root_probes]]
 set jobs {}
 foreach {clock mux} {clk_smp u_mux_smp clk_s2 u_mux_s2 clk_s4 u_mux_s4} {
-    lappend jobs [list pad_root_$clock trunk_u_ant0_${clock}_0/A $clock $latest \
+    lappend jobs [list pad_root_$clock $generator/$mux/u_cell/X $clock $latest \
         $generator/$mux/u_cell/A0]
 }
 pad_all $jobs

@@ -65,21 +65,7 @@ set channel_low  [expr {ceil($ant_h / $row_h - 1e-6) * $row_h}]
 set channel_high [expr {$channel_low + $channel_rows * $row_h}]
 set edge_y       [expr {$channel_low - $ant_h}]
 
-# The partition's signal ports keep to the south end of its east edge (R0),
-# so the north partitions' ports meet the column just above the channel. The
-# turned coefficient SRAMs must clear them, which takes a strip above the
-# north partitions.
-set port_top 0.0
-foreach mterm [$ant getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-        set port_top [expr {max($port_top, [um [[$mterm getBBox] yMax]])}]
-    }
-}
-set coef_master  [$db findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
-set coef_height  [um [$coef_master getWidth]]
-set coef_floor   [expr {$channel_high + $port_top + $coef_clearance}]
-set north_strip  [expr {max(0.0, ceil(($coef_floor + $coef_height + $macro_edge - $channel_high - $ant_h) / $row_h - 1e-6) * $row_h)}]
-set die_h        [expr {$channel_high + $ant_h + $north_strip + $edge_y}]
+set die_h        [expr {$channel_high + $ant_h + $edge_y}]
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_w $die_h] \
@@ -87,7 +73,6 @@ initialize_floorplan -site CoreSite \
 
 puts [format "outline: die %.2f x %.2f um, centre column %.2f to %.2f um, channels %.2f to %.2f um" \
     $die_w $die_h $column_west $column_east $channel_low $channel_high]
-puts [format "north ports end %.2f um above the channel, north strip %.2f um" $port_top $north_strip]
 
 # Tracks on the cells' own grid: 0.48 um across, 0.42 um up
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -120,24 +105,36 @@ dict for {name place} $partitions {
 # ----------------------------------------------------------------------------
 # Coefficient SRAMs
 # ----------------------------------------------------------------------------
-# Turned by 90 degrees, one against each side of the column's north end and
-# clear of the north partitions' ports, both facing the column's middle. The
-# supply via stacks at each SRAM's ends close Metal5 over its full height, so
-# no signal may have to cross an SRAM: behind each lies a partition with no
-# ports there.
-set coef_srams [insts_of RM_IHPSG13_1P_256x64_c2_bm_bist]
-set coef_width [um [$coef_master getHeight]]
-set coef_gap   [expr {ceil($sram_halo / $site_w) * $site_w}]
-set coef_west  [expr {$column_west + $coef_gap + $coef_width}]
-set coef_east  [expr {$column_east - $coef_gap - $coef_width}]
+# Turned by 90 degrees and back to back in the middle of the column, hanging
+# from the north edge with their pins facing the column's sides. Their lower
+# ends must stand clear of the north partitions' port stretches, which end
+# this far above the channel (R0 copy, south end of the east edge).
+set port_top 0.0
+foreach mterm [$ant getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        set port_top [expr {max($port_top, [um [[$mterm getBBox] yMax]])}]
+    }
+}
+set coef_master [$db findMaster $coef_sram]
+set coef_height [um [$coef_master getWidth]]
+set coef_width  [um [$coef_master getHeight]]
+set coef_srams  [insts_of $coef_sram]
+set centre_x    [expr {round(($column_west + $column_east) / 2 / $site_w) * $site_w}]
+set coef_gap    [expr {ceil($coef_spacing / 2 / $site_w) * $site_w}]
+set coef_west   [expr {$centre_x - $coef_gap - $coef_width}]
+set coef_east   [expr {$centre_x + $coef_gap + $coef_width}]
 set coef_bottom [expr {$die_h - $macro_edge - $coef_height}]
-foreach sram $coef_srams orient $coef_orient x [list [expr {$column_west + $coef_gap}] $coef_east] {
+foreach sram $coef_srams orient $coef_orient x [list $coef_west [expr {$centre_x + $coef_gap}]] {
     place_macro -macro_name [$sram getName] -orientation $orient -exact \
         -location [list $x $coef_bottom]
     $sram setPlacementStatus FIRM
 }
-puts [format "coefficient SRAMs: %.2f um apart, %.2f um above the north ports" \
-    [expr {$coef_east - $coef_west}] [expr {$coef_bottom - $channel_high - $port_top}]]
+set coef_clear [expr {$coef_bottom - $channel_high - $port_top}]
+puts [format "coefficient SRAMs: %.2f to %.2f um across, %.2f um above the north port stretches" \
+    $coef_west $coef_east $coef_clear]
+if {$coef_clear < $coef_clearance} {
+    error "coefficient SRAMs stand [format %.2f $coef_clear] um above the north ports, under $coef_clearance um"
+}
 
 # ----------------------------------------------------------------------------
 # Output FIFO SRAMs
@@ -167,54 +164,24 @@ foreach sram [concat $coef_srams $fifo_srams] {
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# cut_rows does not see blockages, so the rows of the areas kept for wires
-# alone are split here.
-proc clear_rows {x0 y0 x1 y1} {
-    set lx [expr {round($x0 * $::dbu)}]
-    set ux [expr {round($x1 * $::dbu)}]
-    set ly [expr {round($y0 * $::dbu)}]
-    set uy [expr {round($y1 * $::dbu)}]
-    foreach row [$::block getRows] {
-        set box [$row getBBox]
-        if {[$box yMax] <= $ly || [$box yMin] >= $uy || [$box xMax] <= $lx || [$box xMin] >= $ux} {
-            continue
-        }
-        set site   [$row getSite]
-        set step   [$site getWidth]
-        set name   [$row getName]
-        set orient [$row getOrient]
-        set xmin   [$box xMin]
-        set xmax   [$box xMax]
-        set y      [$box yMin]
-        odb::dbRow_destroy $row
-        set west [expr {($lx - $xmin) / $step}]
-        if {$west > 0} {
-            odb::dbRow_create $::block ${name}_w $site $xmin $y $orient HORIZONTAL $west $step
-        }
-        set start [expr {$xmin + (($ux - $xmin + $step - 1) / $step) * $step}]
-        set east  [expr {($xmax - $start) / $step}]
-        if {$east > 0} {
-            odb::dbRow_create $::block ${name}_e $site $start $y $orient HORIZONTAL $east $step
-        }
-    }
-}
-# Past the port registers, the channels carry wires alone. Logic pulled into
-# them from the column leaves the channel's tracks to detours over the
-# partitions, which have none.
+# Past the port registers, the channels carry wires and their repeaters. The
+# rows stay for the repeaters, and a blockage keeps logic out of them during
+# global placement. Placement takes it away before repair.
 set middle [list [list $port_reach $column_west] [list $column_east [expr {$die_w - $port_reach}]]]
 foreach span $middle {
     lassign $span x0 x1
-    clear_rows $x0 $channel_low $x1 $channel_high
     create_blockage -region [list $x0 $channel_low $x1 $channel_high]
 }
 
-if {$north_strip > 0} {
-    set strip_low [expr {$channel_high + $ant_h}]
-    foreach span [list [list 0 $column_west] [list $column_east $die_w]] {
-        lassign $span x0 x1
-        clear_rows $x0 $strip_low $x1 $die_h
-        create_blockage -region [list $x0 $strip_low $x1 $die_h]
-    }
+# The coefficient SRAMs close the column's north end to every wire across it,
+# while the global placer reckons wire length straight through them. Below
+# the AHB boxes, the column's north halves are therefore kept free of logic
+# during global placement, so that no net has to go round the SRAMs. Placement
+# takes these blockages away before repair, for repeaters.
+foreach span [list [list $column_west [expr {$coef_west - $sram_halo}]] \
+                   [list [expr {$coef_east + $sram_halo}] $column_east]] {
+    lassign $span x0 x1
+    create_blockage -region [list $x0 $coef_bottom $x1 [expr {$die_h - $ahb_depth}]]
 }
 
 # Rows along the north and south edges would put their supply rails on the
@@ -230,10 +197,10 @@ foreach row [$block getRows] {
 # The SRAM mouths carry about 200 signal and tie pins each, so cells there
 # are kept sparse to leave the router room.
 set mouth_depth 20.0
-create_blockage -max_density 50 -region [list $coef_west $coef_bottom \
-    [expr {$coef_west + $mouth_depth}] $die_h]
-create_blockage -max_density 50 -region [list [expr {$coef_east - $mouth_depth}] $coef_bottom \
-    $coef_east $die_h]
+create_blockage -max_density 50 -region [list [expr {$coef_west - $sram_halo - $mouth_depth}] $coef_bottom \
+    [expr {$coef_west - $sram_halo}] $die_h]
+create_blockage -max_density 50 -region [list [expr {$coef_east + $sram_halo}] $coef_bottom \
+    [expr {$coef_east + $sram_halo + $mouth_depth}] $die_h]
 set box [[lindex $fifo_srams end] getBBox]
 create_blockage -max_density 50 -region [list [um [$box xMin]] [um [$box yMax]] \
     [um [$box xMax]] [expr {[um [$box yMax]] + $mouth_depth}]]
@@ -250,28 +217,33 @@ proc port_names {patterns} {
 
 set west_ports  [port_names {in*}]
 set east_ports  [port_names {out_*}]
-set north_ports [port_names {ahb_* clk_smp hclk rst_n hresetn}]
+set ahb_west    [port_names {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst*
+                             ahb_hprot* ahb_hready ahb_hwdata*}]
+set ahb_east    [port_names {ahb_hrdata* ahb_hreadyout ahb_hresp rst_n hresetn}]
 set south_ports [port_names {test_mode scan_en scan_in* scan_out*}]
 
-set north_start [expr {$coef_west + $sram_halo + 10.0}]
-set north_end   [expr {$coef_east - $sram_halo - 10.0}]
+# AHB ports stand on both sides of the coefficient SRAMs, each side clear of
+# the column edge by the partitions' corner and of the SRAM by its mouth.
+set north_reach [expr {$sram_halo + 10.0}]
 set south_end   [expr {$fifo_x - $sram_halo}]
 set_io_pin_constraint -pin_names $west_ports \
     -region left:[format %.2f $channel_low]-[format %.2f $channel_high]
 set_io_pin_constraint -pin_names $east_ports \
     -region right:[format %.2f $channel_low]-[format %.2f $channel_high]
-set_io_pin_constraint -pin_names $north_ports \
-    -region top:[format %.2f $north_start]-[format %.2f $north_end]
+set_io_pin_constraint -pin_names $ahb_west \
+    -region top:[format %.2f [expr {$column_west + $north_reach}]]-[format %.2f [expr {$coef_west - $north_reach}]]
+set_io_pin_constraint -pin_names $ahb_east \
+    -region top:[format %.2f [expr {$coef_east + $north_reach}]]-[format %.2f [expr {$column_east - $north_reach}]]
 set_io_pin_constraint -pin_names $south_ports \
     -region bottom:[format %.2f $column_west]-[format %.2f $south_end]
 
-# The clock ports enter straight above the clock generator.
-set centre_x [expr {round(($column_west + $column_east) / 2 / 0.48) * 0.48}]
-set centre_y [expr {($channel_low + $channel_high) / 2}]
+# The clock ports enter just east of the coefficient SRAMs, and their wires
+# pass beside them to the clock generator at the column's centre.
+set clock_x [expr {ceil(($coef_east + $sram_halo + 2.0) / 0.48) * 0.48}]
 place_pin -pin_name clk_smp -layer Metal4 -pin_size {0.30 1.00} -force_to_die_boundary \
-    -location [list $centre_x $die_h]
+    -location [list $clock_x $die_h]
 place_pin -pin_name hclk    -layer Metal4 -pin_size {0.30 1.00} -force_to_die_boundary \
-    -location [list [expr {$centre_x + 4.80}] $die_h]
+    -location [list [expr {$clock_x + 4.80}] $die_h]
 
 place_pins -hor_layers $pin_layers_x -ver_layers $pin_layers_y \
     -min_distance 2 -min_distance_in_tracks -corner_avoidance 0

@@ -28,11 +28,15 @@ set_false_path -from [get_clocks hclk] -through $scan_data -to $sample_clocks
 # Planned clock arrivals
 # ----------------------------------------------------------------------------
 # Clocks stay ideal until the tree is built. Every top register is taken at
-# the planned mean arrival, and each partition clock pin earlier by the
-# partition's own insertion, which is where the tree will put them.
+# the planned mean arrival, and each partition clock pin earlier by the mean
+# insertion that the partition's view records, which is where the tree will
+# put them.
+source $ant_views/dme_ant_slow_insertion.tcl
 set_clock_latency $planned_latency [get_clocks {clk_smp clk_s2 clk_s4}]
-set_clock_latency [expr {$planned_latency - $ant_insertion}] \
-    [get_pins {u_ant*/clk_smp u_ant*/clk_s2 u_ant*/clk_s4}]
+foreach clock {clk_smp clk_s2 clk_s4} {
+    set_clock_latency [expr {$planned_latency - [dict get $ant_tree_insertion slow $clock]}] \
+        [get_pins u_ant*/$clock]
+}
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -98,16 +102,13 @@ set column_west  [expr {[[[$block findInst u_ant0] getBBox] xMax] / double($dbu)
 set column_east  [expr {[[[$block findInst u_ant3] getBBox] xMin] / double($dbu)}]
 set channel_low  [expr {[[[$block findInst u_ant3] getBBox] yMax] / double($dbu)}]
 set channel_high [expr {[[[$block findInst u_ant2] getBBox] yMin] / double($dbu)}]
-set coef_west    $column_west
-set coef_east    $column_east
+set coef_west    $column_east
+set coef_east    $column_west
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $coef_sram} {
         set box [$inst getBBox]
-        if {[$box xMin] / double($dbu) < ($column_west + $column_east) / 2} {
-            set coef_west [expr {[$box xMax] / double($dbu) + $sram_halo}]
-        } else {
-            set coef_east [expr {[$box xMin] / double($dbu) - $sram_halo}]
-        }
+        set coef_west [expr {min($coef_west, [$box xMin] / double($dbu) - $sram_halo)}]
+        set coef_east [expr {max($coef_east, [$box xMax] / double($dbu) + $sram_halo)}]
     }
 }
 
@@ -234,8 +235,38 @@ proc partition_cells {name} {
     return [lsort -unique $found]
 }
 
+# AHB cells go next to their own pins, inside the box, so that no register
+# ends more than the port reach from its pin along the wide north boxes.
+proc move_to_pins {name ports levels x0 y0 x1 y1} {
+    set lx [expr {round($x0 * $::dbu)}]
+    set ly [expr {round($y0 * $::dbu)}]
+    set ux [expr {round($x1 * $::dbu)}]
+    set uy [expr {round($y1 * $::dbu)}]
+    set seen {}
+    set moved 0
+    foreach port $ports {
+        set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+        set index 0
+        foreach inst [port_cells [list $port] $levels] {
+            if {[dict exists $seen $inst]} {
+                continue
+            }
+            dict set seen $inst 1
+            lappend ::group_cells $inst
+            set width  [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set x [expr {min(max([$box xMin], $lx), $ux - $width)}]
+            set y [expr {min(max([$box yMin] - 4000 * $index, $ly), $uy - $height)}]
+            $inst setLocation $x $y
+            incr index
+            incr moved
+        }
+    }
+    puts [format "%s: %d cells moved next to their pins in %.1f %.1f %.1f %.1f" $name $moved $x0 $y0 $x1 $y1]
+}
+
 set names [lmap port [$block getBTerms] {$port getName}]
-move_into sample_inputs [port_cells [lsearch -all -inline $names in*]] \
+move_into sample_inputs [port_cells [lsearch -all -inline $names in*] 6] \
     0 $channel_low $port_reach $channel_high
 
 # The whole out_ready cone down to the 66 output and skid registers goes to
@@ -245,8 +276,20 @@ set output_cells [lsort -unique [concat [port_cells out_ready 8] \
     [port_cells [lsearch -all -inline $names out_*]]]]
 move_into combined_output $output_cells \
     [expr {$die_w - $port_reach}] $channel_low $die_w $channel_high
-move_into ahb_port [port_cells [lsearch -all -inline $names ahb_*]] \
-    $coef_west [expr {$die_h - $port_reach}] $coef_east $die_h
+# The AHB registers stand on both sides of the coefficient SRAMs, each side
+# with the ports along its stretch of the north edge.
+set ahb_west {}
+set ahb_east {}
+foreach name [lsearch -all -inline $names ahb_*] {
+    set box [lindex [[$block findBTerm $name] getBPins] 0]
+    if {[[$box getBBox] xMin] / double($dbu) < $coef_west} {
+        lappend ahb_west $name
+    } else {
+        lappend ahb_east $name
+    }
+}
+move_to_pins ahb_west $ahb_west 3 $column_west [expr {$die_h - $ahb_depth}] $coef_west $die_h
+move_to_pins ahb_east $ahb_east 3 $coef_east [expr {$die_h - $ahb_depth}] $column_east $die_h
 
 # Each partition's own port registers stand in front of its port stretch.
 foreach name {u_ant0 u_ant1 u_ant2 u_ant3} {
@@ -334,8 +377,52 @@ foreach chain $chains {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers of the top's chains
+# ----------------------------------------------------------------------------
+# The chains are stitched after buffer_ports, so their ports meet the first
+# and last flops directly until they get a buffer here.
+proc buffer_port {port} {
+    set block  [ord::get_db_block]
+    set bterm  [$block findBTerm $port]
+    set outer  [$bterm getNet]
+    set inner  [odb::dbNet_create $block "[string map {[ _ ] {}} $port]_buffered"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] \
+        "[string map {[ _ ] {}} $port]_buffer"]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$outer getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm X] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm X] connect $inner
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + 10000}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+foreach chain $top_chains {
+    buffer_port "$scan_in_port\[$chain\]"
+    buffer_port "$scan_out_port\[$chain\]"
+}
+global_connect
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# The channel middles and the column's north halves are opened for
+# repeaters now that the logic is placed.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 

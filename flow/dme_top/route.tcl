@@ -71,7 +71,11 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-global_route -congestion_iterations 50 -verbose \
+# Global routing counts almost no Metal5 over the turned coefficient SRAMs,
+# whose LEF blocks only Metal1 to Metal4, and leaves some 50 overflows there
+# (run T6 placement). The detailed router sees the free Metal5 tracks between
+# the supply vias, so the remaining overflow is let through to it.
+global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $build/reports/route/congestion.rpt
 estimate_parasitics -global_routing
 report_clock_pairs groute

@@ -46,10 +46,12 @@ set partitions      {u_ant0 {R0 west north}  u_ant1 {MX west south}
                      u_ant2 {MY east north}  u_ant3 {R180 east south}}
 set partition_halo  2.0
 
-# The coefficient SRAMs stand this far above the north partitions' port
-# stretch, so that the ports leave on Metal3 and Metal5 below them.
-set coef_clearance  60.0
-set coef_orient     {R90 R270}
+# The coefficient SRAMs hang back to back from the north edge, pins facing
+# the column's sides, at least coef_clearance above the north partitions'
+# port stretch.
+set coef_clearance  15.0
+set coef_spacing    4.80
+set coef_orient     {R270 R90}
 set fifo_channel    40.0
 set fifo_orient     MX
 set macro_edge      0.0
@@ -57,7 +59,11 @@ set sram_halo       5.0
 
 # Port register boxes. The registers on the partition ports stand in front
 # of each port stretch.
-set port_reach      400.0
+# The boxes keep every port register within 400 um of its pin, Manhattan:
+# a channel box's length plus the channel's height, and an AHB box's depth
+# plus the reach along the edge.
+set port_reach      340.0
+set ahb_depth       150.0
 set group_depth     200.0
 set clkgen_box      60.0
 
@@ -83,9 +89,10 @@ set tie_high_cell   sg13g2_tiehi
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density   0.55
+# The column's north halves take no logic in global placement, which leaves
+# about 0.70 mm2 of rows for 0.43 mm2 of cells.
+set place_density   0.68
 
 # Before the tree, registers are timed at the planned mean arrival and the
-# partition clock pins earlier by the partition's insertion (2.0 to 2.3 ns).
+# partition clock pins earlier by the insertion that the view records.
 set planned_latency 4.5
-set ant_insertion   2.15

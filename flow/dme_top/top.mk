@@ -56,7 +56,7 @@ top-grid:
 top-place: top-floorplan
 	@$(STAGE) $(TOP_BUILD)/place.odb $(TOP_LOGS)/place.log \
 	    $(TOP_BUILD)/grid.odb $(TOP_COMMON) flow/common/scan.tcl \
-	    flow/dme_top/reports.tcl flow/dme_top/place.tcl -- \
+	    $(ANT_VIEWS)/dme_ant_slow_insertion.tcl flow/dme_top/reports.tcl flow/dme_top/place.tcl -- \
 	    $(OPENROAD) flow/dme_top/place.tcl
 
 # ----------------------------------------------------------------------------
@@ -70,14 +70,25 @@ TOP_SRAM_VIEWS := $(SRAM_KIT)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
                   $(SRAM_KIT)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
                   $(ANT_VIEWS)/dme_ant.lef build/dme_ant/final/6_final.gds
 
+# Hold is repaired one corner and mode a session, the slow corner last, so
+# that its setup check sees every hold buffer.
+TOP_HOLD_PASSES := fast:func typ:func fast:shift typ:shift slow:shift slow:func
+
 top-cts: top-place
 	@$(STAGE) $(TOP_BUILD)/cts_tree.odb $(TOP_LOGS)/cts.log \
 	    $(TOP_BUILD)/place.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_CLOCKS) flow/dme_top/cts.tcl -- \
 	    $(OPENROAD) flow/dme_top/cts.tcl
-	@$(STAGE) $(TOP_BUILD)/cts.odb $(TOP_LOGS)/hold.log \
-	    $(TOP_BUILD)/cts_tree.odb $(ANT_VIEWS)/dme_ant_fast.lib $(TOP_COMMON) \
-	    flow/dme_top/constraints.tcl flow/dme_top/hold.tcl -- \
-	    $(OPENROAD) flow/dme_top/hold.tcl
+	@from=cts_tree; \
+	for pass in $(TOP_HOLD_PASSES); do \
+	    corner=$${pass%:*}; mode=$${pass#*:}; \
+	    to=hold_$${mode}_$$corner; [ $$pass = $(lastword $(TOP_HOLD_PASSES)) ] && to=cts; \
+	    FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_FROM=$$from FLOW_TO=$$to \
+	    $(STAGE) $(TOP_BUILD)/$$to.odb $(TOP_LOGS)/hold_$${mode}_$$corner.log \
+	        $(TOP_BUILD)/$$from.odb $(ANT_VIEWS)/dme_ant_$$corner.lib $(TOP_COMMON) \
+	        constraints/dme_top_shift.sdc flow/dme_top/constraints.tcl flow/dme_top/hold.tcl -- \
+	        $(OPENROAD) flow/dme_top/hold.tcl || exit 1; \
+	    from=$$to; \
+	done
 
 top-route: top-cts
 	@$(STAGE) $(TOP_BUILD)/route.odb $(TOP_LOGS)/route.log \

@@ -1,0 +1,69 @@
+.. ===========================================================================
+.. ant_route_a8.rst : dme_ant at the 2:1 outline, runs A8 to A10
+.. ===========================================================================
+
+=========================================================
+Runs A8 to A10: dme_ant at the 2:1 outline
+=========================================================
+
+1. Runs
+=======
+
+The partition was reshaped to 1,483.20 x 918.54 um at the same 52% starting
+utilization, so that the top comes to 2:1. The turned coefficient SRAMs of
+the top hang 784.48 um from its north edge, so the port stretch of the north
+copies ends 20 um below their lower ends, 114.06 um above the partition's
+south edge, against 190 um in run A6. The same runs bring the planned reset
+tree, the timing ECO that legalizes only new and resized cells, and views
+from the corner-scaled SPEF. The RTL is that of the freeze, 9e09a08.
+
+2. Run A8: ports on Metal3 and Metal5, one track apart
+=======================================================
+
+The 398 ports and three clock pins were placed by ``place_pins`` on Metal3
+and Metal5 at one track, with a zone 120 um deep behind the stretch held to
+40% placement density. Placement routed globally without overflow with the
+routing stage's adjustments (Metal2 0.30, Metal3 and Metal4 0.15, Metal5 0).
+The stock adjustments of the placement report overflowed by 178 at the
+stretch and stopped the report with ODB-0269, so the report now uses the
+routing stage's adjustments.
+
+The reset tree replaced 530 sg13g2_buf_1 fanout buffers by 585 buffers in
+four levels for 2,943 loads. After the tree, clk_smp to clk_s4 setup read
+-0.582 ns on ``u_slot/start`` to ``u_model/f1``, through ten fanout buffers
+of a high-fanout select, and global routing read -1.050 ns before repair and
++0.139 ns after it.
+
+Detailed routing converged slowly. Markers after each iteration::
+
+    iteration    0       1       2       3       4
+    A8       11,280   9,352   8,027   4,111   3,631
+
+At iteration 3 there were 3,200 shorts and 906 spacing markers, 2,071 of
+them on Metal2, and nearly all within 1,300 to 1,480 um across and 0 to
+300 um up: behind the stretch and above it, where the port nets turn north
+on Metal2 and Metal4 among the cells' own pins. The run was stopped after
+55 minutes of detailed routing.
+
+3. Run A9: Metal5 on every track, Metal3 on every second
+========================================================
+
+To leave Metal3 room for the vias down to Metal2, the ports were placed by
+the flow's own script on every Metal5 track and every second Metal3 track
+(403 slots for 395 ports), in the order of the cells they serve, with a
+zone 200 um deep and 120 um above the stretch held to 35%. A region
+adjustment of 0.55 on Metal2 and 0.35 on Metal3 behind the stretch made
+global routing fail with 873 overflows (GRT-0116), so it was dropped. Without
+it, detailed routing stood at 12,447 markers at 90% of its first iteration,
+against 8,186 for A8, and the run was stopped. The clock tree stage of A9
+also showed the hold repair's cost: setup between clk_smp and clk_s4 went
+from +0.107 ns after setup repair to -2.731 ns after 530 hold buffers, and
+global routing read -5.042 ns before repair.
+
+4. Run A10: a cell-free escape zone
+===================================
+
+Run A10 keeps A8's pins and keeps the first 80 um behind the stretch, from
+the south core edge to 100 um above the stretch, free of cells, with the
+40% zone behind it out to 200 um. About 400 nets need one vertical track
+each on Metal2 or Metal4 to turn, about 96 um of both layers.
