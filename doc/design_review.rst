@@ -212,6 +212,50 @@ test or run that covers it. Section 2 says which of those exist and pass.
        reviewed as the plan was.
      - Top global route without overflow (run T2: 30 left)
 
+   * - R3-1
+     - The outline of run T5 is 1.78:1 and carries an 83 um strip over both
+       north partitions that neither cells nor wires can use.
+     - Serious
+     - No north strip. The coefficient SRAMs, turned, hang from the north
+       edge back to back in the middle of the column, with the AHB pins and
+       registers on both sides. Partitions of 1,483.20 x 918.54 um give a die
+       of 3,776.64 x 1,886.22 um (2.002:1).
+     - Top floorplan check (ratio, dead area, SRAM places); top global route
+       without overflow; die-area goal
+   * - R3-2
+     - The partition's 398 ports in 190 um of edge were its routing hot
+       spot: 50 minutes of detailed routing in run A6, and both timing ECO
+       reroutes stalled there. The pin section described whole-edge pins.
+     - Serious
+     - The stretch follows from the outline (114.06 um below the turned
+       SRAMs), on Metal3 and Metal5 at one track, with a cell-free escape
+       zone behind it. The timing ECO legalizes only new and resized cells
+       and reroutes only their nets.
+     - Partition detailed route and ECO reroute converging, with markers per
+       iteration in the run record
+   * - R3-3
+     - The neighbour clock kept 5.1 ns at every corner, so ``out_ready``
+       setup failed at the typical and fast corners against a neighbour that
+       no corner gives, and output hold against the neighbour was not timed.
+     - Serious
+     - Neighbour latency 5.1 ns at the slow corner, 3.22 ns typical and
+       2.18 ns fast, scaled as this block's tree (``doc/interface.rst``,
+       section 2.5); ``-min`` output delays of ``out_*`` against it.
+     - Sign-off slack at every corner and mode; the derivation
+   * - R3-4
+     - Top placement timed the partitions' registers with a fixed 2.15 ns
+       insertion, while the views record their own mean.
+     - Minor
+     - Each partition clock pin's ideal latency is read from the view's
+       recorded insertion (``dme_ant_slow_insertion.tcl``).
+     - Top placement stage
+   * - R3-5
+     - Rail drop at the top's 60 um TopMetal1 pitch estimated at about 2%.
+     - Found wrong
+     - None: sign-off's ``ir`` check passed at both levels (runs A6 and T5).
+       The README gives each level's measured drop.
+     - Sign-off ``ir`` at both levels
+
 2. Status of the covers
 =======================
 

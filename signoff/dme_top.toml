@@ -24,6 +24,17 @@ name = "shift"
 sdc  = ["constraints/dme_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Neighbour clock
+# ----------------------------------------------------------------------------
+# The virtual clock of the neighbours' clk_smp trees (constraints/dme_top_func.sdc)
+# is clk_smp seen from the far side of a port, so it takes clk_smp's limits.
+[[timing.clock]]
+name = "clk_smp_neighbour"
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+# ----------------------------------------------------------------------------
 # Macros and the hardened partition
 # ----------------------------------------------------------------------------
 [[macro]]
