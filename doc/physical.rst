@@ -102,21 +102,21 @@ Track pitch on both layers                      0.42 um
 Tracks in the stretch, both layers              543
 Pin spacing                                     one track
 Tracks taken by pins                            74 %
-Cell-free escape zone behind the stretch        80 um deep
-Sparse zone behind it                           to 200 um, density 40%
-Height of both zones                            to 100 um above the stretch
+Sparse zone behind the stretch                  120 um deep, density 40%
 ==============================================  ======================
 
 The vertical layers cannot carry pins on an east edge, so the pins take most
 tracks of Metal3 and Metal5 in the stretch. Each net turns onto Metal2 or
 Metal4 behind the stretch and runs north or west from there, and 401 nets
-need about 96 um of both vertical layers at 0.48 um. With cells behind the
-stretch, their own pins on Metal1 and Metal2 took those tracks: run A8,
-with a 40% zone alone, left 3,631 routing markers after five detailed
-routing iterations, nearly all on Metal2 within 180 um of the stretch. The
-first 80 um are therefore kept free of cells for the turns, and the 40% zone
-behind them leaves the nets room to spread. Runs A8 to A10 are recorded in
-``runs/ant_route_a8.rst``.
+need about 96 um of both vertical layers at 0.48 um. The zone of 40%
+density behind the stretch leaves some of those tracks to the nets. This
+stretch is not yet routed clean: run A8 left 3,631 routing markers after
+five detailed routing iterations, nearly all on Metal2 within 180 um of the
+stretch, where the cells' own pins take the same tracks. Two other pin and
+zone arrangements were tried and are recorded with it in
+``runs/ant_route_a8.rst``: Metal5 on every track with Metal3 on every
+second one routed worse, and a cell-free zone 80 um deep made every
+incremental global route after it take tens of minutes.
 
 The clock pins ``clk_smp``, ``clk_s2`` and ``clk_s4`` are placed first, 4.20 um
 apart at the middle of the stretch, so that every copy is clocked from one
@@ -411,14 +411,19 @@ Metal4      0.15                  0.15
 Metal5      0.15                  0.00
 ==========  ====================  ====================
 
-Setup and hold are repaired once more on the global-route parasitics,
-incrementally, so that the guides of unchanged nets stay as they are. The
-margins (0.15 ns setup, 0.1 ns hold) cover the difference between that
-estimate and the extracted layout, which was 0.13 ns for setup and 0.08 ns
-for hold on the first routed database.
+Global routing runs 50 congestion rounds, and the incremental reroutes
+after it two rounds each. Setup and hold are repaired once more after global
+routing, incrementally, so that the guides of unchanged nets stay as they
+are. The repairs time on the placement estimate inside the incremental mode
+and the changed nets are routed in one pass at its end: timed on the routed
+estimate, each new buffer started a maze route of its own, and hold repair
+had not finished after 20 minutes (run A10). The margins (0.15 ns setup,
+0.1 ns hold) cover the difference between the estimates and the extracted
+layout, which was 0.13 ns for setup and 0.08 ns for hold on the first routed
+database.
 
 Antenna diodes (sg13g2_antennanp) are put in after global routing with a
-ratio margin of 20%. Filler cells (sg13g2_fill_1 to sg13g2_fill_8) fill every
+ratio margin of 20%, in two rounds. Filler cells (sg13g2_fill_1 to sg13g2_fill_8) fill every
 free site before detailed routing. Decap cells are not used as filler,
 because they break the Metal1 spacing rule M1.b next to some cells. If
 ``check_antennas`` still finds a violation after detailed routing, the fill

@@ -55,15 +55,41 @@ zone 200 um deep and 120 um above the stretch held to 35%. A region
 adjustment of 0.55 on Metal2 and 0.35 on Metal3 behind the stretch made
 global routing fail with 873 overflows (GRT-0116), so it was dropped. Without
 it, detailed routing stood at 12,447 markers at 90% of its first iteration,
-against 8,186 for A8, and the run was stopped. The clock tree stage of A9
+against 8,186 for A8 at the same point, and the run was stopped. The clock tree stage of A9
 also showed the hold repair's cost: setup between clk_smp and clk_s4 went
 from +0.107 ns after setup repair to -2.731 ns after 530 hold buffers, and
 global routing read -5.042 ns before repair.
 
-4. Run A10: a cell-free escape zone
-===================================
+4. Runs A10 and A11: a cell-free escape zone
+============================================
 
-Run A10 keeps A8's pins and keeps the first 80 um behind the stretch, from
-the south core edge to 100 um above the stretch, free of cells, with the
-40% zone behind it out to 200 um. About 400 nets need one vertical track
-each on Metal2 or Metal4 to turn, about 96 um of both layers.
+Run A10 kept A8's pins and kept the first 80 um behind the stretch, from the
+south core edge to 100 um above the stretch, free of cells, with a 40% zone
+behind it out to 200 um. About 400 nets need one vertical track each on
+Metal2 or Metal4 to turn, about 96 um of both layers. After the tree,
+clk_smp to clk_s4 setup read -0.499 ns with 119 hold buffers.
+
+Global routing with 50 rounds left 2 overflows at the zone's edge and
+stopped the stage (GRT-0116). With the overflow let through, every later
+incremental reroute ran all 50 rounds again: the third antenna round had not
+ended after 18 minutes, and with two rounds for the incremental reroutes,
+hold repair on the routed estimate still started a maze route for each new
+buffer (333 endpoints, not done after 20 minutes). Run A11, from the same
+tree, routed globally without overflow in 100 rounds and repaired setup
+(-2.222 to +0.150 ns) and hold (57 buffers) on the placement estimate,
+but the second antenna round's incremental route then ran for 18 minutes
+and the run was stopped. The zone gives the detailed router room, but it
+crowds the cells around it so much that every global reroute crawls.
+
+5. Run A12: back to A8's zone, repairs on the placement estimate
+================================================================
+
+Run A12 is A8's floorplan (no cell-free zone, 40% over 120 um) with the
+routing stage of A11: overflow let through, two rounds for the incremental
+reroutes, and repairs on the placement estimate inside the incremental
+mode. It reached detailed routing 20 minutes after its start. Markers after
+each iteration::
+
+    iteration    0       1       2       3       4
+    A8       11,280   9,352   8,027   4,111   3,631
+    A12      11,097   8,566

@@ -156,3 +156,25 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 7
      - -
      - ant_route_a6.rst
+   * - A8
+     - 9e09a08 (flow of 61aac12 before the escape zone)
+     - dme_ant
+     - detailed route, stopped after 5 iterations (3,631 markers)
+     - +0.139 (global route, repaired)
+     - -
+     - -
+     - 0
+     - 3,631
+     - -
+     - ant_route_a8.rst
+   * - A9
+     - 9e09a08 (flow not kept: Metal5 pins on every track)
+     - dme_ant
+     - detailed route, stopped in the first iteration
+     - -
+     - -
+     - -
+     - 0
+     - 12,447 (90% of the first iteration)
+     - -
+     - ant_route_a8.rst

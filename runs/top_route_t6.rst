@@ -51,3 +51,61 @@ three gates. A wider column (P4) and sparse zones in front of the port
 stretches (P5) moved the overflow to the east port stretches, where about
 800 partition ports and the output path to the east channel meet within
 280 um, so both were dropped and the column stays at 810 um.
+
+3. Clock trees and hold
+=======================
+
+On the P6 placement the tree stage ran with the changes for the misses of
+run T5:
+
+- Generator roots aligned at the root muxes' outputs: before padding they
+  left at 1.455 (clk_smp), 1.522 (clk_s2) and 1.639 ns (clk_s4); after it
+  at 1.649, 1.655 and 1.639 ns, 0.016 ns apart at the slow corner (plan
+  0.1 ns).
+- Clock slew: ``repair_clock_nets -max_wire_length 250`` and 10 larger
+  drivers left no clock net over 0.10 ns on the placement estimate. Without
+  the wire limit, 18 nets stayed at 0.11 to 0.32 ns, leaf nets of 0.5 to
+  1 mm in the column driven by sg13g2_buf_16.
+- Hold in six sessions, one corner and mode each. Worst hold before and
+  after each pass::
+
+      func  fast   -1.30 -> +0.07 ns   366 buffers
+      func  typ    +0.14               none needed
+      shift fast   -0.21 -> +0.08 ns    63 buffers
+      shift typ    +0.10               none needed
+      shift slow   +0.15               none needed
+      func  slow   +0.23               none needed, setup -0.28 ns
+
+4. Global route, stopped
+========================
+
+Global routing after the tree left 905 overflows with the routing stage's
+adjustments, about 300 over the coefficient SRAMs and about 330 at the east
+port stretches. The nets that it took round the SRAMs or through the
+overflow came out far too long::
+
+    clk_smp   -4.642 ns  u_ofifo_ram1 B_DOUT[3] to u_ofifo/read_data1[3], 0.973 pF on the SRAM pin
+    clk_s4    -4.446 ns  u_rstgen/u_sync_smp/stage2 to u_loop/dcorr[50]
+    hclk     -16.870 ns  ahb_htrans[1] to u_ahb/addr_word[9], buffers on 0.6 to 0.7 pF
+    hclk      -8.100 ns  u_ahb/hold_word[3] to u_ahb/rdata_hold[23] (to clk_s4)
+
+Incremental repair on that estimate ran a maze route for each new buffer
+and had not finished its first pass after 15 minutes. With the repairs on
+the placement estimate the setup repair finished, but the run was stopped
+before detailed routing: no repair recovers 16 ns, and the cause lies in
+the floorplan.
+
+5. Cause and what follows
+=========================
+
+The two turned coefficient SRAMs, back to back in the middle of the
+column's north end, form a wall 784 um high and 242 um wide. Their LEF
+blocks Metal1 to Metal4, and the TopMetal1 straps that feed their Metal4
+supply pins at both ends put a via stack through Metal5 at every supply
+pin, 5.6 um apart, so global routing counts almost no track across them.
+The AHB pins and registers stand on both sides, so every AHB path between
+the sides, and every coefficient SRAM pin on the far side from its logic,
+goes round the wall's lower end, where about 800 partition ports meet the
+column. Routing over the SRAMs on Metal5 between the via stacks, or feeding
+each SRAM from one end only, or keeping each side's AHB logic to its own
+SRAM, are the next steps. The top of this outline is not routed.

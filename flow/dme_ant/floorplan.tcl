@@ -140,7 +140,9 @@ puts [format "port stretch: %.2f um of the east edge" $pin_top]
 # further in are kept sparse.
 set escape_x [expr {$die_width - $core_margin_x - $escape_depth}]
 set zone_top [expr {$pin_top + $port_reach_y}]
-create_blockage -region [list $escape_x $core_margin_y [expr {$die_width - $core_margin_x}] $zone_top]
+if {$escape_depth > 0} {
+    create_blockage -region [list $escape_x $core_margin_y [expr {$die_width - $core_margin_x}] $zone_top]
+}
 create_blockage -max_density $port_density -region [list \
     [expr {$die_width - $core_margin_x - $port_depth}] $core_margin_y $escape_x $zone_top]
 

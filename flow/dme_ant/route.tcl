@@ -16,11 +16,15 @@ file mkdir $build/reports/route
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# The cell-free escape zone behind the port stretch leaves a few gcells at
-# its edge over capacity after 50 rounds (2 in run A10). The detailed router
-# has the exact tracks there, so those are let through and counted below.
+# Overflow that stays after 50 rounds is let through to the detailed router,
+# which has the exact tracks (2 gcells at the edge of a cell-free zone behind
+# the port stretch in run A10).
 global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $build/reports/route/congestion.rpt
+# With overflow let through, every incremental reroute in the repairs
+# below would run all 50 congestion rounds again, which stalled repair for
+# over 20 minutes (runs A10 and T6). They get two rounds each.
+grt::set_congestion_iterations 2
 estimate_parasitics -global_routing
 report_stage groute
 
@@ -30,9 +34,18 @@ report_stage groute
 global_route -start_incremental
 repair_design -cap_margin 10
 repair_timing -setup -setup_margin 0.15 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route/congestion_repair.rpt
+
+# Hold is repaired on the placement estimate, which reads wires shorter and
+# so hold tighter, and the new buffers are routed in one pass. Inside the
+# incremental mode each buffer started a maze route of its own, and 333
+# endpoints had not been repaired after 20 minutes (run A10).
+estimate_parasitics -placement
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------

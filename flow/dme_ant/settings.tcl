@@ -28,9 +28,9 @@ set port_edge       east
 # coef_clearance for the wires that pass their lower ends.
 set coef_length     784.48
 set coef_clearance  20.0
-set escape_depth    80.0
-set port_depth      200.0
-set port_reach_y    100.0
+set escape_depth    0.0
+set port_depth      120.0
+set port_reach_y    0.0
 set port_density    40
 set clock_ports     {clk_smp clk_s2 clk_s4}
 set clock_pitch     4.20

@@ -77,10 +77,19 @@ check_placement -verbose
 # the supply vias, so the remaining overflow is let through to it.
 global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $build/reports/route/congestion.rpt
+# With overflow let through, every incremental reroute in the repairs
+# below would run all 50 congestion rounds again, which stalled repair for
+# over 20 minutes (runs A10 and T6). They get two rounds each.
+grt::set_congestion_iterations 2
 estimate_parasitics -global_routing
 report_clock_pairs groute
 
 # Repair only what the routed estimate still misses, and keep the guides.
+# Inside the incremental mode the repairs time on the placement estimate:
+# on the routed one, each new buffer started a maze route of its own, and
+# repair_design had not finished its first pass after 15 minutes (run T6).
+# The new nets are routed in one pass at the end.
+estimate_parasitics -placement
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0.15 -skip_last_gasp -sequence "sizeup,swap,buffer"
@@ -92,7 +101,7 @@ report_clock_pairs groute_repaired
 # ----------------------------------------------------------------------------
 # Antennas and fill
 # ----------------------------------------------------------------------------
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 20
 check_placement -verbose
 
 # Plain fill only: the decap cells break M1.b next to some cells.
