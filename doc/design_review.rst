@@ -274,11 +274,16 @@ not run is marked so; none of those counts as passed.
      - ``make clock-check`` on the routed top (run T5): largest late-derated
        arrival 4.966 ns, every domain and crossing spread within 0.7 ns, but
        the generator roots 0.208 ns apart at the slow corner against 0.1 ns,
-       so the cover fails on that limit.
+       so the cover fails on that limit. The roots are now aligned at the
+       mux outputs (0.016 ns apart after the tree of run T6), but no routed
+       top of the 2:1 outline exists to run the check on.
    * - DR-2
-     - Top placement; CI port-distance check
-     - The top places without legalization failure. The CI check runs on the
-       partition; the top's port-register distances are not checked yet.
+     - Top placement; ``make top-check``
+     - ``make top-check`` measures every port register's distance. On the
+       placed top of run T6 the sample inputs reach 324 um and the combined
+       output 351 um, but 16 of 83 AHB registers stand up to 431 um from
+       their pins (``u_ahb/hold_wdata``, placed beside the far coefficient
+       SRAM), so the cover fails.
    * - DR-3
      - Top global route, centre column
      - Failed at the first top placement (overflow 2,748, run T1). After
@@ -311,8 +316,10 @@ not run is marked so; none of those counts as passed.
    * - R2-2
      - Partition SDC allowance; flat timing
      - The allowance is in the partition SDC. Flat hold on the routed levels
-       (run T5) misses clk_smp to clk_s4 by 0.009 ns at the fast corner, so
-       the cover fails by that figure.
+       (run T5) misses by 0.009 ns at the fast corner, on a scan link from
+       ``u_inport/smp_data2[3]`` (clk_smp) into the SCD pin of
+       ``u_loop/dump_value[351]`` (clk_s4), so the cover fails by that
+       figure. Not run on the 2:1 outline, which is not routed.
    * - R2-4
      - ``valid_gaps``
      - Pass.
@@ -325,3 +332,26 @@ not run is marked so; none of those counts as passed.
    * - D-6
      - Top global route
      - Passes on the routed top: no overflow (runs T4 and T5).
+   * - R3-1
+     - Top floorplan check; top global route; die-area goal
+     - ``make top-check`` on the placed top of run T6: 2.002:1, no dead area,
+       7,123,574 um2 within the goal, SRAMs turned and back to back. Global
+       route of the placement left 52 overflows over the SRAMs, and 905
+       after the tree, so the cover fails on the route.
+   * - R3-2
+     - Partition detailed route and ECO reroute
+     - Fails: at the 114 um stretch, detailed routing stood at 3,631 markers
+       after five iterations (run A8) and was stopped; runs A9 to A12 are in
+       ``runs/ant_route_a8.rst``. The ECO's reroute was not reached.
+   * - R3-3
+     - Sign-off slack at every corner; derivation
+     - The derivation is in ``doc/interface.rst`` and the SDC; the early
+       sign-off passes its SDC checks. Slack at every corner has not been
+       measured on a routed top of the new outline.
+   * - R3-4
+     - Top placement stage
+     - In the flow: top placement reads ``dme_ant_slow_insertion.tcl`` of the
+       views it is given (run T6).
+   * - R3-5
+     - Sign-off ``ir``
+     - Found wrong: 0.042% in the partition (A6) and 0.103% in the top (T5).

@@ -568,3 +568,35 @@ clk_smp and clk_s2 crossing registers                        0.448       pass
 clk_smp and clk_s4 crossing registers                        0.486       pass
 Spread of the generator roots                                0.208       fail
 ===========================================================  ==========  ======
+
+11. Own checks of the layout and views
+======================================
+
+The project's checks of the layout and of the hand-off views are listed
+below. Each is run on a bad input by its self-test target, which fails when
+the check lets the fault through.
+
+==============================  ===============================================  ===========================
+Check                           What it holds                                    Self-test
+==============================  ===============================================  ===========================
+``make ant-check``              partition floorplan and scan (CI)                \-
+``make top-check``              top outline, dead area, partition and macro      ``make top-check-selftest``
+                                places and turns, channels, column, pin sides,
+                                port-register distances (400 um)
+``make top-flat-final``         flat timing at three corners in both modes, per  ``make flat-selftest``
+                                crossing group, no unconstrained crossing
+                                endpoint, every exception with its reason, none
+                                among clk_smp, clk_s2 and clk_s4
+``make handoff``                every hand-off view present and read back        ``make handoff-selftest``
+                                (GDS, LEF, Liberty, netlist, SPEF, SDC)
+``make clock-check``            insertion and skew (section 10)                  \-
+``make tm2-final``              TopMetal2 wide-line spacing                      \-
+==============================  ===============================================  ===========================
+
+On the placed top of run T6, ``make top-check`` passes every item except the
+AHB port registers, 16 of 83 of which stand up to 431 um from their pins.
+On the T5 databases it fails on 11 items, among them the ratio, the dead
+strip and the coefficient SRAM places. ``make top-flat-final`` on T5 with
+A6 gives the table of ``doc/crossings.rst`` and fails on the fast-corner
+hold of -0.009 ns in the group of other crossings. ``make handoff`` passed
+on the views of A6 and T5 before the partition was reshaped.
