@@ -178,3 +178,36 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 12,447 (90% of the first iteration)
      - -
      - ant_route_a8.rst
+   * - A10
+     - 9e09a08 (flow of 61aac12)
+     - dme_ant
+     - global route repair, stopped (incremental reroutes stalled)
+     - +0.151 (global route, repaired)
+     - -
+     - -
+     - 2 (allowed)
+     - -
+     - -
+     - ant_route_a8.rst
+   * - A11
+     - 9e09a08 (flow of 61aac12, 100 congestion rounds)
+     - dme_ant
+     - antenna rounds, stopped (incremental reroutes stalled)
+     - +0.150 (global route, repaired)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ant_route_a8.rst
+   * - T6
+     - 9e09a08 (flow of 61a9ba0, partition views of A10's tree)
+     - dme_top
+     - global route after the tree, stopped
+     - -16.870 (global route, hclk)
+     - -
+     - +0.23 (after hold passes, slow)
+     - 905
+     - -
+     - -
+     - top_route_t6.rst

@@ -106,6 +106,14 @@ pin, 5.6 um apart, so global routing counts almost no track across them.
 The AHB pins and registers stand on both sides, so every AHB path between
 the sides, and every coefficient SRAM pin on the far side from its logic,
 goes round the wall's lower end, where about 800 partition ports meet the
-column. Routing over the SRAMs on Metal5 between the via stacks, or feeding
-each SRAM from one end only, or keeping each side's AHB logic to its own
-SRAM, are the next steps. The top of this outline is not routed.
+column. A global route of the T6 placement with the routing stage's adjustments
+tells the two causes apart::
+
+    supply shapes over the coefficient SRAMs   overflow   of it over the SRAMs
+    as built (TopMetal1 straps, via stacks)        127            105
+    taken out                                       35             21
+
+So most of the wall is the SRAMs' own supply connection, not the SRAMs.
+Feeding each SRAM with fewer via stacks through Metal5, or from its pin end
+only, and keeping each side's AHB logic with its own SRAM, are the next
+steps. The top of this outline is not routed.
