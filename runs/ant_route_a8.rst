@@ -87,9 +87,37 @@ crowds the cells around it so much that every global reroute crawls.
 Run A12 is A8's floorplan (no cell-free zone, 40% over 120 um) with the
 routing stage of A11: overflow let through, two rounds for the incremental
 reroutes, and repairs on the placement estimate inside the incremental
-mode. It reached detailed routing 20 minutes after its start. Markers after
+mode. Its placement and tree came out as A8's, and global routing read the
+same -1.050 ns before repair and +0.139 ns after it. Hold repair on the
+placement estimate put in 92 buffers at once, and two antenna rounds 236
+diodes, so detailed routing started 20 minutes after the run. Markers after
 each iteration::
 
-    iteration    0       1       2       3       4
+    iteration    0       1       2       3       4       5       6
     A8       11,280   9,352   8,027   4,111   3,631
-    A12      11,097   8,566
+    A12      11,097   8,566   8,239   4,207   3,789   3,583   3,422
+
+At iteration 5, 1,812 of the 3,583 markers were on Metal2 and nearly all lay
+1,300 to 1,480 um across and 100 to 300 um up, above the stretch and 80 to
+180 um behind the edge, where the nets from the stretch turn north among the
+cells. The run was stopped after the seventh iteration began, 75 minutes
+into detailed routing, at the close of this revision.
+
+6. Result
+=========
+
+No run of the 2:1 outline has routed clean. The routing stage now gets
+through global routing and its repairs in about 20 minutes. The markers
+fall by about 5% an iteration after the fourth, in the region above the
+port stretch, so the stretch's pins and the cells behind it still compete
+for Metal2. Each copy's stretch holds 401 pins in 114 um, against 190 um in
+run A6, which routed clean. Pins on every second track need about 168 um,
+which the top's turned coefficient SRAMs leave only if they stand higher or
+the partition is taller.
+
+7. Not checked
+==============
+
+None of these runs reached extraction, the timing ECO or sign-off, so the
+reset tree's recovery and the scan inputs' hold at sign-off are not
+measured, and the ECO's reroute of changed nets alone was not exercised.

@@ -211,3 +211,14 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - -
      - -
      - top_route_t6.rst
+   * - A12
+     - 9e09a08 (flow of 61a9ba0)
+     - dme_ant
+     - detailed route, stopped after 7 iterations (3,422 markers)
+     - +0.139 (global route, repaired)
+     - -
+     - -
+     - 0
+     - 3,422
+     - -
+     - ant_route_a8.rst

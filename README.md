@@ -24,8 +24,9 @@ after its clock tree (run A10). The last routed layouts, at the earlier
 
 The design is **not signed off**. Both levels were reshaped to the 2:1
 outline of the frozen plan. At that outline neither level is routed yet:
-the partition's detailed routing behind its 114 um port stretch did not
-converge within this revision (runs A8 to A12), and the top's global route
+the partition's detailed routing behind its 114 um port stretch stood at
+3,422 markers after seven iterations when it was stopped (run A12; runs A8
+to A11 tried other pin and zone arrangements), and the top's global route
 found the coefficient SRAMs, back to back in the column, a wall that the AHB
 and SRAM nets must go round (run T6, hclk -16.9 ns on the routed estimate).
 The last complete sign-off runs are those of the 1.78:1 outline (A6, T5),
