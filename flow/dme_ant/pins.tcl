@@ -23,3 +23,71 @@ proc place_ports {} {
         -exclude right:[format %.2f $pin_top]-[format %.2f [expr {[$die yMax] / double($dbu)}]]
     return $pin_top
 }
+
+# buffer_ports puts each port's buffer on its pin, so that the 401 buffers
+# filled the 24 um next to the stretch to 84% of its area after legalizing,
+# where every port wire has to leave the edge (A15 placement trial). Each
+# buffer is moved from its pin towards the cells on its other side, by half
+# the distance and at most reach um, so that the buffers spread over the port
+# zone. Returns the number of buffers moved.
+proc spread_port_buffers {reach} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} {
+            continue
+        }
+        set buffer [[lindex $iterms 0] getInst]
+        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        # Centre of the cells on the buffer's other net
+        set xs {}
+        set ys {}
+        foreach iterm [$buffer getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || $other eq $net || [$other getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach far [$other getITerms] {
+                if {[$far getInst] eq $buffer} {
+                    continue
+                }
+                set box [[$far getInst] getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            }
+        }
+        if {![llength $xs]} {
+            continue
+        }
+        set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        set pin [$bterm getBBox]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+        set dx [expr {$cx - $px}]
+        set dy [expr {$cy - $py}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$distance < 1.0} {
+            continue
+        }
+        set step [expr {min($distance / 2.0, $reach * $dbu)}]
+        set x [expr {round($px + $dx / $distance * $step)}]
+        set y [expr {round($py + $dy / $distance * $step)}]
+        set master [$buffer getMaster]
+        set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}

@@ -34,9 +34,20 @@ foreach chain [scan_stitch $scan_chains $scan_in_port $scan_out_port $clock_port
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
+puts "port buffers moved into the port zone: [spread_port_buffers $buffer_reach]"
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 
+# The detailed placer treats every placement blockage as full, whatever its
+# density: it moved the cells that global placement had spread at 40% over
+# the port zone out to the zone's rim, which came to 90 to 100% utilization
+# there and held the detailed router at 3,400 markers (run A12). The partial
+# blockages have done their work once global placement has spread the cells.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 detailed_placement
 optimize_mirroring
 

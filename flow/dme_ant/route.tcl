@@ -21,10 +21,12 @@ file mkdir $build/reports/route
 # the port stretch in run A10).
 global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $build/reports/route/congestion.rpt
-# With overflow let through, every incremental reroute in the repairs
-# below would run all 50 congestion rounds again, which stalled repair for
-# over 20 minutes (runs A10 and T6). They get two rounds each.
-grt::set_congestion_iterations 2
+# The global_route command sets the rounds (50 unless given) and
+# -allow_congestion (off unless given) anew at every call, -start_incremental
+# and -end_incremental included. The reroutes after repair therefore get 50
+# rounds and stop with GRT-0232 on overflow that those leave, since the
+# detailed router refuses congested guides anyway (DRT-0352, run A16 with
+# two rounds and congestion allowed).
 estimate_parasitics -global_routing
 report_stage groute
 

@@ -32,6 +32,7 @@ set escape_depth    0.0
 set port_depth      120.0
 set port_reach_y    0.0
 set port_density    40
+set buffer_reach    60.0
 set clock_ports     {clk_smp clk_s2 clk_s4}
 set clock_pitch     4.20
 

@@ -59,17 +59,20 @@ add_pdn_stripe -grid fifo_sram -layer Metal5 -width 2.00 -pitch 20.00 -offset 6.
 add_pdn_connect -grid fifo_sram -layers {Metal4 Metal5}
 add_pdn_connect -grid fifo_sram -layers {Metal5 TopMetal1}
 
-# The turned coefficient SRAMs have their Metal4 columns running west to
-# east. A pair of TopMetal1 straps at each end joins them through stacked
-# vias. Those close Metal5 along both ends, so the floorplan lets no signal
-# cross these SRAMs.
+# The turned coefficient SRAMs have their Metal4 supply bars running west to
+# east, 2.81 um wide at 5.62 um. A pair of TopMetal1 straps at each end joins
+# them through stacked vias. Via arrays as wide as the bars put a Metal5 pad
+# of 2.81 x 4 um on every bar, which closed three fifths of the Metal5 tracks
+# across both SRAMs: global routing of the T6 placement left 127 overflows
+# (105 over the SRAMs) with them and 35 (21) without. One cut a layer leaves
+# a pad of about 0.6 um, and about 140 stacks a net and SRAM still feed it.
 define_pdn_grid -macro -name coef_sram -cells RM_IHPSG13_1P_256x64_c2_bm_bist \
     -voltage_domains CORE -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] \
     -grid_over_boundary
 
 add_pdn_stripe -grid coef_sram -layer TopMetal1 -width 4.00 -spacing 2.00 -pitch 106.00 -offset 1.00
 
-add_pdn_connect -grid coef_sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid coef_sram -layers {Metal4 TopMetal1} -max_rows 1 -max_columns 1
 add_pdn_connect -grid coef_sram -layers {TopMetal1 TopMetal2}
 
 pdngen
