@@ -43,7 +43,7 @@ ant-floorplan: ant-synth
 	    $(ANT_BUILD)/floorplan.odb $(ANT_COMMON) flow/common/scan.tcl flow/dme_ant/scan.tcl -- \
 	    $(OPENROAD) flow/dme_ant/scan.tcl
 	@$(STAGE) $(ANT_BUILD)/grid.odb $(ANT_LOGS)/grid.log \
-	    $(ANT_BUILD)/scan.odb $(ANT_COMMON) flow/dme_ant/pdn.tcl -- \
+	    $(ANT_BUILD)/scan.odb $(ANT_COMMON) flow/dme_ant/pdn.tcl flow/dme_ant/pins.tcl -- \
 	    $(OPENROAD) flow/dme_ant/pdn.tcl
 
 ant-place: ant-floorplan

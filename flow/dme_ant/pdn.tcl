@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/dme_ant/settings.tcl
 source flow/common/setup.tcl
+source flow/dme_ant/pins.tcl
 
 load_stage scan
 
@@ -49,6 +50,23 @@ add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -pitch 20.00 -offset 6.00
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
+# Every strap puts a via stack at each rail of its net, whose pads block
+# about one Metal3 and one Metal5 track in nine. Behind the port stretch,
+# where the port wires fill those tracks, the wires on blocked tracks had to
+# jog within the first 10 um, and of the 1,107 markers left after six
+# detailed-route iterations 650 lay between the strap at 10 um from the edge
+# and the pins, and 166 at the next VDD strap (run A16). A TopMetal1
+# obstruction keeps pdngen's straps out of that band during pdngen; the rails
+# there are fed along Metal1 from the straps beyond it, 80 to 100 um away.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set gap [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $supply_layer] \
+    [expr {[$die xMax] - round($supply_gap_depth * $dbu)}] [$die yMin] \
+    [$die xMax] [expr {round(([port_top] + $supply_gap_reach) * $dbu)}]]
+
 pdngen
+
+odb::dbObstruction_destroy $gap
 
 save_stage grid

@@ -29,7 +29,8 @@ proc place_ports {} {
 # where every port wire has to leave the edge (A15 placement trial). Each
 # buffer is moved from its pin towards the cells on its other side, by half
 # the distance and at most reach um, so that the buffers spread over the port
-# zone. Returns the number of buffers moved.
+# zone, at 40, 60, 80 and 100% of reach in turn. Returns the number of
+# buffers moved.
 proc spread_port_buffers {reach} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -79,7 +80,10 @@ proc spread_port_buffers {reach} {
         if {$distance < 1.0} {
             continue
         }
-        set step [expr {min($distance / 2.0, $reach * $dbu)}]
+        # Four depths in turn, so that the buffers do not line up at one
+        # distance from the edge.
+        set depth [expr {$reach * (0.4 + 0.2 * ($moved % 4))}]
+        set step [expr {min($distance / 2.0, $depth * $dbu)}]
         set x [expr {round($px + $dx / $distance * $step)}]
         set y [expr {round($py + $dy / $distance * $step)}]
         set master [$buffer getMaster]

@@ -32,6 +32,9 @@ set escape_depth    0.0
 set port_depth      120.0
 set port_reach_y    0.0
 set port_density    40
+# No TopMetal1 strap behind the stretch, this deep and this far past its top
+set supply_gap_depth 80.0
+set supply_gap_reach 10.0
 set buffer_reach    60.0
 set clock_ports     {clk_smp clk_s2 clk_s4}
 set clock_pitch     4.20

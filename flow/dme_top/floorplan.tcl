@@ -58,7 +58,11 @@ set ant_w    [um [$ant getWidth]]
 set ant_h    [um [$ant getHeight]]
 
 set column_west  [expr {ceil($ant_w / $site_w - 1e-6) * $site_w}]
-set column_east  [expr {$column_west + round($column_width / $site_w) * $site_w}]
+# The east partitions start on an edge of the global router's cells, as the
+# west ones end on one. In run T7 the east copies started 3.84 um into a
+# cell, and global routing overflowed by 310 at their port stretches, none
+# at the west ones.
+set column_east  [expr {ceil(($column_west + $column_width) / $gcell - 1e-6) * $gcell}]
 set edge_x       [expr {$column_west - $ant_w}]
 set die_w        [expr {$column_east + $ant_w + $edge_x}]
 set channel_low  [expr {ceil($ant_h / $row_h - 1e-6) * $row_h}]

@@ -75,6 +75,54 @@ add_pdn_stripe -grid coef_sram -layer TopMetal1 -width 4.00 -spacing 2.00 -pitch
 add_pdn_connect -grid coef_sram -layers {Metal4 TopMetal1} -max_rows 1 -max_columns 1
 add_pdn_connect -grid coef_sram -layers {TopMetal1 TopMetal2}
 
+# ----------------------------------------------------------------------------
+# No straps in front of the partitions' port stretches
+# ----------------------------------------------------------------------------
+# Each TopMetal1 strap puts a via stack at every rail of its net, and the
+# pads block about one Metal3 and one Metal5 track in nine. The partition
+# keeps its own straps out from behind its stretch (run A16), and the top
+# keeps its straps out of the same rows in front of it, supply_gap_depth into
+# the column; the rails there are fed along Metal1 from the straps beyond.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set gaps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dme_ant"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set box   [$inst getBBox]
+    set reach [expr {round($supply_gap_reach * $dbu)}]
+    set depth [expr {round($supply_gap_depth * $dbu)}]
+    set y0 [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
+    set y1 [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
+    if {[tcl::mathfunc::min {*}$xs] - [$box xMin] < [$box xMax] - [tcl::mathfunc::max {*}$xs]} {
+        set x0 [expr {[$box xMin] - $depth}]
+        set x1 [$box xMin]
+    } else {
+        set x0 [$box xMax]
+        set x1 [expr {[$box xMax] + $depth}]
+    }
+    lappend gaps [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+        $x0 $y0 $x1 $y1]
+    puts [format "supply gap in front of %s: %.2f %.2f %.2f %.2f um" [$inst getName] \
+        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
 pdngen
+
+foreach gap $gaps {
+    odb::dbObstruction_destroy $gap
+}
 
 save_stage grid

@@ -423,6 +423,45 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# The tie cells of the SRAMs' unused test inputs (about 170 a coefficient
+# SRAM) had been kept out of the column's north halves with the logic, and
+# stood in the east channel, so that their wires ran round the SRAMs to pins
+# up to 1 mm away (run T7). Each goes next to its pin, outside the SRAM's halo.
+set tie_moved 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set out [lindex [lmap iterm [$inst getITerms] {
+        expr {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}] 0]
+    if {$out eq ""} {
+        continue
+    }
+    set loads [lmap iterm [[$out getNet] getITerms] {
+        expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+    if {![llength $loads] || [lsearch -exact [lmap l $loads {[[$l getInst] getMaster] isBlock}] 0] >= 0} {
+        continue
+    }
+    set load  [lindex $loads 0]
+    set macro [[$load getInst] getBBox]
+    lassign [$load getAvgXY] found x y
+    set gap [expr {round(($sram_halo + 1.0) * $dbu)}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set side [lindex [lsort -real -index 0 [list \
+        [list [expr {$x - [$macro xMin]}] west] [list [expr {[$macro xMax] - $x}] east] \
+        [list [expr {$y - [$macro yMin]}] south] [list [expr {[$macro yMax] - $y}] north]]] 0 1]
+    switch $side {
+        west  { set x [expr {[$macro xMin] - $gap - $width}] }
+        east  { set x [expr {[$macro xMax] + $gap}] }
+        south { set y [expr {[$macro yMin] - $gap - $height}] }
+        north { set y [expr {[$macro yMax] + $gap}] }
+    }
+    $inst setLocation $x $y
+    incr tie_moved
+}
+puts "SRAM tie cells moved next to their pins: $tie_moved"
+
 estimate_parasitics -placement
 repair_design
 

@@ -41,6 +41,8 @@ dict lappend extra_libs typ  $coef_views/lib/${coef_sram}_typ_1p20V_25C.lib
 # Floorplan
 # ----------------------------------------------------------------------------
 set column_width    810.0
+# Global routing cell: 15 Metal2 tracks of 0.48 um, a multiple of the site
+set gcell           7.20
 set channel_rows    13
 set partitions      {u_ant0 {R0 west north}  u_ant1 {MX west south}
                      u_ant2 {MY east north}  u_ant3 {R180 east south}}
@@ -75,6 +77,10 @@ set max_route_layer Metal5
 set pin_layers_x    {Metal3 Metal5}
 set pin_layers_y    {Metal2 Metal4}
 set supply_layer    TopMetal2
+# No TopMetal1 strap in front of a partition's port stretch, this deep into
+# the column and this far past the stretch's ends
+set supply_gap_depth 80.0
+set supply_gap_reach 10.0
 
 # ----------------------------------------------------------------------------
 # Scan
