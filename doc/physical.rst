@@ -84,7 +84,7 @@ tie connections, which the density limit leaves room to route.
 2.3 Pins
 --------
 
-The 398 signal ports and the three clock pins lie on the south end of the
+The 395 signal ports and the three clock pins lie on the south end of the
 east edge. In the top, the turned coefficient SRAMs hang 784.48 um from the
 die's north edge in the middle of the centre column, and the north
 partitions' ports must end below them with 20 um to spare for the wires that
@@ -95,28 +95,44 @@ below.
 ==============================================  ======================
 Quantity                                        Value
 ==============================================  ======================
-Pins                                            401
+Pins                                            398 (395 placed by
+                                                ``place_pins``, 3 clock)
 Stretch length                                  114.06 um
 Horizontal layers at the east edge              Metal3, Metal5
 Track pitch on both layers                      0.42 um
 Tracks in the stretch, both layers              543
-Pin spacing                                     one track
-Tracks taken by pins                            74 %
+Pin spacing                                     one track, every fourth
+                                                track free on both layers
+Slots left for ``place_pins``                   400
 Sparse zone behind the stretch                  120 um deep, density 40%
+                                                in global placement
+Port buffers                                    moved 24 to 60 um in from
+                                                their pins
+Supply gap                                      no TopMetal1 strap in the
+                                                80 um behind the stretch,
+                                                to 10 um above it
 ==============================================  ======================
 
-The vertical layers cannot carry pins on an east edge, so the pins take most
-tracks of Metal3 and Metal5 in the stretch. Each net turns onto Metal2 or
-Metal4 behind the stretch and runs north or west from there, and 401 nets
-need about 96 um of both vertical layers at 0.48 um. The zone of 40%
-density behind the stretch leaves some of those tracks to the nets. This
-stretch is not yet routed clean: run A8 left 3,631 routing markers after
-five detailed routing iterations, nearly all on Metal2 within 180 um of the
-stretch, where the cells' own pins take the same tracks. Two other pin and
-zone arrangements were tried and are recorded with it in
-``runs/ant_route_a8.rst``: Metal5 on every track with Metal3 on every
-second one routed worse, and a cell-free zone 80 um deep made every
-incremental global route after it take tens of minutes.
+The vertical layers cannot carry pins on an east edge, so the pins take
+most tracks of Metal3 and Metal5 in the stretch, and each net turns onto
+Metal2 or Metal4 behind it. Three things decided whether the detailed
+router could do that (``runs/ant_route_a8.rst``, ``runs/ant_route_a13.rst``):
+
+- The cells behind the stretch. The detailed placer treats a partial
+  placement blockage as full, and emptied the 40% zone onto its rim, which
+  came to 90 to 100% utilization. The zone is now removed after global
+  placement and repair, just before the detailed placer, and the port
+  buffers, which buffer_ports puts on their pins, are moved towards their
+  cells, at 40, 60, 80 and 100% of 60 um in turn.
+- The supply via stacks. Each TopMetal1 strap puts a stack at every rail of
+  its net, and the pads block one Metal3 and one Metal5 track in nine, which
+  forced the port wires on those tracks to jog within the first 10 um.
+  pdngen runs with a TopMetal1 obstruction over the 80 um behind the stretch,
+  and the rails there are fed along Metal1 from the straps beyond it.
+- The pin pattern. With ``-min_distance 1``, place_pins took every Metal3
+  track and then every Metal5 track of the stretch's upper half, and the
+  markers left lay where both layers were full. Every fourth track is now
+  excluded on both layers, which leaves 400 slots for 395 pins.
 
 The clock pins ``clk_smp``, ``clk_s2`` and ``clk_s4`` are placed first, 4.20 um
 apart at the middle of the stretch, so that every copy is clocked from one

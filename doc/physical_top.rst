@@ -29,12 +29,12 @@ Quantity                Rule                                      Value (um)
 ======================  ========================================  =================
 Partition               partition's LEF                           1,483.20 x 918.54
 Partition ports         highest signal pin above its south edge   114.06
-Centre column           810 um on the site grid                   810.24
+Centre column           810 um, east edge on a routing cell       813.60
 West and east channel   13 rows                                   49.14
-Die width               2 x partition + column                    3,776.64
+Die width               2 x partition + column                    3,780.00
 Die height              2 x partition + channel                   1,886.22
-Ratio                   width over height                         2.002
-Die area                                                          7,123,574 um2
+Ratio                   width over height                         2.004
+Die area                                                          7,129,912 um2
 ======================  ========================================  =================
 
 The core is the whole die, and no part of it is closed to both cells and
@@ -49,7 +49,12 @@ Each partition brings 398 signals to its port stretch, and every stretch
 lies within 200 um of the channel, so about 1,600 nets enter the column's
 middle third, where the clock generator, combiner and tracking loop also
 stand. At 810 um the column leaves 180 um of extra width, which holds that
-middle at about 60% of Metal2 to Metal5 in global routing.
+middle at about 60% of Metal2 to Metal5 in global routing. The column's east
+edge is then rounded up to an edge of the global router's 7.2 um cells, as
+the west partitions end on one (1,483.20 um): a cell that a partition's edge
+cuts has no capacity, and in run T7 the east partitions, which started
+3.84 um into such a cell, overflowed by 310 at their port stretches while
+the west ones had none (``runs/top_route_t7.rst``).
 
 1.2 Regions
 -----------
@@ -83,10 +88,10 @@ AHB port            north end, on both sides of  \-            AHB port register
 The coefficient SRAMs hang from the north edge, back to back, 4.80 um apart
 in the middle of the column (242.36 um across together). Their lower ends
 stand at 1,101.74 um, 20 um above the north partitions' port stretches,
-which end at 1,081.74 um. Their supply via stacks close Metal5 at both ends
-of a turned SRAM over its full height, and Metal1 to Metal4 are blocked by
-the SRAM itself, so no signal crosses them: the AHB logic on the two sides
-joins below their lower ends. Each side of the column's north end keeps
+which end at 1,081.74 um. Metal1 to Metal4 are blocked by the SRAM
+itself, so signals cross them on Metal5 only, between the one-cut supply
+stacks (section 2), or pass below their lower ends. The tie cells of their
+unused test inputs stand next to their pins, outside the halo. Each side of the column's north end keeps
 about 280 um between an SRAM and a partition for the AHB registers, the
 SRAM's pins and the clock feeds. Their instance halo reaches 5 um beyond the
 north die edge, where it keeps nothing out. The FIFO SRAMs are 40 um apart,
@@ -165,10 +170,22 @@ where the chip's grid feeds them. Over the partitions they join the
 partitions' TopMetal1 straps by TopVia2 arrays alone, and the top draws no
 other shape there. The FIFO SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4
 columns that run north to south, and Metal5 straps cross them. The turned
-coefficient SRAMs have those columns running west to east, and a pair of
-TopMetal1 straps at each end joins them through stacked vias. The floorplan
-lets no signal cross these SRAMs, because those stacks close Metal5 along
-both ends.
+coefficient SRAMs have those columns running west to east, 2.81 um wide at
+5.62 um, and a pair of TopMetal1 straps at each end joins them through
+stacked vias of one cut a layer (``add_pdn_connect -max_rows 1
+-max_columns 1``). Via arrays as wide as the columns put a Metal5 pad of
+2.81 x 4 um on every column and left global routing of the placement with
+127 overflows, 105 of them over these SRAMs (run T6); with one cut, 41 and 30
+(run T7). Each net keeps about 140 stacks an SRAM.
+
+Each TopMetal1 strap also puts a via stack at every rail of its net, whose
+pads block about one Metal3 and one Metal5 track in nine. In front of each
+partition's port stretch, where the partition's port wires take most tracks
+of both layers, pdngen runs with a TopMetal1 obstruction 80 um deep into the
+column and 10 um past the stretch's ends, so that no strap stands there. The
+rails there are fed along Metal1 from the straps beyond. With the gaps,
+global routing after the tree left 6 overflows, against 92 without them
+(runs T7c and T7b).
 
 2.2 TopMetal2 spacing
 ---------------------

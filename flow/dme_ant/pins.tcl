@@ -11,15 +11,24 @@ proc port_top {} {
 
 # Signal ports take the south end of the east edge, on Metal3 and Metal5 at
 # one track apart. The clock pins are placed once, in the floorplan, and stay
-# where they are.
+# where they are. place_pins filled every Metal3 track first and then every
+# Metal5 track of the stretch's upper half, and 565 of the 703 markers after
+# four detailed-route iterations lay where both layers had a pin on every
+# track (run A18). Every pin_gap_every-th track is therefore left free on
+# both layers, so that a wire beside it can drop a via.
 proc place_ports {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set die   [$block getDieArea]
     set pin_top [port_top]
+    set gaps {}
+    for {set track $::pin_gap_every} {$track * $::pin_pitch < $pin_top} {incr track $::pin_gap_every} {
+        set y [expr {$track * $::pin_pitch}]
+        lappend gaps -exclude right:[format %.3f [expr {$y - 0.1}]]-[format %.3f [expr {$y + 0.1}]]
+    }
     place_pins -hor_layers $::pin_layers -ver_layers Metal2 \
         -min_distance 1 -min_distance_in_tracks \
-        -exclude top:* -exclude bottom:* -exclude left:* \
+        -exclude top:* -exclude bottom:* -exclude left:* {*}$gaps \
         -exclude right:[format %.2f $pin_top]-[format %.2f [expr {[$die yMax] / double($dbu)}]]
     return $pin_top
 }

@@ -38,6 +38,9 @@ set supply_gap_reach 10.0
 set buffer_reach    60.0
 set clock_ports     {clk_smp clk_s2 clk_s4}
 set clock_pitch     4.20
+# Track pitch of Metal3 and Metal5, and every how many tracks a pin-free one
+set pin_pitch       0.42
+set pin_gap_every   4
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -71,11 +71,11 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Global routing counts almost no Metal5 over the turned coefficient SRAMs,
-# whose LEF blocks only Metal1 to Metal4, and leaves some 50 overflows there
-# (run T6 placement). The detailed router sees the free Metal5 tracks between
-# the supply vias, so the remaining overflow is let through to it.
-global_route -congestion_iterations 50 -verbose -allow_congestion \
+# The report is written with the overflow that the rounds leave, and the
+# reroute after repair stops on it (GRT-0232), since the detailed router
+# refuses congested guides (DRT-0352). Run T7c left 6 overflows after 50
+# rounds, at the partitions' stretches, hence 100.
+global_route -congestion_iterations 100 -verbose -allow_congestion \
     -congestion_report_file $build/reports/route/congestion.rpt
 # The global_route command sets the rounds (50 unless given) and
 # -allow_congestion (off unless given) anew at every call, -start_incremental
@@ -87,13 +87,16 @@ estimate_parasitics -global_routing
 report_clock_pairs groute
 
 # Repair only what the routed estimate still misses, and keep the guides.
-# Inside the incremental mode the repairs time on the placement estimate:
-# on the routed one, each new buffer started a maze route of its own, and
-# repair_design had not finished its first pass after 15 minutes (run T6).
-# The new nets are routed in one pass at the end.
-estimate_parasitics -placement
+# Wires that global routing takes round the SRAMs read far longer than on the
+# placement estimate (a FIFO SRAM address net of 1.09 pF on the -13.1 ns
+# path of run T7c),
+# so repair_design works on the routed estimate. With 905 overflows each new
+# buffer started a maze route and the pass stalled (run T6); with almost none
+# it is a plain incremental route. Timing repair then works on the placement
+# estimate, and the new nets are routed in one pass at the end.
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.15 -skip_last_gasp -sequence "sizeup,swap,buffer"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route/congestion_repair.rpt

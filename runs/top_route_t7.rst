@@ -1,0 +1,80 @@
+.. ===========================================================================
+.. top_route_t7.rst : dme_top at the 2:1 outline, runs T7 to T7c
+.. ===========================================================================
+
+=========================================
+Runs T7 to T7c: the top's global route
+=========================================
+
+1. Runs
+=======
+
+These runs followed run T6 (``top_route_t6.rst``) on the same partition
+views, those of A10's tree in ``build/dme_ant/abstract_cts``, from copies of
+the working tree at 5 or 6 threads. Each was judged by global routing with
+the routing stage's adjustments before any detailed route. The RTL is that
+of the freeze, 9e09a08.
+
+2. T7: one cut a layer in the coefficient SRAMs' supply stacks
+==============================================================
+
+The coefficient SRAMs' Metal4 supply bars run west to east, 2.81 um wide at
+5.62 um, and the TopMetal1 straps at each end joined them through via
+arrays as wide as the bars, so every bar carried a Metal5 pad of 2.81 x 4 um.
+With ``-max_rows 1 -max_columns 1`` on that connection each stack is one
+cut a layer, a pad of about 0.6 um, and each net still has about 140 stacks
+an SRAM. Global routing of the placement with the routing stage's
+adjustments and 50 rounds::
+
+    placement    overflow   over the coefficient SRAMs
+    T6 (P6)          127          105
+    T7                41           30
+
+After the tree and the hold passes, the routing stage's global route left
+640 overflows (T6: 905): 242 over the SRAMs and 310 at the east partitions'
+port stretches, where the west ones had none.
+
+3. T7b: east partitions on a routing-cell edge, SRAM tie cells at their pins
+============================================================================
+
+Two causes were read from T7's congestion report:
+
+- The global router's cells are 7.2 um square from the origin. The west
+  partitions end on a cell edge (1,483.20 um = 206 cells), but the east
+  ones started at 2,293.44 um, 3.84 um into a cell, and every overflow at
+  their stretches was in cells that the partition's edge cuts (capacity 0).
+  The column's east edge is now rounded up to a cell edge: 813.60 um wide,
+  die 3,780.00 x 1,886.22 um (2.004:1, 7,129,912 um2).
+- The tie cells of the SRAMs' unused test inputs (868 in all, about 170 a
+  coefficient SRAM) had been kept out of the column's north halves with the
+  logic and stood in the east channel, with wires up to 1 mm long to their
+  pins (``net192``: a tie at 2,338 x 933 um for a pin at 2,009 x 1,269 um).
+  Each tie now goes next to its pin, outside the SRAM's halo, before
+  legalizing.
+
+Global routing after the tree::
+
+    run     overflow   over the SRAMs   east stretches
+    T6         905          471              325
+    T7         640          242              310
+    T7b         92           74               11
+
+On the routed estimate before repair, clk_smp read -4.315 ns (u_ofifo's
+read path to the output registers at the east edge, 0.66 pF nets before
+buffering) and hclk -9.666 ns (``ahb_hready`` to ``u_ahb/addr_word``, nets
+of 0.47 to 0.50 pF). Setup repair on the placement estimate brought the
+worst endpoint from -0.963 to +0.171 ns, but nets that the router takes
+round the SRAMs stay long after it. The remaining overflow over the SRAMs
+lies in two columns of routing cells, 40 um inside each SRAM's outer side,
+with no horizontal capacity left, and no supply shape stands there; the
+cause was not found in this run.
+
+4. T7c: no TopMetal1 straps in front of the stretches
+=====================================================
+
+The top's TopMetal1 straps put a via stack at every rail of their net, as
+the partition's do (``ant_route_a13.rst``, cause 2). pdngen now runs with a
+TopMetal1 obstruction 80 um deep in front of each partition's stretch,
+10 um past its ends.
+
+RESULT_T7C
