@@ -88,11 +88,10 @@ report_clock_pairs groute
 
 # Repair only what the routed estimate still misses, and keep the guides.
 # Wires that global routing takes round the SRAMs read far longer than on the
-# placement estimate (a FIFO SRAM address net of 1.09 pF on the -13.1 ns
-# path of run T7c),
-# so repair_design works on the routed estimate. With 905 overflows each new
-# buffer started a maze route and the pass stalled (run T6); with almost none
-# it is a plain incremental route. Timing repair then works on the placement
+# placement estimate (a FIFO SRAM address net of 1.09 pF on the -13.1 ns path
+# of run T7c), so repair_design works on the routed estimate. With 905
+# overflows each new buffer started a maze route and the pass stalled (run
+# T6); with almost none it is a plain incremental route. Timing repair then works on the placement
 # estimate, and the new nets are routed in one pass at the end.
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
