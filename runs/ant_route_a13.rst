@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. ant_route_a13.rst : dme_ant at the 2:1 outline, runs A13 to A18
+.. ant_route_a13.rst : dme_ant at the 2:1 outline, runs A13 to A19
 .. ===========================================================================
 
 =========================================================
-Runs A13 to A18: the port stretch routed
+Runs A13 to A19: the port stretch routed
 =========================================================
 
 1. Runs
@@ -100,7 +100,79 @@ each partition's stretch.
   (capacity 28 a routing cell against about 25 port wires), so the adjustment
   was dropped.
 
-5. Run A18
+5. Cause 3: both pin layers full in the stretch's upper half
+============================================================
+
+A18 (supply gap) routed globally without overflow and went further again,
+then stalled::
+
+    iteration    0       1       2       3       4       5       6       7       8       9
+    A16      10,651   4,648   4,339   1,199   1,134   1,107   1,107
+    A18      10,173   4,272   3,708     961     703     670     670     618     608     606
+
+After iteration 4, 565 of the 703 markers lay in the last 13 um before the
+edge, 60 to 110 um up. With ``-min_distance 1``, place_pins had filled every
+Metal3 track of the stretch and then every Metal5 track from 60 um up, so
+that above 60 um both layers had a pin on every track. Below it, with one
+layer full, there were almost no markers.
+
+Fix (A19): every fourth track of the stretch is excluded on both layers
+(``pin_gap_every`` in ``flow/dme_ant/settings.tcl``), which leaves 400 slots
+for the 395 signal pins; a wire beside a free track can drop its via. A18
+was stopped after iteration 9.
+
+6. Run A19
 ==========
 
-RESULT_A18
+A19 is the flow of commit 6106b89 (placement of A16 with the pin gaps, the
+supply gap of A18). Global routing left no overflow; repair on the routed
+estimate brought setup from -0.569 to +0.121 ns (one endpoint of the 0.15 ns
+margin left), and hold repair put in 106 buffers. Detailed routing::
+
+    iteration    0       1       2       3       4       5       6
+    A19       9,159   3,744   3,510     139       7       1       0
+
+The antenna check after it found 25 nets; one round of diodes and a
+detailed route of four iterations (578, 53, 31, 0 markers) cleared them.
+The route stage's marker check found nothing to repair (``eco: 0 markers``).
+
+Extraction of the routed partition read setup +0.637 ns and hold -0.070 ns.
+The timing ECO put in 5 hold buffers, legalized only new and resized cells,
+and rerouted the 122 nets whose pins changed or moved: 314, 78, 67 and 0
+markers, then 5 antenna violations, one diode round and 584, 205, 173, 162,
+78, 3, 3 and 0 markers, and no antenna violation. So the ECO's reroute
+converges (finding R3-2).
+
+Figures of the final database (slow corner unless named):
+
+====================================  ============================================
+Figure                                A19
+====================================  ============================================
+Setup slack, func, flow's report      +0.635 ns (clk_smp to clk_smp)
+Mean tree insertion from the views    clk_smp 1.995, clk_s2 2.177, clk_s4 1.878 ns
+                                      (fast 0.818, 0.834, 0.735 ns)
+Cells, cell area                      80,184 with fill; 448,280 um2 (sign-off)
+Power (sign-off)                      22.76 mW
+====================================  ============================================
+
+The partition's tree came out below its planned window of 2.0 to 2.3 ns for
+clk_smp (1.995 ns) and clk_s4 (1.878 ns): the tree stage pads the means to
+2.10 ns on the placement estimate, and extraction reads the trees shorter.
+The top reads the views' own figures, so its balance is not affected, but
+the plan's window is missed; no check of the project tests it, and the README
+lists it as open.
+
+7. Sign-off
+===========
+
+``make ant-sign-off`` (sign-off 1.6d, ``--record``) on A19 passed every
+check but ``slack``, whose only failures were the three rows of run A6 in
+``signoff/pending`` (reset recovery, scan-input hold in both modes), under
+which nothing failed any more: setup slack +0.635 ns, hold slack +0.031 ns.
+The rows were removed and the sign-off run again on the same database:
+**SIGNOFF PASS dme_ant**, 29 checks passed (frozen, rebuilt, levels, faults
+and record not applicable), with static IR drop 0.070% (0.839 mV) against
+the partition's 1.0% share, drc in 655 s. Its figures are in
+``runs/signoff.csv``. The database was built from copies of commit 6106b89's
+flow files; the stages' content stamps match those of the commit, so
+``make ant-views`` at it reports every stage up to date on this database.

@@ -222,3 +222,91 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 3,422
      - -
      - ant_route_a8.rst
+   * - A13
+     - 9e09a08 (working tree after 5e71416)
+     - dme_ant
+     - global route after repair, stopped (GRT-0232)
+     - -0.785 (global route)
+     - -8.601
+     - -
+     - 0 (before repair)
+     - -
+     - -
+     - ant_route_a13.rst
+   * - A16
+     - 9e09a08 (flow of 94d8481)
+     - dme_ant
+     - detailed route, stopped after 11 iterations (934 markers)
+     - +0.061 (global route, repaired)
+     - -
+     - -
+     - 0
+     - 934
+     - -
+     - ant_route_a13.rst
+   * - A17
+     - 9e09a08 (working tree after 94d8481)
+     - dme_ant
+     - global route repair, stopped (region adjustment overflowed)
+     - -0.784 (global route)
+     - -49.8
+     - -
+     - 123
+     - -
+     - -
+     - ant_route_a13.rst
+   * - T7
+     - 9e09a08 (flow of 94d8481, partition views of A10's tree)
+     - dme_top
+     - global route after the tree, stopped
+     - -14.405 (global route, hclk)
+     - -186.211
+     - -
+     - 640
+     - -
+     - -
+     - top_route_t7.rst
+   * - T7b
+     - 9e09a08 (flow of 966a052 less the top's supply gaps, views of A10's tree)
+     - dme_top
+     - global route repair, stopped
+     - -9.666 (global route, hclk)
+     - -147.103
+     - -
+     - 92
+     - -
+     - -
+     - top_route_t7.rst
+   * - A18
+     - 9e09a08 (flow of 966a052)
+     - dme_ant
+     - detailed route, stopped after 10 iterations (606 markers)
+     - -
+     - -
+     - -
+     - 0
+     - 606
+     - -
+     - ant_route_a13.rst
+   * - T7c
+     - 9e09a08 (flow of 966a052, partition views of A10's tree)
+     - dme_top
+     - global route after repair, stopped (GRT-0232 on 6 overflows)
+     - -13.109 (global route, clk_smp)
+     - -110.264
+     - -
+     - 6
+     - -
+     - -
+     - top_route_t7.rst
+   * - A19
+     - 9e09a08 (flow of 6106b89)
+     - dme_ant
+     - GDS, views, SIGNOFF PASS
+     - +0.635 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0
+     - 448,280
+     - ant_route_a13.rst
