@@ -335,14 +335,21 @@ not run is marked so; none of those counts as passed.
    * - R3-1
      - Top floorplan check; top global route; die-area goal
      - ``make top-check`` on the placed top of run T6: 2.002:1, no dead area,
-       7,123,574 um2 within the goal, SRAMs turned and back to back. Global
-       route of the placement left 52 overflows over the SRAMs, and 905
-       after the tree, so the cover fails on the route.
+       within the goal, SRAMs turned and back to back (the column's east edge
+       now on a routing cell: 3,780.00 x 1,886.22 um, 2.004:1, 7,129,912 um2).
+       Global route after the tree: 905 overflows (T6), 92 (T7b), 6 (T7c,
+       views of A10's tree), 210 with the views of the routed partition A19
+       (T8, at the east partitions' stretches). The cover fails on the route
+       (``runs/top_route_t7.rst``).
    * - R3-2
      - Partition detailed route and ECO reroute
-     - Fails: at the 114 um stretch, detailed routing stood at 3,631 markers
-       after five iterations (run A8) and was stopped; runs A9 to A12 are in
-       ``runs/ant_route_a8.rst``. The ECO's reroute was not reached.
+     - Passes: at the 114 um stretch, run A19 routed clean in seven
+       detailed-route iterations (9,159, 3,744, 3,510, 139, 7, 1, 0
+       markers), and its timing ECO's reroute of the 122 nets it touched
+       converged (314 to 0, then 584 to 0 after one diode round). The three
+       causes found on the way (detailed placer emptying the port zone,
+       supply via stacks across the port wires, both pin layers full) are in
+       ``runs/ant_route_a13.rst``. The partition passes sign-off (A19).
    * - R3-3
      - Sign-off slack at every corner; derivation
      - The derivation is in ``doc/interface.rst`` and the SDC; the early
@@ -354,4 +361,5 @@ not run is marked so; none of those counts as passed.
        views it is given (run T6).
    * - R3-5
      - Sign-off ``ir``
-     - Found wrong: 0.042% in the partition (A6) and 0.103% in the top (T5).
+     - Found wrong: 0.042% in the partition (A6) and 0.103% in the top (T5);
+       0.070% in the partition at the 2:1 outline (A19).

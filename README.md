@@ -10,43 +10,42 @@ tracking loop that corrects each antenna's model. The antenna partition
 `dme_ant` is hardened once and placed four times in the top `dme_top`, with
 12 SRAMs in all and clk_smp divided by 2 and 4 on the block.
 
-![placed dme_top at 2:1](runs/top_place.png)
+![routed dme_ant at 2:1](runs/ant_route.png)
 
-*The top `dme_top` placed at the 2:1 outline (run T6): the four partitions
-as abstracts, the centre column with the two coefficient SRAMs back to back
-at its north end and the output FIFO SRAMs at its south end, and the two
-49 um channels. `runs/ant_place.png` shows the partition at the same outline
-after its clock tree (run A10). The last routed layouts, at the earlier
-1.78:1 outline, are `runs/top_route.png` (T5) and `runs/ant_route.png`
-(A6).*
+*The antenna partition `dme_ant` routed at the 2:1 outline (run A19,
+signed off): its two SRAMs along the north edge, the logic below, and the
+port stretch at the south end of the east edge. `runs/top_place.png` shows
+the top placed at the same outline (run T6) with the partitions as
+abstracts. The last routed top is that of the earlier 1.78:1 outline
+(`runs/top_route.png`, T5).*
 
 ## Targets and results
 
-The design is **not signed off**. Both levels were reshaped to the 2:1
-outline of the frozen plan. At that outline neither level is routed yet:
-the partition's detailed routing behind its 114 um port stretch stood at
-3,422 markers after seven iterations when it was stopped (run A12; runs A8
-to A11 tried other pin and zone arrangements), and the top's global route
-found the coefficient SRAMs, back to back in the column, a wall that the AHB
-and SRAM nets must go round (run T6, hclk -16.9 ns on the routed estimate).
-The last complete sign-off runs are those of the 1.78:1 outline (A6, T5),
-whose misses stay listed in `signoff/pending` with their figures. Figures
-name their run (runs/runs.rst) and the commit it was made from.
+The design is **not signed off**. The partition `dme_ant` is routed at the
+2:1 outline and passes sign-off (**SIGNOFF PASS dme_ant**, run A19, flow of
+6106b89, sign-off recorded at 52c9425). The top `dme_top` is not routed at
+that outline: its global route after the tree still overflows at the east
+partitions' port stretches (run T8), so it has no sign-off, and the misses
+of its last complete sign-off at the 1.78:1 outline (T5) stay in
+`signoff/pending`. Figures name their run (runs/runs.rst) and the commit it
+was made from.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
-| Block outline | rectangle of 2:1 within 5%, at most 7,300,000 um2 | 3,776.64 x 1,886.22 um, 2.002:1, 7,123,574 um2, no dead area (`make top-check`); placed, not routed | T6 placement, 61aac12 |
-| Partition outline | 52% starting utilization, at most 1,365,000 um2 | 1,483.20 x 918.54 um, 51.91%, 1,362,383 um2 | A10, 61aac12 |
-| Port registers | within 400 um of their pins | sample inputs 324 um, combined output 351 um; AHB 431 um on 16 of 83 registers (miss) | T6 placement, `make top-check` |
-| Sample clock | 8.695 ns at 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | 2:1 outline: not routed. 1.78:1 outline: partition setup met, reset recovery -0.166 ns; top setup -0.190 ns at the slow corner | A6, T5 at 9e09a08 (flow of 6e08cd6) |
+| Block outline | rectangle of 2:1 within 5%, at most 7,300,000 um2 | 3,780.00 x 1,886.22 um, 2.004:1, 7,129,912 um2, no dead area; placed, not routed | T8 placement, 681ba3e |
+| Partition outline | 52% starting utilization, at most 1,365,000 um2 | 1,483.20 x 918.54 um, 51.91%, 1,362,383 um2 | A19, 6106b89 |
+| Port registers | within 400 um of their pins | sample inputs 324 um, combined output 351 um; AHB 431 um on 16 of 83 registers (miss, T6) | T6 placement, `make top-check` |
+| Sample clock, partition | 8.695 ns at 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup slack +0.635 ns, hold slack +0.031 ns, every corner and mode (sign-off) | A19, 6106b89 |
+| Sample clock, top | as above | 2:1 outline: not routed. 1.78:1 outline: setup -0.190 ns at the slow corner | T5 at 9e09a08 (flow of 6e08cd6) |
 | Throughput | one combined sample per clk_smp cycle (goal 1000 per 1,000 cycles) | FIGURE combined_per_kcycle 1000, at INTERP_ORDER 2 and 3 | bench `workload`, `make order3` |
-| Insertion delay | at most 5.1 ns port to sink; partition tree 2.0 to 2.3 ns | 1.78:1 outline: 4.966 ns (slow), 2.087 ns (fast); partition tree 2.04 to 2.06 ns mean after its tree at the 2:1 outline | T5 `make clock-check`; A10 |
+| Insertion delay | at most 5.1 ns port to sink; partition tree 2.0 to 2.3 ns | partition views, slow: clk_smp 1.995, clk_s2 2.177, clk_s4 1.878 ns (clk_smp and clk_s4 under the window); top at 1.78:1: 4.966 ns (slow), 2.087 ns (fast) | A19; T5 `make clock-check` |
 | Skew | 0.7 ns per domain and at crossings; roots within 0.1 ns | 1.78:1 outline: spreads at most 0.666 ns, roots 0.208 ns apart (miss); 2:1 outline: roots 0.016 ns apart after the tree | T5 `make clock-check`; T6 tree stage |
 | Port budgets | inputs 3.5 ns, output 4.3 ns, AHB 4.5 / 5.0 ns, neighbour latency 5.1 ns at the slow corner | in the SDCs, with the neighbour scaled to 3.22 ns typical and 2.18 ns fast; `--early` sign-off passes `sdc`, `constrained` and `exceptions` at both levels | CI |
-| Static IR drop | 1.0% per level | 1.78:1 outline: partition 0.042%, top 0.103% (sign-off `ir`) | A6, T5 |
-| Channels | at most 50 um | 49.14 um | T6 placement |
+| Static IR drop | 1.0% per level | partition 0.070% (0.839 mV, sign-off `ir`, A19); top at 1.78:1 0.103% (T5) | A19, T5 |
+| Power | (workload activity) | partition 22.76 mW (sign-off `power`) | A19 |
+| Channels | at most 50 um | 49.14 um | T8 placement |
 | Verification | coverage 90% of lines and branches | 100% of lines (484) and of branches (334) over 14 runs; every scan chain shifts in gate-level simulation at both levels | `make coverage`, `make scan-shift` (A6, T5) |
-| Sign-off | SIGNOFF PASS at every level | 1.78:1 outline: dme_ant FAIL (slack), dme_top FAIL (slack, clocks, electrical, levels); 2:1 outline: not run | A6, T5 |
+| Sign-off | SIGNOFF PASS at every level | dme_ant: **SIGNOFF PASS** (A19); dme_top: not run at 2:1 (last: FAIL at 1.78:1, T5) | A19 at 52c9425; T5 |
 
 ## Status
 
@@ -57,21 +56,26 @@ the limit; every output compared with the model), coverage of every line and
 branch (in CI), the four-state reset simulation, the scan shift simulation
 of every chain, the constraints of both modes at both levels, the flat
 crossing report with its groups, the hand-off views with their read-back
-check, and the floorplan checks of both levels.
+check, the floorplan checks of both levels, and the partition at the 2:1
+outline, routed and signed off (run A19; `runs/ant_route_a13.rst` gives the
+three causes that held its detailed route and their fixes).
 
-Done at the 2:1 outline, each in the flow and run to the stage named: the
-partition's outline, port stretch and planned reset tree (2,943 loads,
-585 buffers in four levels); the top's outline, back-to-back coefficient
-SRAMs, AHB port boxes, channel repeater rows, per-corner neighbour latency,
+Done in the top at the 2:1 outline, each in the flow and run to global
+routing: the outline with the column's east edge on a routing cell, the
+back-to-back coefficient SRAMs with one-cut supply stacks, no TopMetal1
+straps in front of the partitions' port stretches, SRAM tie cells at their
+pins, AHB port boxes, channel repeater rows, per-corner neighbour latency,
 hold repair in every corner and mode, clock slew repair and generator roots
-aligned at the mux outputs (0.016 ns apart); the timing ECO that legalizes
-only new and resized cells.
+aligned at the mux outputs (`runs/top_route_t7.rst`).
 
-Open: routing of both levels at the 2:1 outline (runs/ant_route_a8.rst,
-runs/top_route_t6.rst), and with it every sign-off figure of that outline;
-the AHB port-register distances; and `make signoff` from a clean checkout,
-which was not run. The misses of the last complete sign-off runs (A6, T5)
-and the top's die-area goal at T5 stay in `signoff/pending`.
+Open: routing of the top at the 2:1 outline, and with it every top and
+flat sign-off figure of that outline (clock-check, flat timing, scan shift
+of the top, TopMetal2 spacing, the top's floorplan check on a routed
+database); the AHB port-register distances; the partition tree's window
+(clk_smp 1.995 ns and clk_s4 1.878 ns after extraction, against 2.0 to
+2.3 ns; no check tests it); `make signoff` from a clean checkout, which was
+not run; release 1.0. The misses of the top's last complete sign-off (T5)
+stay in `signoff/pending`.
 
 ## Layout of the repository
 
