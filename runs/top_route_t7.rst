@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. top_route_t7.rst : dme_top at the 2:1 outline, runs T7 to T7c
+.. top_route_t7.rst : dme_top at the 2:1 outline, runs T7 to T9
 .. ===========================================================================
 
 =========================================
-Runs T7 to T7c: the top's global route
+Runs T7 to T9: the top's global route
 =========================================
 
 1. Runs
@@ -75,6 +75,33 @@ cause was not found in this run.
 The top's TopMetal1 straps put a via stack at every rail of their net, as
 the partition's do (``ant_route_a13.rst``, cause 2). pdngen now runs with a
 TopMetal1 obstruction 80 um deep in front of each partition's stretch,
-10 um past its ends.
+10 um past its ends. Global routing after the tree then left 6 overflows,
+at the north partitions' stretches (T7b: 92). On the routed estimate before
+repair, clk_smp read -13.109 ns, on a path through a hold buffer whose net
+to both FIFO SRAMs' ``B_ADDR[0]`` read 1.087 pF: the upper FIFO SRAM's pins
+face north, and the net goes round the SRAM from the channel between them.
+The reroute after repair stopped on the 6 overflows (GRT-0232), since
+``global_route -end_incremental`` does not allow congestion unless told, and
+the detailed router refuses congested guides (DRT-0352).
 
-RESULT_T7C
+5. T8 and T9: the views of the routed partition
+===============================================
+
+T8 ran the top from the floorplan on the views of the signed-off partition
+(A19, ``build/dme_ant/abstract``), with the first global route at 100
+rounds and design repair on the routed estimate. Its tree and hold passes
+came out as before (roots before padding 1.508, 1.521 and 1.695 ns; func
+fast hold -1.31 to +0.07 ns; slow func setup -0.24 ns after the passes), but
+global routing after the tree left 210 overflows, 156 of them at the east
+partitions' stretches and the east channel's mouth, and the run was stopped
+in repair.
+
+A global route of T8's tree alone, with the same adjustments and 50 rounds,
+left none. The routing stage first puts a diode beside every partition
+input and every gate that a partition drives (1,589 in all), and with those
+diodes the same route left 425 overflows: each diode on a partition pin adds
+a pin on a Metal1 cell to a net in the routing cells where the partition's
+pins already take most tracks. The diode of a partition input now stands 10
+to 40 um in from the pin, in turn, towards the net's other cells.
+
+RESULT_T9

@@ -30,13 +30,44 @@ set_global_routing_layer_adjustment Metal5 0.0
 # The partition's abstract carries no antenna values, so a net that crosses
 # its edge can break the rule in the GDS while check_antennas passes. Every
 # partition input and every gate that a partition drives gets a diode.
+#
+# A diode on the partition's pin itself added a pin on an M1 cell to every
+# net in the routing cells at the stretch, where the partition's pins already
+# take most tracks: global routing of run T8's tree left 425 overflows with
+# the 1,589 diodes there and none without them. The diode of a partition
+# input therefore stands 10 to 40 um in from the pin, in turn, towards the
+# net's other cells.
+set diode_reach 40.0
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
-proc add_diode {iterm} {
+proc add_diode {iterm {spread 0}} {
     set net [$iterm getNet]
     set name edge_diode_$::diode_count
     set inst [odb::dbInst_create $::block $::diode $name]
     lassign [$iterm getAvgXY] found x y
+    if {$spread} {
+        set xs {}
+        set ys {}
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq "dme_ant"} {
+                continue
+            }
+            lassign [$other getAvgXY] found_other ox oy
+            lappend xs $ox
+            lappend ys $oy
+        }
+        if {[llength $xs]} {
+            set dx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) - $x}]
+            set dy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) - $y}]
+            set distance [expr {hypot($dx, $dy)}]
+            if {$distance >= 1.0} {
+                set depth [expr {$::diode_reach * 0.25 * (1 + $::diode_count % 4) * $::dbu}]
+                set step  [expr {min($distance / 2.0, $depth)}]
+                set x [expr {round($x + $dx / $distance * $step)}]
+                set y [expr {round($y + $dy / $distance * $step)}]
+            }
+        }
+    }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
@@ -53,7 +84,7 @@ foreach inst [$block getInsts] {
             continue
         }
         if {[$iterm isInputSignal]} {
-            add_diode $iterm
+            add_diode $iterm 1
         } else {
             foreach load [$net getITerms] {
                 if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "dme_ant"} {
