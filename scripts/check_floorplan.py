@@ -138,14 +138,16 @@ def check_outline(start, placed, settings):
           f"outline {width:.2f} x {height:.2f} um, planned {settings['die_width']} x {planned} um")
 
 
-def check_macros(block, settings):
+def check_macros(block, settings, start):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     halo = round(settings["sram_halo"] * dbu)
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     check(len(macros) > 0, f"{len(macros)} macros")
     rows = [row.getBBox() for row in block.getRows()]
-    blockages = [blockage.getBBox() for blockage in block.getBlockages()
+    # The placement stage removes the partial blockages once global placement
+    # has spread the cells, so they are read from the floorplan's database.
+    blockages = [blockage.getBBox() for blockage in start.getBlockages()
                  if blockage.getMaxDensity() < 100 or blockage.isSoft()]
 
     for inst in macros:
@@ -171,7 +173,7 @@ def check_macros(block, settings):
               f"{name} keeps rows {settings['sram_halo']} um away")
         check(any(blockage.xMin() < box.xMax() and blockage.xMax() > box.xMin()
                   and blockage.yMax() <= box.yMin() for blockage in blockages),
-              f"{name} has a partial blockage at its mouth")
+              f"{name} has a partial blockage at its mouth in the floorplan")
 
 
 def check_ports(block, settings):
@@ -282,7 +284,7 @@ def main():
     settings = read_settings(args.settings)
     start, placed = load(args.start), load(args.placed)
     check_outline(start, placed, settings)
-    check_macros(placed, settings)
+    check_macros(placed, settings, start)
     check_ports(placed, settings)
     check_scan(placed, settings)
 

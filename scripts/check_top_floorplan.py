@@ -332,11 +332,14 @@ def check_channels(plan, settings):
 
     widths = [plan.partitions[east].getBBox().xMin() - plan.partitions[west].getBBox().xMax()
               for west, east in (("u_ant0", "u_ant2"), ("u_ant1", "u_ant3"))]
+    # The floorplan rounds the column's east edge up to a global-routing cell.
     setting = settings["column_width"]
-    within = all(abs(plan.um(width) - setting) <= plan.um(plan.site_w)
+    gcell = settings["gcell"]
+    within = all(-plan.um(plan.site_w) <= plan.um(width) - setting <= gcell
                  and abs(plan.um(width) / PLAN_COLUMN - 1) <= COLUMN_TOL for width in widths)
     check(within, f"centre column {plan.um(widths[0]):.2f} um north, {plan.um(widths[1]):.2f} um south,"
-                  f" settings {setting:.2f} um, plan {PLAN_COLUMN:.0f} um within {COLUMN_TOL:.0%}")
+                  f" settings {setting:.2f} um rounded up to a {gcell:.2f} um routing cell,"
+                  f" plan {PLAN_COLUMN:.0f} um within {COLUMN_TOL:.0%}")
 
 
 # ----------------------------------------------------------------------------
