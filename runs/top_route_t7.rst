@@ -104,4 +104,32 @@ a pin on a Metal1 cell to a net in the routing cells where the partition's
 pins already take most tracks. The diode of a partition input now stands 10
 to 40 um in from the pin, in turn, towards the net's other cells.
 
+T9 is T8's tree with the diodes moved (commit 69dbe27). Its global route
+after the tree left no overflow in 100 rounds (T8: 210). On the routed
+estimate, before and after repair (design repair on the routed estimate put
+in 299 buffers on 225 nets, timing repair 4 more)::
+
+    group            before      after repair
+    clk_smp         -1.022 ns    -0.970 ns   u_combiner weight to product
+    hclk            -8.266 ns    -2.032 ns   AHB input to u_ahb registers
+    hclk to clk_s4     -         -1.610 ns
+
+The clk_smp path is 43 cells deep and meets its cells' delay with 0.5 ns to
+spare, but its capture leaf comes 0.5 ns before its launch leaf on the
+routed estimate. The hclk path ends on a net of 0.45 pF with a slew of
+5.8 ns, left by the reroute after repair. The antenna repair put in 240 and
+54 diodes. Detailed routing of the top::
+
+    iteration    0        1        2       3       4       5
+    T9       26,432   14,532   14,248   4,231   2,604   2,041
+
+After iteration 5, 1,672 of the 2,041 markers lay 900 to 1,000 um up and
+1,900 to 2,300 um across, where the channel meets the column: the clock
+generator's box at the die's centre and the logic between it and the east
+partitions' stretches; 1,170 are shorts and spacing on Metal2.
+
+The timing ECO that follows routing in ``flow/dme_top/eco_timing.tcl``
+(extraction at the slow corner, design and setup repair, reroute of the
+touched nets only) was written for T9's misses.
+
 RESULT_T9

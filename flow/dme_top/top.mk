@@ -95,10 +95,14 @@ top-route: top-cts
 	    $(TOP_BUILD)/cts.odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
 	    flow/dme_top/reports.tcl flow/dme_top/route.tcl -- \
 	    $(OPENROAD) flow/dme_top/route.tcl
+	@$(STAGE) $(TOP_BUILD)/route_eco.odb $(TOP_LOGS)/eco_timing.log \
+	    $(TOP_BUILD)/route.odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
+	    flow/dme_top/reports.tcl flow/common/spef.tcl flow/dme_top/eco_timing.tcl -- \
+	    $(OPENROAD) flow/dme_top/eco_timing.tcl
 
 top-final: top-route
 	@$(STAGE) $(TOP_BUILD)/final/6_final.odb $(TOP_LOGS)/final.log \
-	    $(TOP_BUILD)/route.odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
+	    $(TOP_BUILD)/route_eco.odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
 	    flow/dme_top/reports.tcl flow/common/spef.tcl flow/dme_top/final.tcl -- \
 	    $(OPENROAD) flow/dme_top/final.tcl
 	@$(STAGE) $(TOP_BUILD)/final/6_final.gds $(TOP_LOGS)/gds.log \
