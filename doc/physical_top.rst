@@ -368,6 +368,21 @@ stages through placement time the slow corner alone. Placement holds
 ``scan_en`` at 0, because the chain paths belong to the shift mode and their
 hold repair comes after the tree.
 
+After the tree stage (``cts.tcl`` and the hold passes of ``hold.tcl``),
+``route.tcl`` puts an antenna diode beside every partition input, 10 to 40 um
+in from the pin towards the net's other cells, and beside every gate that a
+partition drives; a diode on the partition's pin itself overflowed global
+routing at the stretches by 425 (run T8's tree). Global routing gets 100
+rounds, and its overflow must reach zero, because the reroute after repair
+and the detailed router refuse congested guides. Design repair then works on
+the routed estimate and timing repair on the placement estimate, inside one
+incremental route; antenna repair, fill and detailed routing follow, with up
+to five antenna rounds. ``eco_timing.tcl`` then extracts the routed top at the
+slow corner, repairs slew, capacitance and setup on the extracted wires, and
+reroutes only the nets of new, moved or resized cells, before ``final.tcl``
+writes the final files. The runs at the 2:1 outline are recorded in
+``runs/top_route_t6.rst`` and ``runs/top_route_t7.rst``.
+
 ``make top-flat`` writes each level's placed netlist with parasitics
 estimated from its placement and runs ``scripts/flat_timing.tcl`` for both
 modes at the slow and fast corners. The script links the top with the four
