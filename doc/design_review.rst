@@ -339,7 +339,9 @@ not run is marked so; none of those counts as passed.
        now on a routing cell: 3,780.00 x 1,886.22 um, 2.004:1, 7,129,912 um2).
        Global route after the tree: 905 overflows (T6), 92 (T7b), 6 (T7c,
        views of A10's tree), 210 with the views of the routed partition A19
-       (T8, at the east partitions' stretches). The cover fails on the route
+       (T8, diodes on the partition pins), none with the diodes moved in
+       (T9). The top's detailed route stood at 880 markers after 13 iterations (26,432 after the first) when it was
+       stopped, so the cover still fails on the route
        (``runs/top_route_t7.rst``).
    * - R3-2
      - Partition detailed route and ECO reroute

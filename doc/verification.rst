@@ -593,8 +593,15 @@ Check                           What it holds                                   
 ``make tm2-final``              TopMetal2 wide-line spacing                      \-
 ==============================  ===============================================  ===========================
 
-On the placed top of run T6, ``make top-check`` passes every item except the
-AHB port registers, 16 of 83 of which stand up to 431 um from their pins.
+On the placed top of run T8, ``make top-check`` passes every item except the
+AHB port registers, 12 of 83 of which stand up to 466.5 um from their pins
+(T6: 16 up to 431 um). Its column item allows the column's east edge to be
+rounded up by one global-routing cell (7.2 um), as the floorplan now does;
+before that change it failed on T8's 813.60 um column. ``make ant-check``
+reads the SRAM mouths' partial blockages from the floorplan's database,
+since placement removes them before legalizing; on A19 it passes, and with
+those blockages taken out of the floorplan's database it fails on both
+mouths (run by hand, no self-test target).
 On the T5 databases it fails on 11 items, among them the ratio, the dead
 strip and the coefficient SRAM places. ``make top-flat-final`` on T5 with
 A6 gives the table of ``doc/crossings.rst`` and fails on the fast-corner

@@ -310,3 +310,25 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 0
      - 448,280
      - ant_route_a13.rst
+   * - T8
+     - 9e09a08 (flow of 681ba3e, views of the routed partition A19)
+     - dme_top
+     - global route repair, stopped (210 overflows after the tree)
+     - -10.351 (global route, hclk)
+     - -124.162
+     - +0.19 (after hold passes, slow)
+     - 210
+     - -
+     - -
+     - top_route_t7.rst
+   * - T9
+     - 9e09a08 (flow of 69dbe27, views of A19)
+     - dme_top
+     - detailed route, stopped after 13 iterations
+     - -2.032 (global route, hclk, repaired)
+     - -4.204
+     - -
+     - 0
+     - 880
+     - -
+     - top_route_t7.rst

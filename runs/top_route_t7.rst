@@ -122,14 +122,31 @@ routed estimate. The hclk path ends on a net of 0.45 pF with a slew of
 
     iteration    0        1        2       3       4       5
     T9       26,432   14,532   14,248   4,231   2,604   2,041
+    iteration    6        7        8       9      10      11      12
+    T9        1,792    1,774    1,578   1,385   1,073     940     880
 
 After iteration 5, 1,672 of the 2,041 markers lay 900 to 1,000 um up and
 1,900 to 2,300 um across, where the channel meets the column: the clock
 generator's box at the die's centre and the logic between it and the east
 partitions' stretches; 1,170 are shorts and spacing on Metal2.
 
+After iteration 10, 691 of the 1,073 markers lay 2,200 to 2,300 um across
+and 900 to 1,000 um up, between the clock generator and the east partitions'
+stretches at the channel, and 279 at 1,900 to 2,000 um, the clock
+generator's 60 um box; 489 were on Metal2. The iterations took 10 minutes
+each by then, and the run was stopped in iteration 13 (774 markers at 40%)
+at the close of this revision, 110 minutes into detailed routing.
+
 The timing ECO that follows routing in ``flow/dme_top/eco_timing.tcl``
 (extraction at the slow corner, design and setup repair, reroute of the
-touched nets only) was written for T9's misses.
+touched nets only) was written for T9's misses and has not been run.
 
-RESULT_T9
+6. Result
+=========
+
+The top's global route at the 2:1 outline is clean on the views of the
+signed-off partition, and its detailed route converges slowly around the
+clock generator's box and the column's east side at the channel. Not
+routed, not extracted, no sign-off. Cutting the density of the clock
+generator's box and of the column's east side at the channel is the next
+step, judged on the marker map of ``drc.rpt-10.rpt``.

@@ -15,18 +15,19 @@ tracking loop that corrects each antenna's model. The antenna partition
 *The antenna partition `dme_ant` routed at the 2:1 outline (run A19,
 signed off): its two SRAMs along the north edge, the logic below, and the
 port stretch at the south end of the east edge. `runs/top_place.png` shows
-the top placed at the same outline (run T6) with the partitions as
-abstracts. The last routed top is that of the earlier 1.78:1 outline
-(`runs/top_route.png`, T5).*
+the top placed at the same outline on the views of that partition (run T8),
+with the partitions as abstracts. The last routed top is that of the
+earlier 1.78:1 outline (`runs/top_route.png`, T5).*
 
 ## Targets and results
 
 The design is **not signed off**. The partition `dme_ant` is routed at the
 2:1 outline and passes sign-off (**SIGNOFF PASS dme_ant**, run A19, flow of
 6106b89, sign-off recorded at 52c9425). The top `dme_top` is not routed at
-that outline: its global route after the tree still overflows at the east
-partitions' port stretches (run T8), so it has no sign-off, and the misses
-of its last complete sign-off at the 1.78:1 outline (T5) stay in
+that outline: on the views of that partition it routes globally without
+overflow (run T9), but its detailed route stood at 880 markers after 13 iterations (26,432 after the first) when it was
+stopped at the close of this revision, so the top has no sign-off, and the
+misses of its last complete sign-off at the 1.78:1 outline (T5) stay in
 `signoff/pending`. Figures name their run (runs/runs.rst) and the commit it
 was made from.
 
@@ -36,7 +37,7 @@ was made from.
 | Partition outline | 52% starting utilization, at most 1,365,000 um2 | 1,483.20 x 918.54 um, 51.91%, 1,362,383 um2 | A19, 6106b89 |
 | Port registers | within 400 um of their pins | sample inputs 324 um, combined output 351 um; AHB 431 um on 16 of 83 registers (miss, T6) | T6 placement, `make top-check` |
 | Sample clock, partition | 8.695 ns at 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup slack +0.635 ns, hold slack +0.031 ns, every corner and mode (sign-off) | A19, 6106b89 |
-| Sample clock, top | as above | 2:1 outline: not routed. 1.78:1 outline: setup -0.190 ns at the slow corner | T5 at 9e09a08 (flow of 6e08cd6) |
+| Sample clock, top | as above | 2:1 outline, routed estimate after repair: clk_smp -0.970 ns (u_combiner), hclk -2.032 ns; not extracted. 1.78:1 outline: setup -0.190 ns at the slow corner (sign-off) | T9 at 69dbe27; T5 |
 | Throughput | one combined sample per clk_smp cycle (goal 1000 per 1,000 cycles) | FIGURE combined_per_kcycle 1000, at INTERP_ORDER 2 and 3 | bench `workload`, `make order3` |
 | Insertion delay | at most 5.1 ns port to sink; partition tree 2.0 to 2.3 ns | partition views, slow: clk_smp 1.995, clk_s2 2.177, clk_s4 1.878 ns (clk_smp and clk_s4 under the window); top at 1.78:1: 4.966 ns (slow), 2.087 ns (fast) | A19; T5 `make clock-check` |
 | Skew | 0.7 ns per domain and at crossings; roots within 0.1 ns | 1.78:1 outline: spreads at most 0.666 ns, roots 0.208 ns apart (miss); 2:1 outline: roots 0.016 ns apart after the tree | T5 `make clock-check`; T6 tree stage |
@@ -68,14 +69,16 @@ pins, AHB port boxes, channel repeater rows, per-corner neighbour latency,
 hold repair in every corner and mode, clock slew repair and generator roots
 aligned at the mux outputs (`runs/top_route_t7.rst`).
 
-Open: routing of the top at the 2:1 outline, and with it every top and
-flat sign-off figure of that outline (clock-check, flat timing, scan shift
-of the top, TopMetal2 spacing, the top's floorplan check on a routed
-database); the AHB port-register distances; the partition tree's window
-(clk_smp 1.995 ns and clk_s4 1.878 ns after extraction, against 2.0 to
-2.3 ns; no check tests it); `make signoff` from a clean checkout, which was
-not run; release 1.0. The misses of the top's last complete sign-off (T5)
-stay in `signoff/pending`.
+Open: detailed routing of the top at the 2:1 outline (880 markers after 13 iterations (26,432 after the first), the
+markers where the channel meets the column, around the clock generator's
+box), the top's timing ECO, which was written but not yet run, and with them
+every top and flat sign-off figure of that outline (clock-check, flat
+timing, scan shift of the top, TopMetal2 spacing, the top's floorplan check
+on a routed database); the AHB port-register distances (466.5 um on 12 of 83
+registers, T8); the partition tree's window (clk_smp 1.995 ns and clk_s4
+1.878 ns after extraction, against 2.0 to 2.3 ns; no check tests it);
+`make signoff` from a clean checkout, which was not run; release 1.0. The
+misses of the top's last complete sign-off (T5) stay in `signoff/pending`.
 
 ## Layout of the repository
 
