@@ -76,7 +76,7 @@ every top and flat sign-off figure of that outline (clock-check, flat
 timing, scan shift of the top, TopMetal2 spacing, the top's floorplan check
 on a routed database); the AHB port-register distances (466.5 um on 12 of 83
 registers, T8); the partition tree's window (clk_smp 1.995 ns and clk_s4
-1.878 ns after extraction, against 2.0 to 2.3 ns; no check tests it);
+1.878 ns after extraction, against 2.0 to 2.3 ns; no check tests it, listed in `signoff/pending`);
 `make signoff` from a clean checkout, which was not run; release 1.0. The
 misses of the top's last complete sign-off (T5) stay in `signoff/pending`.
 
