@@ -160,7 +160,7 @@ clk_smp (1.995 ns) and clk_s4 (1.878 ns): the tree stage pads the means to
 2.10 ns on the placement estimate, and extraction reads the trees shorter.
 The top reads the views' own figures, so its balance is not affected, but
 the plan's window is missed; no check of the project tests it; the README and
-lists it as open.
+``signoff/pending`` list it as open.
 
 7. Sign-off
 ===========
