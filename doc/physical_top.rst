@@ -363,7 +363,25 @@ macros, pins, row cuts, scan flop swap), ``pdn.tcl`` and ``place.tcl`` (port
 and reset buffers, global placement, the port register groups, an
 incremental global placement around them, stitching of chains 8 and 9,
 repair, legalization and reports). ``make top-place`` runs them, each only when the content of its
-inputs has changed. ``ANT_VIEWS`` names the partition's placed views. The
+inputs has changed.
+
+Global placement keeps two kinds of place sparse, found from the markers of
+run T9's stalled detailed route (``runs/top_route_t7.rst``, section 6):
+
+- the column in front of the port stretches' ends at the channel, 80 um deep
+  and 80 um along each partition's edge from the channel, at 45% (setting
+  ``mouth_sparse_*``); the nets that serve both partitions of one side
+  branch up and down there, past the stretches' last pins. These blockages
+  go before repair, since the detailed placer treats them as full;
+- the gates of the two 4:1 selects over the 576 dump registers, two levels
+  behind them, get two sites of padding on each side (``select_padding``),
+  which the detailed placer reads.
+
+Opening the column's north halves beside the coefficient SRAMs to logic, or
+lowering the placement density, raised the placement's congestion estimate
+(runs T10-1, T10-2, T10b, T10d in that record): the logic then went up
+beside the SRAMs, whose nets to the other half pass the 4.8 um gap between
+them, or out to the column's crowded ends. ``ANT_VIEWS`` names the partition's placed views. The
 stages through placement time the slow corner alone. Placement holds
 ``scan_en`` at 0, because the chain paths belong to the shift mode and their
 hold repair comes after the tree.

@@ -332,3 +332,36 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 880
      - -
      - top_route_t7.rst
+   * - T10a
+     - 9e09a08 (flow of this revision, views of A19)
+     - dme_top
+     - detailed route, stopped after 9 iterations
+     - -4.875 (global route, hclk, repaired)
+     - -19.639
+     - -
+     - 0
+     - 2,008
+     - -
+     - top_route_t7.rst
+   * - T10e
+     - 9e09a08 (T10a with the dump selects spread)
+     - dme_top
+     - global route, stopped on overflow after repair (GRT-0232)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_route_t7.rst
+   * - T11
+     - 9e09a08 (T10a's tree, adjustments 0.65 / 0.30 on Metal2 / Metal3)
+     - dme_top
+     - global route, stopped
+     - -8.868 (global route, clk_smp)
+     - -88.947
+     - -
+     - 679
+     - -
+     - -
+     - top_route_t7.rst

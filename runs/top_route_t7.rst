@@ -141,7 +141,89 @@ The timing ECO that follows routing in ``flow/dme_top/eco_timing.tcl``
 (extraction at the slow corner, design and setup repair, reroute of the
 touched nets only) was written for T9's misses and has not been run.
 
-6. Result
+6. T10: the column's middle
+===========================
+
+Two readings of T9's markers after iteration 10 (``drc.rpt-10.rpt``) and of
+its databases gave the causes:
+
+- The 279 markers at 1,900 to 2,050 um across lie on the two 4:1 selects over
+  the 576 dump registers (tracking loop and register readback): 273
+  a22oi, 230 nand2 and 121 repair buffers in 100 x 140 um, with 33 pins per
+  100 um2 against 24 over the column's middle (T9 placement). The nets in
+  them are the selects' own and ``dump_value``.
+- The 691 markers at 2,200 to 2,300 um across lie at the ends of the east
+  partitions' stretches next to the channel (890 to 935 and 960 to 990 um
+  up), on the nets that serve both east partitions (``corr_delay``,
+  ``corr_phase``, ``coef_data``, ``smp_data3``) and on ``dump_value``. Those
+  broadcast nets are driven from the column's west half, reach the east side
+  along the channel and branch up and down there. The column in front of
+  those stretch ends stood 76% full (west: 65%).
+- The column between the FIFO SRAMs and the coefficient SRAMs' south end
+  stood 66 to 85% full after the tree, the north halves beside the
+  coefficient SRAMs 1 to 6%: they are closed to global placement.
+
+Each change was judged on the placement's congestion estimate (10 rounds,
+overflow over the column and the east channel) and on the cells in the two
+windows (generator window 1,950 to 2,050 x 870 to 1,010 um, east window
+2,217 to 2,297 x 840 to 1,050 um)::
+
+    run      change over T9                            column  east ch.  total  generator win.   east win.
+    T9       -                                           1060      69    1332   55%, 33 pins     76%
+    T10-1    north halves open 300 um up, density 0.58   1604     243    2438   -                -
+    T10-2    north halves open, density 0.58             2470     314    3425   -                -
+    T10a     stretch-end zones at 45%, select gates      1180      74    1435   54%, 33 pins     58%
+             padded 2 sites
+    T10b     T10a at density 0.62                        1909     431    5535   -                -
+    T10c     T10a with 4 sites of padding                1521      70    1807   49%, 29 pins     58%
+    T10d     T10a and the middle at 40%                  2892     812   17058   27%, 14 pins     53%
+
+Opening the north halves drew logic up beside the coefficient SRAMs and the
+nets between the halves through the 4.8 um gap between them (overflow there
+rose from 64-184 to 91-282 a 200 um tile, T10-1). Each lower density or sparse
+zone in the middle pushed logic into the column's crowded south and north
+edges and raised overflow everywhere, up to routing over the east
+partitions (T10b, T10d). The global placer does not read the padding;
+the detailed placer spreads padded cells but displaced them up to 363 um
+(T10c). T10a keeps T9's congestion and empties the east stretch ends (76 to
+58%), and went on to routing.
+
+T10a's global route after the tree left no overflow, and its routed
+estimate after repair read clk_smp -0.805 ns and hclk -4.875 ns (an AHB
+write-enable string of buf_1 and buf_2 driving 0.5 pF; T9: -0.970 and
+-2.032 ns). Its detailed route went worse than T9's from iteration 4::
+
+    iteration    0        1        2       3       4       5       6       7       8
+    T9       26,432   14,532   14,248   4,231   2,604   2,041   1,792   1,774   1,578
+    T10a     26,522   14,194   13,447   4,311   3,121   2,617   2,367   2,123   2,008
+
+Of T10a's 2,617 markers after iteration 5, 1,620 lay at the dump selects
+(1,850 to 2,150 um across, 850 to 1,050 um up; T9: 872) and 944 at the east
+stretches' ends (T9: 935); 2,468 were shorts between two nets, on every
+layer from Metal2 (1,242) to Metal5. The nets were ``dump_value`` (789),
+``dump_data`` (290) and ``coef_data`` (212). Emptying the east stretch ends
+of cells did not lower their markers, and the selects' padding raised
+theirs. The run was stopped in iteration 9.
+
+Shorts between nets on every layer, where global routing had left no
+overflow, mean that global routing counts more free tracks there than the
+detailed router finds. Two other readings were tried at the same time:
+
+- T10e: T10a with the select gates spread by 1.6 about their centre after
+  global placement (generator window 36% full, 21.5 pins per 100 um2). Its
+  reroute after repair stopped with GRT-0232 (overflow after 50 rounds).
+- T11: T10a's tree with the global-route adjustments that served a large
+  flat block of this kit (0.65 on Metal2, 0.30 on Metal3): 679 overflows
+  after 100 rounds, Metal2 being the layer that the column's vertical
+  traffic needs. Stopped.
+
+Both selects take one bit from each of a west and an east partition in most
+of their a22oi gates (299 of 413 traced), so that the 576 dump wires all
+meet in the middle; no pairing by side is possible without a netlist
+change, which was not made.
+
+
+7. Result
 =========
 
 The top's global route at the 2:1 outline is clean on the views of the

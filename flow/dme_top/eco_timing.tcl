@@ -23,10 +23,7 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_layers
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.0
+source flow/dme_top/route_room.tcl
 
 file mkdir $build/eco
 define_process_corner -ext_model_index 0 X
@@ -99,7 +96,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations 100
 detailed_route -output_drc $build/reports/route/drc_timing_eco.rpt -verbose 1
 
 set antenna_rounds 0

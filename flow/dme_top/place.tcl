@@ -83,6 +83,69 @@ foreach buffer $reset_buffers {
 }
 
 # ----------------------------------------------------------------------------
+# Routing room in the column's middle
+# ----------------------------------------------------------------------------
+# Run T9's detailed route stalled at two places in the column's middle, which
+# stood 66 to 85% full after the tree (runs/top_route_t7.rst):
+# - the two 4:1 selects over the 576 dump registers (tracking loop and
+#   register readback), whose gates gather wires from all four port boxes
+#   and were packed at the column's centre: their gates are padded;
+# - where the port stretches meet the channel, and every net that serves
+#   both partitions on one side branches up and down past the channel's
+#   mouth: the column in front of those stretch ends is kept sparse during
+#   global placement. The detailed placer treats such a blockage as full, so
+#   these go again before repair.
+set dump_gates {}
+foreach inst [$block getInsts] {
+    if {![string match {u_loop/dump_value*} [string map {\\ {}} [$inst getName]]]} {
+        continue
+    }
+    set front [lmap iterm [$inst getITerms] {
+        expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+    for {set depth 0} {$depth < $select_depth} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {![$load isInputSignal] || [[$cell getMaster] isBlock] || [is_register $cell]} {
+                    continue
+                }
+                lappend dump_gates $cell
+                foreach out [$cell getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+}
+set dump_gates [lsort -unique $dump_gates]
+set_placement_padding -instances [get_cells [lmap inst $dump_gates {$inst getName}]] \
+    -left $select_padding -right $select_padding
+puts "dump select gates padded by $select_padding sites: [llength $dump_gates]"
+
+set dbu [$block getDbUnitsPerMicron]
+set sparse_blockages {}
+foreach name {u_ant0 u_ant2} {
+    set north [[$block findInst $name] getBBox]
+    set south [[$block findInst [dict get {u_ant0 u_ant1 u_ant2 u_ant3} $name]] getBBox]
+    if {[$north xMin] == 0} {
+        set x0 [$north xMax]
+        set x1 [expr {$x0 + round($mouth_sparse_depth * $dbu)}]
+    } else {
+        set x1 [$north xMin]
+        set x0 [expr {$x1 - round($mouth_sparse_depth * $dbu)}]
+    }
+    set blockage [odb::dbBlockage_create $block $x0 \
+        [expr {[$south yMax] - round($mouth_sparse_reach * $dbu)}] $x1 \
+        [expr {[$north yMin] + round($mouth_sparse_reach * $dbu)}]]
+    $blockage setMaxDensity $mouth_sparse_density
+    lappend sparse_blockages $blockage
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -density $place_density -timing_driven
@@ -416,11 +479,15 @@ global_connect
 # Repair and legalization
 # ----------------------------------------------------------------------------
 # The channel middles and the column's north halves are opened for
-# repeaters now that the logic is placed.
+# repeaters now that the logic is placed, and the sparse zones at the
+# channel's mouths go.
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
         odb::dbBlockage_destroy $blockage
     }
+}
+foreach blockage $sparse_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 
 # The tie cells of the SRAMs' unused test inputs (about 170 a coefficient

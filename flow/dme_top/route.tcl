@@ -16,13 +16,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_layers
 file mkdir $build/reports/route
 
-# The channels between the partitions are 49 um high, and every net from the
-# centre column to the west or east ports runs through one of them. The
-# stock adjustments (0.5 on Metal3) left too few horizontal tracks there.
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.0
+source flow/dme_top/route_room.tcl
 
 # ----------------------------------------------------------------------------
 # Partition edge diodes
@@ -129,7 +123,7 @@ repair_design -cap_margin 10 -slew_margin 10
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.15 -skip_last_gasp -sequence "sizeup,swap,buffer"
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/route/congestion_repair.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $build/reports/route/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_clock_pairs groute_repaired
 
@@ -148,6 +142,10 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The database with fill and guides is kept, so that a detailed route that is
+# stopped can be taken up again without the global route and its repair.
+write_db $build/route_guides.odb
+write_guides $build/route_guides.guide
 detailed_route -output_drc $build/reports/route/drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # A diode needs a free site, so the fill is taken out around a repair.

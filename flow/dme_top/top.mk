@@ -93,11 +93,12 @@ top-cts: top-place
 top-route: top-cts
 	@$(STAGE) $(TOP_BUILD)/route.odb $(TOP_LOGS)/route.log \
 	    $(TOP_BUILD)/cts.odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
-	    flow/dme_top/reports.tcl flow/dme_top/route.tcl -- \
+	    flow/dme_top/reports.tcl flow/dme_top/route_room.tcl flow/dme_top/route.tcl -- \
 	    $(OPENROAD) flow/dme_top/route.tcl
 	@$(STAGE) $(TOP_BUILD)/route_eco.odb $(TOP_LOGS)/eco_timing.log \
 	    $(TOP_BUILD)/route.odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
-	    flow/dme_top/reports.tcl flow/common/spef.tcl flow/dme_top/eco_timing.tcl -- \
+	    flow/dme_top/reports.tcl flow/common/spef.tcl flow/dme_top/route_room.tcl \
+	    flow/dme_top/eco_timing.tcl -- \
 	    $(OPENROAD) flow/dme_top/eco_timing.tcl
 
 top-final: top-route
