@@ -129,7 +129,12 @@ registers behind each port are kept in a box sized for that: the first
 340 um of the west channel for the sample inputs and the last 340 um of the
 east channel for the combined output (340 um plus the channel's 49.14 um),
 and a box 150 um deep on each side of the coefficient SRAMs for the AHB
-port, where each cell is put next to its own pin. The output box takes the
+port, where each cell up to three gates behind a port is put next to its
+own pin. An AHB register that its ports reach only through more gates
+(address, state and write-data registers behind hold cells) goes to the
+middle of those ports' pins, on that middle's side of the SRAMs, 37.5 um
+below the north edge; left to the placer, some of the west ports' registers
+stood in the east box, up to 433 um from their pins (run T10a). The output box takes the
 whole cone of ``out_ready`` down to the 66 output and skid registers that it
 enables. The top's registers on each partition's own ports (``rot_data``,
 ``dump_data``, ``ref_data``, ``smp_data`` and the flags) stand in a box
@@ -365,24 +370,22 @@ incremental global placement around them, stitching of chains 8 and 9,
 repair, legalization and reports). ``make top-place`` runs them, each only when the content of its
 inputs has changed.
 
-Global placement keeps two kinds of place sparse, found from the markers of
-run T9's stalled detailed route (``runs/top_route_t7.rst``, section 6):
+The detailed routes of runs T9 and T10a stalled at the two 4:1 selects over
+the 576 dump registers, where the dump wires from all four partitions end,
+and at the east stretches' ends next to the channel; the markers were shorts
+between nets on every layer where global routing had left no overflow. None
+of the placement or global-routing changes tried against them helped
+(``runs/top_route_t7.rst``, sections 6 and 7): opening the column's north
+halves beside the coefficient SRAMs to logic, a lower placement density,
+sparse zones at the stretch ends or the selects, padding or spreading the
+select gates, higher global-route adjustments on Metal2 and Metal3, and less
+global-route capacity over the selects or the stretch ends each raised the
+congestion estimate or left global routing with overflow, or ran the
+detailed route worse. The placement therefore stays that of run T9, with the
+AHB registers placed as in section 1.3.
 
-- the column in front of the port stretches' ends at the channel, 80 um deep
-  and 80 um along each partition's edge from the channel, at 45% (setting
-  ``mouth_sparse_*``); the nets that serve both partitions of one side
-  branch up and down there, past the stretches' last pins. These blockages
-  go before repair, since the detailed placer treats them as full;
-- the gates of the two 4:1 selects over the 576 dump registers, two levels
-  behind them, get two sites of padding on each side (``select_padding``),
-  which the detailed placer reads.
-
-Opening the column's north halves beside the coefficient SRAMs to logic, or
-lowering the placement density, raised the placement's congestion estimate
-(runs T10-1, T10-2, T10b, T10d in that record): the logic then went up
-beside the SRAMs, whose nets to the other half pass the 4.8 um gap between
-them, or out to the column's crowded ends. ``ANT_VIEWS`` names the partition's placed views. The
-stages through placement time the slow corner alone. Placement holds
+``ANT_VIEWS`` names the partition's placed views. The stages through
+placement time the slow corner alone. Placement holds
 ``scan_en`` at 0, because the chain paths belong to the shift mode and their
 hold repair comes after the tree.
 
@@ -395,7 +398,10 @@ rounds, and its overflow must reach zero, because the reroute after repair
 and the detailed router refuse congested guides. Design repair then works on
 the routed estimate and timing repair on the placement estimate, inside one
 incremental route; antenna repair, fill and detailed routing follow, with up
-to five antenna rounds. ``eco_timing.tcl`` then extracts the routed top at the
+to five antenna rounds. The database with fill and guides is written
+before detailed routing (``route_guides.odb``), so that a stopped detailed
+route can be taken up again. Global-route capacity is set in
+``route_room.tcl``, shared with the timing ECO. ``eco_timing.tcl`` then extracts the routed top at the
 slow corner, repairs slew, capacitance and setup on the extracted wires, and
 reroutes only the nets of new, moved or resized cells, before ``final.tcl``
 writes the final files. The runs at the 2:1 outline are recorded in

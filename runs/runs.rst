@@ -365,3 +365,58 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - -
      - -
      - top_route_t7.rst
+   * - T12a
+     - 9e09a08 (T10a's tree, less capacity at the selects and east stretch ends)
+     - dme_top
+     - global route, overflow after 100 rounds, stopped
+     - -
+     - -
+     - -
+     - 15,017
+     - -
+     - -
+     - top_route_t7.rst
+   * - T12b
+     - 9e09a08 (as T12a, adjustments 0.65 to 0.40)
+     - dme_top
+     - global route, stopped with T12a
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_route_t7.rst
+   * - T13
+     - 9e09a08 (T10a with the AHB registers moved, less capacity at the selects)
+     - dme_top
+     - global route, overflow after 100 rounds, stopped
+     - -
+     - -
+     - -
+     - 1,581
+     - -
+     - -
+     - top_route_t7.rst
+   * - T14
+     - 9e09a08 (T9 with the AHB registers moved, less capacity at the selects)
+     - dme_top
+     - global route, overflow after 100 rounds, stopped
+     - -
+     - -
+     - -
+     - 1,048
+     - -
+     - -
+     - top_route_t7.rst
+   * - T14c
+     - 9e09a08 (T9 with the AHB registers moved)
+     - dme_top
+     - detailed route (see record)
+     - -2.882 (global route, hclk, repaired)
+     - -19.673
+     - -
+     - 0
+     - see record
+     - -
+     - top_route_t7.rst

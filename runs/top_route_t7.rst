@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. top_route_t7.rst : dme_top at the 2:1 outline, runs T7 to T9
+.. top_route_t7.rst : dme_top at the 2:1 outline, runs T7 to T14
 .. ===========================================================================
 
-=========================================
-Runs T7 to T9: the top's global route
-=========================================
+=============================================
+Runs T7 to T14: the top's global route
+=============================================
 
 1. Runs
 =======
@@ -217,13 +217,52 @@ detailed router finds. Two other readings were tried at the same time:
   after 100 rounds, Metal2 being the layer that the column's vertical
   traffic needs. Stopped.
 
+T12 gave global routing less capacity in two regions, the selects' (1,850
+to 2,150 x 820 to 1,060 um) and the column in front of the east stretches'
+ends (2,170 to 2,297 x 780 to 1,060 um), on T10a's tree. Its first attempt
+ran the second region up to the partitions' edge, where an adjustment on a
+closed edge wrapped the capacity round to 65,530 (67 GRT-0113 warnings); the
+region now stops a routing cell short. With adjustments of 0.50, 0.35, 0.35
+and 0.25 on Metal2 to Metal5 there (T12a), 100 rounds left 15,017
+overflows, most over the east partitions, where the top has no tracks: the
+nets to the east stretches' pins have no other way. T12b (0.65 to 0.40) was
+stopped with it. Only the selects' region is kept.
+
 Both selects take one bit from each of a west and an east partition in most
-of their a22oi gates (299 of 413 traced), so that the 576 dump wires all
-meet in the middle; no pairing by side is possible without a netlist
-change, which was not made.
+of their a22oi gates (299 of 413 traced). Pairing them by side would not
+lower the number of wires that reach the middle (576 either way, one a dump
+bit or one a side's half-select), so the netlist was left as synthesized.
 
 
-7. Result
+7. T13 and T14: AHB registers
+=============================
+
+``make top-check`` on T10a's placement still failed on the AHB registers:
+8 of 83 beyond 400 um, worst 432.8 um (``ahb_hready`` to ``u_ahb/state[3]``).
+The west ports' address, state and write-data registers stood in the east
+box, up to 433 um from their pins: the placement moved only the cells up to
+three gates behind a port next to its pin, and these registers lie behind
+hold cells and more gates. Every first register of an AHB port that is not
+in a box yet now goes to the middle of its ports' pins, on that middle's side
+of the coefficient SRAMs, just below the north edge (46 registers).
+
+- T13: T10a's placement with that change. ``make top-check`` passes every
+  item (AHB worst 382.0 um, ``ahb_hready`` to ``u_ahb/ahb_hreadyout``; hclk
+  slack on the placement estimate 0.871 ns, T10a 0.226 ns). Routed with less
+  capacity over the selects alone (0.45, 0.30, 0.30, 0.15 on Metal2 to
+  Metal5): 1,581 overflows after 100 rounds. Stopped.
+- T14: T9's placement (no sparse zones, no padding) with that change:
+  ``make top-check`` passes every item (AHB worst 378.7 um). Routed with the
+  same capacity over the selects: 1,048 overflows after 100 rounds.
+  Stopped.
+- T14c: T14's tree with no region of less capacity, that is T9's route with
+  the AHB registers moved. Global route without overflow; on the routed
+  estimate after repair clk_smp -0.967 ns (u_combiner) and hclk -2.882 ns:
+  the hclk tree and the AHB nets between the two sides of the coefficient
+  SRAMs go round the SRAMs' south end, so that a buf_1 drives 0.664 pF and a
+  clock leaf 0.401 pF there, which the placement estimate does not see.
+
+8. Result
 =========
 
 The top's global route at the 2:1 outline is clean on the views of the

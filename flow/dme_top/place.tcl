@@ -83,69 +83,6 @@ foreach buffer $reset_buffers {
 }
 
 # ----------------------------------------------------------------------------
-# Routing room in the column's middle
-# ----------------------------------------------------------------------------
-# Run T9's detailed route stalled at two places in the column's middle, which
-# stood 66 to 85% full after the tree (runs/top_route_t7.rst):
-# - the two 4:1 selects over the 576 dump registers (tracking loop and
-#   register readback), whose gates gather wires from all four port boxes
-#   and were packed at the column's centre: their gates are padded;
-# - where the port stretches meet the channel, and every net that serves
-#   both partitions on one side branches up and down past the channel's
-#   mouth: the column in front of those stretch ends is kept sparse during
-#   global placement. The detailed placer treats such a blockage as full, so
-#   these go again before repair.
-set dump_gates {}
-foreach inst [$block getInsts] {
-    if {![string match {u_loop/dump_value*} [string map {\\ {}} [$inst getName]]]} {
-        continue
-    }
-    set front [lmap iterm [$inst getITerms] {
-        expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
-    for {set depth 0} {$depth < $select_depth} {incr depth} {
-        set next {}
-        foreach net $front {
-            foreach load [$net getITerms] {
-                set cell [$load getInst]
-                if {![$load isInputSignal] || [[$cell getMaster] isBlock] || [is_register $cell]} {
-                    continue
-                }
-                lappend dump_gates $cell
-                foreach out [$cell getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend next [$out getNet]
-                    }
-                }
-            }
-        }
-        set front $next
-    }
-}
-set dump_gates [lsort -unique $dump_gates]
-set_placement_padding -instances [get_cells [lmap inst $dump_gates {$inst getName}]] \
-    -left $select_padding -right $select_padding
-puts "dump select gates padded by $select_padding sites: [llength $dump_gates]"
-
-set dbu [$block getDbUnitsPerMicron]
-set sparse_blockages {}
-foreach name {u_ant0 u_ant2} {
-    set north [[$block findInst $name] getBBox]
-    set south [[$block findInst [dict get {u_ant0 u_ant1 u_ant2 u_ant3} $name]] getBBox]
-    if {[$north xMin] == 0} {
-        set x0 [$north xMax]
-        set x1 [expr {$x0 + round($mouth_sparse_depth * $dbu)}]
-    } else {
-        set x1 [$north xMin]
-        set x0 [expr {$x1 - round($mouth_sparse_depth * $dbu)}]
-    }
-    set blockage [odb::dbBlockage_create $block $x0 \
-        [expr {[$south yMax] - round($mouth_sparse_reach * $dbu)}] $x1 \
-        [expr {[$north yMin] + round($mouth_sparse_reach * $dbu)}]]
-    $blockage setMaxDensity $mouth_sparse_density
-    lappend sparse_blockages $blockage
-}
-
-# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -density $place_density -timing_driven
@@ -354,6 +291,79 @@ foreach name [lsearch -all -inline $names ahb_*] {
 move_to_pins ahb_west $ahb_west 3 $column_west [expr {$die_h - $ahb_depth}] $coef_west $die_h
 move_to_pins ahb_east $ahb_east 3 $coef_east [expr {$die_h - $ahb_depth}] $column_east $die_h
 
+# Registers that an AHB port reaches only through more than three gates,
+# buffers and hold cells included, were left to the placer, which put some
+# of the west ports' registers in the east box, up to 433 um from their pins
+# (run T10a). Every first register of an AHB port that is not in a box yet
+# goes to the middle of its ports' pins, on the side of that middle, just
+# below the north edge.
+proc first_registers {port} {
+    set found {}
+    set seen {}
+    set nets [list [[$::block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[is_register $inst]} {
+                lappend found $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    lappend nets [$other getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+set reached [dict create]
+foreach port [concat $ahb_west $ahb_east] {
+    if {[[$block findBTerm $port] getIoType] ne "INPUT"} {
+        continue
+    }
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    foreach inst [first_registers $port] {
+        dict lappend reached $inst [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+set in_box [dict create]
+foreach inst $group_cells {
+    dict set in_box $inst 1
+}
+set stacked [dict create]
+set far_moved 0
+dict for {inst xs} $reached {
+    if {[dict exists $in_box $inst]} {
+        continue
+    }
+    set xs [lsort -integer $xs]
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set width [[$inst getMaster] getWidth]
+    if {$x / double($dbu) < ($coef_west + $coef_east) / 2} {
+        set x [expr {min(max($x, round($column_west * $dbu)), round($coef_west * $dbu) - $width)}]
+    } else {
+        set x [expr {min(max($x, round($coef_east * $dbu)), round($column_east * $dbu) - $width)}]
+    }
+    set slot [expr {$x / 20000}]
+    set level [expr {[dict exists $stacked $slot] ? [dict get $stacked $slot] : 0}]
+    dict set stacked $slot [expr {$level + 1}]
+    set y [expr {round(($die_h - $ahb_depth / 4) * $dbu) - 4000 * $level}]
+    $inst setLocation $x [expr {max($y, round(($die_h - $ahb_depth) * $dbu))}]
+    lappend group_cells $inst
+    incr far_moved
+}
+puts "AHB registers moved to the middle of their ports' pins: $far_moved"
+
 # Each partition's own port registers stand in front of its port stretch.
 foreach name {u_ant0 u_ant1 u_ant2 u_ant3} {
     set inst [$block findInst $name]
@@ -479,15 +489,11 @@ global_connect
 # Repair and legalization
 # ----------------------------------------------------------------------------
 # The channel middles and the column's north halves are opened for
-# repeaters now that the logic is placed, and the sparse zones at the
-# channel's mouths go.
+# repeaters now that the logic is placed.
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
         odb::dbBlockage_destroy $blockage
     }
-}
-foreach blockage $sparse_blockages {
-    odb::dbBlockage_destroy $blockage
 }
 
 # The tie cells of the SRAMs' unused test inputs (about 170 a coefficient

@@ -99,17 +99,6 @@ set tie_high_cell   sg13g2_tiehi
 # about 0.70 mm2 of rows for 0.43 mm2 of cells.
 set place_density   0.68
 
-# The gates of the two 4:1 dump selects, this many levels behind the dump
-# registers, get this many sites of padding on each side.
-set select_depth    2
-set select_padding  2
-# The column in front of the port stretches' ends at the channel is held to
-# this density (percent) during global placement, this deep into the column
-# and this far along the partitions' edges from the channel.
-set mouth_sparse_depth   80.0
-set mouth_sparse_reach   80.0
-set mouth_sparse_density 45.0
-
 # Before the tree, registers are timed at the planned mean arrival and the
 # partition clock pins earlier by the insertion that the view records.
 set planned_latency 4.5
