@@ -280,10 +280,15 @@ not run is marked so; none of those counts as passed.
    * - DR-2
      - Top placement; ``make top-check``
      - ``make top-check`` measures every port register's distance. On the
-       placed top of run T6 the sample inputs reach 324 um and the combined
-       output 351 um, but 16 of 83 AHB registers stand up to 431 um from
-       their pins (``u_ahb/hold_wdata``, placed beside the far coefficient
-       SRAM), so the cover fails.
+       placed top of run T14 (2:1 outline) the sample inputs reach 283.1 um,
+       the combined output 349.1 um and the AHB registers 378.7 um, none of
+       186 registered ports beyond 400 um, so the cover passes on the
+       placement. Before, 8 of 83 AHB registers stood up to 432.8 um from
+       their pins (T10a; 16 up to 431 um in T6), placed in the far box
+       because they lie more than three gates behind their ports; every
+       first AHB register now goes to the middle of its ports' pins. The
+       same check on a routed top (``make top-check-final``) has not run,
+       since the top is not routed at that outline.
    * - DR-3
      - Top global route, centre column
      - Failed at the first top placement (overflow 2,748, run T1). After
@@ -340,8 +345,11 @@ not run is marked so; none of those counts as passed.
        Global route after the tree: 905 overflows (T6), 92 (T7b), 6 (T7c,
        views of A10's tree), 210 with the views of the routed partition A19
        (T8, diodes on the partition pins), none with the diodes moved in
-       (T9). The top's detailed route stood at 880 markers after 13 iterations (26,432 after the first) when it was
-       stopped, so the cover still fails on the route
+       (T9, T10a, T14c). The top's detailed route stalls on shorts between
+       nets at the dump selects and the east stretches' ends (T9: 880
+       markers after 13 iterations; T10a: 2,008 after 9), and the changes
+       tried against it (runs T10 to T15) made it worse or left global
+       overflow, so the cover still fails on the route
        (``runs/top_route_t7.rst``).
    * - R3-2
      - Partition detailed route and ECO reroute
