@@ -341,7 +341,10 @@ not run is marked so; none of those counts as passed.
      - Top floorplan check; top global route; die-area goal
      - ``make top-check`` on the placed top of run T6: 2.002:1, no dead area,
        within the goal, SRAMs turned and back to back (the column's east edge
-       now on a routing cell: 3,780.00 x 1,886.22 um, 2.004:1, 7,129,912 um2).
+       now on a routing cell: 3,780.00 x 1,886.22 um, 2.004:1, 7,129,912 um2;
+       the column widened to 900.00 um for the detailed route in run T16:
+       3,866.40 x 1,886.22 um, 2.050:1, 7,292,881 um2, ``make top-check``
+       passes every item).
        Global route after the tree: 905 overflows (T6), 92 (T7b), 6 (T7c,
        views of A10's tree), 210 with the views of the routed partition A19
        (T8, diodes on the partition pins), none with the diodes moved in

@@ -29,12 +29,12 @@ Quantity                Rule                                      Value (um)
 ======================  ========================================  =================
 Partition               partition's LEF                           1,483.20 x 918.54
 Partition ports         highest signal pin above its south edge   114.06
-Centre column           810 um, east edge on a routing cell       813.60
+Centre column           896.4 um, east edge on a routing cell     900.00
 West and east channel   13 rows                                   49.14
-Die width               2 x partition + column                    3,780.00
+Die width               2 x partition + column                    3,866.40
 Die height              2 x partition + channel                   1,886.22
-Ratio                   width over height                         2.004
-Die area                                                          7,129,912 um2
+Ratio                   width over height                         2.050
+Die area                                                          7,292,881 um2
 ======================  ========================================  =================
 
 The core is the whole die, and no part of it is closed to both cells and
@@ -49,7 +49,19 @@ Each partition brings 398 signals to its port stretch, and every stretch
 lies within 200 um of the channel, so about 1,600 nets enter the column's
 middle third, where the clock generator, combiner and tracking loop also
 stand. At 810 um the column leaves 180 um of extra width, which holds that
-middle at about 60% of Metal2 to Metal5 in global routing. The column's east
+middle at about 60% of Metal2 to Metal5 in global routing. That proved short
+of what the detailed router needs: at 813.60 um every detailed route of the
+top stalled at the two 4:1 dump selects in the middle, where the 576 dump
+wires of all four partitions end, and at the east port stretches' ends,
+where the nets that serve both east partitions branch (runs T9 to T14c).
+The column therefore takes 86.4 um more, twelve routing cells, which is
+what the die-area goal leaves (7,300,000 um2 over the die's height of
+1,886.22 um allows 3,870.2 um of width): 896.4 um, 900.00 um once rounded.
+On the same placement flow, the placement's congestion estimate over the
+column fell from 1,237 to 604, global routing's use of Metal2 to Metal5
+from 34.9% to 27.5%, and the detailed route's markers after five
+iterations from 3,037 (T14c) to 1,701 (run T16; T9 had 2,041). The ratio
+becomes 2.050:1, inside 2:1 within 5%. The column's east
 edge is then rounded up to an edge of the global router's 7.2 um cells, as
 the west partitions end on one (1,483.20 um): a cell that a partition's edge
 cuts has no capacity, and in run T7 the east partitions, which started

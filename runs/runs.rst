@@ -410,11 +410,33 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - -
      - top_route_t7.rst
    * - T14c
-     - 9e09a08 (T9 with the AHB registers moved)
+     - 9e09a08 (flow of 4d205f1, T9 with the AHB registers moved)
      - dme_top
      - detailed route (see record)
      - -2.882 (global route, hclk, repaired)
      - -19.673
+     - -
+     - 0
+     - see record
+     - -
+     - top_route_t7.rst
+   * - T15
+     - 9e09a08 (T14's tree, adjustments 0.45 / 0.25 on Metal2 / Metal3)
+     - dme_top
+     - global route, overflow after 100 rounds, stopped in repair
+     - -
+     - -
+     - -
+     - 72
+     - -
+     - -
+     - top_route_t7.rst
+   * - T16
+     - 9e09a08 (flow of T14 with the 900 um column)
+     - dme_top
+     - detailed route (see record)
+     - -1.926 (global route, hclk, repaired)
+     - -20.383
      - -
      - 0
      - see record

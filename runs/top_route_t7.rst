@@ -262,7 +262,44 @@ of the coefficient SRAMs, just below the north edge (46 registers).
   SRAMs go round the SRAMs' south end, so that a buf_1 drives 0.664 pF and a
   clock leaf 0.401 pF there, which the placement estimate does not see.
 
-8. Result
+8. T15 and T16: layers and the column's width
+=============================================
+
+The guides of T14c's global route (``route_guides.odb``) give the nets a
+routing cell (7.2 um) sees on each layer. Over the selects they average 20.6
+on Metal2 and 20.4 on Metal3 against 11.9 on Metal4 and 15.8 on Metal5; over
+the column's middle 15.3 and 13.2 against 5.6 and 7.1. The lower layers
+carry twice the upper ones, and the markers are on Metal2 first.
+
+- T15: T14's tree with adjustments of 0.45 on Metal2 and 0.25 on Metal3
+  (0.30 and 0.15 before). 100 rounds left 72 overflows, all in the 4.8 um
+  gap between the coefficient SRAMs and beside them (1,800 to 2,000 um
+  across, 1,100 to 1,700 um up), where the clock feeds and the AHB nets run
+  down on Metal2; the repair on that congested route stalled and the run was
+  stopped.
+- T16: the column widened from 813.60 to 900.00 um (``column_width``
+  896.4, rounded up to the routing cell), die 3,866.40 x 1,886.22 um,
+  7,292,883 um2 (goal at most 7,300,000) and 2.050:1 (2:1 within 5%), with
+  T14's placement flow. The placement's congestion estimate fell from 1,237
+  (T14) to 604 over the column and from 1,501 to 815 in all. ``make
+  top-check`` failed on the planned column of 810 um (900 um is 11% over,
+  the check allows 5%); the physical plan and the check now plan 896.4 um,
+  and it passes every item. Global routing after the tree: no overflow
+  after 22 rounds, 27.5% of Metal2 to Metal5 in use (T14c: 34.9%); routed
+  estimate after repair clk_smp -0.708 ns, hclk -1.926 ns (T14c: -0.967
+  and -2.882 ns). Detailed route::
+
+    iteration    0        1        2       3       4       5
+    T9       26,432   14,532   14,248   4,231   2,604   2,041
+    T14c     29,692   16,484   15,520   5,305   3,556   3,037
+    T16      24,374   12,662   12,275   3,241   1,903   1,701
+
+  After iteration 5 its markers stand at the same two places as before:
+  the east stretches' ends (834, now at 2,350 um across) and the dump
+  selects (about 700 at 1,950 to 2,100 um), 855 of them on Metal2, on the
+  nets ``dump_data``, ``dump_value``, ``coef_data`` and ``cfg_sky_ratio``.
+
+9. Result
 =========
 
 The top's global route at the 2:1 outline is clean on the views of the

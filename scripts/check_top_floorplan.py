@@ -21,7 +21,7 @@ from check_floorplan import check, failures, load, micron, pin_edge, read_settin
 PLAN_RATIO     = 2.0
 RATIO_TOL      = 0.05
 CHANNEL_MAX    = 50.0
-PLAN_COLUMN    = 810.0
+PLAN_COLUMN    = 896.4
 COLUMN_TOL     = 0.05
 CENTRE_TOL     = 10.0
 PORT_REACH     = 400.0

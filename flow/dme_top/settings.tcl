@@ -40,7 +40,7 @@ dict lappend extra_libs typ  $coef_views/lib/${coef_sram}_typ_1p20V_25C.lib
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set column_width    810.0
+set column_width    896.4
 # Global routing cell: 15 Metal2 tracks of 0.48 um, a multiple of the site
 set gcell           7.20
 set channel_rows    13

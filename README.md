@@ -15,7 +15,8 @@ tracking loop that corrects each antenna's model. The antenna partition
 *The antenna partition `dme_ant` routed at the 2:1 outline (run A19,
 signed off): its two SRAMs along the north edge, the logic below, and the
 port stretch at the south end of the east edge. `runs/top_place.png` shows
-the top placed at the same outline on the views of that partition (run T14),
+the top placed at the 2:1 outline with the 900 um column on the views of
+that partition (run T16),
 with the partitions as abstracts. The last routed top is that of the
 earlier 1.78:1 outline (`runs/top_route.png`, T5).*
 
@@ -35,9 +36,9 @@ was made from.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
-| Block outline | rectangle of 2:1 within 5%, at most 7,300,000 um2 | 3,780.00 x 1,886.22 um, 2.004:1, 7,129,912 um2, no dead area; placed, not routed | T8 placement, 681ba3e |
+| Block outline | rectangle of 2:1 within 5%, at most 7,300,000 um2 | 3,866.40 x 1,886.22 um, 2.050:1, 7,292,881 um2, no dead area (900.00 um column); placed, not routed | T16 placement, `make top-check` |
 | Partition outline | 52% starting utilization, at most 1,365,000 um2 | 1,483.20 x 918.54 um, 51.91%, 1,362,383 um2 | A19, 6106b89 |
-| Port registers | within 400 um of their pins | sample inputs 283.1 um, combined output 349.1 um, AHB 378.7 um; 0 of 186 registered ports beyond 400 um (placed, `make top-check` passes every item) | T14 placement, 4d205f1 |
+| Port registers | within 400 um of their pins | sample inputs 308.3 um, combined output 338.1 um, AHB 378.7 um; 0 of 186 registered ports beyond 400 um (placed, `make top-check` passes every item) | T16 placement |
 | Sample clock, partition | 8.695 ns at 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup slack +0.635 ns, hold slack +0.031 ns, every corner and mode (sign-off) | A19, 6106b89 |
 | Sample clock, top | as above | 2:1 outline, routed estimate after repair: clk_smp -0.967 ns (u_combiner), hclk -2.882 ns (AHB nets round the coefficient SRAMs); not extracted. 1.78:1 outline: setup -0.190 ns at the slow corner (sign-off) | T14c at 4d205f1; T5 |
 | Throughput | one combined sample per clk_smp cycle (goal 1000 per 1,000 cycles) | FIGURE combined_per_kcycle 1000, at INTERP_ORDER 2 and 3 | bench `workload`, `make order3` |
@@ -46,7 +47,7 @@ was made from.
 | Port budgets | inputs 3.5 ns, output 4.3 ns, AHB 4.5 / 5.0 ns, neighbour latency 5.1 ns at the slow corner | in the SDCs, with the neighbour scaled to 3.22 ns typical and 2.18 ns fast; `--early` sign-off passes `sdc`, `constrained` and `exceptions` at both levels | CI |
 | Static IR drop | 1.0% per level | partition 0.070% (0.839 mV, sign-off `ir`, A19); top at 1.78:1 0.103% (T5) | A19, T5 |
 | Power | (workload activity) | partition 22.76 mW (sign-off `power`) | A19 |
-| Channels | at most 50 um | 49.14 um | T14 placement |
+| Channels | at most 50 um | 49.14 um | T16 placement |
 | Verification | coverage 90% of lines and branches | 100% of lines (484) and of branches (334) over 14 runs; every scan chain shifts in gate-level simulation at both levels | `make coverage`, `make scan-shift` (A6, T5) |
 | Sign-off | SIGNOFF PASS at every level | dme_ant: **SIGNOFF PASS** (A19); dme_top: not run at 2:1 (last: FAIL at 1.78:1, T5) | A19 at 52c9425; T5 |
 
@@ -68,14 +69,16 @@ routing: the outline with the column's east edge on a routing cell, the
 back-to-back coefficient SRAMs with one-cut supply stacks, no TopMetal1
 straps in front of the partitions' port stretches, SRAM tie cells at their
 pins, AHB port boxes with every first AHB register at the middle of its
-ports' pins (`make top-check` passes every item on the placed top, T14),
+ports' pins (`make top-check` passes every item on the placed top, T14 and T16),
 channel repeater rows, per-corner neighbour latency,
 hold repair in every corner and mode, clock slew repair and generator roots
 aligned at the mux outputs (`runs/top_route_t7.rst`).
 
 Open: detailed routing of the top at the 2:1 outline (it stalls at the dump
 selects and the east stretches' ends; ten placement and global-routing
-changes tried against it in runs T10 to T15 are in `runs/top_route_t7.rst`),
+changes tried against it in runs T10 to T15 are in `runs/top_route_t7.rst`;
+run T16 widened the column to 900 um, which lowered the markers but had not
+routed the top by the close of this revision),
 the top's timing ECO, which was written but not yet run, and with them
 every top and flat sign-off figure of that outline (clock-check, flat
 timing, scan shift of the top, TopMetal2 spacing, the top's floorplan check
