@@ -595,7 +595,8 @@ Check                           What it holds                                   
 
 On the placed tops of runs T13, T14 and T16 (900 um column, plan 896.4 um
 in the check), ``make top-check`` passes every item (AHB port registers up
-to 382.0, 378.7 and 378.7 um from their pins); on T8 12
+to 382.0, 378.7 and 378.7 um from their pins; ``make top-check-selftest``
+on T16's placement refuses each of its faults); on T8 12
 of 83 AHB registers stood up to 466.5 um from theirs, and on T10a 8 up to
 432.8 um (T6: 16 up to 431 um). Its column item allows the column's east edge to be
 rounded up by one global-routing cell (7.2 um), as the floorplan now does;

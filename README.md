@@ -40,7 +40,7 @@ was made from.
 | Partition outline | 52% starting utilization, at most 1,365,000 um2 | 1,483.20 x 918.54 um, 51.91%, 1,362,383 um2 | A19, 6106b89 |
 | Port registers | within 400 um of their pins | sample inputs 308.3 um, combined output 338.1 um, AHB 378.7 um; 0 of 186 registered ports beyond 400 um (placed, `make top-check` passes every item) | T16 placement |
 | Sample clock, partition | 8.695 ns at 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup slack +0.635 ns, hold slack +0.031 ns, every corner and mode (sign-off) | A19, 6106b89 |
-| Sample clock, top | as above | 2:1 outline, routed estimate after repair: clk_smp -0.967 ns (u_combiner), hclk -2.882 ns (AHB nets round the coefficient SRAMs); not extracted. 1.78:1 outline: setup -0.190 ns at the slow corner (sign-off) | T14c at 4d205f1; T5 |
+| Sample clock, top | as above | 2:1 outline with the 900 um column, routed estimate after repair: clk_smp -0.708 ns (u_combiner), hclk -1.926 ns (AHB nets round the coefficient SRAMs); not extracted. 1.78:1 outline: setup -0.190 ns at the slow corner (sign-off) | T16 at fef6032; T5 |
 | Throughput | one combined sample per clk_smp cycle (goal 1000 per 1,000 cycles) | FIGURE combined_per_kcycle 1000, at INTERP_ORDER 2 and 3 | bench `workload`, `make order3` |
 | Insertion delay | at most 5.1 ns port to sink; partition tree 2.0 to 2.3 ns | partition views, slow: clk_smp 1.995, clk_s2 2.177, clk_s4 1.878 ns (clk_smp and clk_s4 under the window); top at 1.78:1: 4.966 ns (slow), 2.087 ns (fast) | A19; T5 `make clock-check` |
 | Skew | 0.7 ns per domain and at crossings; roots within 0.1 ns | 1.78:1 outline: spreads at most 0.666 ns, roots 0.208 ns apart (miss); 2:1 outline: roots 0.016 ns apart after the tree | T5 `make clock-check`; T6 tree stage |
