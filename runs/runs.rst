@@ -412,12 +412,12 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - T14c
      - 9e09a08 (flow of 4d205f1, T9 with the AHB registers moved)
      - dme_top
-     - detailed route (see record)
+     - detailed route, stopped after 10 iterations
      - -2.882 (global route, hclk, repaired)
      - -19.673
      - -
      - 0
-     - see record
+     - 2,022
      - -
      - top_route_t7.rst
    * - T15

@@ -261,6 +261,9 @@ of the coefficient SRAMs, just below the north edge (46 registers).
   the hclk tree and the AHB nets between the two sides of the coefficient
   SRAMs go round the SRAMs' south end, so that a buf_1 drives 0.664 pF and a
   clock leaf 0.401 pF there, which the placement estimate does not see.
+  Its detailed route went worse than T9's (29,692, 16,484, 15,520, 5,305,
+  3,556, 3,037, 2,551, 2,265, 2,232 and 2,022 markers after iterations 0
+  to 9, at the same two places) and was stopped in iteration 10.
 
 8. T15 and T16: layers and the column's width
 =============================================
