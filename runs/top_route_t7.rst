@@ -306,8 +306,34 @@ carry twice the upper ones, and the markers are on Metal2 first.
 =========
 
 The top's global route at the 2:1 outline is clean on the views of the
-signed-off partition, and its detailed route converges slowly around the
-clock generator's box and the column's east side at the channel. Not
-routed, not extracted, no sign-off. Cutting the density of the clock
-generator's box and of the column's east side at the channel is the next
-step, judged on the marker map of ``drc.rpt-10.rpt``.
+signed-off partition, but no detailed route of it has converged: every run
+stalls on shorts between nets at the two 4:1 dump selects in the column's
+middle and along the east partitions' port stretches. Not routed, not
+extracted, no sign-off. What was learnt:
+
+- The markers follow the wires that the floorplan brings to the column's
+  middle: the 576 dump bits of all four partitions end at the selects, and
+  197 nets each serve both east partitions (198 both west ones). Of T16's
+  834 markers at the east stretches after iteration 5, 758 lie within 15 um
+  of the partitions' edge, shorts between nets on Metal2 to Metal5; the
+  west stretches have 54 there. The drivers of the east pairs' nets stand
+  closer to their stretches (90 of 197 within 250 um, after repair's fanout
+  buffers) than those of the west pairs (38 of 198), so that more of the
+  east nets run up and down along the partitions' edge to reach both
+  stretches, where three tracks in four on Metal3 and Metal5 are pins.
+- Moving cells (sparse zones, padding, spreading, north halves open, lower
+  density) did not lower the markers, and taking global-routing capacity
+  away where they stand, or from Metal2 and Metal3 as a whole, left global
+  overflow, since those nets have no other way.
+- Routing room did: the 900 um column (T16) lowered every figure from
+  placement to the detailed route's fifth iteration.
+
+Next steps, in order: let T16's flow route to the end (about two hours of
+detailed routing at its rate) and run the timing ECO and sign-off on it; if
+the east stretches still stall, give each net that serves both partitions
+of a side one buffer per partition in front of its pin, at depths that vary
+from net to net, so that the branches up and down the column spread over
+its width instead of running along the partitions' edge; the AHB nets between
+the two sides of the coefficient SRAMs, which global routing takes round
+the SRAMs' south end (hclk -1.9 ns on the routed estimate), need their own
+repeaters or registers on each side.
