@@ -442,3 +442,14 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - see record
      - -
      - top_route_t7.rst
+   * - T17
+     - 9e09a08 (T16 with branch buffers in front of the pins)
+     - dme_top
+     - detailed route, stopped after 6 iterations
+     - -2.036 (global route, hclk, repaired)
+     - -30.290
+     - -
+     - 0
+     - 2,783
+     - -
+     - top_route_t7.rst

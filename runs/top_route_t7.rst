@@ -297,10 +297,28 @@ carry twice the upper ones, and the markers are on Metal2 first.
     T14c     29,692   16,484   15,520   5,305   3,556   3,037
     T16      24,374   12,662   12,275   3,241   1,903   1,701
 
-  After iteration 5 its markers stand at the same two places as before:
+  Later iterations, against T9's::
+
+    iteration    6       7       8       9      10      11
+    T9       1,792   1,774   1,578   1,385   1,073     940
+    T16      1,404   1,295   1,165   1,022     562     496
+
+  After iteration 10, 307 of its 562 markers lay at the east stretches and
+  about 190 at the selects, 330 on Metal2.
+
+  After iteration 5 its markers stood at the same two places as before:
   the east stretches' ends (834, now at 2,350 um across) and the dump
   selects (about 700 at 1,950 to 2,100 um), 855 of them on Metal2, on the
   nets ``dump_data``, ``dump_value``, ``coef_data`` and ``cfg_sky_ratio``.
+
+- T17: T16 with one buffer per partition for each net that serves both
+  partitions of a side (808 buffers of sg13g2_buf_2, 30 to 180 um in front
+  of the pins, depth varying from net to net). Placement estimate 786 over
+  the column (T16: 604); global route without overflow, clk_smp -0.679 ns
+  and hclk -2.036 ns after repair; detailed route 26,956, 14,407, 14,304,
+  5,083, 3,514 and 2,783 markers after iterations 0 to 5, worse than T16.
+  The buffers added 808 cells with pins in the zone in front of the
+  stretches. Stopped; not in the flow.
 
 9. Result
 =========
@@ -328,12 +346,10 @@ extracted, no sign-off. What was learnt:
 - Routing room did: the 900 um column (T16) lowered every figure from
   placement to the detailed route's fifth iteration.
 
-Next steps, in order: let T16's flow route to the end (about two hours of
-detailed routing at its rate) and run the timing ECO and sign-off on it; if
-the east stretches still stall, give each net that serves both partitions
-of a side one buffer per partition in front of its pin, at depths that vary
-from net to net, so that the branches up and down the column spread over
-its width instead of running along the partitions' edge; the AHB nets between
+Next steps, in order: let T16's flow route to the end (its markers were
+still falling by 10 to 45% an iteration) and run the timing ECO and
+sign-off on it; branch buffers in front of the pins (T17) made the route
+worse and are not the way at the east stretches; the AHB nets between
 the two sides of the coefficient SRAMs, which global routing takes round
 the SRAMs' south end (hclk -1.9 ns on the routed estimate), need their own
 repeaters or registers on each side.
