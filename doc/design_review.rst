@@ -348,12 +348,12 @@ not run is marked so; none of those counts as passed.
        Global route after the tree: 905 overflows (T6), 92 (T7b), 6 (T7c,
        views of A10's tree), 210 with the views of the routed partition A19
        (T8, diodes on the partition pins), none with the diodes moved in
-       (T9, T10a, T14c). The top's detailed route stalls on shorts between
-       nets at the dump selects and the east stretches' ends (T9: 880
-       markers after 13 iterations; T10a: 2,008 after 9), and the changes
-       tried against it (runs T10 to T15) made it worse or left global
-       overflow, so the cover still fails on the route
-       (``runs/top_route_t7.rst``).
+       (T9 to T17). The top's detailed route has not converged: shorts
+       between nets at the dump selects and along the east stretches (T9:
+       880 markers after 13 iterations; T10a: 2,008 after 9). Of the changes
+       tried (runs T10 to T17), only the column widened to 900 um lowered
+       them (T16: 496 after 12 iterations, still falling when stopped), so
+       the cover still fails on the route (``runs/top_route_t7.rst``).
    * - R3-2
      - Partition detailed route and ECO reroute
      - Passes: at the 114 um stretch, run A19 routed clean in seven

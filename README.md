@@ -26,10 +26,11 @@ The design is **not signed off**. The partition `dme_ant` is routed at the
 2:1 outline and passes sign-off (**SIGNOFF PASS dme_ant**, run A19, flow of
 6106b89, sign-off recorded at 52c9425). The top `dme_top` is not routed at
 that outline: on the views of that partition it routes globally without
-overflow (runs T9, T10a, T14c), but its detailed route stalls on shorts
-between nets at the two 4:1 dump selects in the column's middle and at the
-east stretches' ends (T9: 880 markers after 13 iterations, T10a: 2,008
-after 9; `runs/top_route_t7.rst`), so the top has no sign-off, and the
+overflow (runs T9 to T16), but its detailed route has not converged: the
+markers, shorts between nets, stand at the two 4:1 dump selects in the
+column's middle and along the east port stretches (T9: 880 after 13
+iterations; with the column widened to 900 um, T16: 496 after 12 and still
+falling when this revision closed; `runs/top_route_t7.rst`), so the top has no sign-off, and the
 misses of its last complete sign-off at the 1.78:1 outline (T5) stay in
 `signoff/pending`. Figures name their run (runs/runs.rst) and the commit it
 was made from.
@@ -77,8 +78,8 @@ aligned at the mux outputs (`runs/top_route_t7.rst`).
 Open: detailed routing of the top at the 2:1 outline (it stalls at the dump
 selects and the east stretches' ends; ten placement and global-routing
 changes tried against it in runs T10 to T15 are in `runs/top_route_t7.rst`;
-run T16 widened the column to 900 um, which lowered the markers but had not
-routed the top by the close of this revision),
+run T16 widened the column to 900 um, which lowered the markers, 496 after
+12 iterations, but had not routed the top by the close of this revision),
 the top's timing ECO, which was written but not yet run, and with them
 every top and flat sign-off figure of that outline (clock-check, flat
 timing, scan shift of the top, TopMetal2 spacing, the top's floorplan check
