@@ -352,7 +352,7 @@ not run is marked so; none of those counts as passed.
        between nets at the dump selects and along the east stretches (T9:
        880 markers after 13 iterations; T10a: 2,008 after 9). Of the changes
        tried (runs T10 to T17), only the column widened to 900 um lowered
-       them (T16: 496 after 12 iterations, still falling when stopped), so
+       them (T16: 141 after 15 iterations, still falling when stopped), so
        the cover still fails on the route (``runs/top_route_t7.rst``).
    * - R3-2
      - Partition detailed route and ECO reroute

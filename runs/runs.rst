@@ -432,14 +432,14 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - -
      - top_route_t7.rst
    * - T16
-     - 9e09a08 (flow of T14 with the 900 um column)
+     - 9e09a08 (flow of fef6032: T14 with the 900 um column)
      - dme_top
-     - detailed route (see record)
+     - detailed route, stopped in iteration 15
      - -1.926 (global route, hclk, repaired)
      - -20.383
      - -
      - 0
-     - see record
+     - 141
      - -
      - top_route_t7.rst
    * - T17

@@ -299,9 +299,13 @@ carry twice the upper ones, and the markers are on Metal2 first.
 
   Later iterations, against T9's::
 
-    iteration    6       7       8       9      10      11
-    T9       1,792   1,774   1,578   1,385   1,073     940
-    T16      1,404   1,295   1,165   1,022     562     496
+    iteration    6       7       8       9      10      11      12      13      14
+    T9       1,792   1,774   1,578   1,385   1,073     940     880       -       -
+    T16      1,404   1,295   1,165   1,022     562     496     353     235     141
+
+  T16 was stopped at the close of this revision in iteration 15, 141
+  markers left and still falling by a third to two fifths an iteration
+  (about 8 minutes each); its database was not saved.
 
   After iteration 10, 307 of its 562 markers lay at the east stretches and
   about 190 at the selects, 330 on Metal2.
@@ -346,8 +350,8 @@ extracted, no sign-off. What was learnt:
 - Routing room did: the 900 um column (T16) lowered every figure from
   placement to the detailed route's fifth iteration.
 
-Next steps, in order: let T16's flow route to the end (its markers were
-still falling by 10 to 45% an iteration) and run the timing ECO and
+Next steps, in order: let T16's flow route to the end (141 markers after
+15 iterations, falling by a third or more an iteration when stopped) and run the timing ECO and
 sign-off on it; branch buffers in front of the pins (T17) made the route
 worse and are not the way at the east stretches; the AHB nets between
 the two sides of the coefficient SRAMs, which global routing takes round

@@ -29,8 +29,8 @@ that outline: on the views of that partition it routes globally without
 overflow (runs T9 to T16), but its detailed route has not converged: the
 markers, shorts between nets, stand at the two 4:1 dump selects in the
 column's middle and along the east port stretches (T9: 880 after 13
-iterations; with the column widened to 900 um, T16: 496 after 12 and still
-falling when this revision closed; `runs/top_route_t7.rst`), so the top has no sign-off, and the
+iterations; with the column widened to 900 um, T16: 141 after 15 and still
+falling when stopped at the close of this revision; `runs/top_route_t7.rst`), so the top has no sign-off, and the
 misses of its last complete sign-off at the 1.78:1 outline (T5) stay in
 `signoff/pending`. Figures name their run (runs/runs.rst) and the commit it
 was made from.
@@ -78,8 +78,8 @@ aligned at the mux outputs (`runs/top_route_t7.rst`).
 Open: detailed routing of the top at the 2:1 outline (it stalls at the dump
 selects and the east stretches' ends; ten placement and global-routing
 changes tried against it in runs T10 to T15 are in `runs/top_route_t7.rst`;
-run T16 widened the column to 900 um, which lowered the markers, 496 after
-12 iterations, but had not routed the top by the close of this revision),
+run T16 widened the column to 900 um, which lowered the markers, 141 after
+15 iterations, but had not routed the top by the close of this revision),
 the top's timing ECO, which was written but not yet run, and with them
 every top and flat sign-off figure of that outline (clock-check, flat
 timing, scan shift of the top, TopMetal2 spacing, the top's floorplan check
