@@ -12,6 +12,7 @@
 # corners reads hold wrong (the slow corner's latency up to the divider).
 source flow/dme_top/settings.tcl
 source flow/common/setup.tcl
+source flow/dme_top/reports.tcl
 source flow/dme_top/constraints.tcl
 source flow/common/spef.tcl
 
@@ -25,11 +26,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_layers
 source flow/dme_top/route_room.tcl
 
+# The routed database is extracted in a session of its own (extract.tcl),
+# since extraction rewrites the wires that the reroute below reads.
 file mkdir $build/eco
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco/route.spef
-write_corner_spefs $build/eco/route.spef
+set ::env(FLOW_EXTRACT_DB)   $build/route.odb
+set ::env(FLOW_EXTRACT_SPEF) $build/eco/route.spef
+exec openroad -no_init -exit -threads $threads flow/dme_top/extract.tcl \
+    >& $build/eco/extract.log
 read_corner_spefs $build/eco/route.spef $corners
 
 proc report_state {label} {

@@ -98,7 +98,7 @@ top-route: top-cts
 	@$(STAGE) $(TOP_BUILD)/route_eco.odb $(TOP_LOGS)/eco_timing.log \
 	    $(TOP_BUILD)/route.odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
 	    flow/dme_top/reports.tcl flow/common/spef.tcl flow/dme_top/route_room.tcl \
-	    flow/dme_top/eco_timing.tcl -- \
+	    flow/dme_top/extract.tcl flow/dme_top/eco_timing.tcl -- \
 	    $(OPENROAD) flow/dme_top/eco_timing.tcl
 
 top-final: top-route
