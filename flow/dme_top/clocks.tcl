@@ -193,6 +193,26 @@ proc detach_top_srams {} {
     return $branches
 }
 
+# Sinks split in two across the longer side of their box, again and again,
+# until no group has more than size members. Grouped by x alone, as before,
+# one leaf spanned 346 x 733 um (1.7 mm of wire) on a trial route of the top.
+proc cluster_sinks {sinks size} {
+    if {[llength $sinks] <= $size} {
+        return [list $sinks]
+    }
+    set xs [lmap iterm $sinks {lindex [location_of $iterm] 0}]
+    set ys [lmap iterm $sinks {lindex [location_of $iterm] 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed [lsort -real -index 0 [lmap iterm $sinks {
+        list [lindex [location_of $iterm] $axis] $iterm}]]
+    set sorted [lmap pair $keyed {lindex $pair 1}]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [cluster_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [cluster_sinks [lrange $sorted $half end] $size]]
+}
+
 # A chain from the generator to the sinks' centroid, a branch buffer there
 # and leaves of at most leaf_sinks each
 proc build_top_sram_branch {index root sinks} {
@@ -204,17 +224,14 @@ proc build_top_sram_branch {index root sinks} {
 
     set branch_net [odb::dbNet_create $block sram_clock_$index]
     new_buffer $::branch_cell sram_branch_$index $feed $branch_net $center
-    set sorted [lsort -command {apply {{a b} {
-        expr {[lindex [location_of $a] 0] < [lindex [location_of $b] 0] ? -1 : 1}}}} $sinks]
-    set groups [expr {int(ceil([llength $sorted] / double($::leaf_sinks)))}]
-    set size [expr {int(ceil([llength $sorted] / double($groups)))}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set group 0
+    foreach members [cluster_sinks $sinks $::leaf_sinks] {
         set leaf_net [odb::dbNet_create $block sram_clock_${index}_$group]
         new_buffer $::leaf_cell sram_leaf_${index}_$group $branch_net $leaf_net [centroid $members]
         foreach iterm $members {
             $iterm connect $leaf_net
         }
+        incr group
     }
     return [$block findInst sram_trunk_${index}_0]
 }
@@ -441,14 +458,28 @@ proc net_slew {net} {
     return $worst
 }
 
+# The nets of every clock network, as the timer traces them. The nets that
+# the flow builds itself carry no CLOCK signal type, so the type alone
+# would leave out the SRAM branches, trunks and pads.
+proc clock_nets {} {
+    set nets {}
+    foreach net [sta::find_all_clk_nets] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net ne "NULL" && $db_net ne ""} {
+            lappend nets $db_net
+        }
+    }
+    return $nets
+}
+
 proc repair_clock_slew {target} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
     set resized 0
     for {set round 0} {$round < 3} {incr round} {
         set changed 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK" || [net_slew $net] <= $target} {
+        foreach net [clock_nets] {
+            if {[net_slew $net] <= $target} {
                 continue
             }
             set driver [$net getFirstOutput]
@@ -471,8 +502,8 @@ proc repair_clock_slew {target} {
         estimate_parasitics -placement
     }
     set left {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && [set slew [net_slew $net]] > $target} {
+    foreach net [clock_nets] {
+        if {[set slew [net_slew $net]] > $target} {
             lappend left [format "%s %.3f" [$net getName] $slew]
         }
     }

@@ -1,20 +1,23 @@
 # ============================================================================
-# eco_timing.tcl : dme_top setup and electrical repair on the routed database
+# eco_timing.tcl : dme_top setup, electrical and clock slew repair on the
+#                  routed database (first session of the timing ECO)
 # ============================================================================
 # The routing stage repairs on the global-route and placement estimates. Run
 # T9 routed with setup at -0.970 ns (clk_smp, u_combiner, where the capture
 # leaf came 0.5 ns before the launch leaf) and -2.032 ns (hclk, an AHB net of
 # 0.45 pF whose slew the reroute after repair left at 5.8 ns) on the routed
-# estimate. This stage extracts the routed top at the slow corner, repairs
-# slew, capacitance and setup there, and reroutes only the nets it touched,
-# as the partition's timing ECO does. Hold is left to the per-corner passes
-# of the tree stage: with the top's divided clocks, a session with several
-# corners reads hold wrong (the slow corner's latency up to the divider).
+# estimate. This session extracts the routed top at the slow corner and
+# repairs slew, capacitance, setup and clock slew there. Hold is then
+# repaired one corner and mode a session (eco_hold.tcl), since with the top's
+# divided clocks a session with several corners reads hold wrong (the slow
+# corner's latency up to the divider), and eco_route.tcl reroutes only the
+# nets on new, moved or resized cells, as the partition's timing ECO does.
 source flow/dme_top/settings.tcl
 source flow/common/setup.tcl
 source flow/dme_top/reports.tcl
 source flow/dme_top/constraints.tcl
 source flow/common/spef.tcl
+source flow/dme_top/eco_common.tcl
 
 load_stage route
 set block [ord::get_db_block]
@@ -27,7 +30,7 @@ set_layers
 source flow/dme_top/route_room.tcl
 
 # The routed database is extracted in a session of its own (extract.tcl),
-# since extraction rewrites the wires that the reroute below reads.
+# since extraction rewrites the wires that eco_route.tcl later reroutes among.
 file mkdir $build/eco
 set ::env(FLOW_EXTRACT_DB)   $build/route.odb
 set ::env(FLOW_EXTRACT_SPEF) $build/eco/route.spef
@@ -42,74 +45,78 @@ proc report_state {label} {
 report_state "extracted"
 report_clock_pairs eco_extracted
 
-if {[sta::worst_slack_cmd max] >= 0} {
-    puts "eco: nothing to repair"
-    save_stage route_eco
-    exit
-}
+eco_write_before
+set before [eco_read_before]
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer" -skip_last_gasp
 report_state "repaired on the extracted wires"
 
-# Only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Wires of every net on a new, moved or resized cell are rebuilt.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] ||
-        [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                lappend touched $net
-            }
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# On a trial route of the flow of run T16, whose SRAM branch leaves grouped
+# their sinks by x alone, one sg13g2_buf_4 leaf drove 1.7 mm of wire with
+# 0.83 ns of slew at the slow corner (0.35 ns at the typical corner, where
+# sign-off allows 0.15 ns); the clock stage now splits the sinks in two
+# dimensions and sizes every clock net on the placement estimate. Here,
+# each clock buffer whose loads see more than clock_slew_limit at the slow
+# corner on the extracted wires is taken one size up, up to sg13g2_buf_16;
+# slow-corner slew on these nets ran 1.7 times the typical corner's.
+set clock_slew_limit 0.20
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc clock_net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
         }
     }
+    return $worst
 }
-set touched [lsort -unique $touched]
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+for {set round 0} {$round < 3} {incr round} {
+    set sized 0
+    # The timer's clock nets: the nets that the flow builds carry no CLOCK type
+    foreach sta_net [sta::find_all_clk_nets] {
+        set net [sta::sta_to_db_net $sta_net]
+        if {$net eq "NULL" || $net eq ""} {
+            continue
+        }
+        set driver [lindex [lmap iterm [$net getITerms] \
+            {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set size   [lsearch $buffer_sizes $master]
+        set slew   [clock_net_slew $net]
+        if {$slew <= $clock_slew_limit} {
+            continue
+        }
+        if {$size < 0 || $size == [llength $buffer_sizes] - 1} {
+            puts [format "clock slew: %s %.3f ns, driver %s (%s) left as it is" \
+                [$net getName] $slew [$inst getName] $master]
+            continue
+        }
+        set larger [lindex $buffer_sizes [expr {$size + 1}]]
+        replace_cell [get_cells [$inst getName]] $larger
+        puts [format "clock slew: %s %.3f ns, %s %s -> %s" \
+            [$net getName] $slew [$inst getName] $master $larger]
+        incr sized
+    }
+    if {$sized == 0} {
+        break
     }
 }
-puts "eco: [llength $touched] nets rerouted"
+report_state "clock buffers sized"
 
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-global_route -end_incremental -congestion_iterations 100
-detailed_route -output_drc $build/reports/route/drc_timing_eco.rpt -verbose 1
-
-set antenna_rounds 0
-while {[check_antennas -report_file $build/reports/route/antennas_eco.txt] && $antenna_rounds < 3} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $build/reports/route/drc_timing_eco.rpt -verbose 1
-    incr antenna_rounds
-}
-
-save_stage route_eco
+eco_legalize $before
+report_state "legalized"
+save_stage eco_setup
