@@ -287,21 +287,36 @@ corner on the nominal arrival (midway between early and late).
    generator, and the centre column. Each region gets a chain to a tap at its
    centroid and a tree of its own below. One tree over the whole die spread
    its arrivals over 1.4 ns.
-4. Each SRAM clock pin and the flops on its read data hang from one branch
-   of at most seven sinks a leaf, fed by a chain from the generator.
+4. Each SRAM clock pin and the flops on its read data hang from a branch fed
+   by a chain from the generator. The sinks are split in two across the
+   longer side of their box, again and again, into leaves of at most seven
+   sinks; grouped by x alone, one leaf had spanned 346 x 733 um and read
+   0.83 ns of slew at the slow corner on a trial route. With more than four
+   leaves, the leaves are split the same way among several branch buffers,
+   each halfway between the chain's end and its leaves' centroid, since one
+   branch buffer over 1,060 um read 0.236 ns on the placement estimate.
 5. Each partition clock pin gets a chain from its root mux, which leaves
    the generator westward or eastward and turns along the partition's edge.
-6. Every clock net whose estimated slew at the slow corner passes 0.10 ns
+6. Each root mux (sg13g2_mux2_2, the largest mux cell) gets a
+   sg13g2_buf_16 beside it that drives its taps, SRAM branches and trunks;
+   the mux alone drove them with up to 0.224 ns of slew at the slow corner on
+   the placement estimate.
+7. Every clock net whose estimated slew at the slow corner passes 0.10 ns
    gets a larger driver, up to sg13g2_buf_16. Sign-off allows 150 ps at
    every clock pin, and one u_coef leaf of run T5 read 228 ps once routed.
-7. The three root muxes are padded at their functional input until their
+   The clock nets are those that the timer traces
+   (``sta::find_all_clk_nets``): the nets that the flow builds by hand carry
+   no CLOCK signal type, and a selection by that type left the SRAM leaves
+   unsized. The sizing runs once more after the setup repair, and the timing
+   ECO sizes again on the extracted wires (section on the timing ECO).
+8. The three root muxes are padded at their functional input until their
    outputs leave within 0.03 ns of each other. The delay cell ahead of the
    clk_smp mux does not match the divider flop, and the two dividers differ
    by their loads. What lies behind the muxes, such as the buffer that takes
    the partition trunks off a root with more than eight loads, is evened out
    by the trunks' own pads. Aligned at the first trunk buffer instead, the
    roots of run T5 left 0.208 ns apart against the plan's 0.1 ns.
-8. Every tap, SRAM branch and trunk is padded at its first buffer with
+9. Every tap, SRAM branch and trunk is padded at its first buffer with
    delay cells, the largest that does not pass the target each time, so
    that its registers' mean lands on 4.5 ns. A partition's registers lie its
    own mean tree insertion behind its clock pin, as its timing view records
@@ -413,10 +428,32 @@ incremental route; antenna repair, fill and detailed routing follow, with up
 to five antenna rounds. The database with fill and guides is written
 before detailed routing (``route_guides.odb``), so that a stopped detailed
 route can be taken up again. Global-route capacity is set in
-``route_room.tcl``, shared with the timing ECO. ``eco_timing.tcl`` then extracts the routed top at the
-slow corner, repairs slew, capacitance and setup on the extracted wires, and
-reroutes only the nets of new, moved or resized cells, before ``final.tcl``
-writes the final files. The runs at the 2:1 outline are recorded in
+``route_room.tcl``, shared with the timing ECO.
+
+The timing ECO runs in sessions of its own on the routed database:
+
+1. ``extract.tcl`` extracts the routed top at the three RC corners in a
+   session of its own, since extraction rewrites the router's wires (it
+   drops their patches and reorders segments; in a trial with extraction in
+   the ECO's session, the reroute stopped with DRT-1010 on 16 nets).
+2. ``eco_timing.tcl`` reads the slow-corner SPEF, writes every cell with its
+   location, master and the net on each pin (``build/dme_top/eco/before.txt``),
+   repairs slew, capacitance and setup on the extracted wires, and takes
+   every clock buffer whose loads see more than 0.20 ns at the slow corner
+   one size up, to sg13g2_buf_16 at most (sign-off allows 0.15 ns at the
+   typical corner, and slow-corner clock slew ran 1.7 times the typical's).
+3. ``eco_hold.tcl`` repairs hold one corner and one mode a session, in the
+   order of the tree stage, with 0.05 ns of hold and setup margin, on the
+   corner's SPEF; nets on cells that the ECO added read the incremental
+   global route's estimate instead.
+4. ``eco_route.tcl`` destroys the wires of every net on a new, moved, resized
+   or reconnected cell and of every net that a removed cell was on, marks
+   them for the incremental global route, and routes them; the rest of the
+   routed top stays as it is.
+
+Only new, moved and resized cells are legalized in each session; the rest
+are locked meanwhile (``eco_common.tcl``). ``final.tcl`` then writes the
+final files. The runs at the 2:1 outline are recorded in
 ``runs/top_route_t6.rst`` and ``runs/top_route_t7.rst``.
 
 ``make top-flat`` writes each level's placed netlist with parasitics

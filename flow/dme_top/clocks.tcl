@@ -193,28 +193,40 @@ proc detach_top_srams {} {
     return $branches
 }
 
-# Sinks split in two across the longer side of their box, again and again,
-# until no group has more than size members. Grouped by x alone, as before,
-# one leaf spanned 346 x 733 um (1.7 mm of wire) on a trial route of the top.
-proc cluster_sinks {sinks size} {
-    if {[llength $sinks] <= $size} {
-        return [list $sinks]
+# Items split in two across the longer side of their points' box, again and
+# again, until no group has more than size members. Grouped by x alone, as
+# before, one SRAM leaf spanned 346 x 733 um (1.7 mm of wire) on a trial
+# route of the top.
+proc bisect {items points size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
     }
-    set xs [lmap iterm $sinks {lindex [location_of $iterm] 0}]
-    set ys [lmap iterm $sinks {lindex [location_of $iterm] 1}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$width >= $height ? 0 : 1}]
-    set keyed [lsort -real -index 0 [lmap iterm $sinks {
-        list [lindex [location_of $iterm] $axis] $iterm}]]
-    set sorted [lmap pair $keyed {lindex $pair 1}]
-    set half [expr {([llength $sorted] + 1) / 2}]
-    return [concat [cluster_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                   [cluster_sinks [lrange $sorted $half end] $size]]
+    set keyed [lsort -real -index 0 [lmap item $items point $points {
+        list [lindex $point $axis] $item $point}]]
+    set half [expr {([llength $keyed] + 1) / 2}]
+    set low  [lrange $keyed 0 [expr {$half - 1}]]
+    set high [lrange $keyed $half end]
+    return [concat \
+        [bisect [lmap entry $low {lindex $entry 1}] [lmap entry $low {lindex $entry 2}] $size] \
+        [bisect [lmap entry $high {lindex $entry 1}] [lmap entry $high {lindex $entry 2}] $size]]
 }
 
-# A chain from the generator to the sinks' centroid, a branch buffer there
-# and leaves of at most leaf_sinks each
+proc cluster_sinks {sinks size} {
+    return [bisect $sinks [lmap iterm $sinks {location_of $iterm}] $size]
+}
+
+# A chain from the generator to the sinks' centroid, then branch buffers and
+# leaves of at most leaf_sinks each. With more than branch_leaves leaves, the
+# leaves are split in two dimensions among several branch buffers, each
+# halfway between the chain's end and its leaves' centroid: one
+# sg13g2_buf_16 branch spanning 1,060 um read 0.236 ns of slew at the slow
+# corner on the placement estimate.
+set branch_leaves 4
 proc build_top_sram_branch {index root sinks} {
     set block [ord::get_db_block]
     set start [location_of [lindex [lmap iterm [$root getITerms] \
@@ -222,16 +234,42 @@ proc build_top_sram_branch {index root sinks} {
     set center [centroid $sinks]
     set feed [build_chain sram_trunk_$index $root $start $center x]
 
-    set branch_net [odb::dbNet_create $block sram_clock_$index]
-    new_buffer $::branch_cell sram_branch_$index $feed $branch_net $center
+    set leaves [cluster_sinks $sinks $::leaf_sinks]
+    set centres [lmap members $leaves {centroid $members}]
+    set indices {}
+    for {set leaf 0} {$leaf < [llength $leaves]} {incr leaf} {
+        lappend indices $leaf
+    }
+    set groups [bisect $indices $centres $::branch_leaves]
     set group 0
-    foreach members [cluster_sinks $sinks $::leaf_sinks] {
-        set leaf_net [odb::dbNet_create $block sram_clock_${index}_$group]
-        new_buffer $::leaf_cell sram_leaf_${index}_$group $branch_net $leaf_net [centroid $members]
-        foreach iterm $members {
-            $iterm connect $leaf_net
+    set branch 0
+    foreach leaf_indices $groups {
+        if {[llength $groups] == 1} {
+            set branch_net [odb::dbNet_create $block sram_clock_$index]
+            set branch_name sram_branch_$index
+        } else {
+            set branch_net [odb::dbNet_create $block sram_branch_${index}_net_$branch]
+            set branch_name sram_branch_${index}_$branch
         }
-        incr group
+        set points [lmap leaf $leaf_indices {lindex $centres $leaf}]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        if {[llength $groups] > 1} {
+            # halfway from the chain's end, which splits the feed's wire
+            set x [expr {([lindex $center 0] + $x) / 2.0}]
+            set y [expr {([lindex $center 1] + $y) / 2.0}]
+        }
+        new_buffer $::branch_cell $branch_name $feed $branch_net [list $x $y]
+        foreach leaf $leaf_indices {
+            set members [lindex $leaves $leaf]
+            set leaf_net [odb::dbNet_create $block sram_clock_${index}_$group]
+            new_buffer $::leaf_cell sram_leaf_${index}_$group $branch_net $leaf_net [lindex $centres $leaf]
+            foreach iterm $members {
+                $iterm connect $leaf_net
+            }
+            incr group
+        }
+        incr branch
     }
     return [$block findInst sram_trunk_${index}_0]
 }
@@ -458,18 +496,11 @@ proc net_slew {net} {
     return $worst
 }
 
-# The nets of every clock network, as the timer traces them. The nets that
+# The nets of every clock network, as the timer traces them (database nets). The nets that
 # the flow builds itself carry no CLOCK signal type, so the type alone
 # would leave out the SRAM branches, trunks and pads.
 proc clock_nets {} {
-    set nets {}
-    foreach net [sta::find_all_clk_nets] {
-        set db_net [sta::sta_to_db_net $net]
-        if {$db_net ne "NULL" && $db_net ne ""} {
-            lappend nets $db_net
-        }
-    }
-    return $nets
+    return [sta::find_all_clk_nets]
 }
 
 proc repair_clock_slew {target} {

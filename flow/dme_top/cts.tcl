@@ -97,6 +97,22 @@ foreach clock {clk_smp clk_s2 clk_s4} {
     new_buffer $trunk_cell ${clock}_trunk_split $root $split [location_of [root_driver $root]]
     puts "$clock: partition trunks behind ${clock}_trunk_split"
 }
+
+# The root mux (sg13g2_mux2_2, the largest there is) drove its taps, SRAM
+# branches and trunks with up to 0.224 ns of slew at the slow corner on the
+# placement estimate, over the sign-off limit once routed and scaled to the
+# typical corner. Each mux gets a sg13g2_buf_16 beside it that drives them
+# all; the roots are still aligned at the mux outputs below.
+foreach clock {clk_smp clk_s2 clk_s4} {
+    set root [$block findNet ${clock}_root]
+    set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set drive [odb::dbNet_create $block ${clock}_root_drive]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $drive
+    }
+    new_buffer $trunk_cell ${clock}_root_buffer $root $drive [location_of [root_driver $root]]
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -199,6 +215,13 @@ if {[llength $strings]} {
     repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffering
 }
 detailed_placement
+
+# Once the repairs had run, two SRAM leaves (sg13g2_buf_8, 700 to 870 um of
+# sinks) read 0.22 and 0.25 ns where the pass above had left every leaf
+# under 0.10 ns, so the clock nets are sized once more.
+estimate_parasitics -placement
+lassign [repair_clock_slew 0.10] resized left
+puts "clock slew after repair: $resized drivers resized, [llength $left] nets over 0.10 ns: $left"
 check_placement -verbose
 
 save_stage cts_tree

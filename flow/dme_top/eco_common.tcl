@@ -62,15 +62,34 @@ proc eco_legalize {before} {
     }
 }
 
-# Signal and clock nets on new, moved, resized or reconnected cells, and
-# the nets that a removed cell was on
+# Signal and clock nets on new, moved or resized cells, the nets on the pins
+# that were reconnected, and the nets that a removed cell was on
 proc eco_touched_nets {before} {
     set block [ord::get_db_block]
     set touched {}
     set present {}
     foreach inst [$block getInsts] {
-        dict set present [$inst getName] 1
+        set name [$inst getName]
+        dict set present $name 1
         if {[eco_unchanged $before $inst]} {
+            continue
+        }
+        set state [eco_cell_state $inst]
+        if {[dict exists $before $name] &&
+            [lrange [dict get $before $name] 0 1] eq [lrange $state 0 1]} {
+            # same place and master: only the pins whose net changed
+            set old_pins [lindex [dict get $before $name] 2]
+            set new_pins [lindex $state 2]
+            foreach {pin net_name} [concat $old_pins $new_pins] {
+                if {[dict exists $old_pins $pin] && [dict exists $new_pins $pin] &&
+                    [dict get $old_pins $pin] eq [dict get $new_pins $pin]} {
+                    continue
+                }
+                set net [$block findNet $net_name]
+                if {$net ne "NULL"} {
+                    lappend touched $net
+                }
+            }
             continue
         }
         foreach iterm [$inst getITerms] {

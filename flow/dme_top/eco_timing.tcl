@@ -18,6 +18,8 @@ source flow/dme_top/reports.tcl
 source flow/dme_top/constraints.tcl
 source flow/common/spef.tcl
 source flow/dme_top/eco_common.tcl
+source flow/dme_ant/clocks.tcl
+source flow/dme_top/clocks.tcl
 
 load_stage route
 set block [ord::get_db_block]
@@ -83,11 +85,7 @@ proc clock_net_slew {net} {
 for {set round 0} {$round < 3} {incr round} {
     set sized 0
     # The timer's clock nets: the nets that the flow builds carry no CLOCK type
-    foreach sta_net [sta::find_all_clk_nets] {
-        set net [sta::sta_to_db_net $sta_net]
-        if {$net eq "NULL" || $net eq ""} {
-            continue
-        }
+    foreach net [sta::find_all_clk_nets] {
         set driver [lindex [lmap iterm [$net getITerms] \
             {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
         if {$driver eq ""} {
@@ -116,6 +114,46 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 report_state "clock buffers sized"
+
+# A clock net still over the limit behind a sg13g2_buf_16 is split: a second
+# sg13g2_buf_16 on the same input drives the half of the loads that lies
+# farther from the first, so that both halves keep the same depth.
+set cloned 0
+foreach net [sta::find_all_clk_nets] {
+    set slew [clock_net_slew $net]
+    if {$slew <= $clock_slew_limit} {
+        continue
+    }
+    set driver [lindex [lmap iterm [$net getITerms] \
+        {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$driver eq "" || [llength $loads] < 2 ||
+        [[[$driver getInst] getMaster] getName] ne [lindex $buffer_sizes end]} {
+        continue
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    lassign [cluster_sinks $loads [expr {([llength $loads] + 1) / 2}]] first second
+    lassign [location_of $driver] x y
+    set distance {apply {{group x y} {
+        lassign [centroid $group] cx cy
+        expr {abs($cx - $x) + abs($cy - $y)}}}}
+    if {[{*}$distance $first $x $y] > [{*}$distance $second $x $y]} {
+        set far $first
+    } else {
+        set far $second
+    }
+    set far_net [odb::dbNet_create $block [$net getName]_split]
+    new_buffer [lindex $buffer_sizes end] [$inst getName]_split $input $far_net [centroid $far]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    puts [format "clock slew: %s %.3f ns, %d of %d loads moved to %s_split" \
+        [$net getName] $slew [llength $far] [llength $loads] [$inst getName]]
+    incr cloned
+}
+report_state "clock nets split ($cloned)"
 
 eco_legalize $before
 report_state "legalized"

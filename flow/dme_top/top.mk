@@ -76,7 +76,8 @@ TOP_HOLD_PASSES := fast:func typ:func fast:shift typ:shift slow:shift slow:func
 
 # The timing ECO on the routed top: repair in sessions, then one reroute
 TOP_ECO := flow/dme_top/constraints.tcl flow/dme_top/reports.tcl flow/common/spef.tcl \
-           flow/dme_top/route_room.tcl flow/dme_top/eco_common.tcl
+           flow/dme_top/route_room.tcl flow/dme_top/eco_common.tcl \
+           flow/dme_ant/clocks.tcl flow/dme_top/clocks.tcl
 # the database of the last of TOP_HOLD_PASSES
 TOP_ECO_LAST := eco_hold_func_slow
 
