@@ -352,8 +352,11 @@ not run is marked so; none of those counts as passed.
        between nets at the dump selects and along the east stretches (T9:
        880 markers after 13 iterations; T10a: 2,008 after 9). Of the changes
        tried (runs T10 to T17), only the column widened to 900 um lowered
-       them (T16: 141 after 15 iterations, still falling when stopped), so
-       the cover still fails on the route (``runs/top_route_t7.rst``).
+       them (T16: 141 after 15 iterations, still falling when stopped; T19,
+       with the clock-slew fixes of the tree stage: 52 after 23, nearly all
+       at the dump selects, still running at the close of this revision), so
+       the cover still fails on the route (``runs/top_route_t7.rst``,
+       ``runs/top_route_t19.rst``).
    * - R3-2
      - Partition detailed route and ECO reroute
      - Passes: at the 114 um stretch, run A19 routed clean in seven

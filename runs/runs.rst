@@ -453,3 +453,47 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 2,783
      - -
      - top_route_t7.rst
+   * - T18
+     - 9e09a08 (flow of b9e96f7, that of T16)
+     - dme_top
+     - detailed route, lost in iteration 11 when the machine stopped
+     - -
+     - -
+     - -
+     - 0
+     - 562 (after 10)
+     - -
+     - top_route_t19.rst
+   * - A20
+     - 9e09a08 (flow of f86b8a0, that of A19)
+     - dme_ant
+     - GDS, views, SIGNOFF PASS (recorded)
+     - +0.635 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0
+     - 448,280
+     - top_route_t19.rst
+   * - T19
+     - 9e09a08 (flow of 85e130b)
+     - dme_top
+     - detailed route, running at the close of this revision
+     - -2.732 (global route, hclk, repaired)
+     - -28.321
+     - -
+     - 0
+     - 52 (after 23)
+     - -
+     - top_route_t19.rst
+   * - T20
+     - 9e09a08 (T19 with deeper diodes and padded pin-dense bins)
+     - dme_top
+     - detailed route, stopped after 8 iterations
+     - -
+     - -
+     - -
+     - 0
+     - 966
+     - -
+     - top_route_t19.rst

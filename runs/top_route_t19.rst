@@ -88,7 +88,67 @@ of the build. Every session ran. On those wires:
 The detailed route of the trial was stopped in its first ECO iteration,
 since the trial's wires were not finished.
 
+The trial's database, unrerouted, was then taken through ``final.tcl`` and
+the project's own checks, to try the scripts on the new tree before a
+finished route exists. Extraction of the unrerouted database wrote nets
+whose wires no longer met their pins with an empty ``*CONN`` section, which
+OpenSTA refuses (STA-1670); in the trial those nets were dropped from the
+SPEF by a throw-away script, and 2,321 drivers read no parasitics. The
+figures below are therefore those of unfinished wires and say only where
+to look on the real route:
+
+- ``make top-check-final`` and ``make tm2-final`` passed, and
+  ``make scan-shift`` shifted all ten top chains.
+- ``make clock-check``, slow corner, func mode: largest late arrival
+  5.516 ns against 5.1 (``u_ofifo/write_pointer`` and its neighbours,
+  behind a leaf that a long-wire buffer of the tree stage lengthens by
+  0.25 ns), clk_smp spread over every level 0.736 ns and crossing
+  registers clk_smp and clk_s4 0.814 ns against 0.7, generator roots
+  0.118 ns apart against 0.1 (clk_s2 0.1 ns earlier than the other two).
+  At the fast corner every item passed (roots 0.034 ns apart).
+- ``make top-flat-final``: every named crossing group met setup and hold
+  at the three corners; the group of other paths missed hold by 0.233 ns
+  (slow) on a top scan link from ``u_coef/coef_data[36]`` (clk_s4) into the
+  SCD pin of ``u_inport/smp_data2[15]`` (clk_smp), with 0.845 ns of clock
+  skew between them, and the script refused two partition scan links from
+  a clk_s4 lockup latch into a clk_smp flop's SCD pin, timed over 8.695 ns
+  where a single cycle gives -8.695 ns.
+
 4. T19's route
 ==============
 
-To be completed from the run's logs.
+Global routing after the tree left no overflow after 23 extra rounds
+(3,319,120 um of wire). Repair on the routed estimate left setup at
+-0.670 ns (clk_smp, 3,259 paths) and -2.732 ns (hclk, 296 paths), against
+T16's -0.708 and -1.926 ns. Detailed routing at 8 threads, markers after
+each iteration::
+
+    T19   23,831  12,382  12,054  3,292  1,794  1,267  931  847  753
+          614  322  222  213  180  141  141  126  216  137  72  67  55  52
+    T16   24,374  12,662  12,268  3,241  1,903  1,701  1,404  1,295
+          1,165  1,022  562  ...  496 (12)  ...  141 (15)
+
+The iterations took 4 to 6 minutes up to the tenth and 8 to 15 minutes
+after it. After iteration 10 the markers stood in two spots of about
+70 x 70 um: the east spot (2,340 to 2,410 um, 890 to 960 um), where the
+column's east edge meets the channel between u_ant2 and u_ant3, with 158
+partition-edge diodes in the window and most marker nets carrying one
+(partition inputs shared by both east partitions, such as ``coef_data``,
+``cmd_stop`` and ``corr_delay``), and the middle spot (1,990 to 2,110 um,
+890 to 1,000 um), the dump select logic of sg13g2_a22oi_1 and
+sg13g2_nand2_1 at about 0.29 signal pins a square micron. By iteration 20
+the east spot had cleared (1 marker) and 65 of the 67 markers, nearly all
+on Metal2, stood in the middle spot.
+
+5. T20: diodes deeper and pin-dense bins padded (stopped)
+=========================================================
+
+T20 took T19's tree and changed the routing stage only: the diodes of the
+partition inputs stand 20 to 80 um in from the pin instead of 10 to 40,
+and every cell in a 20 um bin with more than 0.26 signal pins a square
+micron (the densest hundredth) got a site of padding on each side before
+legalization (809 cells; largest move 57.5 um). Global routing again left
+no overflow, but detailed routing ran behind T19 from the fourth iteration
+on (23,922, 12,363, 11,711, 2,399, 1,472, 1,207, 1,082, 979 and 966
+markers), and the run was stopped after iteration 8. The changes stay out
+of the flow.

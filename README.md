@@ -24,16 +24,19 @@ earlier 1.78:1 outline (`runs/top_route.png`, T5).*
 
 The design is **not signed off**. The partition `dme_ant` is routed at the
 2:1 outline and passes sign-off (**SIGNOFF PASS dme_ant**, run A19, flow of
-6106b89, sign-off recorded at 52c9425). The top `dme_top` is not routed at
-that outline: on the views of that partition it routes globally without
-overflow (runs T9 to T16), but its detailed route has not converged: the
-markers, shorts between nets, stand at the two 4:1 dump selects in the
-column's middle and along the east port stretches (T9: 880 after 13
-iterations; with the column widened to 900 um, T16: 141 after 15 and still
-falling when stopped at the close of this revision; `runs/top_route_t7.rst`), so the top has no sign-off, and the
-misses of its last complete sign-off at the 1.78:1 outline (T5) stay in
-`signoff/pending`. Figures name their run (runs/runs.rst) and the commit it
-was made from.
+6106b89, sign-off recorded at 52c9425; rebuilt from the sources as run A20
+at f86b8a0 with the same figures and verdict). The top `dme_top` is not
+routed at that outline: on the views of that partition it routes globally
+without overflow (runs T9 to T20), but no detailed route has converged.
+The markers, shorts between nets on Metal2, stand at the 4:1 dump selects
+in the column's middle and, until about the twentieth iteration, at the
+east end of the channel between the east partitions (T16: 141 after 15
+iterations; T19, flow of 85e130b with the clock-slew fixes of this
+revision: 52 after 23 and still running at the close of this revision;
+`runs/top_route_t19.rst`). The top therefore has no sign-off at 2:1, and
+the misses of its last complete sign-off at the 1.78:1 outline (T5) stay
+in `signoff/pending`. Figures name their run (runs/runs.rst) and the
+commit it was made from.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
@@ -44,13 +47,13 @@ was made from.
 | Sample clock, top | as above | 2:1 outline with the 900 um column, routed estimate after repair: clk_smp -0.708 ns (u_combiner), hclk -1.926 ns (AHB nets round the coefficient SRAMs); not extracted. 1.78:1 outline: setup -0.190 ns at the slow corner (sign-off) | T16 at fef6032; T5 |
 | Throughput | one combined sample per clk_smp cycle (goal 1000 per 1,000 cycles) | FIGURE combined_per_kcycle 1000, at INTERP_ORDER 2 and 3 | bench `workload`, `make order3` |
 | Insertion delay | at most 5.1 ns port to sink; partition tree 2.0 to 2.3 ns | partition views, slow: clk_smp 1.995, clk_s2 2.177, clk_s4 1.878 ns (clk_smp and clk_s4 under the window); top at 1.78:1: 4.966 ns (slow), 2.087 ns (fast) | A19; T5 `make clock-check` |
-| Skew | 0.7 ns per domain and at crossings; roots within 0.1 ns | 1.78:1 outline: spreads at most 0.666 ns, roots 0.208 ns apart (miss); 2:1 outline: roots 0.016 ns apart after the tree | T5 `make clock-check`; T6 tree stage |
+| Skew | 0.7 ns per domain and at crossings; roots within 0.1 ns | 1.78:1 outline: spreads at most 0.666 ns, roots 0.208 ns apart (miss); 2:1 outline: roots 0.016 ns apart after the tree (T6); T19's tree aligns them within 0.03 ns at the mux outputs on the placement estimate; no routed top to measure | T5 `make clock-check`; T6, T19 tree stage |
 | Port budgets | inputs 3.5 ns, output 4.3 ns, AHB 4.5 / 5.0 ns, neighbour latency 5.1 ns at the slow corner | in the SDCs, with the neighbour scaled to 3.22 ns typical and 2.18 ns fast; `--early` sign-off passes `sdc`, `constrained` and `exceptions` at both levels | CI |
 | Static IR drop | 1.0% per level | partition 0.070% (0.839 mV, sign-off `ir`, A19); top at 1.78:1 0.103% (T5) | A19, T5 |
 | Power | (workload activity) | partition 22.76 mW (sign-off `power`) | A19 |
 | Channels | at most 50 um | 49.14 um | T16 placement |
 | Verification | coverage 90% of lines and branches | 100% of lines (484) and of branches (334) over 14 runs; every scan chain shifts in gate-level simulation at both levels | `make coverage`, `make scan-shift` (A6, T5) |
-| Sign-off | SIGNOFF PASS at every level | dme_ant: **SIGNOFF PASS** (A19); dme_top: not run at 2:1 (last: FAIL at 1.78:1, T5) | A19 at 52c9425; T5 |
+| Sign-off | SIGNOFF PASS at every level | dme_ant: **SIGNOFF PASS** (A19, and again A20); dme_top: not run at 2:1 (last: FAIL at 1.78:1, T5) | A19 at 52c9425; A20 at f86b8a0; T5 |
 
 ## Status
 
@@ -73,20 +76,31 @@ pins, AHB port boxes with every first AHB register at the middle of its
 ports' pins (`make top-check` passes every item on the placed top, T14 and T16),
 channel repeater rows, per-corner neighbour latency,
 hold repair in every corner and mode, clock slew repair and generator roots
-aligned at the mux outputs (`runs/top_route_t7.rst`).
+aligned at the mux outputs (`runs/top_route_t7.rst`). In this revision the
+tree stage also splits the SRAM branches' sinks in two dimensions, puts a
+sg13g2_buf_16 after each root mux and sizes the clock nets that the timer
+traces (a trial route had read 349.5 ps of clock slew against 150 ps at the
+typical corner), and the timing ECO runs in sessions: setup and clock slew
+on the extracted wires, hold one corner and mode a session, and a reroute of
+only the nets it touched. The ECO ran in full on a trial route
+(`runs/top_route_t19.rst`), not yet on a finished one.
 
 Open: detailed routing of the top at the 2:1 outline (it stalls at the dump
 selects and the east stretches' ends; ten placement and global-routing
 changes tried against it in runs T10 to T15 are in `runs/top_route_t7.rst`;
 run T16 widened the column to 900 um, which lowered the markers, 141 after
-15 iterations, but had not routed the top by the close of this revision),
-the top's timing ECO, which was written but not yet run, and with them
+15 iterations; T19 reached 52 after 23, all but two in the dump selects'
+spot, and T20's deeper diodes and padded pin-dense bins ran worse,
+`runs/top_route_t19.rst`), the top's timing ECO on a finished route, and
+with them
 every top and flat sign-off figure of that outline (clock-check, flat
 timing, scan shift of the top, TopMetal2 spacing, the top's floorplan check
 on a routed database); the partition tree's window (clk_smp 1.995 ns and
 clk_s4 1.878 ns after extraction, against 2.0 to 2.3 ns; no check tests it,
-listed in `signoff/pending`); `make signoff` from a clean checkout, which
-was not run; release 1.0. The misses of the top's last complete sign-off (T5) stay in `signoff/pending`.
+listed in `signoff/pending`); `make signoff` from a clean checkout (run R1,
+a clone of 85e130b at 7 threads: its partition passed sign-off in the step
+`ant-sign-off`, with A20's figures, and its top was in detailed routing at
+the close of this revision, 330 markers after 11 iterations); release 1.0. The misses of the top's last complete sign-off (T5) stay in `signoff/pending`.
 
 ## Layout of the repository
 
