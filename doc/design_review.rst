@@ -353,8 +353,9 @@ not run is marked so; none of those counts as passed.
        880 markers after 13 iterations; T10a: 2,008 after 9). Of the changes
        tried (runs T10 to T17), only the column widened to 900 um lowered
        them (T16: 141 after 15 iterations, still falling when stopped; T19,
-       with the clock-slew fixes of the tree stage: 52 after 23, nearly all
-       at the dump selects, still running at the close of this revision), so
+       with the clock-slew fixes of the tree stage: 8 after 37; R1, the
+       same flow from a clean checkout at 7 threads: none after 30, then in
+       the antenna rounds at the close of this revision), so
        the cover still fails on the route (``runs/top_route_t7.rst``,
        ``runs/top_route_t19.rst``).
    * - R3-2

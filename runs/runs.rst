@@ -478,12 +478,12 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - T19
      - 9e09a08 (flow of 85e130b)
      - dme_top
-     - detailed route, running at the close of this revision
+     - detailed route, stopped in iteration 37
      - -2.732 (global route, hclk, repaired)
      - -28.321
      - -
      - 0
-     - 52 (after 23)
+     - 8 (after 37)
      - -
      - top_route_t19.rst
    * - T20
@@ -495,5 +495,27 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - -
      - 0
      - 966
+     - -
+     - top_route_t19.rst
+   * - T21
+     - 9e09a08 (T19 with the marker spots padded)
+     - dme_top
+     - detailed route, stopped after 8 iterations
+     - -
+     - -
+     - -
+     - 0
+     - 910
+     - -
+     - top_route_t19.rst
+   * - R1
+     - 85e130b (``make signoff`` from a clean checkout, 7 threads)
+     - both
+     - dme_ant SIGNOFF PASS; dme_top detailed route clean after 30 iterations, antenna rounds running at the close of this revision
+     - -5.087 (global route, hclk, before repair)
+     - -115.321
+     - -
+     - 0
+     - 0
      - -
      - top_route_t19.rst

@@ -128,8 +128,11 @@ each iteration::
     T16   24,374  12,662  12,268  3,241  1,903  1,701  1,404  1,295
           1,165  1,022  562  ...  496 (12)  ...  141 (15)
 
-The iterations took 4 to 6 minutes up to the tenth and 8 to 15 minutes
-after it. After iteration 10 the markers stood in two spots of about
+T19 went on to 49 after 25, 45 after 27, 10 after 29 and 8 after 34 to
+36 (37 iterations). It was stopped in iteration 37 when the trial T21 was
+stopped, since both runs' processes answered the same stop command, and
+its database was not saved. The iterations took 4 to 6 minutes up to the
+tenth and 8 to 15 minutes after it. After iteration 10 the markers stood in two spots of about
 70 x 70 um: the east spot (2,340 to 2,410 um, 890 to 960 um), where the
 column's east edge meets the channel between u_ant2 and u_ant3, with 158
 partition-edge diodes in the window and most marker nets carrying one
@@ -139,6 +142,11 @@ partition-edge diodes in the window and most marker nets carrying one
 sg13g2_nand2_1 at about 0.29 signal pins a square micron. By iteration 20
 the east spot had cleared (1 marker) and 65 of the 67 markers, nearly all
 on Metal2, stood in the middle spot.
+
+All 65 markers of the middle spot after iteration 20 lie within 1 um of
+a pin of one of their nets (sg13g2_nand2_1, sg13g2_a22oi_1 and
+sg13g2_a221oi_1 inputs): they are pin-access shorts between abutting
+cells of the dump select, not a lack of tracks.
 
 5. T20: diodes deeper and pin-dense bins padded (stopped)
 =========================================================
@@ -152,3 +160,48 @@ no overflow, but detailed routing ran behind T19 from the fourth iteration
 on (23,922, 12,363, 11,711, 2,399, 1,472, 1,207, 1,082, 979 and 966
 markers), and the run was stopped after iteration 8. The changes stay out
 of the flow.
+
+6. T21: the marker spots padded (stopped)
+=========================================
+
+T21 took T19's tree and padded, before global routing, every cell in the
+two spots where T19 kept its markers (1,990 to 2,160 um by 890 to
+1,000 um, and 2,340 to 2,410 um by 890 to 960 um; 1,235 cells, largest
+move 60.5 um). Detailed routing ran 23,820, 11,998, 11,648, 2,857, 1,499,
+1,187, 1,101, 922 and 910 markers, behind T19 from the eighth iteration,
+and the run was stopped after iteration 8 to free the machine for R1. Its
+change stays out of the flow.
+
+7. R1: ``make signoff`` from a clean checkout
+=============================================
+
+R1 is ``make signoff THREADS=7`` in a clean clone of 85e130b, with an empty
+build folder. Its partition repeated A20 (the same views, byte for byte,
+and **SIGNOFF PASS dme_ant**). Its top netlist differs from T19's only in
+the source paths that synthesis writes into it, and at 7 threads its route
+took another course: global routing without overflow, repair on the routed
+estimate to -0.686 ns (clk_smp) and hclk as in T19, then detailed routing
+to **no marker after 30 iterations**::
+
+    R1    23,986  12,253  11,550  2,815  1,527  1,179  1,050  962  951
+          737  419  330  215  198  88  87  86  86  40  34  32  32  10  10
+          8  8  8  2  2  0
+
+The antenna check then found 31 nets over the ratio, and the stage's
+antenna loop took over.
+
+8. Next steps
+=============
+
+- Bound the detailed route (``-droute_end_iter``) and follow it with a
+  scripted marker ECO on the routed database: pad and legalize only the
+  cells within a few microns of each remaining marker, the rest locked,
+  destroy the wires of their nets and of the marker nets, and reroute
+  incrementally. The markers are pin-access shorts at abutting cells,
+  which a site of space resolves, while padding every pin-dense bin before
+  the route (T20) slowed the whole route.
+- Measure the real route's clock tree with ``make clock-check``: on the
+  trial route the largest late arrival (5.516 ns) and the clk_smp spreads
+  passed their limits behind a leaf that the tree stage's long-wire buffer
+  lengthens, and the generator roots read 0.118 ns apart at the slow
+  corner.

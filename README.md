@@ -25,17 +25,17 @@ earlier 1.78:1 outline (`runs/top_route.png`, T5).*
 The design is **not signed off**. The partition `dme_ant` is routed at the
 2:1 outline and passes sign-off (**SIGNOFF PASS dme_ant**, run A19, flow of
 6106b89, sign-off recorded at 52c9425; rebuilt from the sources as run A20
-at f86b8a0 with the same figures and verdict). The top `dme_top` is not
-routed at that outline: on the views of that partition it routes globally
-without overflow (runs T9 to T20), but no detailed route has converged.
-The markers, shorts between nets on Metal2, stand at the 4:1 dump selects
-in the column's middle and, until about the twentieth iteration, at the
-east end of the channel between the east partitions (T16: 141 after 15
-iterations; T19, flow of 85e130b with the clock-slew fixes of this
-revision: 52 after 23 and still running at the close of this revision;
-`runs/top_route_t19.rst`). The top therefore has no sign-off at 2:1, and
-the misses of its last complete sign-off at the 1.78:1 outline (T5) stay
-in `signoff/pending`. Figures name their run (runs/runs.rst) and the
+at f86b8a0 with the same figures and verdict). The top `dme_top` has no
+sign-off at that outline yet. On the views of that partition it routes
+globally without overflow (runs T9 to T21), and its detailed route reached
+no marker for the first time in run R1, `make signoff` from a clean
+checkout of 85e130b at 7 threads (30 iterations; T16: 141 markers after
+15; T19 at 8 threads: 8 after 37, then stopped). The markers, shorts between
+nets on Metal2 at cell pins, stood longest at the 4:1 dump selects in the
+column's middle (`runs/top_route_t19.rst`). At the close of this revision
+R1 was in the routing stage's antenna rounds, so the misses of the top's
+last complete sign-off at the 1.78:1 outline (T5) stay in
+`signoff/pending`. Figures name their run (runs/runs.rst) and the
 commit it was made from.
 
 | Target | Specified | Measured | Run, commit |
@@ -89,8 +89,9 @@ Open: detailed routing of the top at the 2:1 outline (it stalls at the dump
 selects and the east stretches' ends; ten placement and global-routing
 changes tried against it in runs T10 to T15 are in `runs/top_route_t7.rst`;
 run T16 widened the column to 900 um, which lowered the markers, 141 after
-15 iterations; T19 reached 52 after 23, all but two in the dump selects'
-spot, and T20's deeper diodes and padded pin-dense bins ran worse,
+15 iterations; T19 reached 8 after 37; R1 routed it clean after 30 and was
+in the antenna rounds at the close of this revision; T20's deeper diodes
+and padded pin-dense bins and T21's padded marker spots ran worse,
 `runs/top_route_t19.rst`), the top's timing ECO on a finished route, and
 with them
 every top and flat sign-off figure of that outline (clock-check, flat
@@ -99,8 +100,8 @@ on a routed database); the partition tree's window (clk_smp 1.995 ns and
 clk_s4 1.878 ns after extraction, against 2.0 to 2.3 ns; no check tests it,
 listed in `signoff/pending`); `make signoff` from a clean checkout (run R1,
 a clone of 85e130b at 7 threads: its partition passed sign-off in the step
-`ant-sign-off`, with A20's figures, and its top was in detailed routing at
-the close of this revision, 330 markers after 11 iterations); release 1.0. The misses of the top's last complete sign-off (T5) stay in `signoff/pending`.
+`ant-sign-off`, with A20's figures, and its top was in the routing stage's
+antenna rounds at the close of this revision); release 1.0. The misses of the top's last complete sign-off (T5) stay in `signoff/pending`.
 
 ## Layout of the repository
 
