@@ -512,8 +512,8 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 85e130b (``make signoff`` from a clean checkout, 7 threads)
      - both
      - dme_ant SIGNOFF PASS; dme_top detailed route clean after 30 iterations, antenna rounds running at the close of this revision
-     - -5.087 (global route, hclk, before repair)
-     - -115.321
+     - -2.850 (global route, hclk, repaired)
+     - -47.827
      - -
      - 0
      - 0
