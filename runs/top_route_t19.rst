@@ -187,8 +187,33 @@ to **no marker after 30 iterations**::
           737  419  330  215  198  88  87  86  86  40  34  32  32  10  10
           8  8  8  2  2  0
 
-The antenna check then found 31 nets over the ratio, and the stage's
-antenna loop took over.
+The antenna check then found 31 nets over the ratio; the stage's antenna
+loop repaired them in three rounds (31, 2, 1 and then 0 nets), each with a
+detailed route back to no marker (the first from 2,912 markers, in about
+35 minutes).
+
+The timing ECO then ran on the finished route:
+
+- extraction at the slow corner read setup -3.479 ns and hold +0.075 ns;
+  repair on the extracted wires took setup to -0.088 ns;
+- clock sizing took four buffers one size up, among them the SRAM leaves
+  ``sram_clock_0_3`` (0.221 ns) and ``sram_clock_3_4`` (0.218 ns), and
+  split ``net11125`` (0.508 ns behind a sg13g2_buf_16, one of two loads
+  moved); three nets stayed over 0.20 ns at the slow corner: the hclk leaf
+  ``clknet_4_6__leaf_tap_hclk_centre_net_2`` (0.449 ns behind a
+  sg13g2_buf_16, not split since the report came before the split pass
+  read it again), ``net11127`` (0.386 ns) and the pad net
+  ``pad_u_ant1_clk_s4_net_0`` (0.202 ns, behind a delay cell);
+- the session ended at setup -0.076 ns and hold +0.175 ns;
+- hold, one corner and mode a session: func fast from -0.04 ns with 7
+  buffers, shift fast from -0.10 ns with 14 buffers; the typical and slow
+  passes found nothing. The slow func pass then read setup at -1.40 ns:
+  the hold buffers that the fast passes put on AHB paths (the fast passes
+  check setup at the fast corner only) cost the hclk registers
+  ``u_ahb/addr_word[*]``, ``size_ok`` and ``addr_write`` up to 1.4 ns at
+  the slow corner. The ECO has no setup pass after the hold passes, so
+  this miss goes to the final database;
+- the reroute took 341 nets.
 
 8. Next steps
 =============
