@@ -201,8 +201,8 @@ The timing ECO then ran on the finished route:
   split ``net11125`` (0.508 ns behind a sg13g2_buf_16, one of two loads
   moved); three nets stayed over 0.20 ns at the slow corner: the hclk leaf
   ``clknet_4_6__leaf_tap_hclk_centre_net_2`` (0.449 ns behind a
-  sg13g2_buf_16, not split since the report came before the split pass
-  read it again), ``net11127`` (0.386 ns) and the pad net
+  sg13g2_buf_16, which the split pass left as it was, for a cause not yet
+  found), ``net11127`` (0.386 ns) and the pad net
   ``pad_u_ant1_clk_s4_net_0`` (0.202 ns, behind a delay cell);
 - the session ended at setup -0.076 ns and hold +0.175 ns;
 - hold, one corner and mode a session: func fast from -0.04 ns with 7
