@@ -271,24 +271,23 @@ not run is marked so; none of those counts as passed.
      - State
    * - DR-1
      - Insertion and skew script, flat layout
-     - ``make clock-check`` on the routed top (run T5): largest late-derated
-       arrival 4.966 ns, every domain and crossing spread within 0.7 ns, but
-       the generator roots 0.208 ns apart at the slow corner against 0.1 ns,
-       so the cover fails on that limit. The roots are now aligned at the
-       mux outputs (0.016 ns apart after the tree of run T6), but no routed
-       top of the 2:1 outline exists to run the check on.
+     - ``make clock-check`` on the routed top of the 2:1 outline (run R1):
+       at the slow corner in func mode the largest late-derated arrival is
+       5.481 ns against 5.1, the clk_smp spread over every level 0.703 ns
+       and the clk_smp to clk_s4 crossing registers 0.786 ns against 0.7,
+       all at one clk_smp leaf that a long-wire buffer lengthens; the
+       generator roots are 0.094 ns apart (limit 0.1). The fast corner and
+       shift mode pass. The cover fails on those three figures (T5 at the
+       1.78:1 outline: roots 0.208 ns apart).
    * - DR-2
      - Top placement; ``make top-check``
-     - ``make top-check`` measures every port register's distance. On the
-       placed top of run T14 (2:1 outline) the sample inputs reach 283.1 um,
-       the combined output 349.1 um and the AHB registers 378.7 um, none of
-       186 registered ports beyond 400 um, so the cover passes on the
-       placement. Before, 8 of 83 AHB registers stood up to 432.8 um from
-       their pins (T10a; 16 up to 431 um in T6), placed in the far box
-       because they lie more than three gates behind their ports; every
-       first AHB register now goes to the middle of its ports' pins. The
-       same check on a routed top (``make top-check-final``) has not run,
-       since the top is not routed at that outline.
+     - ``make top-check-final`` on the routed top of the 2:1 outline (run
+       R1) measures every port register's distance: sample inputs 308.3 um,
+       combined output 338.1 um, AHB 379.2 um, none of 186 registered ports
+       beyond 400 um; the cover passes. Before, 8 of 83 AHB registers stood
+       up to 432.8 um from their pins (T10a), placed in the far box because
+       they lie more than three gates behind their ports; every first AHB
+       register now goes to the middle of its ports' pins.
    * - DR-3
      - Top global route, centre column
      - Failed at the first top placement (overflow 2,748, run T1). After
@@ -320,11 +319,15 @@ not run is marked so; none of those counts as passed.
      - Pass.
    * - R2-2
      - Partition SDC allowance; flat timing
-     - The allowance is in the partition SDC. Flat hold on the routed levels
-       (run T5) misses by 0.009 ns at the fast corner, on a scan link from
-       ``u_inport/smp_data2[3]`` (clk_smp) into the SCD pin of
-       ``u_loop/dump_value[351]`` (clk_s4), so the cover fails by that
-       figure. Not run on the 2:1 outline, which is not routed.
+     - The allowance is in the partition SDC. Flat timing on the routed
+       levels of the 2:1 outline (run R1): every named crossing group meets
+       setup and hold at the slow, typical and fast corners (least hold
+       0.181 ns); the group of other paths misses hold by 0.239 ns (slow) to
+       0.095 ns (fast) on a top scan link from ``u_coef/coef_data[36]``
+       (clk_s4) into the SCD pin of ``u_inport/smp_data2[15]`` (clk_smp),
+       which sign-off's func mode, with the scan enable held at 0, passes;
+       and the script refuses two partition scan links through a lockup
+       latch. The cover fails on those paths.
    * - R2-4
      - ``valid_gaps``
      - Pass.
@@ -339,25 +342,16 @@ not run is marked so; none of those counts as passed.
      - Passes on the routed top: no overflow (runs T4 and T5).
    * - R3-1
      - Top floorplan check; top global route; die-area goal
-     - ``make top-check`` on the placed top of run T6: 2.002:1, no dead area,
-       within the goal, SRAMs turned and back to back (the column's east edge
-       now on a routing cell: 3,780.00 x 1,886.22 um, 2.004:1, 7,129,912 um2;
-       the column widened to 900.00 um for the detailed route in run T16:
-       3,866.40 x 1,886.22 um, 2.050:1, 7,292,881 um2, ``make top-check``
-       passes every item).
-       Global route after the tree: 905 overflows (T6), 92 (T7b), 6 (T7c,
-       views of A10's tree), 210 with the views of the routed partition A19
-       (T8, diodes on the partition pins), none with the diodes moved in
-       (T9 to T17). The top's detailed route has not converged: shorts
-       between nets at the dump selects and along the east stretches (T9:
-       880 markers after 13 iterations; T10a: 2,008 after 9). Of the changes
-       tried (runs T10 to T17), only the column widened to 900 um lowered
-       them (T16: 141 after 15 iterations, still falling when stopped; T19,
-       with the clock-slew fixes of the tree stage: 8 after 37; R1, the
-       same flow from a clean checkout at 7 threads: none after 30, then in
-       the antenna rounds at the close of this revision), so
-       the cover still fails on the route (``runs/top_route_t7.rst``,
-       ``runs/top_route_t19.rst``).
+     - ``make top-check-final`` on the routed top of run R1: 2.050:1, no
+       dead area, 3,866.40 x 1,886.22 um, 7,292,881 um2 within the goal
+       (sign-off ``goals`` passes), SRAMs turned and back to back, every
+       item passed. Global route after the tree: 905 overflows (T6), none
+       from T9 on. The detailed route of the 2:1 top converged for the first
+       time in R1 (``make signoff`` from a clean checkout of 85e130b at 7
+       threads: no marker after 30 iterations; T16: 141 after 15; T19 at 8
+       threads: 8 after 37, stopped). The cover passes on the outline and
+       the route; the top's sign-off fails on other items
+       (``runs/top_route_t19.rst``).
    * - R3-2
      - Partition detailed route and ECO reroute
      - Passes: at the 114 um stretch, run A19 routed clean in seven
@@ -369,9 +363,12 @@ not run is marked so; none of those counts as passed.
        ``runs/ant_route_a13.rst``. The partition passes sign-off (A19).
    * - R3-3
      - Sign-off slack at every corner; derivation
-     - The derivation is in ``doc/interface.rst`` and the SDC; the early
-       sign-off passes its SDC checks. Slack at every corner has not been
-       measured on a routed top of the new outline.
+     - The derivation is in ``doc/interface.rst`` and the SDC. Sign-off on
+       the routed top of run R1: setup at the typical (+1.717 ns) and fast
+       (+2.567 ns) corners passes, where T5 missed out_ready by 0.172 and
+       0.329 ns against the neighbour clock; output hold of out_* misses by
+       0.011 ns at the fast corner on ``out_data[26]``. The cover fails on
+       that figure.
    * - R3-4
      - Top placement stage
      - In the flow: top placement reads ``dme_ant_slow_insertion.tcl`` of the

@@ -511,11 +511,11 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - R1
      - 85e130b (``make signoff`` from a clean checkout, 7 threads)
      - both
-     - dme_ant SIGNOFF PASS; dme_top detailed route clean after 30 iterations, antenna rounds running at the close of this revision
-     - -2.850 (global route, hclk, repaired)
-     - -47.827
-     - -
+     - GDS and sign-off of both levels (recorded): dme_ant SIGNOFF PASS; dme_top SIGNOFF FAIL (setup -0.388, output hold -0.011, 103 open nets)
+     - -0.388 (sign-off, slow)
+     - -0.610 (sign-off, slow)
+     - -0.011 (sign-off, fast, output)
      - 0
      - 0
-     - -
+     - 471,637
      - top_route_t19.rst

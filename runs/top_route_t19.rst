@@ -213,20 +213,80 @@ The timing ECO then ran on the finished route:
   ``u_ahb/addr_word[*]``, ``size_ok`` and ``addr_write`` up to 1.4 ns at
   the slow corner. The ECO has no setup pass after the hold passes, so
   this miss goes to the final database;
-- the reroute took 341 nets.
+- the reroute took 341 nets; its detailed route went from 3,287 markers
+  to none in 8 iterations, and after one antenna round (5 nets) to none
+  again.
+
+The final files and GDS followed, then sign-off
+(``signoff run signoff/dme_top.toml --record``, 4 hours into R1's
+``make signoff``, 17 minutes of checks)::
+
+    SIGNOFF FAIL dme_top (not signed off): 21 passed; failed: routing, lvs,
+    parasitics, slack, clocks, electrical, levels, goals
+
+- routing, lvs, parasitics: 103 of 31,407 signal nets open, all of them
+  nets that the ECO's earlier sessions created (net12270 onwards, on the
+  fanout and placement buffers of its design repair), each in up to nine
+  pieces. In the reroute session, the incremental global route printed
+  nothing and gave these nets no guides, so the detailed route, clean of
+  markers, joined only their pin stubs. The trial route had not shown it,
+  since its reroute was stopped before any check.
+- slack: setup -0.388 ns at the slow corner on 3 of 6,885 endpoints
+  (``u_ahb/size_ok`` to ``u_ahb/hold_wdata[1]``), +1.717 ns typical,
+  +2.567 ns fast; hold +0.237 ns slow, +0.083 ns typical and -0.011 ns fast
+  on one output port (``u_ofifo/out_data[26]`` to ``out_data[26]``); shift
+  mode met at every corner; recovery +0.128 ns. Every hold row of run T5
+  (up to -0.376 ns) and the typical and fast setup rows no longer fail.
+- electrical: slew into the coefficient SRAMs' address and data pins
+  (``u_coef_ram0/u_sram/A_ADDR[1]`` 1.024 ns against 0.595 at the slow
+  corner, on nets that feed both SRAMs from one sg13g2_buf_8 round the
+  pair) and 23 capacitance misses at the slow corner (351.6 fF worst).
+- clocks, levels, goals: only pending rows of run T5 that no longer fail.
+  The clock slew is 101.7 ps against 150 ps (T5: 227.8 ps; the trial of
+  the T16 flow: 349.5 ps), and the hclk port skew 0.402 ns against 0.5.
+- passed: drc (862 KLayout rules, no marker), antenna, ir (VDD 0.137%,
+  1.65 mV; VSS 0.089%), power (117.35 mW at the workload, typical corner),
+  equiv, crossings, gatesim, mutants, rtl, macros, grid, placement,
+  corners, sdc, constrained, exceptions, bench, coverage, design, size,
+  structure.
+
+The project's own checks on R1's final files (run beside R1's own steps,
+on a copy of its build; R1's ``make signoff`` ran the same steps itself):
+
+- ``make top-check-final``: every item passes on the routed top (2.050:1,
+  AHB worst port register 379.2 um).
+- ``make tm2-final``: TopMetal2 spacing (TM2.bR) holds.
+- ``make scan-shift``: all ten top chains shift.
+- ``make clock-check``: fails at the slow corner in func mode: largest
+  late-derated arrival 5.481 ns (limit 5.1) at ``u_ofifo`` pointer
+  registers behind a clk_smp leaf that a long-wire buffer of the tree
+  stage lengthens by about 0.25 ns, clk_smp spread over every level
+  0.703 ns and crossing registers clk_smp and clk_s4 0.786 ns (limit 0.7);
+  generator roots 0.094 ns apart (limit 0.1). The fast corner and shift
+  mode pass (roots 0.031 ns apart).
+- ``make top-flat-final``: fails. Every named crossing group meets setup
+  and hold at the three corners (least hold 0.181 ns, dumps at the fast
+  corner); the group of other paths misses hold by 0.239 ns (slow),
+  0.143 ns (typical) and 0.095 ns (fast) on the top scan link from
+  ``u_coef/coef_data[36]`` (clk_s4) into the SCD pin of
+  ``u_inport/smp_data2[15]`` (clk_smp), with 0.850 ns of clock skew, and
+  the script refuses two partition scan links from a clk_s4 lockup latch
+  into an SCD pin of a clk_smp flop, timed over 8.695 ns where a single
+  cycle gives -8.695 ns.
 
 8. Next steps
 =============
 
-- Bound the detailed route (``-droute_end_iter``) and follow it with a
-  scripted marker ECO on the routed database: pad and legalize only the
-  cells within a few microns of each remaining marker, the rest locked,
-  destroy the wires of their nets and of the marker nets, and reroute
-  incrementally. The markers are pin-access shorts at abutting cells,
-  which a site of space resolves, while padding every pin-dense bin before
-  the route (T20) slowed the whole route.
-- Measure the real route's clock tree with ``make clock-check``: on the
-  trial route the largest late arrival (5.516 ns) and the clk_smp spreads
-  passed their limits behind a leaf that the tree stage's long-wire buffer
-  lengthens, and the generator roots read 0.118 ns apart at the slow
-  corner.
+- Give the ECO's new nets guides: route them globally in the session that
+  creates them, or check after the reroute that every signal net is
+  connected and stop on an open one.
+- Repair setup at the slow corner after the hold passes, or let the fast
+  passes see the slow corner's setup on the hclk paths.
+- Split the coefficient SRAMs' shared address and data nets at the column,
+  one driver a side.
+- Rebalance the clk_smp leaf behind the long-wire buffer in the tree stage
+  (``make clock-check`` at the slow corner).
+- Decide whether the flat script's func mode should hold the scan enable at
+  0, as sign-off does, and read the lockup links it refuses.
+- The detailed route converged at 7 threads and not in 37 iterations at 8;
+  the markers stand longest at the dump selects' pins (pin-access shorts).

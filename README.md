@@ -24,36 +24,43 @@ earlier 1.78:1 outline (`runs/top_route.png`, T5).*
 
 The design is **not signed off**. The partition `dme_ant` is routed at the
 2:1 outline and passes sign-off (**SIGNOFF PASS dme_ant**, run A19, flow of
-6106b89, sign-off recorded at 52c9425; rebuilt from the sources as run A20
-at f86b8a0 with the same figures and verdict). The top `dme_top` has no
-sign-off at that outline yet. On the views of that partition it routes
-globally without overflow (runs T9 to T21), and its detailed route reached
-no marker for the first time in run R1, `make signoff` from a clean
-checkout of 85e130b at 7 threads (30 iterations; T16: 141 markers after
-15; T19 at 8 threads: 8 after 37, then stopped). The markers, shorts between
-nets on Metal2 at cell pins, stood longest at the 4:1 dump selects in the
-column's middle (`runs/top_route_t19.rst`). At the close of this revision
-R1 was in the routing stage's antenna rounds, so the misses of the top's
-last complete sign-off at the 1.78:1 outline (T5) stay in
-`signoff/pending`. Figures name their run (runs/runs.rst) and the
-commit it was made from.
+6106b89, sign-off recorded at 52c9425; rebuilt from the sources with the
+same figures and verdict as run A20 at f86b8a0 and again in R1). The top
+`dme_top` is routed at that outline for the first time in run R1, `make
+signoff` from a clean checkout of 85e130b at 7 threads: its detailed route
+reached no marker after 30 iterations, and its sign-off **fails**
+(**SIGNOFF FAIL dme_top**, recorded): the timing ECO's reroute left 103 nets
+open, setup misses by 0.388 ns on three AHB registers at the slow corner,
+one output port misses hold by 0.011 ns at the fast corner, and the
+coefficient SRAMs' input slew and 23 capacitance limits are missed. The
+clock slew, every other slack, DRC, antennas, IR drop and the die-area goal
+pass. Each miss is in `signoff/pending` with its figure and cause. Figures
+name their run (runs/runs.rst) and the commit it was made from.
+
+![routed dme_top at 2:1](runs/top_route_r1.png)
+
+*The top `dme_top` routed at the 2:1 outline (run R1), drawn from its GDS
+with the partitions' contents: Metal2 to Metal5. The four partitions in the
+corners, each with its SRAM strip on its outer long edge; the centre column
+with the coefficient SRAMs at the north edge and the output FIFO SRAMs at
+the south edge; the channel between the partitions.*
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
-| Block outline | rectangle of 2:1 within 5%, at most 7,300,000 um2 | 3,866.40 x 1,886.22 um, 2.050:1, 7,292,881 um2, no dead area (900.00 um column); placed, not routed | T16 placement, `make top-check` |
+| Block outline | rectangle of 2:1 within 5%, at most 7,300,000 um2 | 3,866.40 x 1,886.22 um, 2.050:1, 7,292,881 um2, no dead area (900.00 um column); routed; sign-off `goals` passes the area | R1, `make top-check-final` |
 | Partition outline | 52% starting utilization, at most 1,365,000 um2 | 1,483.20 x 918.54 um, 51.91%, 1,362,383 um2 | A19, 6106b89 |
-| Port registers | within 400 um of their pins | sample inputs 308.3 um, combined output 338.1 um, AHB 378.7 um; 0 of 186 registered ports beyond 400 um (placed, `make top-check` passes every item) | T16 placement |
+| Port registers | within 400 um of their pins | sample inputs 308.3 um, combined output 338.1 um, AHB 379.2 um; 0 of 186 registered ports beyond 400 um (`make top-check-final` passes every item on the routed top) | R1 |
 | Sample clock, partition | 8.695 ns at 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup slack +0.635 ns, hold slack +0.031 ns, every corner and mode (sign-off) | A19, 6106b89 |
-| Sample clock, top | as above | 2:1 outline with the 900 um column, routed estimate after repair: clk_smp -0.708 ns (u_combiner), hclk -1.926 ns (AHB nets round the coefficient SRAMs); not extracted. 1.78:1 outline: setup -0.190 ns at the slow corner (sign-off) | T16 at fef6032; T5 |
+| Sample clock, top | as above | sign-off, 2:1 outline: setup -0.388 ns at the slow corner (3 AHB endpoints into `u_ahb/hold_wdata`, hclk), +1.717 typical, +2.567 fast; hold +0.237 slow, +0.083 typical, -0.011 fast (one output port, `out_data[26]`); shift mode met at every corner; recovery +0.128 ns | R1 at 85e130b |
 | Throughput | one combined sample per clk_smp cycle (goal 1000 per 1,000 cycles) | FIGURE combined_per_kcycle 1000, at INTERP_ORDER 2 and 3 | bench `workload`, `make order3` |
-| Insertion delay | at most 5.1 ns port to sink; partition tree 2.0 to 2.3 ns | partition views, slow: clk_smp 1.995, clk_s2 2.177, clk_s4 1.878 ns (clk_smp and clk_s4 under the window); top at 1.78:1: 4.966 ns (slow), 2.087 ns (fast) | A19; T5 `make clock-check` |
-| Skew | 0.7 ns per domain and at crossings; roots within 0.1 ns | 1.78:1 outline: spreads at most 0.666 ns, roots 0.208 ns apart (miss); 2:1 outline: roots 0.016 ns apart after the tree (T6); T19's tree aligns them within 0.03 ns at the mux outputs on the placement estimate; no routed top to measure | T5 `make clock-check`; T6, T19 tree stage |
+| Insertion delay | at most 5.1 ns port to sink; partition tree 2.0 to 2.3 ns | partition views, slow: clk_smp 1.995, clk_s2 2.177, clk_s4 1.878 ns (clk_smp and clk_s4 under the window); top at 2:1: 5.481 ns late-derated at the slow corner (miss, `u_ofifo` pointers behind a lengthened clk_smp leaf), 2.276 ns at the fast corner | A19; R1 `make clock-check` |
+| Skew | 0.7 ns per domain and at crossings; roots within 0.1 ns | 2:1 outline, slow corner: clk_smp over every level 0.703 ns and crossing registers clk_smp and clk_s4 0.786 ns (misses, the same leaf), every other spread within 0.7 ns, roots 0.094 ns apart; fast corner: every item met, roots 0.031 ns apart. Clock slew 101.7 ps against 150 ps (sign-off `clocks`) | R1 `make clock-check`, sign-off |
 | Port budgets | inputs 3.5 ns, output 4.3 ns, AHB 4.5 / 5.0 ns, neighbour latency 5.1 ns at the slow corner | in the SDCs, with the neighbour scaled to 3.22 ns typical and 2.18 ns fast; `--early` sign-off passes `sdc`, `constrained` and `exceptions` at both levels | CI |
-| Static IR drop | 1.0% per level | partition 0.070% (0.839 mV, sign-off `ir`, A19); top at 1.78:1 0.103% (T5) | A19, T5 |
-| Power | (workload activity) | partition 22.76 mW (sign-off `power`) | A19 |
-| Channels | at most 50 um | 49.14 um | T16 placement |
-| Verification | coverage 90% of lines and branches | 100% of lines (484) and of branches (334) over 14 runs; every scan chain shifts in gate-level simulation at both levels | `make coverage`, `make scan-shift` (A6, T5) |
-| Sign-off | SIGNOFF PASS at every level | dme_ant: **SIGNOFF PASS** (A19, and again A20); dme_top: not run at 2:1 (last: FAIL at 1.78:1, T5) | A19 at 52c9425; A20 at f86b8a0; T5 |
+| Static IR drop | 1.0% per level | partition 0.070% (0.839 mV, sign-off `ir`); top at 2:1 0.137% on VDD (1.65 mV) and 0.089% on VSS | A19 (A20); R1 |
+| Power | (workload activity) | partition 22.76 mW; top 117.35 mW with the four partitions, 95.80 mW of it in macros (sign-off `power`, typical corner) | A19 (A20); R1 |
+| Channels | at most 50 um | 49.14 um | T16 placement, R1 |
+| Verification | coverage 90% of lines and branches | 100% of lines (484) and of branches (334) over 14 runs; every scan chain shifts in gate-level simulation at both levels (all ten top chains on the routed 2:1 top) | `make coverage`, `make scan-shift` (A6, T5; R1) |
+| Sign-off | SIGNOFF PASS at every level | dme_ant: **SIGNOFF PASS** (A19, A20 and R1); dme_top: **SIGNOFF FAIL** at 2:1, 21 checks passed (drc with 862 rules, antenna, ir, power, equiv, crossings, gatesim among them), failed: routing, lvs and parasitics (103 nets left open by the timing ECO's reroute), slack, electrical; clocks, levels and goals failed only on pending rows that no longer fail, since removed | A19 at 52c9425; A20 at f86b8a0; R1 at 85e130b |
 
 ## Status
 
@@ -82,26 +89,28 @@ sg13g2_buf_16 after each root mux and sizes the clock nets that the timer
 traces (a trial route had read 349.5 ps of clock slew against 150 ps at the
 typical corner), and the timing ECO runs in sessions: setup and clock slew
 on the extracted wires, hold one corner and mode a session, and a reroute of
-only the nets it touched. The ECO ran in full on a trial route
-(`runs/top_route_t19.rst`), not yet on a finished one.
+only the nets it touched. The ECO ran on a trial route and on R1's
+finished route (`runs/top_route_t19.rst`), where it left 103 nets open.
 
-Open: detailed routing of the top at the 2:1 outline (it stalls at the dump
-selects and the east stretches' ends; ten placement and global-routing
-changes tried against it in runs T10 to T15 are in `runs/top_route_t7.rst`;
-run T16 widened the column to 900 um, which lowered the markers, 141 after
-15 iterations; T19 reached 8 after 37; R1 routed it clean after 30 and was
-in the antenna rounds at the close of this revision; T20's deeper diodes
-and padded pin-dense bins and T21's padded marker spots ran worse,
-`runs/top_route_t19.rst`), the top's timing ECO on a finished route, and
-with them
-every top and flat sign-off figure of that outline (clock-check, flat
-timing, scan shift of the top, TopMetal2 spacing, the top's floorplan check
-on a routed database); the partition tree's window (clk_smp 1.995 ns and
-clk_s4 1.878 ns after extraction, against 2.0 to 2.3 ns; no check tests it,
-listed in `signoff/pending`); `make signoff` from a clean checkout (run R1,
-a clone of 85e130b at 7 threads: its partition passed sign-off in the step
-`ant-sign-off`, with A20's figures, and its top was in the routing stage's
-antenna rounds at the close of this revision); release 1.0. The misses of the top's last complete sign-off (T5) stay in `signoff/pending`.
+Open, each in `signoff/pending` or `runs/top_route_t19.rst` with its
+figure: the top's sign-off misses of run R1 (103 nets that the timing ECO's
+reroute left in pieces, since the incremental global route of a new session
+gave the nets created by the ECO's earlier sessions no guides; setup
+-0.388 ns on AHB registers after the ECO's fast-corner hold passes put
+delay cells on their paths; output hold -0.011 ns at the fast corner; slew
+into the coefficient SRAMs' shared address and data nets; 23 capacitance
+limits); `make clock-check` on R1 at the slow corner (largest arrival
+5.481 ns against 5.1, clk_smp spread 0.703 ns and clk_smp to clk_s4
+crossing registers 0.786 ns against 0.7, all at one clk_smp leaf that a
+long-wire buffer lengthens); `make top-flat-final` on R1 (every named
+crossing group met; the group of other paths misses hold by 0.239 ns on a
+top scan link into an SCD pin, and the script refuses two partition scan
+links through a lockup latch); the detailed route's convergence, which took
+30 iterations at 7 threads and did not finish in 37 at 8 (T19); the
+partition tree's window (clk_smp 1.995 ns and clk_s4 1.878 ns after
+extraction, against 2.0 to 2.3 ns; no check tests it); release 1.0.
+`make signoff` ran from a clean checkout (R1); its summary is in
+`runs/top_route_t19.rst`.
 
 ## Layout of the repository
 
