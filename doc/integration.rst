@@ -17,12 +17,14 @@ the north edge and the test ports on the south edge. What is seen at those
 ports is specified in doc/interface.rst, and the function in
 doc/specification.rst.
 
-The block is not signed off. The views described here come from the best
-routed databases, run A6 for ``dme_ant`` and run T5 for ``dme_top``
-(runs/runs.rst), and every figure below names the run that gave it. The die
-of T5 is 3,651.84 x 2,052.54 um (1.78:1). The outline will change towards
-the specification's 2:1, which moves the pins, so the pin table of section 3
-is generated from the database and must be regenerated with it.
+The block is not signed off. The views described here come from the
+routed databases of run R1 (``make signoff`` from a clean checkout of
+85e130b): ``dme_ant`` as in runs A19 and A20, which pass sign-off, and
+``dme_top`` at the 2:1 outline, whose sign-off fails (section 10).
+Every figure below names the run that gave it; where a figure is still
+that of run T5 (the earlier 1.78:1 outline) it says so. The die of R1 is
+3,866.40 x 1,886.22 um (2.050:1). The pin table of section 3 is generated
+from a database (``make pin-table``).
 
 2. Hand-off views
 =================
@@ -171,39 +173,41 @@ and ``out_valid`` for hold, so both the block's mean arrival and the
 neighbours' 5.1 ns are timed. hclk has no insertion target, and the AHB
 budgets count from its mean arrival inside the block.
 
-The arrivals measured by ``make clock-check`` on T5 with partition A6 are
-listed below, late-derated, from the clock port. They will change with the
-next top run.
+The arrivals measured by ``make clock-check`` on R1 (partition A20's
+contents, every sink of both levels) are listed below, func mode,
+late-derated, from the clock port.
 
 =======  =======================  =======================  ===================
 Clock    Slow min / mean / max    Fast min / mean / max    Spread slow / fast
          (ns)                     (ns)                     (ns)
 =======  =======================  =======================  ===================
-clk_smp  4.263 / 4.681 / 4.929    1.828 / 1.998 / 2.087    0.666 / 0.259
-clk_s2   4.382 / 4.539 / 4.642    1.841 / 1.909 / 1.940    0.260 / 0.099
-clk_s4   4.346 / 4.552 / 4.966    1.820 / 1.905 / 2.044    0.620 / 0.224
-hclk     4.658 / 4.709 / 4.957    2.000 / 2.019 / 2.152    0.298 / 0.152
+clk_smp  4.778 / 5.004 / 5.481    1.961 / 2.057 / 2.276    0.703 / 0.315
+clk_s2   4.712 / 4.772 / 4.830    1.876 / 1.902 / 1.926    0.118 / 0.050
+clk_s4   4.686 / 4.902 / 5.308    1.905 / 2.008 / 2.216    0.622 / 0.311
+hclk     4.639 / 4.825 / 5.681    1.966 / 2.055 / 2.421    1.042 / 0.455
 =======  =======================  =======================  ===================
 
-The largest arrival (4.966 ns, ``u_coef_ram0`` clock) meets the 5.1 ns, and
-the crossing registers lie 0.448 ns (clk_smp and clk_s2) and 0.486 ns
-(clk_smp and clk_s4) apart. The generator roots leave 0.208 ns apart at the
-slow corner, against the 0.1 ns limit, and 0.086 ns at the fast corner. The
-output registers (``u_ofifo/out_data``) clock from 4.263 ns, up to 0.84 ns
-ahead of a neighbour at 5.1 ns. In shift mode the slow-corner arrivals span
-3.799 to 4.967 ns, for which no limit is set.
+The largest register arrival, 5.481 ns at the slow corner (``u_ofifo``
+pointer registers, behind a clk_smp leaf that a long-wire buffer
+lengthens), misses the 5.1 ns; the hclk maximum is a scan lockup latch,
+for which no target is set. The crossing registers lie 0.305 ns (clk_smp
+and clk_s2) and 0.786 ns (clk_smp and clk_s4, a miss against 0.7) apart at
+the slow corner, and 0.192 and 0.335 ns at the fast corner. The generator
+roots leave 0.094 ns apart at the slow corner and 0.031 ns at the fast one
+(limit 0.1 ns). A neighbour at 5.1 ns sees the block's clk_smp mean at
+5.004 ns at the slow corner.
 
 The partition's own tree, from its clock pin to its sinks, is recorded with
 each Liberty view in ``dme_ant_CORNER_insertion.tcl``, and the top pads its
 trunks so that the partition's registers land on the top's mean. The means
-of A6 are listed below.
+of A20 (as A19 and R1) are listed below.
 
 =======  ===========  ==========  ===========
 Clock    Slow (ns)    Typ (ns)    Fast (ns)
 =======  ===========  ==========  ===========
-clk_smp  2.113        1.342       0.919
-clk_s2   2.220        1.406       0.947
-clk_s4   1.982        1.256       0.841
+clk_smp  1.995        1.233       0.818
+clk_s2   2.177        1.318       0.834
+clk_s4   1.878        1.144       0.735
 =======  ===========  ==========  ===========
 
 5. Port budgets and constraints
@@ -354,7 +358,9 @@ is the only test mode constrained, and the SRAMs are not in the chains.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains of T5, as
 ``make scan-shift`` measured them on the final netlists of T5 and A6, are
-listed below. A lockup latch (sg13g2_dllrq_1) is open while the clock ahead
+listed below; on R1's final netlists (2:1 outline) every chain shifted
+with the same lengths (1,471 and 1,472 flops in the partitions, 1,433 and
+1,434 in the top). A lockup latch (sg13g2_dllrq_1) is open while the clock ahead
 of it is low, so it adds no shift cycle.
 
 ======  ================================  ======  =======  ==========================
@@ -389,7 +395,7 @@ TopMetal2 over the whole die, so the chip routes nothing over the block.
 
 Between neighbouring straps the gap is 25 - 10 = 15 um, and
 ``make tm2-final`` measured 15.000 um as the closest wide parallel pair on
-T5. The kit's TM2.bR asks for 5 um between TopMetal2 lines that run side by
+T5 and on R1. The kit's TM2.bR asks for 5 um between TopMetal2 lines that run side by
 side for more than 50 um where one is wider than 5 um, so chip TopMetal2 that
 runs beside the block's outermost straps must keep 5 um from them.
 
@@ -410,9 +416,9 @@ the next runs.
 =========  ======  ====================  ===========================================
 Level      Run     Static IR drop        Power at the workload's activity
 =========  ======  ====================  ===========================================
-dme_ant    A6      0.042% (0.50 mV)      22.65 mW per partition
-dme_top    T5      0.103% (1.23 mV)      116.56 mW in all, 25.95 mW of top logic and
-                                         SRAMs and four partitions of 22.65 mW
+dme_ant    A20     0.070% (0.839 mV)     22.76 mW per partition
+dme_top    R1      0.137% (1.65 mV) VDD, 117.35 mW in all, with four partitions of
+                   0.089% (1.07 mV) VSS  22.76 mW; 95.80 mW in macros
 =========  ======  ====================  ===========================================
 
 9. Memories
@@ -440,16 +446,17 @@ The SRAMs have no test access, and their contents are not reset.
 Every miss of sign-off and of the project's own checks stands in
 ``signoff/pending`` with its figure and cause. In short:
 
-- ``dme_ant`` (A6): reset recovery -0.166 ns at the slow corner, and hold
-  -0.054 and -0.083 ns from ``scan_in[1]`` at the fast corner.
-- ``dme_top`` (T5): setup -0.190 ns on two combiner paths at the slow corner
-  and -0.329 ns from ``out_ready`` at the fast corner, hold -0.199 ns into the
-  output FIFO SRAMs at the slow corner and -0.376 ns in shift mode, clock
-  slew of 227.8 ps on one leaf in ``u_coef`` (limit 150 ps), capacitance and
-  slew on nets through the channels, and no buffer on the scan ports of
-  chains 8 and 9.
-- The generator roots leave 0.208 ns apart (limit 0.1 ns), and the flat
-  timing misses a clk_smp to clk_s4 hold at the fast corner by 0.009 ns.
+- ``dme_ant`` (A19, A20, R1): passes sign-off. Its mean tree insertion at
+  the slow corner (clk_smp 1.995 ns, clk_s4 1.878 ns) lies below the
+  planned 2.0 to 2.3 ns; the top reads the views' own figures.
+- ``dme_top`` (R1): 103 nets left open by the timing ECO's reroute; setup
+  -0.388 ns on three AHB registers at the slow corner; output hold
+  -0.011 ns on ``out_data[26]`` at the fast corner; slew into the
+  coefficient SRAMs' address and data pins and 23 capacitance limits.
+- ``make clock-check`` (R1, slow corner): largest arrival 5.481 ns and the
+  clk_smp spreads of the table above; ``make top-flat-final`` (R1): the
+  named crossing groups meet, and a top scan link into an SCD pin misses
+  hold by 0.239 ns at the slow corner.
 
 The views have the limitations below.
 
@@ -459,8 +466,9 @@ The views have the limitations below.
 2. The Liberty views, written by OpenROAD's ``write_timing_model``, give VDD
    and VSS as plain input pins and carry no power data. Power is taken from
    section 8.2.
-3. The outline of T5 is 1.78:1. The next outline moves the pins, and the pin
-   table, the LEF and every figure of sections 4 and 8 must be taken again.
+3. The views and figures are those of R1, whose top sign-off fails; a run
+   that closes it will move cells and wires, and the views and the figures
+   of sections 4 and 8 must be taken again from it.
 4. The shift mode is the only test mode constrained. There is no capture or
    at-speed mode.
 5. The output FIFO never drains while the inputs run, because the combiner
