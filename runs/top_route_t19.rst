@@ -274,12 +274,22 @@ on a copy of its build; R1's ``make signoff`` ran the same steps itself):
   into an SCD pin of a clk_smp flop, timed over 8.695 ns where a single
   cycle gives -8.695 ns.
 
+The cause of the open nets was confirmed on R1's database in a session of
+its own: after ``global_route -start_incremental``, the touched nets'
+wires destroyed and one pin of each taken off and put back,
+``global_route -end_incremental`` reported "Routed nets: 0", and 103 of the
+341 touched nets had no guide, the 103 open nets of sign-off. A full
+``global_route`` after the wires are destroyed took 113 s and left none of
+the 341 without a guide; the detailed route that followed started from
+6,555 markers (R1's reroute: 3,287) and kept the other nets' wires.
+``eco_route.tcl`` now routes the whole top globally and stops on a touched
+net without a guide (82d2093); run R2 takes R1's build from the last hold
+pass through this reroute, the final files and sign-off.
+
 8. Next steps
 =============
 
-- Give the ECO's new nets guides: route them globally in the session that
-  creates them, or check after the reroute that every signal net is
-  connected and stop on an open one.
+- Run R2 to its end, and make signoff again from a clean checkout.
 - Repair setup at the slow corner after the hold passes, or let the fast
   passes see the slow corner's setup on the hclk paths.
 - Split the coefficient SRAMs' shared address and data nets at the column,
