@@ -34,7 +34,11 @@ open, setup misses by 0.388 ns on three AHB registers at the slow corner,
 one output port misses hold by 0.011 ns at the fast corner, and the
 coefficient SRAMs' input slew and 23 capacitance limits are missed. The
 clock slew, every other slack, DRC, antennas, IR drop and the die-area goal
-pass. Each miss is in `signoff/pending` with its figure and cause. Figures
+pass. Each miss is in `signoff/pending` with its figure and cause. The
+open nets come from the ECO's incremental global route, which routed none
+of the nets that the ECO's earlier sessions had created; since 82d2093 the
+reroute routes the whole top globally and stops on a net without a guide,
+and run R2 repeats R1 from its last hold pass with that reroute. Figures
 name their run (runs/runs.rst) and the commit it was made from.
 
 ![routed dme_top at 2:1](runs/top_route_r1.png)
