@@ -250,8 +250,21 @@ The final files and GDS followed, then sign-off
   corners, sdc, constrained, exceptions, bench, coverage, design, size,
   structure.
 
-The project's own checks on R1's final files (run beside R1's own steps,
-on a copy of its build; R1's ``make signoff`` ran the same steps itself):
+R1's ``make signoff`` summary (``build/signoff/summary.txt``)::
+
+    ant-sign-off     pass   2264 s
+    top-sign-off     FAIL  14422 s
+    ant-check        pass      2 s
+    top-check-final  pass      1 s
+    tm2-final        pass      7 s
+    clock-check      FAIL    177 s
+    scan-shift       pass    308 s
+    top-flat-final   FAIL    661 s
+    fourstate        pass      0 s
+    coverage         pass    104 s
+
+The project's own checks on R1's final files, read from the same steps run
+on a copy of its build:
 
 - ``make top-check-final``: every item passes on the routed top (2.050:1,
   AHB worst port register 379.2 um).
