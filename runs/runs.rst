@@ -519,3 +519,14 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 0
      - 471,637
      - top_route_t19.rst
+   * - R2
+     - 82d2093 (R1's build up to the last hold pass)
+     - dme_top
+     - timing ECO reroute with a full global route, running at the close of this revision
+     - -
+     - -
+     - -
+     - 0
+     - 62 (ECO reroute, after 4)
+     - -
+     - top_route_t19.rst

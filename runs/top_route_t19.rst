@@ -302,7 +302,9 @@ pass through this reroute, the final files and sign-off.
 8. Next steps
 =============
 
-- Run R2 to its end, and make signoff again from a clean checkout.
+- Run R2 to its end (its reroute went 6,555, 736, 687, 90 and 62 markers in
+  its first five iterations before the close of this revision), and make
+  signoff again from a clean checkout.
 - Repair setup at the slow corner after the hold passes, or let the fast
   passes see the slow corner's setup on the hclk paths.
 - Split the coefficient SRAMs' shared address and data nets at the column,

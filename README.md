@@ -38,7 +38,7 @@ pass. Each miss is in `signoff/pending` with its figure and cause. The
 open nets come from the ECO's incremental global route, which routed none
 of the nets that the ECO's earlier sessions had created; since 82d2093 the
 reroute routes the whole top globally and stops on a net without a guide,
-and run R2 repeats R1 from its last hold pass with that reroute. Figures
+and run R2, which repeats R1 from its last hold pass with that reroute, was in its detailed reroute at the close of this revision (62 markers after 4 iterations). Figures
 name their run (runs/runs.rst) and the commit it was made from.
 
 ![routed dme_top at 2:1](runs/top_route_r1.png)
