@@ -522,11 +522,11 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - R2
      - 82d2093 (R1's build up to the last hold pass)
      - dme_top
-     - timing ECO reroute with a full global route, running at the close of this revision
+     - timing ECO reroute with a full global route; stopped by DRT-0352 in the antenna round
      - -
      - -
      - -
-     - 0
-     - 62 (ECO reroute, after 4)
+     - 128 (ECO global route)
+     - 0 (ECO reroute, after 6)
      - -
      - top_route_t19.rst

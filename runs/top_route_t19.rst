@@ -296,15 +296,24 @@ wires destroyed and one pin of each taken off and put back,
 the 341 without a guide; the detailed route that followed started from
 6,555 markers (R1's reroute: 3,287) and kept the other nets' wires.
 ``eco_route.tcl`` now routes the whole top globally and stops on a touched
-net without a guide (82d2093); run R2 takes R1's build from the last hold
-pass through this reroute, the final files and sign-off.
+net without a guide (82d2093). Run R2 took R1's build from the last hold
+pass through this reroute: every touched net had a guide, but the full
+global route, after 100 rounds with congestion allowed, left 128 overflowed
+spots (mostly in the column's middle), where the routing stage's had left
+none. The detailed reroute still converged (6,555, 736, 687, 90, 62, 62
+and 0 markers); the antenna check then found 16 nets, and after their
+repair the detailed route refused the guides (DRT-0352, "Input route
+guides are congested"), which stopped R2 before its final files.
 
 8. Next steps
 =============
 
-- Run R2 to its end (its reroute went 6,555, 736, 687, 90 and 62 markers in
-  its first five iterations before the close of this revision), and make
-  signoff again from a clean checkout.
+- Give the ECO's new nets guides without a full global route: end each ECO
+  session's incremental global route (``-end_incremental``) in the session
+  that makes the change, as the routing stage's repair does, so that the
+  reroute starts from guides for every net; R2's full global route left
+  128 overflowed spots and the antenna round then stopped on them. Then run
+  ``make signoff`` again from a clean checkout.
 - Repair setup at the slow corner after the hold passes, or let the fast
   passes see the slow corner's setup on the hclk paths.
 - Split the coefficient SRAMs' shared address and data nets at the column,
