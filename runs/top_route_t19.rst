@@ -295,15 +295,16 @@ wires destroyed and one pin of each taken off and put back,
 ``global_route`` after the wires are destroyed took 113 s and left none of
 the 341 without a guide; the detailed route that followed started from
 6,555 markers (R1's reroute: 3,287) and kept the other nets' wires.
-``eco_route.tcl`` now routes the whole top globally and stops on a touched
-net without a guide (82d2093). Run R2 took R1's build from the last hold
+At 82d2093 ``eco_route.tcl`` routed the whole top globally and stopped on
+a touched net without a guide. Run R2 took R1's build from the last hold
 pass through this reroute: every touched net had a guide, but the full
 global route, after 100 rounds with congestion allowed, left 128 overflowed
 spots (mostly in the column's middle), where the routing stage's had left
 none. The detailed reroute still converged (6,555, 736, 687, 90, 62, 62
 and 0 markers); the antenna check then found 16 nets, and after their
 repair the detailed route refused the guides (DRT-0352, "Input route
-guides are congested"), which stopped R2 before its final files.
+guides are congested"), which stopped R2 before its final files. The
+change was taken back out, so that the flow rebuilds R1's results.
 
 8. Next steps
 =============

@@ -1,17 +1,12 @@
 # ============================================================================
 # eco_route.tcl : dme_top reroute of what the timing ECO changed
 # ============================================================================
-# The wires of every signal and clock net on a new, moved, resized or
-# reconnected cell, and of every net that a removed cell was on, are
-# destroyed; the rest of the routed top keeps its wires. The repairs ran in
-# sessions of their own (eco_timing.tcl, eco_hold.tcl), and an incremental
-# global route started in this session routed none of the nets that those
-# sessions created: in run R1 it printed "Routed nets: 0", 103 of the 341
-# touched nets had no guide, and the detailed route, clean of markers, left
-# them in pieces (sign-off: 103 open nets). The whole top is therefore
-# routed globally again, which gives every net a guide (0 of 341 without
-# one in a trial on R1's database, 113 s); the detailed route keeps the
-# wires that stand and routes the rest.
+# The wires of every signal and clock net on a new, moved or resized cell
+# are rebuilt; the rest of the routed top stays as it is. The repairs ran in
+# sessions of their own (eco_timing.tcl, eco_hold.tcl), so the incremental
+# global route here learns the nets from their connections: each touched net
+# has its wire destroyed and one pin taken off and put back, which marks it
+# for the incremental route.
 source flow/dme_top/settings.tcl
 source flow/common/setup.tcl
 source flow/dme_top/reports.tcl
@@ -27,24 +22,25 @@ set_layers
 source flow/dme_top/route_room.tcl
 set before [eco_read_before]
 
+global_route -start_incremental
 set touched [eco_touched_nets $before]
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
 puts "eco: [llength $touched] nets rerouted"
-global_route -congestion_iterations 100 -allow_congestion \
-    -congestion_report_file $build/reports/route/congestion_eco.rpt
-set unguided [lmap net $touched {expr {[llength [$net getGuides]] ? [continue] : [$net getName]}}]
-if {[llength $unguided]} {
-    error "eco: [llength $unguided] rerouted nets have no global route: [lrange $unguided 0 9]"
-}
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+global_route -end_incremental -congestion_iterations 100
 detailed_route -output_drc $build/reports/route/drc_timing_eco.rpt -verbose 1
 
 set antenna_rounds 0

@@ -36,9 +36,13 @@ coefficient SRAMs' input slew and 23 capacitance limits are missed. The
 clock slew, every other slack, DRC, antennas, IR drop and the die-area goal
 pass. Each miss is in `signoff/pending` with its figure and cause. The
 open nets come from the ECO's incremental global route, which routed none
-of the nets that the ECO's earlier sessions had created; since 82d2093 the
-reroute routes the whole top globally and stops on a net without a guide,
-and run R2, which repeated R1 from its last hold pass with that reroute, gave every net a guide and rerouted clean, but the full global route left 128 overflowed spots, and after the antenna repair the detailed route refused the guides (DRT-0352): the next step is to end each ECO session's incremental global route in that session (`runs/top_route_t19.rst`). Figures
+of the nets that the ECO's earlier sessions had created. Run R2 tried a
+full global route in the reroute instead (82d2093): every net got a guide
+and the reroute came out clean, but the global route left 128 overflowed
+spots and the detailed route after the antenna repair refused the guides
+(DRT-0352). The flow keeps R1's reroute, so that it rebuilds R1's results;
+the next step is to end each ECO session's incremental global route in
+that session (`runs/top_route_t19.rst`). Figures
 name their run (runs/runs.rst) and the commit it was made from.
 
 ![routed dme_top at 2:1](runs/top_route_r1.png)
