@@ -449,7 +449,9 @@ The timing ECO runs in sessions of its own on the routed database:
 4. ``eco_route.tcl`` destroys the wires of every net on a new, moved, resized
    or reconnected cell and of every net that a removed cell was on, marks
    them for the incremental global route, and routes them; the rest of the
-   routed top stays as it is.
+   routed top stays as it is. In run R1 the incremental global route of
+   this new session routed none of the nets that the earlier ECO sessions
+   had created, and 103 of them were left open (``signoff/pending``).
 
 Only new, moved and resized cells are legalized in each session; the rest
 are locked meanwhile (``eco_common.tcl``). ``final.tcl`` then writes the
