@@ -68,11 +68,12 @@ flat-run:
 # Each case runs the functional mode at the slow corner on the routed levels
 # and the summary after it. Both must fail, and with the expected message.
 # The cases: a set_false_path from clk_s2 to clk_s4 with its reason, an
-# exception without a reason, a partition's clk_s2 tree cut at its root, and a
-# group pattern that matches nothing.
+# exception without a reason, a partition's clk_s2 tree cut at its root, a
+# group pattern that matches nothing, and a functional SDC that leaves scan_en
+# free (the scan data inputs would then stay in the crossings).
 flat-selftest:
 	@rm -rf $(FLAT_SELFTEST)
-	@mkdir -p $(addprefix $(FLAT_SELFTEST)/,crossing reason unclocked pattern)
+	@mkdir -p $(addprefix $(FLAT_SELFTEST)/,crossing reason unclocked pattern scan)
 	@cp constraints/dme_top_func.sdc $(FLAT_SELFTEST)/crossing/func.sdc
 	@printf '\n# The correlator dumps are sampled by a toggle.\nset_false_path -from [get_clocks clk_s2] -to [get_clocks clk_s4]\n' \
 	    >> $(FLAT_SELFTEST)/crossing/func.sdc
@@ -81,6 +82,11 @@ flat-selftest:
 	@cp constraints/dme_top_func.sdc $(FLAT_SELFTEST)/unclocked/func.sdc
 	@printf '\nset_disable_timing [get_cells u_ant0/clkbuf_0_clk_s2]\n' >> $(FLAT_SELFTEST)/unclocked/func.sdc
 	@cp constraints/dme_top_func.sdc $(FLAT_SELFTEST)/pattern/func.sdc
+	@grep -v '^set_case_analysis 0 \[get_ports scan_en\]' constraints/dme_top_func.sdc \
+	    > $(FLAT_SELFTEST)/scan/func.sdc
+	@if cmp -s constraints/dme_top_func.sdc $(FLAT_SELFTEST)/scan/func.sdc; then \
+	    echo "flat-selftest: the scan_en case analysis was not found to remove"; exit 1; \
+	fi
 	@sed 's/phase_(rate|offset)\\\[/phase_(rate|offset)_none\\[/' scripts/flat_timing.tcl \
 	    > $(FLAT_SELFTEST)/pattern/flat_timing.tcl
 	@if cmp -s scripts/flat_timing.tcl $(FLAT_SELFTEST)/pattern/flat_timing.tcl; then \
@@ -90,7 +96,8 @@ flat-selftest:
 	for case in crossing:scripts/flat_timing.tcl:'exception among clk_smp, clk_s2, clk_s4' \
 	            reason:scripts/flat_timing.tcl:'exception without a reason' \
 	            unclocked:scripts/flat_timing.tcl:'unconstrained endpoints reached from clk_smp' \
-	            pattern:$(FLAT_SELFTEST)/pattern/flat_timing.tcl:'group reload: launch pattern matches no clk_s4'; do \
+	            pattern:$(FLAT_SELFTEST)/pattern/flat_timing.tcl:'group reload: launch pattern matches no clk_s4' \
+	            scan:scripts/flat_timing.tcl:'does not hold scan_en at 0'; do \
 	    name=$${case%%:*}; rest=$${case#*:}; script=$${rest%%:*}; message=$${rest#*:}; \
 	    out=$(FLAT_SELFTEST)/$$name; \
 	    FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$$out FLAT_SDC=$$out/func.sdc $(FLAT_FINAL_VIEWS) \

@@ -415,6 +415,7 @@ proc path_records {text} {
 # Returns a dict of count, worst slack (ns), records and the number of ends
 # under set_max_delay or set_min_delay. Endpoint pins in skip are left out.
 proc timed_paths {from to side {skip {}}} {
+    set skip [dict merge $::scan_skip $skip]
     set delay [expr {$side eq "setup" ? "max" : "min"}]
     set options [list -from $from -to $to -path_delay $delay \
         -group_path_count 1000000 -endpoint_path_count 1]
@@ -499,6 +500,31 @@ proc worst_record {records} {
         }
     }
     return $worst
+}
+
+# ----------------------------------------------------------------------------
+# Scan data inputs in the functional mode
+# ----------------------------------------------------------------------------
+# The functional SDC holds scan_en at 0 by case analysis, so no register
+# takes its scan data input (SCD), but the timer still applies the library's
+# SCD checks: in run R1 a top chain link (u_coef/coef_data[36] into
+# u_inport/smp_data2[15]/SCD, clk_s4 to clk_smp) and the partitions' lockup
+# latch links were timed as functional crossings. Those endpoints are shift
+# paths; the shift mode times them with scan_en at 1. In the functional mode
+# they are counted and left out of every figure below.
+set scan_skip {}
+if {$timing_mode eq "func"} {
+    set channel [open $sdc_file]
+    set sdc_text [read $channel]
+    close $channel
+    if {![regexp -line {^\s*set_case_analysis 0 \[get_ports scan_en\]} $sdc_text]} {
+        fail "$sdc_file does not hold scan_en at 0, so scan data inputs stay in the crossings"
+    } else {
+        foreach pin [get_pins -hierarchical */SCD] {
+            dict set scan_skip [get_full_name $pin] 1
+        }
+    }
+    note "\nscan data inputs (SCD) left out: [dict size $scan_skip], with scan_en held at 0 by $sdc_file"
 }
 
 # ----------------------------------------------------------------------------
