@@ -37,9 +37,11 @@ The endpoint counts follow from the RTL and are checked in every run. The
 accumulator recurrence is a same-clock group, and the corrections cross from
 the top to the four partitions on one clock, so both are reported beside the
 crossings. The group ``other`` holds the release of the sample reset to the
-clk_s2 and clk_s4 flops (recovery and removal), the model's configuration
-and slot strobes, and the scan links between the domains, which are timed in
-this mode as well.
+clk_s2 and clk_s4 flops (recovery and removal) and the model's
+configuration and slot strobes. The scan links between the domains end on
+scan data inputs (``SCD``), which no register takes while the functional SDC
+holds ``scan_en`` at 0; the report counts them and leaves them out of every
+group in the functional mode, and the shift mode times them.
 
 3.6.1 Margin budget
 ~~~~~~~~~~~~~~~~~~~
@@ -85,7 +87,7 @@ accumulator    1.48          1.1       none, one clock and one leaf region (pess
 pairs          1.48          1.1       one sg13g2_dlygate4sd3_1 in the partition, 0.660 ns
 dumps          1.48          1.1       one sg13g2_dlygate4sd3_1 in the partition, 0.660 ns
 corrections    1.48          1.1       one sg13g2_dlygate4sd3_1 in the partition, 0.680 ns
-other          1.48          1.1       none, a scan link wired straight to ``SCD``
+other          1.48          1.1       none (scan links into ``SCD`` left out)
 =============  ============  ========  ===================================================
 
 The arrivals fall to about 2.0 ns at the fast corner, and the skew, the
@@ -120,11 +122,14 @@ The report fails on any of the conditions below.
 * A relation other than a single cycle, or an endpoint timed by a path
   delay.
 * A negative slack in any group at any corner.
+* A functional SDC that does not hold ``scan_en`` at 0, since the scan data
+  inputs would then count as functional crossings.
 
-``make flat-selftest`` runs the functional mode at the slow corner on four
+``make flat-selftest`` runs the functional mode at the slow corner on five
 bad inputs in ``build/flat_selftest/``: a ``set_false_path`` from clk_s2 to
 clk_s4 with a reason, an exception without a reason, the clk_s2 tree of
-``u_ant0`` cut at its root, and a reload pattern that matches nothing. It
+``u_ant0`` cut at its root, a reload pattern that matches nothing, and a
+functional SDC without the ``scan_en`` case analysis. It
 passes only if the session and the summary both fail on each, with the
 expected message.
 

@@ -430,33 +430,52 @@ before detailed routing (``route_guides.odb``), so that a stopped detailed
 route can be taken up again. Global-route capacity is set in
 ``route_room.tcl``, shared with the timing ECO.
 
-The timing ECO runs in sessions of its own on the routed database:
+The timing ECO runs in two rounds on the routed database
+(``TOP_ECO_ROUNDS`` in ``top.mk``): round 1 starts from ``route.odb``, round
+2 from round 1's rerouted ``eco1_route.odb``, so that the second round
+repairs on wires that are all extracted. Each round runs in sessions of its
+own, with its files in ``build/dme_top/ecoN``:
 
 1. ``extract.tcl`` extracts the routed top at the three RC corners in a
    session of its own, since extraction rewrites the router's wires (it
    drops their patches and reorders segments; in a trial with extraction in
    the ECO's session, the reroute stopped with DRT-1010 on 16 nets).
-2. ``eco_timing.tcl`` reads the slow-corner SPEF, writes every cell with its
-   location, master and the net on each pin (``build/dme_top/eco/before.txt``),
-   repairs slew, capacitance and setup on the extracted wires, and takes
-   every clock buffer whose loads see more than 0.20 ns at the slow corner
-   one size up, to sg13g2_buf_16 at most (sign-off allows 0.15 ns at the
-   typical corner, and slow-corner clock slew ran 1.7 times the typical's).
+2. ``eco_timing.tcl`` reads the slow-corner SPEF and writes every cell with
+   its location, master and the net on each pin (``ecoN/before.txt``).
+   Then, on the extracted wires, the electrical pass of ``eco_common.tcl``
+   reads the timer's slew and capacitance violators: a driver over its limit
+   takes the next drive strength of its cell where the library has one, or
+   else a sg13g2_buf_8 beside it that takes its loads; a load pin still over
+   its slew limit gets a sg13g2_buf_4 beside it (outside the macro where the
+   pin is a macro pin) and a diode on the buffer's input, since the long
+   wire now ends on a small gate. In run R1 a sg13g2_buf_8 drove 0.40 pF
+   across the column to ``u_coef_ram0`` A_ADDR[1] (1.16 ns of slew against
+   the SRAM's 0.595 ns), and repair_design had left it ("makeBufferedNet
+   failed"). repair_design and setup repair follow, and every clock buffer
+   whose loads see more than 0.20 ns at the slow corner goes one size up, to
+   sg13g2_buf_16 at most (sign-off allows 0.15 ns at the typical corner, and
+   slow-corner clock slew ran 1.7 times the typical's).
 3. ``eco_hold.tcl`` repairs hold one corner and one mode a session, in the
    order of the tree stage, with 0.05 ns of hold and setup margin, on the
-   corner's SPEF; nets on cells that the ECO added read the incremental
-   global route's estimate instead.
+   corner's SPEF.
 4. ``eco_route.tcl`` destroys the wires of every net on a new, moved, resized
-   or reconnected cell and of every net that a removed cell was on, marks
-   them for the incremental global route, and routes them; the rest of the
-   routed top stays as it is. In run R1 the incremental global route of
-   this new session routed none of the nets that the earlier ECO sessions
-   had created, and 103 of them were left open (``signoff/pending``).
+   or reconnected cell and of every net that a removed cell was on, and
+   routes them in detail; the rest of the routed top stays as it is.
+   Antenna violations after that get a diode beside each gate of the net,
+   placed with every other cell locked, and only those nets are rerouted.
 
-Only new, moved and resized cells are legalized in each session; the rest
-are locked meanwhile (``eco_common.tcl``). ``final.tcl`` then writes the
-final files. The runs at the 2:1 outline are recorded in
-``runs/top_route_t6.rst`` and ``runs/top_route_t7.rst``.
+Each repair session starts an incremental global route before its changes
+and ends it after legalization, so that every net it made or changed is
+routed globally and its guides are written with the database. An
+incremental global route routes only the nets that change in its own
+session: in run R1 the reroute session tried to route the earlier
+sessions' nets and routed none, and 103 of them were left open. The
+reroute stops if a touched net has no guides. Only new, moved and resized
+cells are legalized in each session; the rest are locked meanwhile
+(``eco_common.tcl``). ``final.tcl`` then writes the final files from the
+last round's database. The runs at the 2:1 outline are recorded in
+``runs/top_route_t6.rst``, ``runs/top_route_t7.rst``,
+``runs/top_route_t19.rst`` and ``runs/top_eco_e1.rst``.
 
 ``make top-flat`` writes each level's placed netlist with parasitics
 estimated from its placement and runs ``scripts/flat_timing.tcl`` for both

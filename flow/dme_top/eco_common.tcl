@@ -1,11 +1,18 @@
 # ============================================================================
 # eco_common.tcl : dme_top timing ECO, what changed since the routed database
 # ============================================================================
-# The first session of the ECO (eco_timing.tcl) writes every cell of the
-# routed database, with its location, master and the net on each pin, to
-# build/dme_top/eco/before.txt. The later sessions compare with it: only new,
+# The ECO runs in rounds (FLOW_ECO_ROUND, 1 and 2): each starts from the
+# routed database of the round before (round 1 from route.odb), extracts it,
+# repairs and reroutes, and writes ecoN_route.odb; its files go to
+# build/dme_top/ecoN. The first session of a round (eco_timing.tcl) writes
+# every cell of the routed database, with its location, master and the net
+# on each pin, to ecoN/before.txt. The later sessions compare with it: only new,
 # moved, resized and reconnected cells are legalized, and only their nets
 # and those of removed cells are rerouted.
+
+set eco_round  [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+set eco_dir    $build/eco$eco_round
+set eco_source [expr {$eco_round == 1 ? "route" : "eco[expr {$eco_round - 1}]_route"}]
 
 # A cell is kept with its location, its master and the net on each pin
 proc eco_cell_state {inst} {
@@ -20,7 +27,7 @@ proc eco_cell_state {inst} {
 }
 
 proc eco_write_before {} {
-    set channel [open $::build/eco/before.txt w]
+    set channel [open $::eco_dir/before.txt w]
     foreach inst [[ord::get_db_block] getInsts] {
         puts $channel [list [$inst getName] {*}[eco_cell_state $inst]]
     }
@@ -29,7 +36,7 @@ proc eco_write_before {} {
 
 proc eco_read_before {} {
     set before [dict create]
-    set channel [open $::build/eco/before.txt]
+    set channel [open $::eco_dir/before.txt]
     foreach line [split [string trim [read $channel]] \n] {
         lassign $line name location master pins
         dict set before $name [list $location $master $pins]
@@ -111,4 +118,159 @@ proc eco_touched_nets {before} {
         }
     }
     return [lsort -unique $touched]
+}
+
+# ----------------------------------------------------------------------------
+# Electrical repair on the extracted wires
+# ----------------------------------------------------------------------------
+# repair_design leaves some nets over their limits on the extracted wires of
+# the routed top (run R1: a sg13g2_buf_8 driving 0.40 pF across the
+# coefficient SRAM to u_coef_ram0 A_ADDR[1], 1.16 ns of slew against the
+# SRAM's 0.595 ns; a sg13g2_a21oi_2 driving 0.42 pF into the AHB write-data
+# register, 2.7 ns; "makeBufferedNet failed" in its log). This pass reads
+# the timer's violators and buffers each net by hand: a driver over its
+# capacitance or slew limit gets a buffer beside it that takes every load;
+# a load still over its slew limit gets a buffer beside it, outside the
+# macro when the load is a macro pin.
+
+# Violating pins of one kind ("max slew" or "max capacitance"), by name
+proc eco_violators {kind} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set section ""
+    set pins {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line in {"max slew" "max capacitance"}} {
+            set section $line
+            continue
+        }
+        if {$section eq $kind && [string match "*(VIOLATED)" $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return $pins
+}
+
+# The database pin of a timer pin name; NULL for a port
+proc eco_iterm {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        return NULL
+    }
+    return [sta::sta_to_db_pin $pin]
+}
+
+# A point beside the load pin: outside the macro's edge nearest the pin
+proc eco_beside {iterm} {
+    lassign [location_of $iterm] x y
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        return [list $x $y]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set gaps [dict create \
+        west  [expr {$x - [$box xMin] / double($dbu)}] \
+        east  [expr {[$box xMax] / double($dbu) - $x}] \
+        south [expr {$y - [$box yMin] / double($dbu)}] \
+        north [expr {[$box yMax] / double($dbu) - $y}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+    switch $side {
+        west  { return [list [expr {[$box xMin] / double($dbu) - 6.0}] $y] }
+        east  { return [list [expr {[$box xMax] / double($dbu) + 2.0}] $y] }
+        south { return [list $x [expr {[$box yMin] / double($dbu) - 6.0}]] }
+        north { return [list $x [expr {[$box yMax] / double($dbu) + 2.0}]] }
+    }
+}
+
+# The next drive strength of a standard cell (NAME_1 to NAME_2 and so on)
+proc eco_larger_master {master} {
+    if {![regexp {^(sg13g2_.*)_(\d+)$} $master -> family size]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $size && [[ord::get_db] findMaster ${family}_$next] ne "NULL"} {
+            return ${family}_$next
+        }
+    }
+    return ""
+}
+
+proc eco_repair_electrical {round} {
+    set block [ord::get_db_block]
+    set clock_nets [lmap net [sta::find_all_clk_nets] {$net getName}]
+    set drivers {}
+    set loads {}
+    foreach name [concat [eco_violators "max capacitance"] [eco_violators "max slew"]] {
+        set iterm [eco_iterm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts "eco electrical: $name is no cell pin, left as it is"
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$net getName] in $clock_nets} {
+            puts "eco electrical: $name is on a clock net, left to the clock passes"
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            dict set drivers [$net getName] [list $iterm $name]
+        } else {
+            dict lappend loads [$net getName] $iterm
+        }
+    }
+    set count 0
+    # a driver over its limit: the next size of its cell where the library
+    # has one (no new net for the reroute), else a sg13g2_buf_8 beside it
+    # that takes every load
+    dict for {net_name entry} $drivers {
+        lassign $entry driver pin_name
+        set net [$block findNet $net_name]
+        set inst [$driver getInst]
+        set larger [eco_larger_master [[$inst getMaster] getName]]
+        if {$larger ne ""} {
+            puts "eco electrical: $pin_name [[$inst getMaster] getName] -> $larger"
+            replace_cell [get_cells -of_objects [get_pins $pin_name]] $larger
+            incr count
+            dict unset loads $net_name
+            continue
+        }
+        set moved [lmap iterm [$net getITerms] \
+            {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set name eco${round}_drive_$count
+        set output [odb::dbNet_create $block ${name}_net]
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        new_buffer sg13g2_buf_8 $name $net $output [location_of $driver]
+        puts "eco electrical: [iterm_name $driver] drives [llength $moved] loads through $name"
+        incr count
+        dict unset loads $net_name
+    }
+    # a load over its slew limit: a sg13g2_buf_4 beside it
+    dict for {net_name iterms} $loads {
+        set net [$block findNet $net_name]
+        foreach iterm [lsort -unique $iterms] {
+            set name eco${round}_load_$count
+            set output [odb::dbNet_create $block ${name}_net]
+            $iterm disconnect
+            $iterm connect $output
+            new_buffer sg13g2_buf_4 $name $net $output [eco_beside $iterm]
+            # The long wire now ends on a small gate instead of the macro
+            # pin: a diode beside the buffer keeps its antenna ratio (run E1
+            # took an antenna round of the reroute for such nets).
+            set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ${name}_diode]
+            $diode setLocation {*}[[$block findInst $name] getLocation]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            puts "eco electrical: [iterm_name $iterm] on $net_name through $name"
+            incr count
+        }
+    }
+    return $count
 }

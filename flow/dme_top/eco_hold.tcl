@@ -30,16 +30,17 @@ set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_layers
 source flow/dme_top/route_room.tcl
-read_corner_spefs $build/eco/route.spef $corners
+read_corner_spefs $eco_dir/route.spef $corners
 set before [eco_read_before]
 
-puts "eco hold pass: $mode mode, [lindex $corners 0] corner"
+puts "eco round $eco_round hold pass: $mode mode, [lindex $corners 0] corner"
 report_worst_slack -min
 report_tns -min
 report_worst_slack -max
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 eco_legalize $before
+global_route -end_incremental
 report_worst_slack -min
 report_tns -min
 report_worst_slack -max

@@ -3,10 +3,11 @@
 # ============================================================================
 # The wires of every signal and clock net on a new, moved or resized cell
 # are rebuilt; the rest of the routed top stays as it is. The repairs ran in
-# sessions of their own (eco_timing.tcl, eco_hold.tcl), so the incremental
-# global route here learns the nets from their connections: each touched net
-# has its wire destroyed and one pin taken off and put back, which marks it
-# for the incremental route.
+# sessions of their own (eco_timing.tcl, eco_hold.tcl), and each ended its
+# incremental global route, so that every net it made or changed carries its
+# guides in the database: an incremental global route in a new session
+# routes only what changes in that session (run R1, where this session tried
+# to reroute the earlier sessions' nets, left 103 nets open).
 source flow/dme_top/settings.tcl
 source flow/common/setup.tcl
 source flow/dme_top/reports.tcl
@@ -22,17 +23,19 @@ set_layers
 source flow/dme_top/route_room.tcl
 set before [eco_read_before]
 
-global_route -start_incremental
 set touched [eco_touched_nets $before]
+set guideless {}
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        [llength [$net getGuides]] == 0} {
+        lappend guideless [$net getName]
     }
+}
+if {[llength $guideless] > 0} {
+    error "eco: [llength $guideless] touched nets have no guides: [lrange $guideless 0 9]"
 }
 puts "eco: [llength $touched] nets rerouted"
 
@@ -40,17 +43,73 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-global_route -end_incremental -congestion_iterations 100
-detailed_route -output_drc $build/reports/route/drc_timing_eco.rpt -verbose 1
+detailed_route -output_drc $build/reports/route/drc_timing_eco${eco_round}.rpt -drc_report_iter_step 5 -verbose 1
 
-set antenna_rounds 0
-while {[check_antennas -report_file $build/reports/route/antennas_eco.txt] && $antenna_rounds < 3} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $build/reports/route/drc_timing_eco.rpt -verbose 1
-    incr antenna_rounds
+# Antennas: a diode beside each gate of a violating net, placed with every
+# other cell locked, and only that net rerouted. repair_antennas, which
+# legalizes its diodes among unlocked cells, took the reroute of run E1
+# from 0 markers back to 865 for 10 nets and 19 diodes.
+proc eco_antenna_diodes {report round} {
+    set block [ord::get_db_block]
+    set channel [open $report]
+    set pins {}
+    set net_name ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+            continue
+        }
+        if {$net_name ne "" && [regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            dict lappend pins $net_name $pin
+        }
+    }
+    close $channel
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    dict for {net_name names} $pins {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "antenna report names net $net_name, which the database lacks"
+        }
+        foreach name [lsort -unique $names] {
+            set gate [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+            if {$gate eq "NULL"} {
+                error "antenna report names pin $name, whose cell the database lacks"
+            }
+            set diode [odb::dbInst_create $block $master eco${round}_antenna_$count]
+            $diode setLocation {*}[$gate getLocation]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr count
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco antennas: $count diodes on [dict size $pins] nets"
 }
 
-save_stage route_eco
+set antenna_rounds 0
+while {[check_antennas -report_file $build/reports/route/antennas_eco${eco_round}.txt] && $antenna_rounds < 3} {
+    global_route -start_incremental
+    remove_fillers
+    eco_antenna_diodes $build/reports/route/antennas_eco${eco_round}.txt ${eco_round}_$antenna_rounds
+    filler_placement $fill_cells
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/route/drc_timing_eco${eco_round}.rpt -verbose 1
+    incr antenna_rounds
+}
+check_placement -verbose
+
+save_stage eco${eco_round}_route

@@ -21,7 +21,7 @@ source flow/dme_top/eco_common.tcl
 source flow/dme_ant/clocks.tcl
 source flow/dme_top/clocks.tcl
 
-load_stage route
+load_stage $eco_source
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
@@ -33,25 +33,27 @@ source flow/dme_top/route_room.tcl
 
 # The routed database is extracted in a session of its own (extract.tcl),
 # since extraction rewrites the wires that eco_route.tcl later reroutes among.
-file mkdir $build/eco
-set ::env(FLOW_EXTRACT_DB)   $build/route.odb
-set ::env(FLOW_EXTRACT_SPEF) $build/eco/route.spef
+file mkdir $eco_dir
+set ::env(FLOW_EXTRACT_DB)   $build/$eco_source.odb
+set ::env(FLOW_EXTRACT_SPEF) $eco_dir/route.spef
 exec openroad -no_init -exit -threads $threads flow/dme_top/extract.tcl \
-    >& $build/eco/extract.log
-read_corner_spefs $build/eco/route.spef $corners
+    >& $eco_dir/extract.log
+read_corner_spefs $eco_dir/route.spef $corners
 
 proc report_state {label} {
     puts [format "%s: setup %.3f ns, hold %.3f ns" $label \
         [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 }
 report_state "extracted"
-report_clock_pairs eco_extracted
+report_clock_pairs eco${eco_round}_extracted
 
 eco_write_before
 set before [eco_read_before]
 
 remove_fillers
 global_route -start_incremental
+# first on the wires as extracted, whose figures hold for every net still
+puts "eco electrical: [eco_repair_electrical $eco_round] drivers resized or buffers added"
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer" -skip_last_gasp
 report_state "repaired on the extracted wires"
@@ -143,18 +145,22 @@ foreach net [sta::find_all_clk_nets] {
     } else {
         set far $second
     }
-    set far_net [odb::dbNet_create $block [$net getName]_split]
-    new_buffer [lindex $buffer_sizes end] [$inst getName]_split $input $far_net [centroid $far]
+    set far_net [odb::dbNet_create $block [$net getName]_split$eco_round]
+    new_buffer [lindex $buffer_sizes end] [$inst getName]_split$eco_round $input $far_net [centroid $far]
     foreach iterm $far {
         $iterm disconnect
         $iterm connect $far_net
     }
-    puts [format "clock slew: %s %.3f ns, %d of %d loads moved to %s_split" \
-        [$net getName] $slew [llength $far] [llength $loads] [$inst getName]]
+    puts [format "clock slew: %s %.3f ns, %d of %d loads moved to %s_split%s" \
+        [$net getName] $slew [llength $far] [llength $loads] [$inst getName] $eco_round]
     incr cloned
 }
 report_state "clock nets split ($cloned)"
 
 eco_legalize $before
 report_state "legalized"
-save_stage eco_setup
+# The nets that this session made or changed get their guides here: an
+# incremental global route in a later session routes none of them (run R1
+# left 103 such nets open).
+global_route -end_incremental
+save_stage eco${eco_round}_setup

@@ -8,7 +8,7 @@ source flow/dme_top/reports.tcl
 source flow/dme_top/constraints.tcl
 source flow/common/spef.tcl
 
-load_stage route_eco
+load_stage $::env(FLOW_FROM)
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]

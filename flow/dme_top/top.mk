@@ -74,12 +74,14 @@ TOP_SRAM_VIEWS := $(SRAM_KIT)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 # that its setup check sees every hold buffer.
 TOP_HOLD_PASSES := fast:func typ:func fast:shift typ:shift slow:shift slow:func
 
-# The timing ECO on the routed top: repair in sessions, then one reroute
+# The timing ECO on the routed top: repair in sessions, then one reroute;
+# two rounds, the second on the extracted wires of the first's reroute
 TOP_ECO := flow/dme_top/constraints.tcl flow/dme_top/reports.tcl flow/common/spef.tcl \
            flow/dme_top/route_room.tcl flow/dme_top/eco_common.tcl \
            flow/dme_ant/clocks.tcl flow/dme_top/clocks.tcl
-# the database of the last of TOP_HOLD_PASSES
-TOP_ECO_LAST := eco_hold_func_slow
+TOP_ECO_ROUNDS := 1 2
+# the routed database of the last round
+TOP_ECO_FINAL := eco$(lastword $(TOP_ECO_ROUNDS))_route
 
 top-cts: top-place
 	@$(STAGE) $(TOP_BUILD)/cts_tree.odb $(TOP_LOGS)/cts.log \
@@ -102,30 +104,35 @@ top-route: top-cts
 	    $(TOP_BUILD)/cts.odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
 	    flow/dme_top/reports.tcl flow/dme_top/route_room.tcl flow/dme_top/route.tcl -- \
 	    $(OPENROAD) flow/dme_top/route.tcl
-	@$(STAGE) $(TOP_BUILD)/eco_setup.odb $(TOP_LOGS)/eco_timing.log \
-	    $(TOP_BUILD)/route.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/extract.tcl \
-	    flow/dme_top/eco_timing.tcl -- \
-	    $(OPENROAD) flow/dme_top/eco_timing.tcl
-	@from=eco_setup; \
-	for pass in $(TOP_HOLD_PASSES); do \
-	    corner=$${pass%:*}; mode=$${pass#*:}; \
-	    to=eco_hold_$${mode}_$$corner; \
-	    FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_FROM=$$from FLOW_TO=$$to \
-	    $(STAGE) $(TOP_BUILD)/$$to.odb $(TOP_LOGS)/eco_hold_$${mode}_$$corner.log \
-	        $(TOP_BUILD)/$$from.odb $(ANT_VIEWS)/dme_ant_$$corner.lib $(TOP_COMMON) $(TOP_ECO) \
-	        $(TOP_BUILD)/eco/route_$$corner.spef constraints/dme_top_shift.sdc flow/dme_top/eco_hold.tcl -- \
-	        $(OPENROAD) flow/dme_top/eco_hold.tcl || exit 1; \
-	    from=$$to; \
+	@for round in $(TOP_ECO_ROUNDS); do \
+	    source=route; [ $$round -gt 1 ] && source=eco$$((round - 1))_route; \
+	    FLOW_ECO_ROUND=$$round \
+	    $(STAGE) $(TOP_BUILD)/eco$${round}_setup.odb $(TOP_LOGS)/eco$${round}_timing.log \
+	        $(TOP_BUILD)/$$source.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/extract.tcl \
+	        flow/dme_top/eco_timing.tcl -- \
+	        $(OPENROAD) flow/dme_top/eco_timing.tcl || exit 1; \
+	    from=eco$${round}_setup; \
+	    for pass in $(TOP_HOLD_PASSES); do \
+	        corner=$${pass%:*}; mode=$${pass#*:}; \
+	        to=eco$${round}_hold_$${mode}_$$corner; \
+	        FLOW_ECO_ROUND=$$round FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_FROM=$$from FLOW_TO=$$to \
+	        $(STAGE) $(TOP_BUILD)/$$to.odb $(TOP_LOGS)/$$to.log \
+	            $(TOP_BUILD)/$$from.odb $(ANT_VIEWS)/dme_ant_$$corner.lib $(TOP_COMMON) $(TOP_ECO) \
+	            $(TOP_BUILD)/eco$$round/route_$$corner.spef constraints/dme_top_shift.sdc \
+	            flow/dme_top/eco_hold.tcl -- \
+	            $(OPENROAD) flow/dme_top/eco_hold.tcl || exit 1; \
+	        from=$$to; \
+	    done; \
+	    FLOW_ECO_ROUND=$$round FLOW_FROM=$$from \
+	    $(STAGE) $(TOP_BUILD)/eco$${round}_route.odb $(TOP_LOGS)/eco$${round}_route.log \
+	        $(TOP_BUILD)/$$from.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/eco_route.tcl -- \
+	        $(OPENROAD) flow/dme_top/eco_route.tcl || exit 1; \
 	done
-	@FLOW_FROM=$(TOP_ECO_LAST) \
-	$(STAGE) $(TOP_BUILD)/route_eco.odb $(TOP_LOGS)/eco_route.log \
-	    $(TOP_BUILD)/$(TOP_ECO_LAST).odb \
-	    $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/eco_route.tcl -- \
-	    $(OPENROAD) flow/dme_top/eco_route.tcl
 
 top-final: top-route
-	@$(STAGE) $(TOP_BUILD)/final/6_final.odb $(TOP_LOGS)/final.log \
-	    $(TOP_BUILD)/route_eco.odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
+	@FLOW_FROM=$(TOP_ECO_FINAL) \
+	$(STAGE) $(TOP_BUILD)/final/6_final.odb $(TOP_LOGS)/final.log \
+	    $(TOP_BUILD)/$(TOP_ECO_FINAL).odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
 	    flow/dme_top/reports.tcl flow/common/spef.tcl flow/dme_top/final.tcl -- \
 	    $(OPENROAD) flow/dme_top/final.tcl
 	@$(STAGE) $(TOP_BUILD)/final/6_final.gds $(TOP_LOGS)/gds.log \
