@@ -185,9 +185,12 @@ proc eco_beside {iterm} {
     }
 }
 
-# The next drive strength of a standard cell (NAME_1 to NAME_2 and so on)
+# The next drive strength of a buffer or inverter (sg13g2_buf_1 to
+# sg13g2_buf_2 and so on). Other cells are not resized: a resized cell has
+# every net on it rerouted, and a register's clock leaf, reset and scan nets
+# with it (run E1b, where 39 resized registers slowed the reroute).
 proc eco_larger_master {master} {
-    if {![regexp {^(sg13g2_.*)_(\d+)$} $master -> family size]} {
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} {
         return ""
     }
     foreach next {2 4 8 16} {
@@ -224,9 +227,8 @@ proc eco_repair_electrical {round} {
         }
     }
     set count 0
-    # a driver over its limit: the next size of its cell where the library
-    # has one (no new net for the reroute), else a sg13g2_buf_8 beside it
-    # that takes every load
+    # a driver over its limit: the next size of a buffer or inverter, else
+    # a sg13g2_buf_8 beside it that takes every load
     dict for {net_name entry} $drivers {
         lassign $entry driver pin_name
         set net [$block findNet $net_name]
@@ -262,7 +264,7 @@ proc eco_repair_electrical {round} {
             $iterm connect $output
             new_buffer sg13g2_buf_4 $name $net $output [eco_beside $iterm]
             # The long wire now ends on a small gate instead of the macro
-            # pin: a diode beside the buffer keeps its antenna ratio (run E1
+            # pin: a diode beside the buffer keeps its antenna ratio (run E1a
             # took an antenna round of the reroute for such nets).
             set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ${name}_diode]
             $diode setLocation {*}[[$block findInst $name] getLocation]

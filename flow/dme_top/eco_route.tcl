@@ -47,7 +47,7 @@ detailed_route -output_drc $build/reports/route/drc_timing_eco${eco_round}.rpt -
 
 # Antennas: a diode beside each gate of a violating net, placed with every
 # other cell locked, and only that net rerouted. repair_antennas, which
-# legalizes its diodes among unlocked cells, took the reroute of run E1
+# legalizes its diodes among unlocked cells, took the reroute of run E1a
 # from 0 markers back to 865 for 10 nets and 19 diodes.
 proc eco_antenna_diodes {report round} {
     set block [ord::get_db_block]
