@@ -23,7 +23,28 @@ set_layers
 source flow/dme_top/route_room.tcl
 set before [eco_read_before]
 
-set touched [eco_touched_nets $before]
+# Nets on the markers that a detailed route leaves
+proc eco_marker_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set channel [open $report]
+    foreach name [regexp -all -inline {net:\S+} [read $channel]] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets $net
+        }
+    }
+    close $channel
+    return [lsort -unique $nets]
+}
+
+# Touched nets, and the nets on markers that the route before left
+set previous [expr {$eco_round == 1 ? "drc.rpt" : "drc_timing_eco[expr {$eco_round - 1}].rpt"}]
+set touched [lsort -unique [concat [eco_touched_nets $before] \
+    [eco_marker_nets $build/reports/route/$previous]]]
 set guideless {}
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
@@ -43,7 +64,27 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build/reports/route/drc_timing_eco${eco_round}.rpt -drc_report_iter_step 5 -verbose 1
+
+# The detailed route, then at most two reroutes of the nets on markers left
+# after 30 iterations: run E1b kept one Metal5 short at the east partitions'
+# port stretch from its 27th iteration on.
+proc eco_detailed_route {report} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        detailed_route -output_drc $report -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
+        set nets [eco_marker_nets $report]
+        if {![llength $nets] || $pass == 2} {
+            break
+        }
+        puts "eco: [llength $nets] nets on markers rerouted: [lmap net [lrange $nets 0 9] {$net getName}]"
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+
+eco_detailed_route $build/reports/route/drc_timing_eco${eco_round}.rpt
 
 # Antennas: a diode beside each gate of a violating net, placed with every
 # other cell locked, and only that net rerouted. repair_antennas, which
@@ -107,7 +148,7 @@ while {[check_antennas -report_file $build/reports/route/antennas_eco${eco_round
     filler_placement $fill_cells
     global_connect
     global_route -end_incremental
-    detailed_route -output_drc $build/reports/route/drc_timing_eco${eco_round}.rpt -verbose 1
+    eco_detailed_route $build/reports/route/drc_timing_eco${eco_round}.rpt
     incr antenna_rounds
 }
 check_placement -verbose
