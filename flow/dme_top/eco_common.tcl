@@ -136,13 +136,13 @@ proc eco_touched_nets {before} {
 # Violating pins of one kind ("max slew" or "max capacitance"), by name
 proc eco_violators {kind} {
     with_output_to_variable text {
-        report_check_types -max_slew -max_capacitance -violators
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
     }
     set section ""
     set pins {}
     foreach line [split $text \n] {
         set line [string trim $line]
-        if {$line in {"max slew" "max capacitance"}} {
+        if {$line in {"max slew" "max capacitance" "max fanout"}} {
             set section $line
             continue
         }
@@ -227,6 +227,34 @@ proc eco_repair_electrical {round} {
         }
     }
     set count 0
+    # a driver over its fanout limit: the half of its loads farther from it
+    # goes to a sg13g2_buf_8 at their centroid
+    foreach name [eco_violators "max fanout"] {
+        set driver [eco_iterm $name]
+        if {$driver eq "NULL" || [$driver getNet] eq "NULL" || ![$driver isOutputSignal] ||
+            [[$driver getNet] getName] in $clock_nets} {
+            puts "eco electrical: fanout of $name left as it is"
+            continue
+        }
+        set net [$driver getNet]
+        set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        lassign [cluster_sinks $sinks [expr {([llength $sinks] + 1) / 2}]] first second
+        lassign [location_of $driver] x y
+        lassign [centroid $first] x1 y1
+        lassign [centroid $second] x2 y2
+        set far [expr {abs($x1 - $x) + abs($y1 - $y) > abs($x2 - $x) + abs($y2 - $y) ? $first : $second}]
+        set bname eco${round}_fanout_$count
+        set output [odb::dbNet_create $block ${bname}_net]
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        new_buffer sg13g2_buf_8 $bname $net $output [centroid $far]
+        puts "eco electrical: $name fanout [llength $sinks], [llength $far] loads moved to $bname"
+        incr count
+        dict unset drivers [$net getName]
+        dict unset loads [$net getName]
+    }
     # a driver over its limit: the next size of a buffer or inverter, else
     # a sg13g2_buf_8 beside it that takes every load
     dict for {net_name entry} $drivers {

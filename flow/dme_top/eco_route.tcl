@@ -60,55 +60,6 @@ if {[llength $guideless] > 0} {
 }
 puts "eco: [llength $touched] nets rerouted"
 
-# A rerouted net longer than antenna_span gets a diode beside each of its
-# standard-cell gates, placed with every other cell locked, before it is
-# routed: in runs E1a and E1c the first reroute left 10 and 9 such nets over
-# the antenna ratio, and the reroute after their repair began at 865 and
-# 3,817 markers.
-set antenna_span 250.0
-proc eco_long_net_diodes {nets span round} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster sg13g2_antennanp]
-    set gates {}
-    foreach net $nets {
-        set box [$net getTermBBox]
-        if {[$box dx] + [$box dy] <= $span * $dbu} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] &&
-                [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-                lappend gates [list $net $inst]
-            }
-        }
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    set count 0
-    foreach gate $gates {
-        lassign $gate net inst
-        set diode [odb::dbInst_create $block $master eco${round}_span_$count]
-        $diode setLocation {*}[$inst getLocation]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
-        incr count
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    return $count
-}
-global_route -start_incremental
-puts "eco: [eco_long_net_diodes $touched $antenna_span $eco_round] diodes on rerouted nets longer than $antenna_span um"
-global_route -end_incremental
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells

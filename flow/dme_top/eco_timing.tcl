@@ -52,9 +52,12 @@ set before [eco_read_before]
 
 remove_fillers
 global_route -start_incremental
-# first on the wires as extracted, whose figures hold for every net still
+# Electrical repair on the wires as extracted. repair_design is not run
+# here: it judged the nets on its own placement estimate, added 44 buffers
+# on 128 nets after this pass in run E1c (111 capacitance misses that the
+# extracted wires did not show), and left R1's real misses in place.
 puts "eco electrical: [eco_repair_electrical $eco_round] drivers resized or buffers added"
-repair_design -cap_margin 10 -slew_margin 10
+report_state "electrical repair on the extracted wires"
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer" -skip_last_gasp
 report_state "repaired on the extracted wires"
 
