@@ -443,26 +443,34 @@ own, with its files in ``build/dme_top/ecoN``:
 2. ``eco_timing.tcl`` reads the slow-corner SPEF and writes every cell with
    its location, master and the net on each pin (``ecoN/before.txt``).
    Then, on the extracted wires, the electrical pass of ``eco_common.tcl``
-   reads the timer's slew and capacitance violators: a driver over its limit
-   takes the next drive strength of its cell where the library has one, or
-   else a sg13g2_buf_8 beside it that takes its loads; a load pin still over
-   its slew limit gets a sg13g2_buf_4 beside it (outside the macro where the
-   pin is a macro pin) and a diode on the buffer's input, since the long
-   wire now ends on a small gate. In run R1 a sg13g2_buf_8 drove 0.40 pF
-   across the column to ``u_coef_ram0`` A_ADDR[1] (1.16 ns of slew against
-   the SRAM's 0.595 ns), and repair_design had left it ("makeBufferedNet
-   failed"). repair_design and setup repair follow, and every clock buffer
-   whose loads see more than 0.20 ns at the slow corner goes one size up, to
-   sg13g2_buf_16 at most (sign-off allows 0.15 ns at the typical corner, and
-   slow-corner clock slew ran 1.7 times the typical's).
+   reads the timer's slew, capacitance and fanout violators: a driver over
+   its fanout limit hands the farther half of its loads to a sg13g2_buf_8 at
+   their centroid; a buffer or inverter over its capacitance or slew limit
+   takes its next drive strength, and any other driver gets a sg13g2_buf_8
+   beside it that takes its loads (a resized register would have its clock
+   leaf, reset and scan nets rerouted too); a load pin still over its slew
+   limit gets a sg13g2_buf_4 beside it (outside the macro where the pin is a
+   macro pin) and a diode on the buffer's input, since the long wire now
+   ends on a small gate. In run R1 a sg13g2_buf_8 drove 0.40 pF across the
+   column to ``u_coef_ram0`` A_ADDR[1] (1.16 ns of slew against the SRAM's
+   0.595 ns). repair_design does not run in the ECO: it judges nets on its
+   own placement estimate, left R1's misses in place ("makeBufferedNet
+   failed") and, in run E1c, added 44 buffers for capacitance misses that
+   the extracted wires did not show. Setup repair follows, and every clock
+   buffer whose loads see more than 0.20 ns at the slow corner goes one
+   size up, to sg13g2_buf_16 at most (sign-off allows 0.15 ns at the
+   typical corner, and slow-corner clock slew ran 1.7 times the typical's).
 3. ``eco_hold.tcl`` repairs hold one corner and one mode a session, in the
    order of the tree stage, with 0.05 ns of hold and setup margin, on the
    corner's SPEF.
 4. ``eco_route.tcl`` destroys the wires of every net on a new, moved, resized
    or reconnected cell and of every net that a removed cell was on, and
-   routes them in detail; the rest of the routed top stays as it is.
-   Antenna violations after that get a diode beside each gate of the net,
-   placed with every other cell locked, and only those nets are rerouted.
+   routes them in detail, with the nets on any marker that the route before
+   left; the rest of the routed top stays as it is. The detailed route stops
+   after 30 iterations, and the nets on the markers it leaves have their
+   wires destroyed and are routed again, twice at most. Antenna violations
+   after that get a diode beside each gate of the net, placed with every
+   other cell locked, and only those nets are rerouted.
 
 Each repair session starts an incremental global route before its changes
 and ends it after legalization, so that every net it made or changed is

@@ -1,0 +1,135 @@
+.. ===========================================================================
+.. top_eco_e1.rst : runs E1a to E1g, the top's timing ECO on R1's route
+.. ===========================================================================
+
+======================================================
+Runs E1a to E1g: the top's timing ECO on R1's route
+======================================================
+
+1. Runs
+=======
+
+Each run starts from a copy of run R1's build (``make signoff`` from a clean
+checkout of 85e130b, 7 threads), whose stages up to ``route.odb`` are kept
+by their content stamps, and runs ``make top-final FLOW_THREADS=7`` with the
+ECO scripts of the commit named. Only the ECO stages and the final stage
+run again.
+
+========  =========================  ==================================================
+Run       ECO scripts                Outcome
+========  =========================  ==================================================
+E1a       before f48ce0f: a buffer   round 1 rerouted clean after about 17 iterations
+          beside every driver over   (8,108 markers at the first), then one antenna
+          its limit, repair_antennas round (10 nets, 19 diodes by repair_antennas):
+          in the reroute             865 markers again, 0 after 26 more minutes; the
+                                     session then stopped on a script edited while it
+                                     ran, before it wrote its database (no result)
+E1b       f48ce0f                    every cell type resized by the electrical pass
+                                     (39 registers among them); round 1 stood at 305
+                                     markers after ten iterations and at one Metal5
+                                     short (``coef_data[44]``, east port stretch) from
+                                     the 27th iteration to the 33rd; stopped
+E1c       70349b0 (round 1), then    round 1: repair_design after the electrical pass
+          eco_route.tcl of the       still found 111 capacitance misses and added 44
+          commit at the time         buffers on 128 nets; 417 nets rerouted, clean after
+          (round 2)                  23 iterations (63 minutes); then 9 nets over the
+                                     antenna ratio (``rst_ahb_n`` among them), 21
+                                     diodes placed with the rest locked, and a reroute
+                                     from 3,817 markers; see section 5
+E1d       e2084f0                    the repair sessions of E1c again, with the
+                                     capped reroute; stopped in its first reroute to
+                                     free the cores, 55 minutes behind E1c
+E1f       d8dee8e                    453 diodes on the 417 rerouted nets ahead of the
+                                     reroute: 16,505 markers at the first iteration and
+                                     2,907 at the fifth (E1c: 1,637 and 466 at the
+                                     eighth); stopped
+E1g       b53eca5                    no repair_design; 111 changes by the electrical
+                                     pass (fanout too), setup repair resized 28 cells,
+                                     313 nets rerouted; see section 5
+R3        1c18acf, clean checkout    ``make signoff THREADS=7`` from a clean clone;
+                                     partition SIGNOFF PASS again (2,681 s); stopped
+                                     in the top's detailed route when the ECO scripts
+                                     changed, since its ECO stage would have run the
+                                     scripts that R1 ran
+========  =========================  ==================================================
+
+R3's top placement differs from R1's (legalized HPWL 2,128,254.9 um against
+2,128,372.6 um) with the same synthesized netlist and thread count, so the
+top's flow does not repeat exactly from a clean checkout.
+
+2. The open nets of R1
+======================
+
+R1's sign-off found 103 open nets (``routing``, ``lvs`` and ``parasitics``),
+all created by the ECO's repair sessions (net12270 onwards). Each repair
+session started an incremental global route and saved its database without
+ending it; the reroute session started its own and disconnected and
+reconnected a pin of every touched net to mark it. Two trials on R1's
+databases showed the cause:
+
+- In a new session, marking the 103 nets and ending the incremental route
+  routed none of them (``Routed nets: 0``; 103 nets without guides before
+  and after).
+- In the session that makes the changes (repair_design on R1's ``route.odb``,
+  81 new buffers), ending the incremental route after legalization rerouted
+  227 nets and routed 257, and no net was left without guides.
+
+Each repair session now ends its incremental global route after it
+legalizes (``eco_timing.tcl``, ``eco_hold.tcl``), and the reroute session
+stops if a touched net with two pins or more has no guides. The global
+route of an ECO session counts the routed wires of the database against its
+capacity (986,211 tracks left of the routing stage's 1,371,168), so its
+guides avoid the crowded regions.
+
+3. Electrical misses on the extracted wires
+===========================================
+
+R1 missed slew at the coefficient SRAMs' inputs (A_ADDR[1] 1.024 ns against
+0.595 ns at the slow corner) and 23 capacitance limits, although the ECO ran
+repair_design on the extracted wires. On R1's extracted route:
+
+- ``u_coef_ram0`` A_ADDR[1] is driven by ``place7939`` (sg13g2_buf_8) at
+  (2157, 1098) um through 0.40 pF of wire to the pin at (1812, 1498) um,
+  1.16 ns of slew; twenty SRAM pins are over their limit in all.
+- The AHB write-data register ``u_ahb/hold_wdata[1]`` sees 2.87 ns at its D
+  pin behind a sg13g2_a21oi_2 that drives 0.42 pF; repair_design reports
+  "makeBufferedNet failed" for that driver.
+- 85 drivers are over 0.30 pF by up to 0.05 pF, most of them configuration
+  registers (``u_regs``) with eight loads in the partitions.
+
+The electrical pass of ``eco_common.tcl`` reads the timer's violators on the
+extracted wires: a driver over its fanout limit hands the farther half of
+its loads to a sg13g2_buf_8 at their centroid; a buffer or inverter over
+its capacitance or slew limit takes its next drive strength, and any other
+driver gets a sg13g2_buf_8 beside it that takes its loads; a load pin over
+its slew limit gets a sg13g2_buf_4 beside it, outside the macro, with a
+diode on the buffer's input. repair_design no longer runs in the ECO: it
+judges nets on its own placement estimate, and in E1c it still found 111
+capacitance misses after this pass and added 44 buffers on 128 nets, while
+in R1 it had left the real misses above. In E1g the pass made 111 changes
+(8 fanout splits, 38 resized buffers and inverters, 45 buffers beside
+drivers and 20 beside SRAM pins; pins on clock nets are left to the clock
+passes), and setup repair then resized 28 cells: setup on the
+session's timer went from -3.479 ns (extracted) to +0.063 ns, and +0.071 ns
+after the clock sizing; hold passes added 7 buffers (fast, func) and 14
+(fast, shift).
+
+4. Flat timing: scan data inputs in the functional mode
+=======================================================
+
+``make top-flat-final`` on R1 failed its group of other paths with a hold of
+-0.239 ns (slow) into ``u_inport/smp_data2[15]/SCD`` and refused two
+partition scan links from a lockup latch into ``u_dbuf/ram_wr_addr[7]/SCD``.
+Both are scan data inputs, which no register takes while the functional SDC
+holds ``scan_en`` at 0. The script now leaves every SCD endpoint out of the
+functional mode's figures (14,639 pins), fails when the functional SDC does
+not hold ``scan_en`` at 0, and the shift mode times the links. On R1's final
+databases the functional mode at the slow corner then passes (other group:
+8,190 endpoints, setup +0.247 ns, hold +0.343 ns). ``make flat-selftest`` on
+R1 refuses all five bad inputs, the new SDC without the case analysis among
+them.
+
+5. Results
+==========
+
+To be filled from the runs that finish.
