@@ -35,15 +35,22 @@ one output port misses hold by 0.011 ns at the fast corner, and the
 coefficient SRAMs' input slew and 23 capacitance limits are missed. The
 clock slew, every other slack, DRC, antennas, IR drop and the die-area goal
 pass. Each miss is in `signoff/pending` with its figure and cause. The
-open nets come from the ECO's incremental global route, which routed none
-of the nets that the ECO's earlier sessions had created. Run R2 tried a
-full global route in the reroute instead (82d2093): every net got a guide
-and the reroute came out clean, but the global route left 128 overflowed
-spots and the detailed route after the antenna repair refused the guides
-(DRT-0352). The flow keeps R1's reroute, so that it rebuilds R1's results;
-the next step is to end each ECO session's incremental global route in
-that session (`runs/top_route_t19.rst`). Figures
-name their run (runs/runs.rst) and the commit it was made from.
+open nets came from the ECO's incremental global route, which routed none
+of the nets that the ECO's earlier sessions had created (run R2, a full
+global route in the reroute at 82d2093, gave every net a guide but left 128
+overflowed spots and stopped on DRT-0352). The timing ECO has since been
+reworked (f48ce0f to b53eca5, `runs/top_eco_e1.rst`): each repair session
+ends its own incremental global route, so that every net it makes has
+guides; an electrical pass works on the extracted wires in place of
+repair_design; the reroute is capped at 30 iterations, with reroutes of the
+nets on leftover markers; antenna diodes are placed with the other cells
+locked; and the ECO runs two rounds. Runs E1a to E1g applied it to R1's
+routed database. No run of the reworked ECO has passed sign-off, and the
+flow at this commit has not been run end to end from a clean checkout:
+R3, `make signoff` from a clean clone of 1c18acf, passed the partition's
+sign-off again and was stopped in the top's detailed route when the ECO
+scripts changed. Figures name their run (runs/runs.rst) and the commit it
+was made from.
 
 ![routed dme_top at 2:1](runs/top_route_r1.png)
 
@@ -100,25 +107,27 @@ on the extracted wires, hold one corner and mode a session, and a reroute of
 only the nets it touched. The ECO ran on a trial route and on R1's
 finished route (`runs/top_route_t19.rst`), where it left 103 nets open.
 
-Open, each in `signoff/pending` or `runs/top_route_t19.rst` with its
-figure: the top's sign-off misses of run R1 (103 nets that the timing ECO's
-reroute left in pieces, since the incremental global route of a new session
-gave the nets created by the ECO's earlier sessions no guides; setup
--0.388 ns on AHB registers after the ECO's fast-corner hold passes put
-delay cells on their paths; output hold -0.011 ns at the fast corner; slew
-into the coefficient SRAMs' shared address and data nets; 23 capacitance
-limits); `make clock-check` on R1 at the slow corner (largest arrival
-5.481 ns against 5.1, clk_smp spread 0.703 ns and clk_smp to clk_s4
-crossing registers 0.786 ns against 0.7, all at one clk_smp leaf that a
-long-wire buffer lengthens); `make top-flat-final` on R1 (every named
-crossing group met; the group of other paths misses hold by 0.239 ns on a
-top scan link into an SCD pin, and the script refuses two partition scan
-links through a lockup latch); the detailed route's convergence, which took
-30 iterations at 7 threads and did not finish in 37 at 8 (T19); the
-partition tree's window (clk_smp 1.995 ns and clk_s4 1.878 ns after
-extraction, against 2.0 to 2.3 ns; no check tests it); release 1.0.
-`make signoff` ran from a clean checkout (R1); its summary is in
-`runs/top_route_t19.rst`.
+Open, each in `signoff/pending`, `runs/top_route_t19.rst` or
+`runs/top_eco_e1.rst` with its figure: the top's sign-off misses of run R1
+(103 nets that the timing ECO's reroute left in pieces; setup -0.388 ns on
+AHB registers, whose path R1 drove through 0.25 to 0.42 pF at 1.2 to
+2.7 ns of slew, `u_ahb/size_ok` to `u_ahb/hold_wdata[1]`, with no hold
+buffer on it, so the earlier reading that the fast-corner hold passes
+caused it was wrong; output hold -0.011 ns at the fast corner; slew into the
+coefficient SRAMs' address and data inputs; 23 capacitance limits), to
+which the reworked ECO is the answer not yet signed off; `make clock-check`
+on R1 at the slow corner (largest arrival 5.481 ns against 5.1, clk_smp
+spread 0.703 ns and clk_smp to clk_s4 crossing registers 0.786 ns against
+0.7: the top's clk_smp sinks sit behind about 1.9 ns of delay cells and an
+eight-level tree, 0.27 ns later on average than the partitions' sinks, and
+the partitions' own latest sinks reach 5.229 ns, so the limit needs a
+shorter top tree, not an ECO); the detailed route's convergence, which took
+30 iterations at 7 threads in R1 and did not finish in 37 at 8 (T19), and
+each ECO reroute, which takes about an hour where it crosses the east
+partitions' port stretches; the partition tree's window (clk_smp 1.995 ns
+and clk_s4 1.878 ns after extraction, against 2.0 to 2.3 ns; no check
+tests it); release 1.0. `make signoff` ran from a clean checkout in R1 (its
+summary is in `runs/top_route_t19.rst`), not at this commit.
 
 ## Layout of the repository
 
