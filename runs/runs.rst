@@ -530,3 +530,47 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 0 (ECO reroute, after 6)
      - -
      - top_route_t19.rst
+   * - R3
+     - 1c18acf (``make signoff`` from a clean checkout, 7 threads)
+     - both
+     - partition sign-off (SIGNOFF PASS dme_ant, recorded in its own clone only); stopped in the top's detailed route when the ECO scripts changed
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - top_eco_e1.rst
+   * - E1a, E1b, E1d, E1f
+     - f48ce0f to d8dee8e (R1's build up to ``route.odb``)
+     - dme_top
+     - trials of the reworked timing ECO, round 1; stopped (E1a by a script edited while it ran)
+     - -
+     - -
+     - -
+     - -
+     - E1b: 1 after 33 iterations; E1f: 2,907 after 5
+     - -
+     - top_eco_e1.rst
+   * - E1c
+     - 70349b0 (R1's build up to ``route.odb``)
+     - dme_top
+     - timing ECO round 1 with repair_design; reroute clean after 23 iterations, antenna round at 3 markers when stopped
+     - -
+     - -
+     - -
+     - -
+     - 3 (antenna round)
+     - -
+     - top_eco_e1.rst
+   * - E1g
+     - b53eca5 (R1's build up to ``route.odb``)
+     - dme_top
+     - timing ECO without repair_design, two rounds (in progress at the close of this revision)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_eco_e1.rst
