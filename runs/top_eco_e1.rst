@@ -122,12 +122,35 @@ after the clock sizing; hold passes added 7 buffers (fast, func) and 14
 partition scan links from a lockup latch into ``u_dbuf/ram_wr_addr[7]/SCD``.
 Both are scan data inputs, which no register takes while the functional SDC
 holds ``scan_en`` at 0. The script now leaves every SCD endpoint out of the
-functional mode's figures (14,639 pins), fails when the functional SDC does
-not hold ``scan_en`` at 0, and the shift mode times the links. On R1's final
-databases the functional mode at the slow corner then passes (other group:
-8,190 endpoints, setup +0.247 ns, hold +0.343 ns). ``make flat-selftest`` on
-R1 refuses all five bad inputs, the new SDC without the case analysis among
-them.
+functional mode's figures (14,639 pins) and fails when the functional SDC
+does not hold ``scan_en`` at 0; the shift mode times the links. ``make
+flat-selftest`` on R1 refuses all five bad inputs, the new SDC without the
+case analysis among them.
+
+``make top-flat-final`` on R1's final databases with the script of f39ac73
+then passes at every corner (summary of ``crossings.rpt``):
+
+=============  ========  =========================  =========================  ===============
+Group          Endpoints Setup slack (ns)           Hold slack (ns)            Skew (ns)
+                         slow / typ / fast          slow / typ / fast          setup / hold
+=============  ========  =========================  =========================  ===============
+reload         384       5.179 / 6.465 / 7.171      1.218 / 0.740 / 0.462      -0.438 / 0.329
+accumulator    196       1.135 / 3.970 / 5.585      0.732 / 0.435 / 0.262      -0.495 / 0.195
+pairs          204       5.051 / 6.254 / 6.884      1.232 / 0.780 / 0.555      -0.653 / 0.043
+dumps          580       13.614 / 14.762 / 15.411   0.734 / 0.388 / 0.181      -0.290 / 0.351
+corrections    236       30.324 / 31.646 / 32.354   1.177 / 0.725 / 0.487      -0.549 / 0.156
+other          8,190     0.247 / 3.057 / 4.333      0.343 / 0.169 / 0.095      -1.238 / 0.292
+=============  ========  =========================  =========================  ===============
+
+A weakness that this run shows: each session's report ends with the
+timer's worst setup and hold over all endpoints, and the verdict does not
+judge them. In the shift mode the worst hold is -0.187 ns (slow), -0.116 ns
+(typical) and -0.084 ns (fast); a probe of the slow session lists top scan
+links into ``u_inport/smp_data2[15]/SCD`` (-0.19 ns), ``u_ofifo/loss[14]/SCD``
+(-0.16 ns) and ``u_inport/smp_data2[10..12]/SCD`` (-0.12 to -0.13 ns).
+Sign-off's shift mode on the same route (R1) passed hold at every corner,
+with its own extraction, on a route with 103 open nets; the flat figures
+are not judged by any check, and the difference is not explained.
 
 5. Results
 ==========
