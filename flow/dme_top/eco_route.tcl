@@ -86,6 +86,9 @@ proc eco_detailed_route {report} {
 }
 
 eco_detailed_route $build/reports/route/drc_timing_eco${eco_round}.rpt
+# The rerouted database before any antenna round, so that a stopped round
+# can be taken up again
+save_stage eco${eco_round}_route_dr
 
 # Antennas: a diode beside each gate of a violating net, placed with every
 # other cell locked, and only that net rerouted. repair_antennas, which
@@ -143,12 +146,14 @@ proc eco_antenna_diodes {report round} {
 
 set antenna_rounds 0
 while {[check_antennas -report_file $build/reports/route/antennas_eco${eco_round}.txt] && $antenna_rounds < 3} {
-    global_route -start_incremental
+    # The fillers are taken out and put back outside the incremental global
+    # route, so that it sees only the diodes' nets change.
     remove_fillers
+    global_route -start_incremental
     eco_antenna_diodes $build/reports/route/antennas_eco${eco_round}.txt ${eco_round}_$antenna_rounds
+    global_route -end_incremental
     filler_placement $fill_cells
     global_connect
-    global_route -end_incremental
     eco_detailed_route $build/reports/route/drc_timing_eco${eco_round}.rpt
     incr antenna_rounds
 }
