@@ -155,4 +155,31 @@ are not judged by any check, and the difference is not explained.
 5. Results
 ==========
 
-To be filled from the runs that finish.
+Round 1 of the reworked ECO rerouted its nets clean in every run that got
+that far: E1a after about 17 iterations (421 nets), E1c after 23 (417 nets,
+63 minutes), E1g after 18 (313 nets, about 45 minutes). Each then found a
+few nets over the antenna ratio (10, 9 and 6), and the reroute after their
+diodes started again from 865 (E1a, repair_antennas), 3,817 (E1c) and
+4,166 markers (E1g, 16 diodes placed with every other cell locked), far
+more than six nets can make. E1g's antenna reroute stood at 483 markers
+after nine iterations, five minutes each, at the close of this revision.
+No run of the reworked ECO has reached its final database, so none has a
+sign-off verdict; R1's recorded sign-off (SIGNOFF FAIL dme_top) stands.
+
+The markers of every reroute gathered at the east partitions' port
+stretches (x about 2,350 um, y 800 to 1,050 um): the rerouted nets that end
+there (``coef_data``, ``cfg_*``, ``corr_*`` into the partitions) are the
+slowest to clear.
+
+6. What the next run changes
+============================
+
+- The reroute now writes ``ecoN_route_dr.odb`` after its first detailed
+  route, ahead of any antenna round (03d3dd9), so that a round that runs
+  long can be taken up from the clean reroute.
+- An antenna round removes and places the fillers outside its incremental
+  global route (03d3dd9): whether the filler churn inside it caused the
+  thousands of markers is not yet known.
+- The next run should be one ``make signoff`` from a clean checkout of the
+  commit that carries these scripts, started early in a session: the top
+  takes about three hours to its route and each ECO round about an hour.
