@@ -466,11 +466,17 @@ own, with its files in ``build/dme_top/ecoN``:
 4. ``eco_route.tcl`` destroys the wires of every net on a new, moved, resized
    or reconnected cell and of every net that a removed cell was on, and
    routes them in detail, with the nets on any marker that the route before
-   left; the rest of the routed top stays as it is. The detailed route stops
-   after 30 iterations, and the nets on the markers it leaves have their
-   wires destroyed and are routed again, twice at most. Antenna violations
-   after that get a diode beside each gate of the net, placed with every
-   other cell locked, and only those nets are rerouted.
+   left; the rest of the routed top stays as it is (``ecoN_route0.odb``).
+   The detailed route stops after 30 iterations, and the nets on the
+   markers it leaves have their wires destroyed and are routed again, twice
+   at most.
+5. ``eco_antenna.tcl`` runs three antenna rounds, one a session: the nets
+   over the antenna ratio get a diode beside each gate, placed with every
+   other cell locked, and only those nets are routed again; a database
+   without violations passes unchanged, and the third round writes
+   ``ecoN_route.odb``. A detailed route called again in the reroute's own
+   session began at 865 to 4,166 markers for 6 to 10 nets (runs E1a, E1c,
+   E1g); in a new session, diodes on four of those nets began at 70.
 
 Each repair session starts an incremental global route before its changes
 and ends it after legalization, so that every net it made or changed is

@@ -171,15 +171,23 @@ stretches (x about 2,350 um, y 800 to 1,050 um): the rerouted nets that end
 there (``coef_data``, ``cfg_*``, ``corr_*`` into the partitions) are the
 slowest to clear.
 
+A test on R1's routed database (``route_eco.odb``) read that figure
+differently: in a new session, diodes on four of E1g's six nets (10 diodes,
+every other cell locked) and one detailed-route iteration began at 70
+markers and stood at 19 after the second, with the fillers taken out and
+put back inside or outside the incremental global route alike. The
+thousands of markers come from calling the detailed route a second time in
+the reroute's own session, not from the diodes or the fillers.
+
 6. What the next run changes
 ============================
 
-- The reroute now writes ``ecoN_route_dr.odb`` after its first detailed
-  route, ahead of any antenna round (03d3dd9), so that a round that runs
-  long can be taken up from the clean reroute.
+- Antenna rounds run in sessions of their own (``eco_antenna.tcl``), three
+  at most per ECO round, after the reroute session writes
+  ``ecoN_route0.odb``.
+
 - An antenna round removes and places the fillers outside its incremental
-  global route (03d3dd9): whether the filler churn inside it caused the
-  thousands of markers is not yet known.
+  global route; the test above found no difference either way.
 - The next run should be one ``make signoff`` from a clean checkout of the
   commit that carries these scripts, started early in a session: the top
   takes about three hours to its route and each ECO round about an hour.

@@ -304,3 +304,98 @@ proc eco_repair_electrical {round} {
     }
     return $count
 }
+
+# ----------------------------------------------------------------------------
+# Detailed route of the reroute and antenna sessions
+# ----------------------------------------------------------------------------
+# Nets on the markers that a detailed route leaves
+proc eco_marker_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set channel [open $report]
+    foreach name [regexp -all -inline {net:\S+} [read $channel]] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets $net
+        }
+    }
+    close $channel
+    return [lsort -unique $nets]
+}
+
+# The detailed route, then at most two reroutes of the nets on markers left
+# after 30 iterations: run E1b kept one Metal5 short at the east partitions'
+# port stretch from its 27th iteration on.
+proc eco_detailed_route {report} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        detailed_route -output_drc $report -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
+        set nets [eco_marker_nets $report]
+        if {![llength $nets] || $pass == 2} {
+            break
+        }
+        puts "eco: [llength $nets] nets on markers rerouted: [lmap net [lrange $nets 0 9] {$net getName}]"
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+
+# Antennas: a diode beside each gate of a violating net, placed with every
+# other cell locked, and only that net rerouted. repair_antennas, which
+# legalizes its diodes among unlocked cells, took the reroute of run E1a
+# from 0 markers back to 865 for 10 nets and 19 diodes.
+proc eco_antenna_diodes {report round} {
+    set block [ord::get_db_block]
+    set channel [open $report]
+    set pins {}
+    set net_name ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+            continue
+        }
+        if {$net_name ne "" && [regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            dict lappend pins $net_name $pin
+        }
+    }
+    close $channel
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    dict for {net_name names} $pins {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "antenna report names net $net_name, which the database lacks"
+        }
+        foreach name [lsort -unique $names] {
+            set gate [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+            if {$gate eq "NULL"} {
+                error "antenna report names pin $name, whose cell the database lacks"
+            }
+            set diode [odb::dbInst_create $block $master eco${round}_antenna_$count]
+            $diode setLocation {*}[$gate getLocation]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr count
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco antennas: $count diodes on [dict size $pins] nets"
+}
+

@@ -74,8 +74,9 @@ TOP_SRAM_VIEWS := $(SRAM_KIT)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 # that its setup check sees every hold buffer.
 TOP_HOLD_PASSES := fast:func typ:func fast:shift typ:shift slow:shift slow:func
 
-# The timing ECO on the routed top: repair in sessions, then one reroute;
-# two rounds, the second on the extracted wires of the first's reroute
+# The timing ECO on the routed top: repair in sessions, then one reroute and
+# three antenna rounds, each a session; two rounds, the second on the
+# extracted wires of the first's reroute
 TOP_ECO := flow/dme_top/constraints.tcl flow/dme_top/reports.tcl flow/common/spef.tcl \
            flow/dme_top/route_room.tcl flow/dme_top/eco_common.tcl \
            flow/dme_ant/clocks.tcl flow/dme_top/clocks.tcl
@@ -123,10 +124,19 @@ top-route: top-cts
 	            $(OPENROAD) flow/dme_top/eco_hold.tcl || exit 1; \
 	        from=$$to; \
 	    done; \
-	    FLOW_ECO_ROUND=$$round FLOW_FROM=$$from \
-	    $(STAGE) $(TOP_BUILD)/eco$${round}_route.odb $(TOP_LOGS)/eco$${round}_route.log \
+	    FLOW_ECO_ROUND=$$round FLOW_FROM=$$from FLOW_TO=eco$${round}_route0 \
+	    $(STAGE) $(TOP_BUILD)/eco$${round}_route0.odb $(TOP_LOGS)/eco$${round}_route.log \
 	        $(TOP_BUILD)/$$from.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/eco_route.tcl -- \
 	        $(OPENROAD) flow/dme_top/eco_route.tcl || exit 1; \
+	    from=eco$${round}_route0; \
+	    for pass in 1 2 3; do \
+	        to=eco$${round}_ant$$pass; [ $$pass = 3 ] && to=eco$${round}_route; \
+	        FLOW_ECO_ROUND=$$round FLOW_FROM=$$from FLOW_TO=$$to \
+	        $(STAGE) $(TOP_BUILD)/$$to.odb $(TOP_LOGS)/eco$${round}_antenna$$pass.log \
+	            $(TOP_BUILD)/$$from.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/eco_antenna.tcl -- \
+	            $(OPENROAD) flow/dme_top/eco_antenna.tcl || exit 1; \
+	        from=$$to; \
+	    done; \
 	done
 
 top-final: top-route
