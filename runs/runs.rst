@@ -566,11 +566,11 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - E1g
      - b53eca5 (R1's build up to ``route.odb``)
      - dme_top
-     - timing ECO without repair_design, two rounds (in progress at the close of this revision)
+     - timing ECO without repair_design; round 1 rerouted clean after 18 iterations, then its in-session antenna reroute stood at 273 markers and was stopped
      - -
      - -
      - -
      - -
-     - -
+     - 273 (antenna round, stopped)
      - -
      - top_eco_e1.rst
