@@ -474,9 +474,10 @@ own, with its files in ``build/dme_top/ecoN``:
    over the antenna ratio get a diode beside each gate, placed with every
    other cell locked, and only those nets are routed again; a database
    without violations passes unchanged, and the third round writes
-   ``ecoN_route.odb``. A detailed route called again in the reroute's own
-   session began at 865 to 4,166 markers for 6 to 10 nets (runs E1a, E1c,
-   E1g); in a new session, diodes on four of those nets began at 70.
+   ``ecoN_route.odb``. An antenna round of 6 to 10 nets began at 865 to
+   4,166 markers in every run (E1a, E1c, E1g in the reroute's session, E1h
+   in its own), since each of those nets is rerouted whole; on four shorter
+   nets a round began at 70.
 
 Each repair session starts an incremental global route before its changes
 and ends it after legalization, so that every net it made or changed is

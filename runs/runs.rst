@@ -574,3 +574,14 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 273 (antenna round, stopped)
      - -
      - top_eco_e1.rst
+   * - E1h
+     - 4509c46 (R1's build up to ``route.odb``; round 1 only, 12 threads)
+     - dme_top
+     - timing ECO round 1: reroute clean after 18 iterations; antenna round in its own session began at 2,863 markers, stopped at 367 when the session's time ran out
+     - -
+     - -
+     - -
+     - -
+     - 367 (antenna round, stopped)
+     - -
+     - top_eco_e1.rst

@@ -46,6 +46,8 @@ E1f       d8dee8e                    453 diodes on the 417 rerouted nets ahead o
 E1g       b53eca5                    no repair_design; 111 changes by the electrical
                                      pass (fanout too), setup repair resized 28 cells,
                                      313 nets rerouted; see section 5
+E1h       4509c46, round 1 only,     antenna round in its own session; see section 5
+          12 threads
 R3        1c18acf, clean checkout    ``make signoff THREADS=7`` from a clean clone;
                                      partition SIGNOFF PASS again (2,681 s); stopped
                                      in the top's detailed route when the ECO scripts
@@ -171,20 +173,32 @@ stretches (x about 2,350 um, y 800 to 1,050 um): the rerouted nets that end
 there (``coef_data``, ``cfg_*``, ``corr_*`` into the partitions) are the
 slowest to clear.
 
-A test on R1's routed database (``route_eco.odb``) read that figure
-differently: in a new session, diodes on four of E1g's six nets (10 diodes,
-every other cell locked) and one detailed-route iteration began at 70
-markers and stood at 19 after the second, with the fillers taken out and
-put back inside or outside the incremental global route alike. The
-thousands of markers come from calling the detailed route a second time in
-the reroute's own session, not from the diodes or the fillers.
+A test on R1's routed database (``route_eco.odb``), in a new session, put
+diodes on four of E1g's six nets (10 diodes, every other cell locked): one
+detailed-route iteration began at 70 markers and stood at 19 after the
+second, with the fillers taken out and put back inside or outside the
+incremental global route alike. Antenna rounds were then moved to sessions
+of their own (4509c46), and run E1h (4509c46, round 1 only, 12 threads)
+repeated E1g's repair and reroute exactly (313 nets, clean after 18
+iterations, 48 minutes). Its antenna round, in its own session, found the
+same 6 nets and still began at 2,863 markers (367 after five iterations,
+when the session's time ran out). So the session was not the cause. The
+six nets are rerouted whole: among them ``eco1_drive_21_net`` (the buffer
+beside ``u_regs/sky_ratio[26]``, eight loads in the four partitions) and
+the AHB reset fanout ``net3465``, while the four nets of the test are
+shorter. Rerouting such nets through the east port stretches is the likely
+cost, and is not yet shown.
 
 6. What the next run changes
 ============================
 
 - Antenna rounds run in sessions of their own (``eco_antenna.tcl``), three
   at most per ECO round, after the reroute session writes
-  ``ecoN_route0.odb``.
+  ``ecoN_route0.odb``, so that a round that runs long can be taken up from
+  the clean reroute. This did not make the round shorter (E1h).
+- Still to try: a diode on each long rerouted net's gates without
+  rerouting the whole net, or a buffer beside a configuration register
+  that keeps the net into the partitions untouched.
 
 - An antenna round removes and places the fillers outside its incremental
   global route; the test above found no difference either way.

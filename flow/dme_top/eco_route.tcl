@@ -51,10 +51,8 @@ check_placement -verbose
 
 eco_detailed_route $build/reports/route/drc_timing_eco${eco_round}.rpt
 
-# Antennas are repaired in sessions of their own (eco_antenna.tcl): a
-# detailed route called a second time in this session, after a few diodes,
-# began at 865 to 4,166 markers (runs E1a, E1c, E1g), while diodes on four
-# of E1g's nets, placed on R1's routed database in a new session, began at
-# 70 (runs/top_eco_e1.rst, section 5).
+# Antennas are repaired in sessions of their own (eco_antenna.tcl), so that
+# a long antenna round can be taken up from this database
+# (runs/top_eco_e1.rst, section 5).
 check_placement -verbose
 save_stage $::env(FLOW_TO)

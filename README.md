@@ -47,9 +47,10 @@ nets on leftover markers; antenna diodes are placed with the other cells
 locked; and the ECO runs two rounds. Runs E1a to E1g applied it to R1's
 routed database: round 1 rerouted clean in E1a, E1c and E1g (313 to 421
 nets, 17 to 23 iterations), but each antenna round after it restarted from
-thousands of markers, which a test traced to calling the detailed route a
-second time in the same session (antenna rounds now run in sessions of
-their own, 4509c46); no run reached its final database in this revision,
+thousands of markers (E1h ran its antenna round in a session of its own,
+4509c46, and still began at 2,863 markers for 6 nets, one of them a
+configuration register's net into the four partitions; the cause is open);
+no run reached its final database in this revision,
 so the reworked ECO has no sign-off verdict yet; and the
 flow at this commit has not been run end to end from a clean checkout:
 R3, `make signoff` from a clean clone of 1c18acf, passed the partition's
