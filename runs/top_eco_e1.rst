@@ -180,7 +180,7 @@ second, with the fillers taken out and put back inside or outside the
 incremental global route alike. Antenna rounds were then moved to sessions
 of their own (4509c46), and run E1h (4509c46, round 1 only, 12 threads)
 repeated E1g's repair and reroute exactly (313 nets, clean after 18
-iterations, 48 minutes). Its antenna round, in its own session, found the
+iterations, about 45 minutes). Its antenna round, in its own session, found the
 same 6 nets and still began at 2,863 markers (367 after five iterations,
 when the session's time ran out). So the session was not the cause. The
 six nets are rerouted whole: among them ``eco1_drive_21_net`` (the buffer
