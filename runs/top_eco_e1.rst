@@ -163,8 +163,8 @@ that far: E1a after about 17 iterations (421 nets), E1c after 23 (417 nets,
 few nets over the antenna ratio (10, 9 and 6), and the reroute after their
 diodes started again from 865 (E1a, repair_antennas), 3,817 (E1c) and
 4,166 markers (E1g, 16 diodes placed with every other cell locked), far
-more than six nets can make. E1g's antenna reroute stood at 483 markers
-after nine iterations, five minutes each, at the close of this revision.
+more than six nets can make. E1g's antenna reroute stood at 273 markers
+when it was stopped, at about five minutes an iteration.
 No run of the reworked ECO has reached its final database, so none has a
 sign-off verdict; R1's recorded sign-off (SIGNOFF FAIL dme_top) stands.
 
@@ -181,13 +181,13 @@ incremental global route alike. Antenna rounds were then moved to sessions
 of their own (4509c46), and run E1h (4509c46, round 1 only, 12 threads)
 repeated E1g's repair and reroute exactly (313 nets, clean after 18
 iterations, about 45 minutes). Its antenna round, in its own session, found the
-same 6 nets and still began at 2,863 markers (367 after five iterations,
-when the session's time ran out). So the session was not the cause. The
-six nets are rerouted whole: among them ``eco1_drive_21_net`` (the buffer
-beside ``u_regs/sky_ratio[26]``, eight loads in the four partitions) and
-the AHB reset fanout ``net3465``, while the four nets of the test are
-shorter. Rerouting such nets through the east port stretches is the likely
-cost, and is not yet shown.
+same 6 nets and still began at 2,863 markers (367 after five iterations;
+stopped, since it could not finish in this session). So the session was
+not the cause. The six nets are rerouted whole, and the two that the test
+lacked are ECO nets: ``eco1_drive_21_net`` (the buffer beside
+``u_regs/sky_ratio[26]``, eight loads in the four partitions) and
+``eco1_drive_89_net`` (behind ``_40106_``). Rerouting such nets through the
+east port stretches is the likely cost; it is not yet shown.
 
 6. What the next run changes
 ============================
@@ -199,7 +199,6 @@ cost, and is not yet shown.
 - Still to try: a diode on each long rerouted net's gates without
   rerouting the whole net, or a buffer beside a configuration register
   that keeps the net into the partitions untouched.
-
 - An antenna round removes and places the fillers outside its incremental
   global route; the test above found no difference either way.
 - The next run should be one ``make signoff`` from a clean checkout of the
