@@ -476,8 +476,9 @@ own, with its files in ``build/dme_top/ecoN``:
    without violations passes unchanged, and the third round writes
    ``ecoN_route.odb``. An antenna round of 6 to 10 nets began at 865 to
    4,166 markers in every run (E1a, E1c, E1g in the reroute's session, E1h
-   in its own), since each of those nets is rerouted whole; on four shorter
-   nets a round began at 70.
+   in its own), each of those nets being rerouted whole; with four of E1g's
+   nets on R1's route, leaving out its two new ECO nets, a round began at
+   70. The cause is open (``runs/top_eco_e1.rst``, section 5).
 
 Each repair session starts an incremental global route before its changes
 and ends it after legalization, so that every net it made or changed is
