@@ -70,10 +70,14 @@ flat-run:
 # The cases: a set_false_path from clk_s2 to clk_s4 with its reason, an
 # exception without a reason, a partition's clk_s2 tree cut at its root, a
 # group pattern that matches nothing, and a functional SDC that leaves scan_en
-# free (the scan data inputs would then stay in the crossings).
+# free (the scan data inputs would then stay in the crossings). A last case
+# runs the shift mode with 3 ns of hold uncertainty, which the judgement of
+# every endpoint must refuse.
 flat-selftest:
 	@rm -rf $(FLAT_SELFTEST)
-	@mkdir -p $(addprefix $(FLAT_SELFTEST)/,crossing reason unclocked pattern scan)
+	@mkdir -p $(addprefix $(FLAT_SELFTEST)/,crossing reason unclocked pattern scan slack)
+	@cp constraints/dme_top_shift.sdc $(FLAT_SELFTEST)/slack/shift.sdc
+	@printf '\nset_clock_uncertainty -hold 3.0 [all_clocks]\n' >> $(FLAT_SELFTEST)/slack/shift.sdc
 	@cp constraints/dme_top_func.sdc $(FLAT_SELFTEST)/crossing/func.sdc
 	@printf '\n# The correlator dumps are sampled by a toggle.\nset_false_path -from [get_clocks clk_s2] -to [get_clocks clk_s4]\n' \
 	    >> $(FLAT_SELFTEST)/crossing/func.sdc
@@ -111,4 +115,12 @@ flat-selftest:
 	        echo "flat-selftest $$name: NOT refused (timing exit $$timing, summary exit $$summary)"; status=1; \
 	    fi; \
 	done; \
+	out=$(FLAT_SELFTEST)/slack; \
+	FLAT_MODE=shift FLAT_CORNER=slow FLAT_OUT=$$out FLAT_SDC=$$out/shift.sdc $(FLAT_FINAL_VIEWS) \
+	    $(OPENROAD) scripts/flat_timing.tcl > $$out/shift_slow.log 2>&1; timing=$$?; \
+	if [ $$timing -ne 0 ] && grep -q "worst hold" $$out/shift_slow.rpt; then \
+	    echo "flat-selftest slack: refused as expected (worst hold)"; \
+	else \
+	    echo "flat-selftest slack: NOT refused (timing exit $$timing)"; status=1; \
+	fi; \
 	exit $$status

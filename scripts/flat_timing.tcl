@@ -769,7 +769,45 @@ foreach clock $clocks {
     }
 }
 
-note "\nworst setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, worst hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+# ----------------------------------------------------------------------------
+# Every endpoint
+# ----------------------------------------------------------------------------
+# Besides the crossing groups, every endpoint of the mode is judged: in the
+# shift mode there is one clock and no crossing, so a chain link between two
+# trees of the top (run R1: u_coef/coef_data[36] into
+# u_inport/smp_data2[15]/SCD, hold -0.187 ns at the slow corner) was printed
+# and judged by nothing. The functional mode leaves out the scan data inputs
+# as above. The negative endpoints are listed, up to 20 a check.
+proc judged_worst {delay} {
+    set worst ""
+    set listed 0
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 5000 \
+            -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+        set pin [get_full_name [$end pin]]
+        if {[dict exists $::scan_skip $pin]} {
+            continue
+        }
+        set slack [expr {[$end slack] * 1e9}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {[incr listed] <= 20} {
+            note [format "  %-5s %8.3f ns  %s" [expr {$delay eq "max" ? "setup" : "hold"}] $slack $pin]
+        }
+    }
+    return [list $worst $listed]
+}
+note "\nendpoints with negative slack[expr {$timing_mode eq "func" ? ", scan data inputs left out" : ""}]"
+foreach {delay check} {max setup min hold} {
+    lassign [judged_worst $delay] worst count
+    if {$count} {
+        fail [format "worst %s %.3f ns on %d endpoints" $check $worst $count]
+    } else {
+        note "  $check: none"
+    }
+}
+
+note "\nworst setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, worst hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns (every endpoint)"
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -4,6 +4,13 @@
 # Sourced after flow/dme_ant/clocks.tcl, whose placement helpers it uses.
 
 set pad_tolerance 0.03
+
+# The top's own trees are padded to land this much before the planned mean,
+# because routing makes them later than the placement estimate by which they
+# are padded, while a partition's tree lies inside its view. In run R1 the
+# routed top trees read 0.12 ns (clk_s4) and 0.15 ns (clk_smp) later on the
+# flat layout (clock-check) than at this stage, and the partitions 0.01 ns.
+set top_route_allowance 0.13
 set trunk_cell    sg13g2_buf_16
 set repeater_gap  350.0
 set far_reach     700.0
@@ -395,10 +402,16 @@ proc take_out {inst} {
 }
 
 # A pad job is {name probe clock target ?loads?}: delay cells go in ahead of
-# the probe pin (the first buffer's input), or of the given load pin, until the clock's arrival there is
-# within tolerance of the target. All jobs take one cell a round, the largest
-# that does not pass the target, and share one timing update, because each
-# update takes long at this size.
+# the probe pin (the first buffer's input), or of the given load pin, until
+# the clock's arrival there is within tolerance of the target. All jobs take
+# one cell a round, the largest that does not pass the target, and share one
+# timing update, because each update takes long at this size.
+# Each round's cells are legalized before they are judged. A pad goes in at
+# its load's place, among the generator's cells, and the legalizer moves it
+# to free rows up to the column's edge: judged before legalization, every
+# tree of run R1 landed 0.05 to 0.33 ns after its target once the pads were
+# legalized (clk_smp centre: 4.549 ns at the probe's target, 4.877 after;
+# partition clk_smp means 4.52 to 4.58, then 4.67 to 4.70).
 # A pad cell by odb, ahead of the given input pins
 proc insert_pad {loads cell name location} {
     set block [ord::get_db_block]
@@ -460,6 +473,7 @@ proc pad_all {jobs} {
         if {!$active} {
             break
         }
+        detailed_placement
     }
     foreach job $jobs {
         lassign $job name probe clock target

@@ -150,7 +150,8 @@ pad_all $jobs
 # Padding
 # ----------------------------------------------------------------------------
 # Every register tree, SRAM branch and partition trunk is padded at its first
-# buffer so that its registers' mean lands on the planned mean. A partition's
+# buffer so that its registers' mean lands on the planned mean (the top's own
+# trees top_route_allowance before it, for routing). A partition's
 # registers lie its own mean tree insertion, from its timing view, behind its
 # clock pin. The deficits are read once and the pads judged at the first
 # buffer's input.
@@ -162,7 +163,7 @@ foreach tap $taps {
     set probe [$first getName]/A
     set mean [lindex [spread $table $clock $names] 2]
     lappend jobs [list pad_${clock}_$region $probe $clock \
-        [expr {[pin_arrival $probe $clock slow] + $planned_latency - $mean}]]
+        [expr {[pin_arrival $probe $clock slow] + $planned_latency - $top_route_allowance - $mean}]]
 }
 set index 0
 foreach clock $sram_clocks {
@@ -171,17 +172,17 @@ foreach clock $sram_clocks {
     set mean [mean_arrival $pins $clock slow]
     puts [format "sram branch %d: mean %.3f ns" $index $mean]
     lappend jobs [list sram_pad_$index $probe $clock \
-        [expr {[pin_arrival $probe $clock slow] + $planned_latency - $mean}]]
+        [expr {[pin_arrival $probe $clock slow] + $planned_latency - $top_route_allowance - $mean}]]
     incr index
 }
+# A trunk's pads are judged at the partition's clock pin itself: judged at
+# the trunk's first buffer, the slower edge out of the pads made the trunk
+# behind it 0.03 to 0.08 ns longer than it had been (run R1's placement).
 foreach trunk $trunks {
     lassign $trunk partition clock
-    set probe [$block findInst trunk_${partition}_${clock}_0]
-    set target [expr {$planned_latency - [dict get $ant_tree_insertion slow $clock]}]
-    set pin_now [pin_arrival $partition/$clock $clock slow]
-    set probe_now [pin_arrival [$probe getName]/A $clock slow]
-    lappend jobs [list pad_${partition}_$clock [$probe getName]/A $clock \
-        [expr {$probe_now + $target - $pin_now}]]
+    set first [$block findInst trunk_${partition}_${clock}_0]
+    lappend jobs [list pad_${partition}_$clock $partition/$clock $clock \
+        [expr {$planned_latency - [dict get $ant_tree_insertion slow $clock]}] [$first getName]/A]
 }
 pad_all $jobs
 
