@@ -6,7 +6,8 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 4
 
-.PHONY: all test model-test cases order3 lock-bench early ci-flow fourstate tm2-check coverage clock-check scan-shift
+.PHONY: all test model-test cases order3 lock-bench early ci-flow fourstate tm2-check coverage clock-check scan-shift \
+        tree-window tree-window-selftest
 .PHONY: signoff ant-sign-off top-sign-off tm2-final
 
 all: test
@@ -89,6 +90,43 @@ clock-check:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Partition tree window
+# ----------------------------------------------------------------------------
+# The partition's mean tree insertion at the slow corner, as its view records
+# it, against the physical plan's 2.0 to 2.3 ns. The self-test feeds a mean
+# above the window and a file without clk_s4, and both must fail.
+TREE_WINDOW := $(PYTHON) scripts/tree_window.py --corner slow --min 2.0 --max 2.3
+
+tree-window:
+	$(TREE_WINDOW) build/dme_ant/abstract/dme_ant_slow_insertion.tcl
+
+tree-window-selftest:
+	@mkdir -p build/tree_window
+	@printf 'dict set ant_tree_insertion slow clk_smp 2.4000\ndict set ant_tree_insertion slow clk_s2 2.1000\ndict set ant_tree_insertion slow clk_s4 2.1000\n' \
+	    > build/tree_window/late.tcl
+	@printf 'dict set ant_tree_insertion slow clk_smp 2.1000\ndict set ant_tree_insertion slow clk_s2 2.1000\n' \
+	    > build/tree_window/missing.tcl
+	@printf 'dict set ant_tree_insertion slow clk_smp 2.1000\ndict set ant_tree_insertion slow clk_s2 2.1000\ndict set ant_tree_insertion slow clk_s4 2.1000\n' \
+	    > build/tree_window/good.tcl
+	@status=0; \
+	for case in late:'clk_smp 2.400 ns outside' missing:'clk_s4: no mean'; do \
+	    name=$${case%%:*}; message=$${case#*:}; \
+	    if $(TREE_WINDOW) build/tree_window/$$name.tcl > build/tree_window/$$name.log 2>&1; then \
+	        echo "tree-window-selftest $$name: NOT refused"; status=1; \
+	    elif grep -q "$$message" build/tree_window/$$name.log; then \
+	        echo "tree-window-selftest $$name: refused as expected ($$message)"; \
+	    else \
+	        echo "tree-window-selftest $$name: refused without '$$message'"; status=1; \
+	    fi; \
+	done; \
+	if $(TREE_WINDOW) build/tree_window/good.tcl > build/tree_window/good.log 2>&1; then \
+	    echo "tree-window-selftest good: passed as expected"; \
+	else \
+	    echo "tree-window-selftest good: refused"; status=1; \
+	fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # Builds each level to GDS and its views (stages whose inputs are unchanged
@@ -98,7 +136,7 @@ clock-check:
 # collected in build/signoff/summary.txt.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_STEPS  := ant-sign-off top-sign-off ant-check top-check-final tm2-final clock-check \
-                  scan-shift top-flat-final fourstate coverage
+                  tree-window scan-shift top-flat-final fourstate coverage
 
 signoff:
 	@mkdir -p build/signoff
@@ -130,7 +168,7 @@ tm2-final:
 # ----------------------------------------------------------------------------
 # CI: the test command named in the README
 # ----------------------------------------------------------------------------
-test: model-test fourstate coverage lock-bench ci-flow early
+test: model-test fourstate coverage lock-bench tree-window-selftest ci-flow early
 
 include tb/sim.mk
 include tb/coverage.mk
