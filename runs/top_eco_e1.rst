@@ -183,24 +183,54 @@ repeated E1g's repair and reroute exactly (313 nets, clean after 18
 iterations, about 45 minutes). Its antenna round, in its own session, found the
 same 6 nets and still began at 2,863 markers (367 after five iterations;
 stopped, since it could not finish in this session). So the session was
-not the cause. The six nets are rerouted whole, and the two that the test
-lacked are ECO nets: ``eco1_drive_21_net`` (the buffer beside
-``u_regs/sky_ratio[26]``, eight loads in the four partitions) and
-``eco1_drive_89_net`` (behind ``_40106_``). Rerouting such nets through the
-east port stretches is the likely cost; it is not yet shown.
+not the cause.
+
+Experiments on E1h's ``eco1_route0.odb`` (2 threads, detailed route stopped
+after one to three iterations; scripts kept outside the repository) found
+the cause:
+
+=====  ===============================================================  ==========================
+Test   What the session does before the detailed route                  Markers, iterations 0 to 3
+=====  ===============================================================  ==========================
+X      the six nets' wires destroyed, no diode, no global route         155, 38
+G      incremental global route started and ended, nothing changed     guides of 0 nets changed
+D      E1h's antenna session (diodes, incremental global route)         2,863 (as E1h)
+E      as D, then a census: nets without wires                          67 (6 expected)
+E2     as E, every layer adjustment at 0                                30
+F      diodes, guides drawn to them, no global route (new)              173, 54, 36, 0
+=====  ===============================================================  ==========================
+
+Ending the incremental global route after the diodes rerouted, besides the
+six nets, every net in its congested cells, the configuration and
+coefficient nets into the partitions at their port stretches among them,
+and removed the wires of 61 more nets (E); with every layer's adjustment at
+0 it still removed 24 (E2). The detailed route then had to route those long
+nets again through the port stretches. The antenna round therefore no
+longer runs a global route (``eco_diode_guides`` in
+``flow/dme_top/eco_common.tcl``): each diode outside its net's Metal1 guide
+gets guides of its own (Metal1 and Metal2 in its global-routing cell, Metal3
+across to the gate's cell), and only the violating nets are routed again.
+In F, 11 of the 16 diodes needed such guides; the route was clean after
+three iterations (about 8 minutes at 2 threads, against 40 minutes at 7 for
+E1h's round by the old script), and one of the six nets was still over the
+ratio, for the next round. The repair sessions still end their own
+incremental global route, which gives new nets their guides and also
+reroutes the nets of congested cells; that is part of the round-1 reroute's
+6,950 first markers, and is left as it is.
+
+Run E1h was continued from ``eco1_route0.odb`` with these scripts, the
+antenna rounds and the final stage run by hand (stage.sh with the flow's
+inputs), since the ECO's hashed inputs had changed under its earlier
+stages; its figures are in section 7.
 
 6. What the next run changes
 ============================
 
 - Antenna rounds run in sessions of their own (``eco_antenna.tcl``), three
   at most per ECO round, after the reroute session writes
-  ``ecoN_route0.odb``, so that a round that runs long can be taken up from
-  the clean reroute. This did not make the round shorter (E1h).
-- Still to try: a diode on each long rerouted net's gates without
-  rerouting the whole net, or a buffer beside a configuration register
-  that keeps the net into the partitions untouched.
-- An antenna round removes and places the fillers outside its incremental
-  global route; the test above found no difference either way.
-- The next run should be one ``make signoff`` from a clean checkout of the
-  commit that carries these scripts, started early in a session: the top
-  takes about three hours to its route and each ECO round about an hour.
+  ``ecoN_route0.odb``, and draw guides to their diodes instead of running a
+  global route (section 5).
+- The top clock tree's pads are judged where they are placed
+  (``runs/top_clock_pads.rst``), which changes the top's tree and
+  therefore every later stage; run B1, ``make signoff`` from a clean clone,
+  is the first route with it.

@@ -345,6 +345,71 @@ proc eco_detailed_route {report} {
     }
 }
 
+# The global-routing cell that holds a point, as {xmin ymin xmax ymax}
+proc eco_gcell_box {x y} {
+    set block [ord::get_db_block]
+    set grid  [$block getGCellGrid]
+    set die   [$block getDieArea]
+    set box {}
+    foreach {lines coordinate high} [list [$grid getGridX] $x [$die xMax] [$grid getGridY] $y [$die yMax]] {
+        set low [lindex $lines 0]
+        set top $high
+        foreach line $lines {
+            if {$line <= $coordinate} {
+                set low $line
+            } else {
+                set top $line
+                break
+            }
+        }
+        lappend box $low $top
+    }
+    lassign $box x_low x_high y_low y_high
+    return [list $x_low $y_low $x_high $y_high]
+}
+
+proc eco_guide {net layer via_layer box {term 0}} {
+    set tech [[ord::get_db] getTech]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+        [odb::new_Rect {*}$box] 0]
+    if {$term} {
+        $guide setIsConnectedToTerm 1
+    }
+}
+
+# Guides that take a net from its gate to a diode placed beside it: Metal1
+# and Metal2 in the diode's global-routing cell and Metal3 across to the
+# gate's cell, unless a Metal1 guide of the net already holds the diode's pin.
+# The antenna round gives its diodes guides in this way rather than by an
+# incremental global route: on E1h's database that route, ended after 16
+# diodes on 6 nets, also rerouted every net in its congested cells (the
+# configuration and coefficient nets at the partitions' port stretches) and
+# removed the wires of 61 more nets, so that the detailed route began at
+# 2,863 markers, against 155 for the same six nets rerouted on their old
+# guides (runs/top_eco_e1.rst, section 6).
+proc eco_diode_guides {net diode gate} {
+    lassign [[$diode findITerm A] getAvgXY] found x y
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getName] eq "Metal1" && $x >= [$box xMin] && $x <= [$box xMax]
+            && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return 0
+        }
+    }
+    set diode_box [eco_gcell_box $x $y]
+    lassign [$gate getAvgXY] found gate_x gate_y
+    set gate_box [eco_gcell_box $gate_x $gate_y]
+    eco_guide $net Metal1 Metal2 $diode_box 1
+    eco_guide $net Metal2 Metal3 $diode_box
+    eco_guide $net Metal2 Metal3 $gate_box
+    eco_guide $net Metal3 Metal3 [list \
+        [expr {min([lindex $diode_box 0], [lindex $gate_box 0])}] \
+        [expr {min([lindex $diode_box 1], [lindex $gate_box 1])}] \
+        [expr {max([lindex $diode_box 2], [lindex $gate_box 2])}] \
+        [expr {max([lindex $diode_box 3], [lindex $gate_box 3])}]]
+    return 1
+}
+
 # Antennas: a diode beside each gate of a violating net, placed with every
 # other cell locked, and only that net rerouted. repair_antennas, which
 # legalizes its diodes among unlocked cells, took the reroute of run E1a
@@ -372,6 +437,7 @@ proc eco_antenna_diodes {report round} {
     }
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     set count 0
+    set placed {}
     dict for {net_name names} $pins {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
@@ -386,6 +452,11 @@ proc eco_antenna_diodes {report round} {
             $diode setLocation {*}[$gate getLocation]
             $diode setPlacementStatus PLACED
             [$diode findITerm A] connect $net
+            set gate_iterm [$gate findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+            if {$gate_iterm eq "NULL"} {
+                error "antenna report names pin $name, which its cell lacks"
+            }
+            lappend placed [list $net $diode $gate_iterm]
             incr count
         }
         if {[$net getWire] ne "NULL"} {
@@ -396,6 +467,10 @@ proc eco_antenna_diodes {report round} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    puts "eco antennas: $count diodes on [dict size $pins] nets"
+    set guided 0
+    foreach item $placed {
+        incr guided [eco_diode_guides {*}$item]
+    }
+    puts "eco antennas: $count diodes on [dict size $pins] nets, $guided given guides of their own"
 }
 
