@@ -325,185 +325,14 @@ not run is marked so; none of those counts as passed.
        slow, typical and fast corners in func mode (least hold 0.095 ns,
        other, fast); the scan data inputs (14,639 SCD pins) are left out of
        the func mode, where the SDC holds ``scan_en`` at 0, and the shift
-       mode times them. The cover passes on those figures. Not judged by it:
-       the shift mode's worst hold over all endpoints, -0.187 ns at the slow
-       corner on top scan links into ``u_inport`` SCD pins
-       (``runs/top_eco_e1.rst``, section 4).
-   * - R2-4
-     - A gap in one stream's valid could shift that antenna by a sample.
-     - Serious
-     - Every clk_smp cycle is one sample slot; an invalid sample is stored as
-       zero and every pointer advances (specification 3.1).
-     - Bench run ``valid_gaps``
-   * - R2-5
-     - Output pauses accumulate until the FIFO overflows, with no defined
-       result.
-     - Serious
-     - A full FIFO discards the new sample without stalling, counts it in
-       LOSS and sets OVERFLOW (specification 3.7).
-     - Bench run ``fifo``
-   * - D-1
-     - An unannounced epoch leaves no time to read segment 0 and compute its
-       phase before the first sample needs them.
-     - Serious
-     - ARM loads segment 0 and computes its phase; only an epoch while armed
-       starts the timeline (specification 4.1).
-     - Bench runs ``workload`` and ``epoch_phase``
-   * - D-2
-     - A 48-bit delay wraps from 2,047.9 to -2,048 when a correction pushes
-       it up, and would then clamp to 0.
-     - Serious
-     - The delay sum is kept in 49 bits and clamped at both ends.
-     - Bench run ``delay_ends``
-   * - D-3
-     - A loop correction finishing near a preparation tick has no defined
-       segment.
-     - Minor
-     - Applied at the first preparation tick at least 32 ticks after the
-       window; between the bounds the order is free and tests avoid it.
-     - Bench run ``loop``; the case generator asserts the rule
-   * - D-4
-     - Slots just before the epoch can reach the accumulator after the
-       clk_s4 offset register already holds segment 0's value.
-     - Serious
-     - The slot record carries an idle select that loads zero.
-     - Bench run ``epoch_phase``
-   * - D-5
-     - A delay jump of more than one sample (ARM from idle, a new segment)
-       cannot be followed by the tap window.
-     - Serious
-     - The integer delay slews by one sample per slot, with a step flag.
-     - Bench runs ``delay_ends`` and ``workload``
-   * - D-6
-     - With both coefficient SRAMs against the west side of the column (the
-       fix of DR-3), their supply via stacks closed Metal5 over their whole
-       height and they covered u_ant0's port edge; the output FIFO SRAMs
-       covered the south partitions' edges. Top global route overflowed by
-       2,748 in the centre column.
-     - Serious
-     - Partition ports on the lowest 190 um of the port edge, so the four
-       mirrored copies bring them to the die's middle; one coefficient SRAM
-       on each side of the column, facing the middle, lifted above u_ant0's
-       ports. This changes the plan's floorplan and has not yet been
-       reviewed as the plan was.
-     - Top global route without overflow (run T2: 30 left)
-
-   * - R3-1
-     - The outline of run T5 is 1.78:1 and carries an 83 um strip over both
-       north partitions that neither cells nor wires can use.
-     - Serious
-     - No north strip. The coefficient SRAMs, turned, hang from the north
-       edge back to back in the middle of the column, with the AHB pins and
-       registers on both sides. Partitions of 1,483.20 x 918.54 um give a die
-       of 3,776.64 x 1,886.22 um (2.002:1).
-     - Top floorplan check (ratio, dead area, SRAM places); top global route
-       without overflow; die-area goal
-   * - R3-2
-     - The partition's 398 ports in 190 um of edge were its routing hot
-       spot: 50 minutes of detailed routing in run A6, and both timing ECO
-       reroutes stalled there. The pin section described whole-edge pins.
-     - Serious
-     - The stretch follows from the outline (114.06 um below the turned
-       SRAMs), on Metal3 and Metal5 at one track, with a cell-free escape
-       zone behind it. The timing ECO legalizes only new and resized cells
-       and reroutes only their nets.
-     - Partition detailed route and ECO reroute converging, with markers per
-       iteration in the run record
-   * - R3-3
-     - The neighbour clock kept 5.1 ns at every corner, so ``out_ready``
-       setup failed at the typical and fast corners against a neighbour that
-       no corner gives, and output hold against the neighbour was not timed.
-     - Serious
-     - Neighbour latency 5.1 ns at the slow corner, 3.22 ns typical and
-       2.18 ns fast, scaled as this block's tree (``doc/interface.rst``,
-       section 2.5); ``-min`` output delays of ``out_*`` against it.
-     - Sign-off slack at every corner and mode; the derivation
-   * - R3-4
-     - Top placement timed the partitions' registers with a fixed 2.15 ns
-       insertion, while the views record their own mean.
-     - Minor
-     - Each partition clock pin's ideal latency is read from the view's
-       recorded insertion (``dme_ant_slow_insertion.tcl``).
-     - Top placement stage
-   * - R3-5
-     - Rail drop at the top's 60 um TopMetal1 pitch estimated at about 2%.
-     - Found wrong
-     - None: sign-off's ``ir`` check passed at both levels (runs A6 and T5).
-       The README gives each level's measured drop.
-     - Sign-off ``ir`` at both levels
-
-2. Status of the covers
-=======================
-
-The state of each cover at the latest runs is listed below. A cover that has
-not run is marked so; none of those counts as passed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 40 48
-
-   * - ID
-     - Cover
-     - State
-   * - DR-1
-     - Insertion and skew script, flat layout
-     - ``make clock-check`` on the routed top of the 2:1 outline (run R1):
-       at the slow corner in func mode the largest late-derated arrival is
-       5.481 ns against 5.1, the clk_smp spread over every level 0.703 ns
-       and the clk_smp to clk_s4 crossing registers 0.786 ns against 0.7,
-       all at one clk_smp leaf that a long-wire buffer lengthens; the
-       generator roots are 0.094 ns apart (limit 0.1). The fast corner and
-       shift mode pass. The cover fails on those three figures (T5 at the
-       1.78:1 outline: roots 0.208 ns apart).
-   * - DR-2
-     - Top placement; ``make top-check``
-     - ``make top-check-final`` on the routed top of the 2:1 outline (run
-       R1) measures every port register's distance: sample inputs 308.3 um,
-       combined output 338.1 um, AHB 379.2 um, none of 186 registered ports
-       beyond 400 um; the cover passes. Before, 8 of 83 AHB registers stood
-       up to 432.8 um from their pins (T10a), placed in the far box because
-       they lie more than three gates behind their ports; every first AHB
-       register now goes to the middle of its ports' pins.
-   * - DR-3
-     - Top global route, centre column
-     - Failed at the first top placement (overflow 2,748, run T1). After
-       D-6 the overflow is 14 in the centre column and 16 in the east channel
-       (run T2). With more Metal3 kept for the channels, the routed top has
-       no overflow and no routing marker (runs T4 and T5), so the cover
-       passes.
-   * - DR-4, R2-3
-     - ``rst_smp``, ``rst_ahb``, ``rst_both``
-     - Pass.
-   * - DR-5, D-2, D-5
-     - ``delay_ends``, ``workload``, ``make order3``
-     - Pass at both orders, FIGURE combined_per_kcycle 1000.
-   * - DR-6
-     - Scan shift simulation of every chain
-     - ``make scan-shift`` passes on both levels' final netlists: all ten top
-       chains and both partition chains return their pattern after exactly
-       their flop count (runs A6, T4, T5).
-   * - DR-7
-     - ``rst_smp``, ``epoch_phase``
-     - Pass.
-   * - DR-8
-     - RTL assertion; flat clk_s2 to clk_s4 periods
-     - The assertion holds in every run. On the routed levels (run T5) the
-       flat timing script times every clk_s2 to clk_s4 path from a flop over
-       17.390 ns and from a lockup latch over 8.695 ns, all met.
-   * - R2-1, D-1, D-4
-     - ``workload``, ``segments``, ``epoch_phase``
-     - Pass.
-   * - R2-2
-     - Partition SDC allowance; flat timing
-     - The allowance is in the partition SDC. Flat timing on the routed
-       levels of the 2:1 outline (run R1): every named crossing group meets
-       setup and hold at the slow, typical and fast corners (least hold
-       0.181 ns); the group of other paths misses hold by 0.239 ns (slow) to
-       0.095 ns (fast) on a top scan link from ``u_coef/coef_data[36]``
-       (clk_s4) into the SCD pin of ``u_inport/smp_data2[15]`` (clk_smp),
-       which sign-off's func mode, with the scan enable held at 0, passes;
-       and the script refuses two partition scan links through a lockup
-       latch. The cover fails on those paths.
+       mode times them. Since 2cbe3ac the script also judges every endpoint
+       of each mode, and on R1 it fails the shift mode at the slow corner:
+       hold -0.187 ns on seven top scan links into SCD pins (``u_inport``,
+       ``u_ofifo``, ``u_coef``), between the top's clk_s4 and clk_smp trees,
+       whose means R1's padding left 0.29 ns apart
+       (``runs/top_clock_pads.rst``). Sign-off's shift mode reads +0.716 ns
+       on the same pair; that difference is not explained. The cover fails
+       on R1; no route of the reworked tree has been judged.
    * - R2-4
      - ``valid_gaps``
      - Pass.
