@@ -40,7 +40,8 @@ report_worst_slack -max
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 eco_legalize $before
-global_route -end_incremental
+# Only the nets that the repair changed are routed (eco_timing.tcl).
+global_route -end_incremental -allow_congestion
 report_worst_slack -min
 report_tns -min
 report_worst_slack -max

@@ -164,6 +164,10 @@ eco_legalize $before
 report_state "legalized"
 # The nets that this session made or changed get their guides here: an
 # incremental global route in a later session routes none of them (run R1
-# left 103 such nets open).
-global_route -end_incremental
+# left 103 such nets open). -allow_congestion keeps it to those nets: without
+# it the route also rerouted every net in its congested cells and removed
+# their wires, 61 nets for 6 changed ones on E1h's database, most of them
+# configuration and coefficient nets into the partitions' port stretches,
+# which the reroute then had to route again (runs/top_eco_e1.rst, section 5).
+global_route -end_incremental -allow_congestion
 save_stage eco${eco_round}_setup
