@@ -585,3 +585,47 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 367 (antenna round, stopped)
      - -
      - top_eco_e1.rst
+   * - C1 to C3
+     - 2cbe3ac (C3; R1's ``place.odb``, 2 threads, tree stage only)
+     - dme_top
+     - clock-tree stage with the means printed after each step: C1 as R1 (legalizing the pads moved the means 0.05 to 0.33 ns late), C2 pads legalized each round, C3 also trunk pads at the partition pins and 0.13 ns routing allowance (tree means 4.38 to 4.53 ns against R1's 4.56 to 4.88)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_clock_pads.rst
+   * - E1h (continued)
+     - 4509c46 for the repair and reroute; a0b2f23 for the antenna rounds and the final stage, run by hand
+     - dme_top
+     - ECO round 1 to GDS: antenna rounds with diode guides (6 nets, 16 diodes, clean after 3 iterations, 2.5 minutes; then 1 net, 1 diode; then none); sign-off SIGNOFF FAIL, 27 checks passed (routing, lvs, parasitics, drc, antenna, clocks, ir among them), failed slack (4 items, worst setup -0.116 ns), electrical (3 pins at 302.9 fF) and record
+     - -0.116
+     - -0.179
+     - -0.058
+     - -
+     - 0
+     - 472,540
+     - top_eco_e1.rst
+   * - E1h round 2
+     - a0b2f23's scripts, by hand, from E1h's round-1 route (its repair sessions still without the ``-allow_congestion`` of fdddf0b)
+     - dme_top
+     - ECO round 2 to GDS: 22 nets rerouted, clean after 15 iterations (45 minutes, 1,167 first markers); no antenna; sign-off fails slack (1 item: setup -0.117 ns, scan_in[8] into u_rstgen/u_sync_ahb/stage1 SCD) and electrical (8 items: place9916/X 409.4 fF, edge diode slew 2.578 ns against 2.507)
+     - -0.117
+     - -0.117
+     - +0.050
+     - -
+     - 0
+     - -
+     - top_eco_e1.rst
+   * - B1
+     - a0bb00c clean clone, with 2cbe3ac pulled before the top's tree stage and later commits before each stage that reads them (7 threads)
+     - both
+     - ``make signoff``: SIGNOFF PASS dme_ant (2,410 s); top tree stage as C3; top detailed route in progress at the time of this revision
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_clock_pads.rst

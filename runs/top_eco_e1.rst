@@ -223,6 +223,13 @@ antenna rounds and the final stage run by hand (stage.sh with the flow's
 inputs), since the ECO's hashed inputs had changed under its earlier
 stages; its figures are in section 7.
 
+The repair sessions' own incremental global routes did the same: E1h's
+round-2 timing session, run again with ``-allow_congestion`` on the end of
+its incremental route (fdddf0b), made the same repair (setup +0.101 ns on its
+timer) and left 12 nets without wires, against 38 without the flag; on the
+antenna test above the flag left only the 6 changed nets. The repair
+sessions now end their routes so.
+
 6. What the next run changes
 ============================
 
@@ -234,3 +241,62 @@ stages; its figures are in section 7.
   (``runs/top_clock_pads.rst``), which changes the top's tree and
   therefore every later stage; run B1, ``make signoff`` from a clean clone,
   is the first route with it.
+
+7. E1h to GDS and sign-off
+==========================
+
+E1h was taken to GDS from its clean round-1 reroute (``eco1_route0.odb``,
+4509c46) with the antenna script of a0b2f23, the antenna rounds, the final
+stage and the GDS run by hand with the flow's inputs (``flow/common/stage.sh``),
+then a second round by hand from its round-1 route. Sign-off ran without
+``--record`` (7 threads, about 17 minutes each).
+
+Antenna rounds of round 1: 6 nets and 16 diodes (11 with guides of their
+own), 173, 54, 36, 0 markers, 2.5 minutes at 7 threads; then 1 net and 1
+diode, 10 and 0 markers; then none over the ratio.
+
+Sign-off after round 1: SIGNOFF FAIL, 27 checks passed, among them routing,
+lvs and parasitics (no open net, where R1 left 103), drc, antenna, clocks,
+ir and power (117.33 mW). Failed::
+
+    slack  setup/func/slow   -0.116 ns  scan_in[8] to u_rstgen/u_sync_ahb/stage1 SCD (3 endpoints)
+    slack  hold/func/typ     -0.001 ns  u_regs/ant_shift[1] to u_ofifo/loss[14] SCD
+    slack  hold/func/fast    -0.017 ns  the same pair
+    slack  hold/shift/fast   -0.058 ns  ahb_hwdata[1] to u_ahb/hold_wdata[1] D (2 endpoints)
+    electrical  capacitance/func,shift/slow  3 pins, worst place9664/X 302.9 fF (limit 300)
+    record  figures differ from the recorded run (this run was not recorded)
+
+R1's misses are gone: the AHB setup paths, the output hold of
+``out_data[26]``, the coefficient SRAMs' input slew and R1's capacitance
+pins.
+
+The scan_in[8] path is bounded in the func mode by the SDC's 10 ns maximum
+delay into the hclk flops' scan inputs, counted from the input delay's
+reference register, whose clock arrives at 5.21 ns on R1's late top
+clk_smp tree; two hold delay cells and the port buffer (sg13g2_buf_2 into
+197 fF) take 1.8 ns. The ECO's own timer did not report the path (its worst
+setup endpoint was ``u_ahb/size_ok``); that difference is not explained. The
+hold miss into ``u_ofifo/loss[14]`` is a top chain link from the clk_s4 tree
+into the clk_smp tree, the pair that R1's padding left 0.29 ns apart
+(``runs/top_clock_pads.rst``), behind a buffer that the electrical pass put
+beside ``u_regs/ant_shift[1]``.
+
+Round 2 (by hand): its timing session read setup -0.138 ns on the extracted
+wires and repaired to +0.101 ns (one resize; five electrical changes, among
+them ``eco1_drive_21`` split again); hold passes inserted 4 buffers (fast,
+func) and 1 (fast, shift); the reroute of 22 nets began at 1,167 markers
+and was clean after 15 iterations (45 minutes); no antenna violation.
+Sign-off: every hold item passes; still failed::
+
+    slack  setup/func/slow   -0.117 ns  scan_in[8] to u_rstgen/u_sync_ahb/stage1 SCD (1 endpoint)
+    electrical  capacitance  place9916/X 409.4 fF slow, 366.2 typical, 323.0 fast; fanout2942/X 311.9 fF
+    electrical  slew/slow    edge_diode_1341/A 2.578 ns (limit 2.507) and 2 more pins
+
+The capacitance and slew pins are new: nets that round 2 rerouted or whose
+loads it moved. A round of repair and reroute on a routed top mends what
+it sees and leaves new small misses in what it reroutes, so the ECO is not
+yet converging on this database. The trees of the current flow (C3) shift
+the reference register of the scan_in[8] bound about 0.4 ns earlier, which
+is more than that path misses by; that is an estimate until run B1 is
+signed off.
+
