@@ -14,49 +14,53 @@ tracking loop that corrects each antenna's model. The antenna partition
 
 *The antenna partition `dme_ant` routed at the 2:1 outline (run A19,
 signed off): its two SRAMs along the north edge, the logic below, and the
-port stretch at the south end of the east edge. `runs/top_place.png` shows
-the top placed at the 2:1 outline with the 900 um column on the views of
-that partition (run T16),
-with the partitions as abstracts. The last routed top is that of the
-earlier 1.78:1 outline (`runs/top_route.png`, T5).*
+port stretch at the south end of the east edge. The routed top at the
+same outline (run R1) is drawn further down; `runs/top_place.png` shows its
+placement with the partitions as abstracts (run T16), and
+`runs/top_route.png` the earlier 1.78:1 outline (run T5).*
 
 ## Targets and results
 
 The design is **not signed off**. The partition `dme_ant` is routed at the
-2:1 outline and passes sign-off (**SIGNOFF PASS dme_ant**, run A19, flow of
-6106b89, sign-off recorded at 52c9425; rebuilt from the sources with the
-same figures and verdict as run A20 at f86b8a0 and again in R1). The top
-`dme_top` is routed at that outline for the first time in run R1, `make
-signoff` from a clean checkout of 85e130b at 7 threads: its detailed route
-reached no marker after 30 iterations, and its sign-off **fails**
-(**SIGNOFF FAIL dme_top**, recorded): the timing ECO's reroute left 103 nets
-open, setup misses by 0.388 ns on three AHB registers at the slow corner,
-one output port misses hold by 0.011 ns at the fast corner, and the
-coefficient SRAMs' input slew and 23 capacitance limits are missed. The
-clock slew, every other slack, DRC, antennas, IR drop and the die-area goal
-pass. Each miss is in `signoff/pending` with its figure and cause. The
-open nets came from the ECO's incremental global route, which routed none
-of the nets that the ECO's earlier sessions had created (run R2, a full
-global route in the reroute at 82d2093, gave every net a guide but left 128
-overflowed spots and stopped on DRT-0352). The timing ECO has since been
-reworked (f48ce0f to b53eca5, `runs/top_eco_e1.rst`): each repair session
-ends its own incremental global route, so that every net it makes has
-guides; an electrical pass works on the extracted wires in place of
-repair_design; the reroute is capped at 30 iterations, with reroutes of the
-nets on leftover markers; antenna diodes are placed with the other cells
-locked; and the ECO runs two rounds. Runs E1a to E1g applied it to R1's
-routed database: round 1 rerouted clean in E1a, E1c and E1g (313 to 421
-nets, 17 to 23 iterations), but each antenna round after it restarted from
-thousands of markers (E1h ran its antenna round in a session of its own,
-4509c46, and still began at 2,863 markers for 6 nets, one of them a
-configuration register's net into the four partitions; the cause is open);
-no run reached its final database in this revision,
-so the reworked ECO has no sign-off verdict yet; and the
-flow at this commit has not been run end to end from a clean checkout:
-R3, `make signoff` from a clean clone of 1c18acf, passed the partition's
-sign-off again and was stopped in the top's detailed route when the ECO
-scripts changed. Figures name their run (runs/runs.rst) and the commit it
-was made from.
+2:1 outline and passes sign-off (**SIGNOFF PASS dme_ant**: run A19 at
+6106b89, recorded at 52c9425; rebuilt from the sources with the same
+figures and verdict in A20, R1 and, in this revision, in B1, a clean clone).
+The last recorded sign-off of the top `dme_top` is run R1 (`make signoff`
+from a clean checkout of 85e130b): **SIGNOFF FAIL**, with 103 nets left
+open by its timing ECO's reroute, setup -0.388 ns on AHB registers, output
+hold -0.011 ns and SRAM input slew.
+
+The flow of this revision changes three things, each found on R1's
+databases (runs/top_clock_pads.rst, runs/top_eco_e1.rst):
+
+- The top's clock-tree pads were judged before the legalizer moved them,
+  and every tree came out 0.05 to 0.33 ns late, which is where R1's
+  5.481 ns insertion (limit 5.1) came from. Pads are now legalized and
+  judged where they stand, and the tree stage lands its means at 4.38 to
+  4.53 ns (R1: 4.56 to 4.88). Not yet measured on a routed top.
+- The timing ECO (reworked since R1: each repair session ends its own
+  incremental global route, an electrical pass on the extracted wires, two
+  rounds) no longer lets those global routes reroute untouched nets in
+  congested cells (`-allow_congestion`), and its antenna rounds draw guides
+  to their diodes instead of routing globally: an antenna round that began
+  at 2,863 markers and took 40 minutes now begins at 173 and takes 2.5.
+- The flat timing report judges every endpoint of each mode, and
+  `make tree-window` checks the partition tree against its 2.0 to 2.3 ns
+  window; both run in `make signoff` and both fail on R1 (shift-mode hold
+  -0.187 ns; clk_smp 1.995 ns and clk_s4 1.878 ns).
+
+Run E1h applied the reworked ECO to R1's route (not a clean checkout, and
+not recorded): after round 1 sign-off passes 27 checks, among them routing,
+lvs, parasitics, drc, antenna and clocks, and fails on slack (setup
+-0.116 ns on a scan input path, three hold items of -0.001 to -0.058 ns) and
+three capacitance pins at 302.9 fF; after round 2 every hold item passes
+and it fails on one setup item (-0.117 ns, `scan_in[8]` into a hclk scan
+input, bounded from a register of R1's late clk_smp tree) and eight
+electrical items at pins that round 2 rerouted (worst 409.4 fF against 300).
+Run B1, `make signoff` from a clean clone with the fixes above (each pulled
+before the stage that reads it), passed the partition again and was in the
+top's detailed route when this revision was written. Figures name their
+run (runs/runs.rst) and the commit it was made from.
 
 ![routed dme_top at 2:1](runs/top_route_r1.png)
 
@@ -72,16 +76,16 @@ the south edge; the channel between the partitions.*
 | Partition outline | 52% starting utilization, at most 1,365,000 um2 | 1,483.20 x 918.54 um, 51.91%, 1,362,383 um2 | A19, 6106b89 |
 | Port registers | within 400 um of their pins | sample inputs 308.3 um, combined output 338.1 um, AHB 379.2 um; 0 of 186 registered ports beyond 400 um (`make top-check-final` passes every item on the routed top) | R1 |
 | Sample clock, partition | 8.695 ns at 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup slack +0.635 ns, hold slack +0.031 ns, every corner and mode (sign-off) | A19, 6106b89 |
-| Sample clock, top | as above | sign-off, 2:1 outline: setup -0.388 ns at the slow corner (3 AHB endpoints into `u_ahb/hold_wdata`, hclk), +1.717 typical, +2.567 fast; hold +0.237 slow, +0.083 typical, -0.011 fast (one output port, `out_data[26]`); shift mode met at every corner; recovery +0.128 ns | R1 at 85e130b |
+| Sample clock, top | as above | recorded sign-off R1: setup -0.388 ns at the slow corner (3 AHB endpoints), +1.717 typical, +2.567 fast; hold +0.237 slow, +0.083 typical, -0.011 fast (`out_data[26]`). Reworked ECO on R1's route (E1h, not recorded): round 1 setup -0.116 ns, hold -0.058 ns (shift, fast); round 2 setup -0.117 ns (one endpoint, `scan_in[8]` into a hclk scan input), hold +0.050 ns | R1 at 85e130b; E1h (a0b2f23 scripts) |
 | Throughput | one combined sample per clk_smp cycle (goal 1000 per 1,000 cycles) | FIGURE combined_per_kcycle 1000, at INTERP_ORDER 2 and 3 | bench `workload`, `make order3` |
-| Insertion delay | at most 5.1 ns port to sink; partition tree 2.0 to 2.3 ns | partition views, slow: clk_smp 1.995, clk_s2 2.177, clk_s4 1.878 ns (clk_smp and clk_s4 under the window); top at 2:1: 5.481 ns late-derated at the slow corner (miss, `u_ofifo` pointers behind a lengthened clk_smp leaf), 2.276 ns at the fast corner | A19; R1 `make clock-check` |
+| Insertion delay | at most 5.1 ns port to sink; partition tree 2.0 to 2.3 ns | partition views, slow: clk_smp 1.995, clk_s2 2.177, clk_s4 1.878 ns (`make tree-window` fails on clk_smp and clk_s4); top at 2:1: 5.481 ns late-derated at the slow corner (miss; cause found, runs/top_clock_pads.rst), 2.276 ns at the fast corner; the tree stage of 2cbe3ac lands every mean at 4.38 to 4.53 ns nominal on the placement estimate (R1: 4.56 to 4.88), not yet measured routed | A19; R1 `make clock-check`; C3 |
 | Skew | 0.7 ns per domain and at crossings; roots within 0.1 ns | 2:1 outline, slow corner: clk_smp over every level 0.703 ns and crossing registers clk_smp and clk_s4 0.786 ns (misses, the same leaf), every other spread within 0.7 ns, roots 0.094 ns apart; fast corner: every item met, roots 0.031 ns apart. Clock slew 101.7 ps against 150 ps (sign-off `clocks`) | R1 `make clock-check`, sign-off |
 | Port budgets | inputs 3.5 ns, output 4.3 ns, AHB 4.5 / 5.0 ns, neighbour latency 5.1 ns at the slow corner | in the SDCs, with the neighbour scaled to 3.22 ns typical and 2.18 ns fast; `--early` sign-off passes `sdc`, `constrained` and `exceptions` at both levels | CI |
 | Static IR drop | 1.0% per level | partition 0.070% (0.839 mV, sign-off `ir`); top at 2:1 0.137% on VDD (1.65 mV) and 0.089% on VSS | A19 (A20); R1 |
 | Power | (workload activity) | partition 22.76 mW; top 117.35 mW with the four partitions, 95.80 mW of it in macros (sign-off `power`, typical corner) | A19 (A20); R1 |
 | Channels | at most 50 um | 49.14 um | T16 placement, R1 |
 | Verification | coverage 90% of lines and branches | 100% of lines (484) and of branches (334) over 14 runs; every scan chain shifts in gate-level simulation at both levels (all ten top chains on the routed 2:1 top) | `make coverage`, `make scan-shift` (A6, T5; R1) |
-| Sign-off | SIGNOFF PASS at every level | dme_ant: **SIGNOFF PASS** (A19, A20 and R1); dme_top: **SIGNOFF FAIL** at 2:1, 21 checks passed (drc with 862 rules, antenna, ir, power, equiv, crossings, gatesim among them), failed: routing, lvs and parasitics (103 nets left open by the timing ECO's reroute), slack, electrical; clocks, levels and goals failed only on pending rows that no longer fail, since removed | A19 at 52c9425; A20 at f86b8a0; R1 at 85e130b |
+| Sign-off | SIGNOFF PASS at every level | dme_ant: **SIGNOFF PASS** (A19, A20, R1, B1); dme_top: **SIGNOFF FAIL** (R1, recorded: routing, lvs, parasitics, slack, electrical). Not recorded, E1h round 2: 27 checks pass (routing, lvs, parasitics, drc with 862 rules, antenna, ir, power, clocks among them), failed slack (1 item), electrical (8 items) and record (the figures of an unrecorded run) | A19 at 52c9425; R1 at 85e130b; E1h; B1 |
 
 ## Status
 
@@ -104,36 +108,37 @@ pins, AHB port boxes with every first AHB register at the middle of its
 ports' pins (`make top-check` passes every item on the placed top, T14 and T16),
 channel repeater rows, per-corner neighbour latency,
 hold repair in every corner and mode, clock slew repair and generator roots
-aligned at the mux outputs (`runs/top_route_t7.rst`). In this revision the
-tree stage also splits the SRAM branches' sinks in two dimensions, puts a
-sg13g2_buf_16 after each root mux and sizes the clock nets that the timer
-traces (a trial route had read 349.5 ps of clock slew against 150 ps at the
-typical corner), and the timing ECO runs in sessions: setup and clock slew
-on the extracted wires, hold one corner and mode a session, and a reroute of
-only the nets it touched. The ECO ran on a trial route and on R1's
-finished route (`runs/top_route_t19.rst`), where it left 103 nets open.
+aligned at the mux outputs (`runs/top_route_t7.rst`), SRAM branch sinks split
+in two dimensions, a sg13g2_buf_16 after each root mux, and clock-tree pads
+legalized and judged where they stand (`runs/top_clock_pads.rst`). The timing
+ECO runs in sessions on the routed top: setup, electrical repair and clock
+slew on the extracted wires, hold one corner and mode a session, a reroute
+of only the nets it touched, antenna rounds with guides drawn to their
+diodes, and a second round on the first round's extracted wires
+(`runs/top_eco_e1.rst`).
 
-Open, each in `signoff/pending`, `runs/top_route_t19.rst` or
-`runs/top_eco_e1.rst` with its figure: the top's sign-off misses of run R1
-(103 nets that the timing ECO's reroute left in pieces; setup -0.388 ns on
-AHB registers, whose path R1 drove through 0.25 to 0.42 pF at 1.2 to
-2.7 ns of slew, `u_ahb/size_ok` to `u_ahb/hold_wdata[1]`, with no hold
-buffer on it, so the earlier reading that the fast-corner hold passes
-caused it was wrong; output hold -0.011 ns at the fast corner; slew into the
-coefficient SRAMs' address and data inputs; 23 capacitance limits), to
-which the reworked ECO is the answer not yet signed off; `make clock-check`
-on R1 at the slow corner (largest arrival 5.481 ns against 5.1, clk_smp
-spread 0.703 ns and clk_smp to clk_s4 crossing registers 0.786 ns against
-0.7: the top's clk_smp sinks sit behind about 1.9 ns of delay cells and an
-eight-level tree, 0.27 ns later on average than the partitions' sinks, and
-the partitions' own latest sinks reach 5.229 ns, so the limit needs a
-shorter top tree, not an ECO); the detailed route's convergence, which took
-30 iterations at 7 threads in R1 and did not finish in 37 at 8 (T19), and
-each ECO reroute, which takes about an hour where it crosses the east
-partitions' port stretches; the partition tree's window (clk_smp 1.995 ns
-and clk_s4 1.878 ns after extraction, against 2.0 to 2.3 ns; no check
-tests it); release 1.0. `make signoff` ran from a clean checkout in R1 (its
-summary is in `runs/top_route_t19.rst`), not at this commit.
+Open, each in `signoff/pending` or the run records with its figure:
+
+- The top's sign-off. The last recorded one is R1's FAIL. The reworked ECO
+  on R1's route (E1h) leaves one setup item (-0.117 ns on `scan_in[8]` into
+  a hclk scan input, whose bound counts from a register of R1's late clk_smp
+  tree) and eight electrical items at pins that its second round rerouted
+  (worst 409.4 fF against 300 fF); each round mends what it sees and leaves
+  new small misses where it reroutes. The ECO's own timer did not report
+  the scan_in[8] path; that is not explained.
+- `make clock-check` at the slow corner (R1: 5.481 ns against 5.1 and two
+  spreads of 0.703 and 0.786 ns against 0.7). The cause is found and the
+  tree stage changed; no routed top of it has been measured.
+- Flat timing of the shift mode (R1: hold -0.187 ns on seven top scan links
+  between the top's clk_s4 and clk_smp trees, which sign-off reads as met;
+  the difference is not explained).
+- The partition tree's window (`make tree-window`: clk_smp 1.995 ns and
+  clk_s4 1.878 ns against 2.0 to 2.3 ns), which needs the partition rebuilt
+  and signed off again.
+- `make signoff` from a clean checkout at this commit: run B1 was started
+  from a0bb00c, with each later fix pulled before the stage that reads it,
+  and had not finished when this revision was written. Release 1.0 is not
+  made.
 
 ## Layout of the repository
 
@@ -157,7 +162,7 @@ Verilog, KLayout, python3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: model tests, the four-state reset simulation, code coverage, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with the floorplan check, and `signoff run --early` at both levels |
+| `make test` | the CI test command: model tests, the four-state reset simulation, code coverage, `signoff run --only lock,design,bench,mutants` at both levels, the tree-window self-test, the partition's flow through placement with the floorplan check, and `signoff run --early` at both levels |
 | `make signoff` | both levels from the sources to GDS and views, the sign-off command on each with `--record`, and every own check on the routed design; verdicts in build/signoff/summary.txt |
 | `make -f tb/sim.mk sim-all` | all bench runs on the RTL |
 | `make cases` | regenerates tests/cases/ from the model |
@@ -169,6 +174,7 @@ Verilog, KLayout, python3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff` | the hand-off views of both levels under build/handoff/, each read back |
 | `make pin-table` | regenerates doc/pin_table.rst from the top's final database |
 | `make top-flat-final`, `make clock-check` | flat timing of both modes at the slow, typical and fast corners with a report per crossing group, and insertion and skew, on both levels' final netlists and SPEF |
-| `make flat-selftest`, `make top-check-selftest`, `make handoff-selftest` | each own check run on bad inputs, which it must refuse |
+| `make tree-window` | the partition's recorded mean tree insertion against the 2.0 to 2.3 ns window |
+| `make flat-selftest`, `make top-check-selftest`, `make handoff-selftest`, `make tree-window-selftest` | each own check run on bad inputs, which it must refuse |
 | `make scan-shift`, `make tm2-final`, `make coverage` | scan shift through every chain, TopMetal2 spacing on the routed top, code coverage |
 | `make order3` | bench runs of the cubic interpolator build |
