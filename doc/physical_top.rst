@@ -320,7 +320,16 @@ corner on the nominal arrival (midway between early and late).
    delay cells, the largest that does not pass the target each time, so
    that its registers' mean lands on 4.5 ns. A partition's registers lie its
    own mean tree insertion behind its clock pin, as its timing view records
-   it (``dme_ant_slow_insertion.tcl`` beside the views).
+   it (``dme_ant_slow_insertion.tcl`` beside the views), and a trunk's pads
+   are judged at that pin. The top's own trees and SRAM branches aim
+   0.13 ns earlier (``top_route_allowance``), since routing made them later
+   than the placement estimate (run R1: 0.12 ns for clk_s4, 0.15 ns for
+   clk_smp, 0.01 ns for the partitions). Each round's trial pads are
+   legalized before they are judged: judged at the place where they were
+   inserted, among the generator's cells, and legalized after, every tree of
+   run R1 landed 0.05 to 0.33 ns late, and its insertion reached 5.481 ns
+   against 5.1 (``runs/top_clock_pads.rst``). The tree stage now lands the
+   means at 4.38 to 4.53 ns on the estimate.
 
 Setup is then repaired with the built tree at the slow corner. Hold is
 repaired by ``flow/dme_top/hold.tcl`` in six sessions, one corner and one
@@ -474,15 +483,21 @@ own, with its files in ``build/dme_top/ecoN``:
    over the antenna ratio get a diode beside each gate, placed with every
    other cell locked, and only those nets are routed again; a database
    without violations passes unchanged, and the third round writes
-   ``ecoN_route.odb``. An antenna round of 6 to 10 nets began at 865 to
-   4,166 markers in every run (E1a, E1c, E1g in the reroute's session, E1h
-   in its own), each of those nets being rerouted whole; with four of E1g's
-   nets on R1's route, leaving out its two new ECO nets, a round began at
-   70. The cause is open (``runs/top_eco_e1.rst``, section 5).
+   ``ecoN_route.odb``. A round runs no global route: each diode outside its
+   net's Metal1 guide gets guides of its own (Metal1 and Metal2 in its
+   global-routing cell, Metal3 across to the gate's cell). Ended after the
+   diodes, an incremental global route rerouted every net of its congested
+   cells as well and removed the wires of 61 more nets, mostly the
+   configuration and coefficient nets at the partitions' port stretches, so
+   that a round of 6 nets began at 2,863 markers and took 40 minutes; with
+   the guides it began at 173 and took 2.5 (``runs/top_eco_e1.rst``,
+   section 5).
 
 Each repair session starts an incremental global route before its changes
-and ends it after legalization, so that every net it made or changed is
-routed globally and its guides are written with the database. An
+and ends it after legalization with ``-allow_congestion``, so that every net
+it made or changed, and only those, is routed globally and its guides are
+written with the database (without the flag, E1h's round-2 timing session
+left 38 nets without wires for its own changes, against 12). An
 incremental global route routes only the nets that change in its own
 session: in run R1 the reroute session tried to route the earlier
 sessions' nets and routed none, and 103 of them were left open. The
