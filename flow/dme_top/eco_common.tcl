@@ -15,6 +15,17 @@ set eco_dir    $build/eco$eco_round
 set eco_source [expr {$eco_round == 1 ? "route" : "eco[expr {$eco_round - 1}]_route"}]
 
 # A cell is kept with its location, its master and the net on each pin
+# The ECO times the scan links into and out of the hclk flops as sign-off's
+# functional SDC does (a 10 ns maximum delay, no hold check), where the
+# earlier stages cut them (read_flow_constraints in constraints.tcl, written
+# before the SDC bounded them). On E1h sign-off failed one such link,
+# scan_in[8] into u_rstgen/u_sync_ahb/stage1 SCD at -0.117 ns after two
+# rounds, which the ECO's timer, with the links cut, never reported.
+proc eco_read_constraints {} {
+    read_constraints
+    set_case_analysis 0 [get_ports $::scan_enable]
+}
+
 proc eco_cell_state {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {

@@ -19,8 +19,10 @@ source flow/dme_top/eco_common.tcl
 
 load_stage $::env(FLOW_FROM)
 set ::clock_tree_built 1
+# The SDC is read after the extracted wires (eco_timing.tcl says why).
+read_corner_spefs $eco_dir/route.spef $corners
 if {$mode eq "func"} {
-    read_flow_constraints
+    eco_read_constraints
 } else {
     read_sdc constraints/dme_top_shift.sdc
     sta::set_recovery_removal_checks_enabled 1
@@ -30,7 +32,6 @@ set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_layers
 source flow/dme_top/route_room.tcl
-read_corner_spefs $eco_dir/route.spef $corners
 set before [eco_read_before]
 
 puts "eco round $eco_round hold pass: $mode mode, [lindex $corners 0] corner"

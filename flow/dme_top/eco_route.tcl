@@ -18,7 +18,7 @@ source flow/dme_top/eco_common.tcl
 load_stage $::env(FLOW_FROM)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_flow_constraints
+eco_read_constraints
 set_propagated_clock [all_clocks]
 set_layers
 source flow/dme_top/route_room.tcl

@@ -25,8 +25,6 @@ load_stage $eco_source
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_layers
 source flow/dme_top/route_room.tcl
@@ -39,6 +37,13 @@ set ::env(FLOW_EXTRACT_SPEF) $eco_dir/route.spef
 exec openroad -no_init -exit -threads $threads flow/dme_top/extract.tcl \
     >& $eco_dir/extract.log
 read_corner_spefs $eco_dir/route.spef $corners
+# The SDC is read once the extracted wires are in: it places the port delays
+# at the register whose clock arrives at the domain's mean, as the timer sees
+# it then. Read before the SPEF, it took a register 0.15 ns early on E1h
+# (u_ofifo/read_data0[0] at 5.066 ns where sign-off took u_ofifo/count[4] at
+# 5.213), so that every port budget read 0.15 ns looser than at sign-off.
+eco_read_constraints
+set_propagated_clock [all_clocks]
 
 proc report_state {label} {
     puts [format "%s: setup %.3f ns, hold %.3f ns" $label \
