@@ -439,10 +439,13 @@ before detailed routing (``route_guides.odb``), so that a stopped detailed
 route can be taken up again. Global-route capacity is set in
 ``route_room.tcl``, shared with the timing ECO.
 
-The timing ECO runs in two rounds on the routed database
-(``TOP_ECO_ROUNDS`` in ``top.mk``): round 1 starts from ``route.odb``, round
-2 from round 1's rerouted ``eco1_route.odb``, so that the second round
-repairs on wires that are all extracted. Each round runs in sessions of its
+The timing ECO runs in three rounds on the routed database
+(``TOP_ECO_ROUNDS`` in ``top.mk``): round 1 starts from ``route.odb`` and
+each later round from the round before's rerouted ``ecoN_route.odb``, so
+that it repairs on wires that are all extracted. On E1h a second round
+mended every miss of the first and left eight electrical items on nets that
+it rerouted; the third round is there for such leftovers (two rounds until
+this revision, and run B1 runs two). Each round runs in sessions of its
 own, with its files in ``build/dme_top/ecoN``:
 
 1. ``extract.tcl`` extracts the routed top at the three RC corners in a

@@ -1,7 +1,7 @@
 # ============================================================================
 # eco_common.tcl : dme_top timing ECO, what changed since the routed database
 # ============================================================================
-# The ECO runs in rounds (FLOW_ECO_ROUND, 1 and 2): each starts from the
+# The ECO runs in rounds (FLOW_ECO_ROUND, 1 to 3): each starts from the
 # routed database of the round before (round 1 from route.odb), extracts it,
 # repairs and reroutes, and writes ecoN_route.odb; its files go to
 # build/dme_top/ecoN. The first session of a round (eco_timing.tcl) writes

@@ -75,12 +75,15 @@ TOP_SRAM_VIEWS := $(SRAM_KIT)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 TOP_HOLD_PASSES := fast:func typ:func fast:shift typ:shift slow:shift slow:func
 
 # The timing ECO on the routed top: repair in sessions, then one reroute and
-# three antenna rounds, each a session; two rounds, the second on the
-# extracted wires of the first's reroute
+# three antenna rounds, each a session; three rounds, each on the extracted
+# wires of the round before. E1h's second round mended every miss of its
+# first and left eight electrical items on nets it rerouted
+# (runs/top_eco_e1.rst, section 7); a round with nothing to mend costs its
+# sessions' start-up only.
 TOP_ECO := flow/dme_top/constraints.tcl flow/dme_top/reports.tcl flow/common/spef.tcl \
            flow/dme_top/route_room.tcl flow/dme_top/eco_common.tcl \
            flow/dme_ant/clocks.tcl flow/dme_top/clocks.tcl
-TOP_ECO_ROUNDS := 1 2
+TOP_ECO_ROUNDS := 1 2 3
 # the routed database of the last round
 TOP_ECO_FINAL := eco$(lastword $(TOP_ECO_ROUNDS))_route
 

@@ -114,7 +114,7 @@ legalized and judged where they stand (`runs/top_clock_pads.rst`). The timing
 ECO runs in sessions on the routed top: setup, electrical repair and clock
 slew on the extracted wires, hold one corner and mode a session, a reroute
 of only the nets it touched, antenna rounds with guides drawn to their
-diodes, and a second round on the first round's extracted wires
+diodes, and two more rounds, each on the round before's extracted wires
 (`runs/top_eco_e1.rst`).
 
 Open, each in `signoff/pending` or the run records with its figure:
