@@ -621,7 +621,7 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - B1
      - a0bb00c clean clone, with 2cbe3ac pulled before the top's tree stage and later commits before each stage that reads them (7 threads)
      - both
-     - ``make signoff``: SIGNOFF PASS dme_ant (2,410 s); top tree stage as C3; top detailed route in progress at the time of this revision
+     - ``make signoff``: SIGNOFF PASS dme_ant (2,410 s); top tree stage as C3; top detailed route at 110 markers after 18 iterations (23:17, about 3 h 10 min after it began; R1 needed 30), its late iterations running on about one core at the marker spots (east partitions' port stretch, column middle); still running when this revision was written, set to restart ``make signoff`` at the current commit once ``route.odb`` is written
      - -
      - -
      - -
