@@ -278,7 +278,11 @@ not run is marked so; none of those counts as passed.
        all at one clk_smp leaf that a long-wire buffer lengthens; the
        generator roots are 0.094 ns apart (limit 0.1). The fast corner and
        shift mode pass. The cover fails on those three figures (T5 at the
-       1.78:1 outline: roots 0.208 ns apart).
+       1.78:1 outline: roots 0.208 ns apart). Cause found on R1's placement:
+       the tree pads were judged before legalization moved them, and every
+       tree landed 0.05 to 0.33 ns late; the tree stage of 2cbe3ac lands the
+       means at 4.38 to 4.53 ns (``runs/top_clock_pads.rst``). No routed
+       top of it has been measured, so the cover still fails.
    * - DR-2
      - Top placement; ``make top-check``
      - ``make top-check-final`` on the routed top of the 2:1 outline (run
