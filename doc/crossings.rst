@@ -122,6 +122,13 @@ The report fails on any of the conditions below.
 * A relation other than a single cycle, or an endpoint timed by a path
   delay.
 * A negative slack in any group at any corner.
+* A negative setup or hold slack at any endpoint of the mode, the scan data
+  inputs left out in the functional mode only (since 2cbe3ac; before, the
+  shift mode had no crossing and its worst hold was printed and judged by
+  nothing). Run R1 fails it in the shift mode at the slow corner (hold
+  -0.187 ns on seven top chain links), and run E1h at every corner of the
+  shift mode (-0.171, -0.106 and -0.079 ns), while its functional mode
+  passes every group and endpoint at every corner.
 * A functional SDC that does not hold ``scan_en`` at 0, since the scan data
   inputs would then count as functional crossings.
 
@@ -131,7 +138,8 @@ clk_s4 with a reason, an exception without a reason, the clk_s2 tree of
 ``u_ant0`` cut at its root, a reload pattern that matches nothing, and a
 functional SDC without the ``scan_en`` case analysis. It
 passes only if the session and the summary both fail on each, with the
-expected message.
+expected message. A sixth case runs the shift mode with 3 ns of hold
+uncertainty, which the session must refuse on its worst hold.
 
 3.6.3 Measured figures
 ~~~~~~~~~~~~~~~~~~~~~~
