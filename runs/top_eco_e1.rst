@@ -300,3 +300,16 @@ the reference register of the scan_in[8] bound about 0.4 ns earlier, which
 is more than that path misses by; that is an estimate until run B1 is
 signed off.
 
+
+Own checks on the round-2 final (scripts of this revision where they
+changed): ``make handoff`` PASS (views of both levels collected and read
+back, top views written one corner a session); ``make scan-shift`` PASS
+(all ten top chains); flat timing, functional mode: every crossing group
+and every endpoint met at the three corners; shift mode: hold -0.171 ns
+(slow), -0.106 ns (typical) and -0.079 ns (fast) on top chain links into SCD
+pins, between R1's clk_s4 and clk_smp trees. ``make flat-selftest`` on this
+final refused all six bad inputs with the expected messages; its shift
+case (3 ns of hold uncertainty) would have been refused here without the
+injected uncertainty too, so on this database it shows the refusal, not
+that the injection caused it; R1's and E1h's own shift-mode misses show the
+judgement failing on real paths.
