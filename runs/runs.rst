@@ -618,6 +618,28 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 0
      - -
      - top_eco_e1.rst
+   * - E1h round 3
+     - b970ad4's ECO scripts, by hand, from E1h's round-2 route
+     - dme_top
+     - ECO round 3 to GDS: timer reads sign-off's -0.117 ns and repairs to +0.111; 8 nets rerouted, clean after 6 iterations (8 minutes); sign-off SIGNOFF FAIL, 27 checks passed, failed slack (recovery -0.053 ns, 8 endpoints through the top's reset fanout chain), electrical (place9888/X 300.5 fF) and record
+     - -0.053
+     - -0.362
+     - +0.050
+     - -
+     - 0
+     - 472,700
+     - top_eco_e1.rst
+   * - E1h round 4
+     - b970ad4's ECO scripts, by hand, from E1h's round-3 route
+     - dme_top
+     - ECO round 4: timer reads -0.053 ns and repairs to +0.109 (one resize); 2 nets rerouted, at 1 marker after 6 iterations at the east port stretch when this revision was written
+     - -
+     - -
+     - -
+     - -
+     - 1 (in progress)
+     - -
+     - top_eco_e1.rst
    * - B1
      - a0bb00c clean clone, with 2cbe3ac pulled before the top's tree stage and later commits before each stage that reads them (7 threads)
      - both

@@ -313,3 +313,30 @@ case (3 ns of hold uncertainty) would have been refused here without the
 injected uncertainty too, so on this database it shows the refusal, not
 that the injection caused it; R1's and E1h's own shift-mode misses show the
 judgement failing on real paths.
+
+Round 3 (by hand, the ECO scripts of b970ad4: ``-allow_congestion``, the
+SDC read after the SPEF, the hclk scan links timed): its timer read setup
+-0.117 ns on the extracted wires, the figure sign-off had given, and
+repaired to +0.111 ns; the electrical pass resized ``place9916`` and
+``fanout2942`` and put a buffer beside ``u_regs/seg_len[0]``; no hold
+buffer; 8 nets rerouted, 314 first markers, clean after 6 iterations
+(8 minutes); no antenna violation. Sign-off: SIGNOFF FAIL, 27 checks passed;
+the scan_in[8] path and every earlier electrical pin pass; failed::
+
+    slack  recovery/func/slow  -0.053 ns  u_rstgen/u_sync_smp/stage2 to u_ofifo/out_data[6] RESET_B (8 endpoints)
+    electrical  capacitance/func,shift/slow  place9888/X 300.5 fF (limit 300)
+    record  (run not recorded)
+
+The recovery path runs through the top's reset distribution, a chain of
+fanout buffers that placement's design repair left (sg13g2_buf_1 and
+sg13g2_buf_2 driving 220 to 280 fF each, up to 1.64 ns of slew, 6.6 ns from
+the synchronizer to the register); round 3's reroute moved it from the
+positive side to -0.053 ns. The top's reset has not been designed as the
+partition's was. ``place9888/X`` reads 300.5 fF at sign-off and just under
+300 fF in the flow's own extraction, so the electrical pass, which acts
+only on the flow's violators, does not see it: the pass needs a margin for
+the difference between the two extractions.
+
+Round 4 (by hand, same scripts): its timer read -0.053 ns, as sign-off,
+and repaired to +0.109 ns with one resize; no electrical change (the
+300.5 fF pin is under the flow's limit); no hold buffer; 2 nets rerouted.

@@ -50,13 +50,19 @@ databases (runs/top_clock_pads.rst, runs/top_eco_e1.rst):
   -0.187 ns; clk_smp 1.995 ns and clk_s4 1.878 ns).
 
 Run E1h applied the reworked ECO to R1's route (not a clean checkout, and
-not recorded): after round 1 sign-off passes 27 checks, among them routing,
-lvs, parasitics, drc, antenna and clocks, and fails on slack (setup
--0.116 ns on a scan input path, three hold items of -0.001 to -0.058 ns) and
-three capacitance pins at 302.9 fF; after round 2 every hold item passes
-and it fails on one setup item (-0.117 ns, `scan_in[8]` into a hclk scan
-input, bounded from a register of R1's late clk_smp tree) and eight
-electrical items at pins that round 2 rerouted (worst 409.4 fF against 300).
+not recorded; rounds run by hand with the flow's inputs): after round 1
+sign-off passes 27 checks, among them routing, lvs, parasitics, drc,
+antenna and clocks, and fails on slack (setup -0.116 ns on a scan input
+path, three hold items of -0.001 to -0.058 ns) and three capacitance pins at
+302.9 fF; after round 2 every hold item passes and it fails on one setup
+item (-0.117 ns, `scan_in[8]` into a hclk scan input, which the ECO's timer
+did not see) and eight electrical items at pins that round 2 rerouted
+(worst 409.4 fF against 300); after round 3, with the scripts of this
+revision, it fails on one recovery item (-0.053 ns through the top's reset
+fanout chain, which round 3's reroute lengthened) and one capacitance pin
+(300.5 fF against 300, just under the limit in the flow's own extraction),
+besides `record` (an unrecorded run). Each round's misses are smaller and
+fewer; round 4 was rerouting when this revision was written.
 Run B1, `make signoff` from a clean clone with the fixes above (each pulled
 before the stage that reads it), passed the partition again and was in the
 top's detailed route when this revision was written. Figures name their
@@ -76,7 +82,7 @@ the south edge; the channel between the partitions.*
 | Partition outline | 52% starting utilization, at most 1,365,000 um2 | 1,483.20 x 918.54 um, 51.91%, 1,362,383 um2 | A19, 6106b89 |
 | Port registers | within 400 um of their pins | sample inputs 308.3 um, combined output 338.1 um, AHB 379.2 um; 0 of 186 registered ports beyond 400 um (`make top-check-final` passes every item on the routed top) | R1 |
 | Sample clock, partition | 8.695 ns at 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup slack +0.635 ns, hold slack +0.031 ns, every corner and mode (sign-off) | A19, 6106b89 |
-| Sample clock, top | as above | recorded sign-off R1: setup -0.388 ns at the slow corner (3 AHB endpoints), +1.717 typical, +2.567 fast; hold +0.237 slow, +0.083 typical, -0.011 fast (`out_data[26]`). Reworked ECO on R1's route (E1h, not recorded): round 1 setup -0.116 ns, hold -0.058 ns (shift, fast); round 2 setup -0.117 ns (one endpoint, `scan_in[8]` into a hclk scan input), hold +0.050 ns | R1 at 85e130b; E1h (a0b2f23 scripts) |
+| Sample clock, top | as above | recorded sign-off R1: setup -0.388 ns at the slow corner (3 AHB endpoints), +1.717 typical, +2.567 fast; hold +0.237 slow, +0.083 typical, -0.011 fast (`out_data[26]`). Reworked ECO on R1's route (E1h, not recorded): round 1 setup -0.116 ns, hold -0.058 ns (shift, fast); round 2 setup -0.117 ns (one endpoint, `scan_in[8]` into a hclk scan input), hold +0.050 ns; round 3 worst -0.053 ns (recovery, 8 endpoints through the top's reset fanout chain), every setup and hold item met, hold +0.050 ns | R1 at 85e130b; E1h (a0b2f23 scripts) |
 | Throughput | one combined sample per clk_smp cycle (goal 1000 per 1,000 cycles) | FIGURE combined_per_kcycle 1000, at INTERP_ORDER 2 and 3 | bench `workload`, `make order3` |
 | Insertion delay | at most 5.1 ns port to sink; partition tree 2.0 to 2.3 ns | partition views, slow: clk_smp 1.995, clk_s2 2.177, clk_s4 1.878 ns (`make tree-window` fails on clk_smp and clk_s4); top at 2:1: 5.481 ns late-derated at the slow corner (miss; cause found, runs/top_clock_pads.rst), 2.276 ns at the fast corner; the tree stage of 2cbe3ac lands every mean at 4.38 to 4.53 ns nominal on the placement estimate (R1: 4.56 to 4.88), not yet measured routed | A19; R1 `make clock-check`; C3 |
 | Skew | 0.7 ns per domain and at crossings; roots within 0.1 ns | 2:1 outline, slow corner: clk_smp over every level 0.703 ns and crossing registers clk_smp and clk_s4 0.786 ns (misses, the same leaf), every other spread within 0.7 ns, roots 0.094 ns apart; fast corner: every item met, roots 0.031 ns apart. Clock slew 101.7 ps against 150 ps (sign-off `clocks`) | R1 `make clock-check`, sign-off |
@@ -85,7 +91,7 @@ the south edge; the channel between the partitions.*
 | Power | (workload activity) | partition 22.76 mW; top 117.35 mW with the four partitions, 95.80 mW of it in macros (sign-off `power`, typical corner) | A19 (A20); R1 |
 | Channels | at most 50 um | 49.14 um | T16 placement, R1 |
 | Verification | coverage 90% of lines and branches | 100% of lines (484) and of branches (334) over 14 runs; every scan chain shifts in gate-level simulation at both levels (all ten top chains on the routed 2:1 top) | `make coverage`, `make scan-shift` (A6, T5; R1) |
-| Sign-off | SIGNOFF PASS at every level | dme_ant: **SIGNOFF PASS** (A19, A20, R1, B1); dme_top: **SIGNOFF FAIL** (R1, recorded: routing, lvs, parasitics, slack, electrical). Not recorded, E1h round 2: 27 checks pass (routing, lvs, parasitics, drc with 862 rules, antenna, ir, power, clocks among them), failed slack (1 item), electrical (8 items) and record (the figures of an unrecorded run) | A19 at 52c9425; R1 at 85e130b; E1h; B1 |
+| Sign-off | SIGNOFF PASS at every level | dme_ant: **SIGNOFF PASS** (A19, A20, R1, B1); dme_top: **SIGNOFF FAIL** (R1, recorded: routing, lvs, parasitics, slack, electrical). Not recorded, E1h round 3: 27 checks pass (routing, lvs, parasitics, drc with 862 rules, antenna, ir, power 117.33 mW, clocks among them), failed slack (recovery -0.053 ns), electrical (one pin at 300.5 fF) and record (the figures of an unrecorded run) | A19 at 52c9425; R1 at 85e130b; E1h; B1 |
 
 ## Status
 
@@ -120,12 +126,14 @@ diodes, and two more rounds, each on the round before's extracted wires
 Open, each in `signoff/pending` or the run records with its figure:
 
 - The top's sign-off. The last recorded one is R1's FAIL. The reworked ECO
-  on R1's route (E1h) leaves one setup item (-0.117 ns on `scan_in[8]` into
-  a hclk scan input, whose bound counts from a register of R1's late clk_smp
-  tree) and eight electrical items at pins that its second round rerouted
-  (worst 409.4 fF against 300 fF); each round mends what it sees and leaves
-  new small misses where it reroutes. The ECO's own timer did not report
-  the scan_in[8] path; that is not explained.
+  on R1's route (E1h, three rounds) leaves one recovery item (-0.053 ns
+  through the top's reset fanout chain, which placement's design repair
+  built from sg13g2_buf_1 and sg13g2_buf_2 and nobody designed) and one
+  capacitance pin at 300.5 fF, which the flow's own extraction reads just
+  under the limit; each round mends what it sees and leaves smaller misses
+  where it reroutes. The ECO's timer now reads ports and the hclk scan
+  links as sign-off does (it had missed `scan_in[8]`, -0.117 ns, by reading
+  the SDC before the parasitics and cutting those links).
 - `make clock-check` at the slow corner (R1: 5.481 ns against 5.1 and two
   spreads of 0.703 and 0.786 ns against 0.7). The cause is found and the
   tree stage changed; no routed top of it has been measured.
