@@ -632,18 +632,18 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - E1h round 4
      - b970ad4's ECO scripts, by hand, from E1h's round-3 route
      - dme_top
-     - ECO round 4: timer reads -0.053 ns and repairs to +0.109 (one resize); 2 nets rerouted, at 1 marker after 6 iterations at the east port stretch when this revision was written
+     - ECO round 4: timer reads -0.053 ns and repairs to +0.109 (one resize); 2 nets rerouted, at 1 marker after 6 iterations at the east port stretch; stopped, to give B1 the cores
      - -
      - -
      - -
      - -
-     - 1 (in progress)
+     - 1 (stopped)
      - -
      - top_eco_e1.rst
    * - B1
      - a0bb00c clean clone, with 2cbe3ac pulled before the top's tree stage and later commits before each stage that reads them (7 threads)
      - both
-     - ``make signoff``: SIGNOFF PASS dme_ant (2,410 s); top tree stage as C3; top detailed route at 110 markers after 18 iterations (23:17, about 3 h 10 min after it began; R1 needed 30), its late iterations running on about one core at the marker spots (east partitions' port stretch, column middle); still running when this revision was written, set to restart ``make signoff`` at the current commit once ``route.odb`` is written
+     - ``make signoff``: SIGNOFF PASS dme_ant (2,410 s); top tree stage as C3; top detailed route clean after 29 iterations (about 4 hours; the late iterations ran on about one core at the east partitions' port stretch and the column middle), then the route stage's antenna rounds (36 nets; 3,214 to 89 markers when this revision was written); once ``route.odb`` is written, the remaining sign-off steps (all but the partition's, which passed) restart at the current commit with 14 threads
      - -
      - -
      - -

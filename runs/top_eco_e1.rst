@@ -339,4 +339,6 @@ the difference between the two extractions.
 
 Round 4 (by hand, same scripts): its timer read -0.053 ns, as sign-off,
 and repaired to +0.109 ns with one resize; no electrical change (the
-300.5 fF pin is under the flow's limit); no hold buffer; 2 nets rerouted.
+300.5 fF pin is under the flow's limit); no hold buffer; 2 nets rerouted. Its reroute stood at one marker
+(a Metal3 short at the east port stretch) after 6 iterations and was
+stopped to free the cores for run B1.

@@ -62,10 +62,12 @@ revision, it fails on one recovery item (-0.053 ns through the top's reset
 fanout chain, which round 3's reroute lengthened) and one capacitance pin
 (300.5 fF against 300, just under the limit in the flow's own extraction),
 besides `record` (an unrecorded run). Each round's misses are smaller and
-fewer; round 4 was rerouting when this revision was written.
+fewer; round 4 (one resize for the recovery item, no change for the
+300.5 fF pin) was stopped in its reroute to free the cores for B1.
 Run B1, `make signoff` from a clean clone with the fixes above (each pulled
-before the stage that reads it), passed the partition again and was in the
-top's detailed route when this revision was written. Figures name their
+before the stage that reads it), passed the partition again and routed the
+top clean of markers after 29 detailed-route iterations (about four hours);
+its timing ECO and sign-off had not run when this revision was written. Figures name their
 run (runs/runs.rst) and the commit it was made from.
 
 ![routed dme_top at 2:1](runs/top_route_r1.png)
