@@ -241,6 +241,13 @@ sessions now end their routes so.
   (``runs/top_clock_pads.rst``), which changes the top's tree and
   therefore every later stage; run B1, ``make signoff`` from a clean clone,
   is the first route with it.
+- Not yet done, from the runs below: a margin in the electrical pass for
+  the difference between the flow's extraction and sign-off's (E1h round 3
+  left a pin at 300.5 fF that the flow read under 300); a designed reset
+  distribution at the top, as the partition has (the recovery item of
+  round 3 runs through placement's fanout chain); and the route stage's own
+  antenna rounds on diode guides (B1's route stage began its first antenna
+  reroute at 3,214 markers for 36 nets, the cost found in section 5).
 
 7. E1h to GDS and sign-off
 ==========================
