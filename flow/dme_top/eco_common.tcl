@@ -337,23 +337,34 @@ proc eco_marker_nets {report} {
     return [lsort -unique $nets]
 }
 
-# The detailed route, then at most two reroutes of the nets on markers left
-# after 30 iterations: run E1b kept one Metal5 short at the east partitions'
-# port stretch from its 27th iteration on.
+# The detailed route, to the router's last iteration, then once more on the
+# same wires if markers are left. Nets on markers are not ripped up: in run
+# B1's first round the detailed route stood at 6 markers after 30 iterations
+# (still falling), the reroute of the 10 nets on them began at 487 markers
+# and ended at 8, and the next one, of 14 nets, began at 639 and stood at
+# 151 (runs/top_eco_e1.rst, section 8). The markers lay in one 7 um spot at
+# the end of the east partitions' port stretch, where the long nets that
+# were ripped up all pass.
 proc eco_detailed_route {report} {
-    for {set pass 0} {$pass < 3} {incr pass} {
-        detailed_route -output_drc $report -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
-        set nets [eco_marker_nets $report]
-        if {![llength $nets] || $pass == 2} {
+    for {set pass 0} {$pass < 2} {incr pass} {
+        detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
+        set markers [eco_marker_count $report]
+        if {$markers == 0} {
             break
         }
-        puts "eco: [llength $nets] nets on markers rerouted: [lmap net [lrange $nets 0 9] {$net getName}]"
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
+        puts "eco: $markers markers left, detailed route again on the same wires"
     }
+}
+
+# Markers in a detailed route's report
+proc eco_marker_count {report} {
+    if {![file exists $report]} {
+        error "eco: no detailed route report $report"
+    }
+    set channel [open $report]
+    set count [regexp -all {violation type:} [read $channel]]
+    close $channel
+    return $count
 }
 
 # The global-routing cell that holds a point, as {xmin ymin xmax ymax}

@@ -36,7 +36,27 @@ set ::env(FLOW_EXTRACT_DB)   $build/$eco_source.odb
 set ::env(FLOW_EXTRACT_SPEF) $eco_dir/route.spef
 exec openroad -no_init -exit -threads $threads flow/dme_top/extract.tcl \
     >& $eco_dir/extract.log
-read_corner_spefs $eco_dir/route.spef $corners
+# This session reads the wires with 3% more capacitance than the flow's
+# extraction gives, as a margin for the difference from sign-off's: in run
+# E1h's third round sign-off read place9888/X at 300.5 fF (limit 300) where
+# the flow's extraction read it under 300 fF, so that the electrical pass,
+# which acts on this session's violators, left it. Setup is repaired on the
+# same wires, with the same margin. The hold sessions read the plain copies.
+set eco_wire_margin 1.03
+foreach corner $corners {
+    set channel [open [corner_spef $eco_dir/route.spef $corner]]
+    set text [read $channel]
+    close $channel
+    set scale [expr {[dict get $rc_scale $corner] * $eco_wire_margin}]
+    if {![regsub {\*C_UNIT \S+ PF} $text "*C_UNIT $scale PF" text]} {
+        error "eco: no '*C_UNIT' line in the $corner copy of $eco_dir/route.spef"
+    }
+    set margin_spef $eco_dir/route_margin_$corner.spef
+    set channel [open $margin_spef w]
+    puts -nonewline $channel $text
+    close $channel
+    read_spef -corner $corner $margin_spef
+}
 # The SDC is read once the extracted wires are in: it places the port delays
 # at the register whose clock arrives at the domain's mean, as the timer sees
 # it then. Read before the SPEF, it took a register 0.15 ns early on E1h
