@@ -99,9 +99,27 @@ corner in every group (section 3.6.3).
 
 ``make top-flat-final`` times the routed top with its four partitions, in
 both modes at the slow, typical and fast corners, one OpenROAD session each.
-Each session reads the top's SPEF of its RC corner and the partition's SPEF
-under each instance path. A level without a SPEF for the corner is read
-through a copy scaled by 1.12 (slow) or 0.88 (fast), as sign-off scales it.
+Each session links the top and its four partition copies as one flat
+netlist, in which a net that crosses a partition's edge is one net under the
+top's name, and reads one SPEF of that netlist: ``scripts/flat_spef.py``
+joins the top's SPEF of the RC corner with the partition's, written once for
+each copy, and makes each top net on a partition pin and the port net inside
+that copy one net, the two port nodes one internal node. A level without a
+SPEF for the corner is joined from a copy scaled by 1.12 (slow) or 0.88
+(fast), as sign-off scales it. The session fails when a driver whose net has
+a load carries no parasitics, or only part of them.
+
+Before this, each level's SPEF was read on its own into a hierarchical link
+(``link_design -hier``), and the timer joined no parasitics at the
+partitions' pins: every top net that ends at a partition pin (1,184 nets)
+was timed without wires. On E1h's final databases ``coef_data[36]`` read
+0 fF of wire instead of 189 fF (slow corner), the shift-mode hold of the
+scan link ``u_coef/coef_data[36]`` to ``u_inport/smp_data2[15]`` SCD read
+-0.187 ns where sign-off read +0.734 ns, and the functional mode missed the
+recovery item of -0.053 ns that sign-off reported. With the joined SPEF the
+same databases read: functional mode, slow corner, worst setup -0.053 ns on
+the same 8 recovery endpoints as sign-off; shift mode, worst hold +0.197 ns
+(slow), +0.003 ns (fast) (``runs/top_eco_e1.rst``, section 9).
 The typical corner reads the kit's typ_1p20V_25C views with the SPEF
 unscaled.
 ``FLAT_OUT`` names the output folder (``build/flat/final`` by default). The
@@ -139,7 +157,12 @@ clk_s4 with a reason, an exception without a reason, the clk_s2 tree of
 functional SDC without the ``scan_en`` case analysis. It
 passes only if the session and the summary both fail on each, with the
 expected message. A sixth case runs the shift mode with 3 ns of hold
-uncertainty, which the session must refuse on its worst hold.
+uncertainty, which the session must refuse on its worst hold, and a seventh
+the functional mode with the partition's SPEF short of the port net
+``coef_data[36]``, whose loads in each copy are then left without
+parasitics, which the session must refuse (drivers with loads carry no
+parasitics). The clock check shares that judgement
+(``scripts/flat_parasitics.tcl``).
 
 3.6.3 Measured figures
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -335,8 +335,15 @@ not run is marked so; none of those counts as passed.
        ``u_ofifo``, ``u_coef``), between the top's clk_s4 and clk_smp trees,
        whose means R1's padding left 0.29 ns apart
        (``runs/top_clock_pads.rst``). Sign-off's shift mode reads +0.716 ns
-       on the same pair; that difference is not explained. The cover fails
-       on R1; no route of the reworked tree has been judged.
+       on the same pair. Cause found since: the script linked the levels
+       hierarchically and read each SPEF apart, and every top net on a
+       partition pin (1,184) was timed without wires; it now links one flat
+       netlist with both SPEFs joined (``scripts/flat_spef.py``) and fails
+       on any driver with loads left without parasitics. On E1h's round-3
+       final the shift mode then passes at every corner (least hold
+       +0.003 ns, fast) and the func mode reports sign-off's recovery item
+       (-0.053 ns, slow) (``runs/top_eco_e1.rst``, section 9). The cover
+       has not yet passed on a run that sign-off passes.
    * - R2-4
      - ``valid_gaps``
      - Pass.

@@ -521,9 +521,12 @@ bit 2 of ``seg_len - 96`` inverted     arrive long before the preparation tick. 
 10. Clock insertion and skew
 ============================
 
-``make clock-check`` reads the flat layout of ``dme_top`` in OpenROAD, with
-the top and the four partition copies each annotated with its own SPEF, and
-writes ``build/clock_check/slow.rpt`` and ``fast.rpt``. The clocks are
+``make clock-check`` reads the flat layout of ``dme_top`` in OpenROAD, one
+flat netlist of the top and its four partition copies with both levels'
+SPEF joined into one (``scripts/flat_spef.py``, as for the flat timing in
+``doc/crossings.rst``; with the hierarchy kept, the top's trunk nets into the
+partitions' clock pins had carried no parasitics), fails when a driver with
+loads carries none, and writes ``build/clock_check/slow.rpt`` and ``fast.rpt``. The clocks are
 propagated, clk_s2 and clk_s4 are the generated clocks of the mode's SDC, so
 their source latency through the divider is included, and every clock
 arrival carries the 5% late derate. Arrivals are counted from the rising edge

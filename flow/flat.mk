@@ -72,10 +72,12 @@ flat-run:
 # group pattern that matches nothing, and a functional SDC that leaves scan_en
 # free (the scan data inputs would then stay in the crossings). A last case
 # runs the shift mode with 3 ns of hold uncertainty, which the judgement of
-# every endpoint must refuse.
+# every endpoint must refuse, and one the functional mode with the
+# partition's SPEF short of the port net coef_data[36], whose loads inside
+# each partition copy are then left without parasitics.
 flat-selftest:
 	@rm -rf $(FLAT_SELFTEST)
-	@mkdir -p $(addprefix $(FLAT_SELFTEST)/,crossing reason unclocked pattern scan slack)
+	@mkdir -p $(addprefix $(FLAT_SELFTEST)/,crossing reason unclocked pattern scan slack spef)
 	@cp constraints/dme_top_shift.sdc $(FLAT_SELFTEST)/slack/shift.sdc
 	@printf '\nset_clock_uncertainty -hold 3.0 [all_clocks]\n' >> $(FLAT_SELFTEST)/slack/shift.sdc
 	@cp constraints/dme_top_func.sdc $(FLAT_SELFTEST)/crossing/func.sdc
@@ -122,5 +124,20 @@ flat-selftest:
 	    echo "flat-selftest slack: refused as expected (worst hold)"; \
 	else \
 	    echo "flat-selftest slack: NOT refused (timing exit $$timing)"; status=1; \
+	fi; \
+	out=$(FLAT_SELFTEST)/spef; \
+	id=$$(awk '$$2 == "coef_data[36]" {print $$1; exit}' build/dme_ant/final/6_final.spef); \
+	awk -v id="$$id" '$$1 == "*D_NET" && $$2 == id {skip = 1} !skip {print} skip && $$1 == "*END" {skip = 0}' \
+	    build/dme_ant/final/6_final.spef > $$out/dme_ant.spef; \
+	if [ -z "$$id" ] || cmp -s build/dme_ant/final/6_final.spef $$out/dme_ant.spef; then \
+	    echo "flat-selftest spef: the port net coef_data[36] was not found to remove"; status=1; \
+	else \
+	    FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$$out $(FLAT_FINAL_VIEWS) ANT_SPEF=$$out/dme_ant.spef \
+	        $(OPENROAD) scripts/flat_timing.tcl > $$out/func_slow.log 2>&1; timing=$$?; \
+	    if [ $$timing -ne 0 ] && grep -q "drivers with loads carry no parasitics" $$out/func_slow.rpt; then \
+	        echo "flat-selftest spef: refused as expected (drivers with loads carry no parasitics)"; \
+	    else \
+	        echo "flat-selftest spef: NOT refused (timing exit $$timing)"; status=1; \
+	    fi; \
 	fi; \
 	exit $$status

@@ -349,3 +349,76 @@ and repaired to +0.109 ns with one resize; no electrical change (the
 300.5 fF pin is under the flow's limit); no hold buffer; 2 nets rerouted. Its reroute stood at one marker
 (a Metal3 short at the east port stretch) after 6 iterations and was
 stopped to free the cores for run B1.
+
+8. B1's first round: the reroute at the east port stretch
+==========================================================
+
+Run B1 (``make signoff`` from a clean clone, section 1 of
+``runs/runs.rst``) took its clean top route into the ECO at d1c17c4
+(14 threads). Round 1's timing session read setup -3.405 ns on the
+extracted wires (hclk paths), made 110 electrical changes and repaired to
++0.065 ns (-0.196 ns after legalization); every hold pass ran. The reroute
+of the 299 touched nets began at 6,721 markers and stood at 6 after its 30
+iterations, still falling (40, 8, 6 over the last ten). The script then
+ripped up the nets on the markers and routed again:
+
+=====  ===========================================  ==============  =============
+Pass   Nets ripped up                               First markers   Last markers
+=====  ===========================================  ==============  =============
+1      299 touched nets                             6,721           6 (30 iter.)
+2      10 nets on the markers                       487             8 (30 iter.)
+3      14 nets on the markers (``coef_data``,       639             151 (stopped
+       ``corr_delay``, ``dump_value`` and their                     after 8)
+       buffers)
+=====  ===========================================  ==============  =============
+
+The last markers lay in one spot of about 7 x 7 um (x 2,376 to 2,383 um,
+y 914 to 921 um), where the east channel meets the north end of
+``u_ant3``'s port stretch: Metal2 to Metal4 shorts among the long
+coefficient, correction and dump nets that all pass there, 42 antenna
+diodes of the partition inputs and the dump registers in front of the
+stretch. Ripping up such a net takes its whole length out and puts it back
+through the same spot, which is why each pass began higher than the last
+one ended. The reroute now runs to the router's last iteration (64) and,
+if markers are left, once more on the same wires, without ripping up nets
+(086bd83). B1's ECO was started again with that script (section 10).
+
+9. Flat timing and clock check: parasitics across the partitions' edges
+=======================================================================
+
+The flat timing's shift mode had failed hold by -0.187 ns (R1) and
+-0.171 ns (E1h round 2) on top scan links into SCD pins, where sign-off read
++0.7 ns on the same pairs (section 4). The worst path,
+``u_coef/coef_data[36]`` Q to ``u_inport/smp_data2[15]`` SCD, showed a wire
+delay of 0.000 ns on a net that runs to both east partitions. The report of
+parasitic annotation in the flat session listed 2,263 drivers without
+parasitics, among them every top net that ends at a partition pin (1,184
+nets): the flat sessions linked the levels with ``link_design -hier`` and
+read each level's SPEF on its own, and the timer joined no parasitics at
+the hierarchical pins, so those nets were timed without wires. Both orders
+of reading gave the same. The flat sessions and the clock check now link
+one flat netlist and read one SPEF of it, which ``scripts/flat_spef.py``
+joins from the two levels' SPEF (``doc/crossings.rst``, 3.6.2). On E1h's
+round-3 final (the databases that sign-off judged in section 7):
+
+==========================  ===================================  ===============================
+Figure                      hierarchical link, each SPEF apart   flat link, joined SPEF
+==========================  ===================================  ===============================
+``coef_data[36]`` wire      0 fF                                 189 fF (slow)
+drivers without parasitics  2,263, 1,184 top nets with loads     1,554, none with a load (unused
+                                                                 SRAM outputs and ports, dummy
+                                                                 clock loads)
+func, slow: worst setup     passed (recovery item not seen)      -0.053 ns on 8 recovery
+                                                                 endpoints, sign-off's item
+shift: worst hold           -0.187 / -0.106 / -0.079 ns          +0.197 / see below / +0.003 ns
+(slow / typ / fast)         (R1: slow -0.187)
+==========================  ===================================  ===============================
+
+The functional mode's crossing groups at the slow corner, with the wires of
+the crossing nets now counted: dumps setup 13.075 ns (13.614 before),
+corrections 27.399 ns (30.324); every group still meets setup and hold at
+every corner. The clock check on the same databases reads every driver
+with loads annotated, and clock arrivals include the top's trunk wires into
+the partitions' clock pins. ``make flat-selftest`` gains a seventh case,
+the partition's SPEF short of the port net ``coef_data[36]``, which the
+session must refuse.

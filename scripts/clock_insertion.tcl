@@ -98,13 +98,18 @@ foreach library $libraries {
 
 read_verilog $ant_netlist
 read_verilog $top_netlist
-link_design -hier dme_top
+# One flat netlist with both levels' parasitics joined into one SPEF
+# (scripts/flat_parasitics.tcl): with the hierarchy kept, the top's trunk
+# nets into the partitions' clock pins were left without parasitics.
+link_design dme_top
 source $platform_dir/setRC.tcl
-
-read_spef $top_spef
-foreach partition $partitions {
-    read_spef -path $partition $ant_spef
+source scripts/flat_parasitics.tcl
+if {[catch {flat_join_spef $top_spef $ant_spef $out_dir/dme_top_flat_${corner}_$mode.spef \
+        $partitions} flat_spef]} {
+    give_up $flat_spef
 }
+note "joined parasitics: $flat_spef (scripts/flat_spef.py)"
+read_spef $flat_spef
 
 read_sdc constraints/dme_top_$mode.sdc
 
@@ -123,6 +128,9 @@ set partial     0
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 note "drivers without parasitics: $unannotated, partly annotated: $partial"
+set loaded [flat_unannotated_drivers]
+verdict [expr {[llength $loaded] == 0}] \
+    "drivers with loads and without parasitics: [llength $loaded][expr {[llength $loaded] ? ", first [lindex $loaded 0]" : ""}]"
 
 # ----------------------------------------------------------------------------
 # Sink arrivals

@@ -144,24 +144,27 @@ foreach sram $srams {
 
 read_verilog $::env(ANT_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design -hier dme_top
+# One flat netlist, and both levels' parasitics joined into one SPEF of it
+# (scripts/flat_parasitics.tcl). The SDC places its port delays at the mean
+# clock arrival once the trees exist, so the parasitics are read ahead of it.
+link_design dme_top
 source $platform_dir/setRC.tcl
+source scripts/flat_parasitics.tcl
 
-# With the trees built, the SDC places its port delays at the mean clock
-# arrival, so the parasitics are read ahead of it, and again below.
+set flat_spef ""
+if {[info exists ::env(TOP_SPEF)] && [file exists $::env(TOP_SPEF)] &&
+    [info exists ::env(ANT_SPEF)] && [file exists $::env(ANT_SPEF)]} {
+    if {[catch {flat_join_spef $::env(TOP_SPEF) $::env(ANT_SPEF) \
+            $out_dir/dme_top_flat_$timing_corner.spef $partitions} flat_spef]} {
+        fail $flat_spef
+        set flat_spef ""
+    }
+}
 if {$propagated} {
     set ::clock_tree_built 1
-    foreach {variable path} {TOP_SPEF {} ANT_SPEF {u_ant0 u_ant1 u_ant2 u_ant3}} {
-        if {[info exists ::env($variable)] && [file exists $::env($variable)]} {
-            if {[llength $path]} {
-                foreach partition $path {
-                    read_spef -path $partition $::env($variable)
-                }
-            } else {
-                read_spef $::env($variable)
-            }
-        }
-    }
+}
+if {$flat_spef ne ""} {
+    read_spef $flat_spef
 }
 progress "design linked"
 read_sdc $sdc_file
@@ -188,26 +191,28 @@ set worst_setup [sta::worst_slack_cmd max]
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Each partition copy takes the partition's SPEF under its own instance path.
-# A level without SPEF keeps its wires unannotated, and the report says so.
-if {[info exists ::env(TOP_SPEF)] && [file exists $::env(TOP_SPEF)]} {
-    read_spef $::env(TOP_SPEF)
-    note "top parasitics:       $::env(TOP_SPEF) ([spef_kind TOP_SPEF])"
-} else {
-    note "top parasitics:       none, wires not annotated"
-    if {$propagated} {
-        fail "no top SPEF with built clock trees"
+# The joined SPEF was read above. A level without SPEF keeps the wires
+# unannotated, and the report says so. Every driver whose net has a load must
+# carry parasitics once both levels have them.
+foreach {variable level} {TOP_SPEF top ANT_SPEF partition} {
+    if {[info exists ::env($variable)] && [file exists $::env($variable)]} {
+        note [format "%-21s %s (%s)" "$level parasitics:" $::env($variable) [spef_kind $variable]]
+    } else {
+        note [format "%-21s none, wires not annotated" "$level parasitics:"]
+        if {$propagated} {
+            fail "no $level SPEF with built clock trees"
+        }
     }
 }
-if {[info exists ::env(ANT_SPEF)] && [file exists $::env(ANT_SPEF)]} {
-    foreach partition $partitions {
-        read_spef -path $partition $::env(ANT_SPEF)
+if {$flat_spef ne ""} {
+    note "joined parasitics:    $flat_spef (scripts/flat_spef.py)"
+    set unannotated [flat_unannotated_drivers]
+    note "drivers with loads and without parasitics: [llength $unannotated]"
+    foreach entry [lrange $unannotated 0 9] {
+        note "  $entry"
     }
-    note "partition parasitics: $::env(ANT_SPEF) ([spef_kind ANT_SPEF])"
-} else {
-    note "partition parasitics: none, wires not annotated"
-    if {$propagated} {
-        fail "no partition SPEF with built clock trees"
+    if {[llength $unannotated]} {
+        fail "[llength $unannotated] drivers with loads carry no parasitics, first: [lindex $unannotated 0]"
     }
 }
 progress "parasitics read"
