@@ -641,13 +641,13 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - -
      - top_eco_e1.rst
    * - B1
-     - a0bb00c clean clone, with 2cbe3ac pulled before the top's tree stage and later commits before each stage that reads them (7 threads)
+     - a0bb00c clean clone, with 2cbe3ac pulled before the top's tree stage and later commits before each stage that reads them; top ECO, final and sign-off at 086bd83 / 09c121c (10 and 14 threads)
      - both
-     - ``make signoff``: SIGNOFF PASS dme_ant (2,410 s); top tree stage as C3; top detailed route clean after 29 iterations (about 4 hours; the late iterations ran on about one core at the east partitions' port stretch and the column middle), then the route stage's antenna rounds (36 nets; 3,214 to 89 markers when this revision was written); once ``route.odb`` is written, the remaining sign-off steps (all but the partition's, which passed) restart at the current commit with 14 threads
+     - ``make signoff``: SIGNOFF PASS dme_ant (2,410 s, at a0bb00c); top tree stage as C3; top detailed route clean after 29 iterations (about 4 hours); ECO round 1 of d1c17c4 stopped (its marker rip-ups did not converge), then three ECO rounds of 086bd83 (348, 35 and 4 nets rerouted, each clean; 100 minutes), final and GDS; **SIGNOFF PASS dme_top** recorded (29 checks, 1,143 s); own checks: clock-check, top-check-final, tm2-final, ant-check pass, tree-window fails (partition views, as A19)
+     - +0.121 (top, slow); +0.635 (partition)
+     - 0
+     - +0.054 (top, fast, func and shift); +0.031 (partition)
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - top_clock_pads.rst
+     - 0
+     - 472,849 (top)
+     - top_eco_e1.rst (sections 8 and 10)

@@ -422,3 +422,28 @@ with loads annotated, and clock arrivals include the top's trunk wires into
 the partitions' clock pins. ``make flat-selftest`` gains a seventh case,
 the partition's SPEF short of the port net ``coef_data[36]``, which the
 session must refuse.
+
+10. B1's ECO with this revision's reroute
+=========================================
+
+B1's ECO was run again from its clean ``route.odb`` with the scripts of
+086bd83 (``make top-final FLOW_THREADS=10`` in B1's clone; the stages up to
+``route.odb`` were unchanged and kept). The 3% capacitance margin of the
+timing session moved its first figure and its electrical pass:
+
+=====  ===========================  ===========  ==========  ========  =====================  ==================
+Round  Setup on the extracted       Electrical   Hold        Nets      Detailed route         Antenna rounds
+       wires, before / after (ns)   changes      buffers     rerouted  (markers, time)
+=====  ===========================  ===========  ==========  ========  =====================  ==================
+1      -3.707 / +0.129              128          18          348       8,394 to 0 in 27       24 diodes on 9
+                                                                       iterations, 68 min     nets, then 4 and 4
+2      -0.518 / +0.112              9            2           35        948 to 0 in 6          1 diode, then none
+3      +0.110 / +0.110              2            0           4         168 to 0 in 5          none
+=====  ===========================  ===========  ==========  ========  =====================  ==================
+
+Round 1's reroute stood at 3 markers from its 21st to its 26th iteration,
+in the same spot as section 8 (the north end of ``u_ant3``'s port stretch),
+and cleared in the next; the router's later iterations, which the earlier
+limit of 30 iterations had cut off only just, did what ripping up nets did
+not. The three rounds took 100 minutes in all (03:04 to 04:43), and the
+final database and GDS followed at 04:43.
