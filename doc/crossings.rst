@@ -167,34 +167,33 @@ parasitics). The clock check shares that judgement
 3.6.3 Measured figures
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from run T5 with partition A6, flat, extracted
-(``make top-flat-final FLAT_OUT=build/flat_xing`` on the routed databases,
-with the constraints of this revision). The partition has no SPEF per RC
-corner, so its SPEF was scaled as described above. Skew is the capture minus
-the launch clock arrival of the worst pair, for setup at the slow corner and
-for hold at the fast corner.
+The figures below come from run B1, whose two levels pass sign-off
+(``make top-flat-final`` in ``make signoff``, on the routed databases with
+the joined parasitics of section 3.6.2, scripts of 4e1ea35). Skew is the
+capture minus the launch clock arrival of the worst pair, for setup at the
+slow corner and for hold at the fast corner. Excerpt: ``runs/signoff_b1.rst``.
 
 =============  =========  ===============================  ===============================  ===============
 Group          Endpoints  Setup slack (ns)                 Hold slack (ns)                  Skew (ns)
                           slow / typ / fast                slow / typ / fast                setup / hold
 =============  =========  ===============================  ===============================  ===============
-reload         384        5.301 / 6.596 / 7.286            1.109 / 0.662 / 0.391            -0.293 / 0.396
-accumulator    196        0.475 / 3.644 / 5.376            0.699 / 0.408 / 0.253            -0.386 / 0.193
-pairs          204        5.423 / 6.446 / 7.008            1.032 / 0.644 / 0.437            -0.697 / 0.070
-dumps          580        13.741 / 14.809 / 15.401         0.851 / 0.474 / 0.259            -0.481 / 0.279
-corrections    236        30.537 / 31.761 / 32.413         1.246 / 0.773 / 0.519            -0.494 / 0.090
-other          8,412      0.040 / 3.014 / 3.274            0.009 / 0.002 / -0.009           -0.580 / 0.202
+reload         384        5.103 / 6.425 / 7.153            1.314 / 0.805 / 0.508            -0.514 / 0.284
+accumulator    196        1.135 / 3.970 / 5.585            0.732 / 0.435 / 0.262            -0.478 / 0.187
+pairs          204        5.207 / 6.354 / 6.956            1.102 / 0.700 / 0.506            -0.498 / 0.092
+dumps          580        12.953 / 14.388 / 15.189         1.163 / 0.630 / 0.322            -0.473 / 0.287
+corrections    236        27.749 / 30.202 / 31.566         1.780 / 1.061 / 0.695            -0.362 / 0.185
+other          8,190      0.207 / 2.613 / 3.850            0.488 / 0.250 / 0.120            -0.789 / 0.220
 =============  =========  ===============================  ===============================  ===============
 
-Every named group meets setup and hold at every corner, and the clk_s2 to
-clk_s4 dumps are timed over 17.390 ns. The reload keeps 0.391 ns of hold at
-the fast corner, where its padding has shrunk with the corner. The only miss
-is a hold of -0.009 ns at the fast corner in ``other``, from
-``u_inport/smp_data2[3]`` (clk_smp) into the scan input of
-``u_loop/dump_value[351]`` (clk_s4), a scan link that the functional mode
-times although ``scan_en`` is 0. It has no padding and no lockup latch
-between the two trees. The least setup slack of ``other`` is 0.040 ns at the
-slow corner, from ``u_slot/start`` into ``u_model/f1``. No
-endpoint is unconstrained, and no exception lies among the three clocks.
-The partition's SPEF was scaled by the report itself, because run A6 has
-no copy per RC corner.
+Every group meets setup and hold at every corner, each single-cycle on the
+relation that the timer used (8.695 ns, clk_s2 to clk_s4 dumps over
+17.390 ns, corrections over 34.780 ns); no endpoint is unconstrained and no
+exception lies among the three clocks. Every endpoint of each mode is judged
+besides the groups: the func mode's worst setup is +0.121 ns at the slow
+corner (``out_ready`` into ``u_ofifo``, the figure sign-off reports) and its
+worst hold +0.052 ns at the fast corner; the shift mode's worst hold is
++0.197 / +0.095 / +0.041 ns (slow / typical / fast). The least setup of
+``other`` is the reset recovery from ``u_rstgen/u_sync_smp/stage2`` into
+``u_ant3/u_model/rec_dly[0]`` (+0.207 ns). The earlier figures of run T5
+(1.78:1 outline, hierarchical link, every top net on a partition pin
+without wires) are in the history of this file.

@@ -281,14 +281,22 @@ not run is marked so; none of those counts as passed.
        1.78:1 outline: roots 0.208 ns apart). Cause found on R1's placement:
        the tree pads were judged before legalization moved them, and every
        tree landed 0.05 to 0.33 ns late; the tree stage of 2cbe3ac lands the
-       means at 4.38 to 4.53 ns (``runs/top_clock_pads.rst``). No routed
-       top of it has been measured, so the cover still fails.
+       means at 4.38 to 4.53 ns (``runs/top_clock_pads.rst``). On run B1,
+       routed and signed off with that tree stage, ``make clock-check``
+       (both levels' parasitics joined on one flat netlist) passes every
+       item: slow corner 5.070 ns largest arrival, clk_smp 0.486 ns and
+       clk_s4 0.554 ns over every level, crossing registers 0.477 ns
+       (clk_smp and clk_s4) and 0.246 ns (clk_smp and clk_s2), roots
+       0.054 ns apart; fast corner 2.124 ns, spreads at most 0.249 ns, roots
+       0.022 ns. The cover passes. The partition tree's own window (2.0 to
+       2.3 ns) fails, ``make tree-window``: clk_smp 1.995 ns, clk_s4
+       1.878 ns.
    * - DR-2
      - Top placement; ``make top-check``
-     - ``make top-check-final`` on the routed top of the 2:1 outline (run
-       R1) measures every port register's distance: sample inputs 308.3 um,
-       combined output 338.1 um, AHB 379.2 um, none of 186 registered ports
-       beyond 400 um; the cover passes. Before, 8 of 83 AHB registers stood
+     - ``make top-check-final`` on the routed top of the 2:1 outline (runs
+       R1 and B1) measures every port register's distance: B1 sample inputs
+       308.3 um, combined output 338.1 um, AHB 378.7 um, none of 186
+       registered ports beyond 400 um; the cover passes. Before, 8 of 83 AHB registers stood
        up to 432.8 um from their pins (T10a), placed in the far box because
        they lie more than three gates behind their ports; every first AHB
        register now goes to the middle of its ports' pins.
@@ -342,8 +350,12 @@ not run is marked so; none of those counts as passed.
        on any driver with loads left without parasitics. On E1h's round-3
        final the shift mode then passes at every corner (least hold
        +0.003 ns, fast) and the func mode reports sign-off's recovery item
-       (-0.053 ns, slow) (``runs/top_eco_e1.rst``, section 9). The cover
-       has not yet passed on a run that sign-off passes.
+       (-0.053 ns, slow) (``runs/top_eco_e1.rst``, section 9). On run B1,
+       which sign-off passes at both levels, ``make top-flat-final`` passes:
+       every crossing group meets setup and hold at the three corners (least
+       group hold slack +0.120 ns, other, fast), every endpoint of both modes is met (func worst setup
+       +0.121 ns, sign-off's figure; shift worst hold +0.041 ns, fast), and
+       no driver with loads is left without parasitics. The cover passes.
    * - R2-4
      - ``valid_gaps``
      - Pass.
@@ -365,9 +377,10 @@ not run is marked so; none of those counts as passed.
        from T9 on. The detailed route of the 2:1 top converged for the first
        time in R1 (``make signoff`` from a clean checkout of 85e130b at 7
        threads: no marker after 30 iterations; T16: 141 after 15; T19 at 8
-       threads: 8 after 37, stopped). The cover passes on the outline and
-       the route; the top's sign-off fails on other items
-       (``runs/top_route_t19.rst``).
+       threads: 8 after 37, stopped), and again in B1 (29 iterations, then
+       three ECO reroutes to 0 markers). ``make top-check-final`` passes on
+       B1, and B1's top passes sign-off (routing: 0 opens, 0 shorts, 0
+       violations). The cover passes.
    * - R3-2
      - Partition detailed route and ECO reroute
      - Passes: at the 114 um stretch, run A19 routed clean in seven
@@ -382,9 +395,11 @@ not run is marked so; none of those counts as passed.
      - The derivation is in ``doc/interface.rst`` and the SDC. Sign-off on
        the routed top of run R1: setup at the typical (+1.717 ns) and fast
        (+2.567 ns) corners passes, where T5 missed out_ready by 0.172 and
-       0.329 ns against the neighbour clock; output hold of out_* misses by
-       0.011 ns at the fast corner on ``out_data[26]``. The cover fails on
-       that figure.
+       0.329 ns against the neighbour clock; output hold of out_* missed by
+       0.011 ns at the fast corner on ``out_data[26]``. On run B1 every
+       slack item passes at every corner and mode: setup +0.121 ns (slow,
+       ``out_ready``), +1.657 (typical), +2.502 (fast); output hold
+       +0.262 / +0.130 / +0.060 ns. The cover passes.
    * - R3-4
      - Top placement stage
      - In the flow: top placement reads ``dme_ant_slow_insertion.tcl`` of the
@@ -392,4 +407,5 @@ not run is marked so; none of those counts as passed.
    * - R3-5
      - Sign-off ``ir``
      - Found wrong: 0.042% in the partition (A6) and 0.103% in the top (T5);
-       0.070% in the partition at the 2:1 outline (A19).
+       0.070% in the partition at the 2:1 outline (A19), 0.138% in the top
+       at the 2:1 outline (B1).

@@ -17,13 +17,13 @@ the north edge and the test ports on the south edge. What is seen at those
 ports is specified in doc/interface.rst, and the function in
 doc/specification.rst.
 
-The block is not signed off. The views described here come from the
-routed databases of run R1 (``make signoff`` from a clean checkout of
-85e130b): ``dme_ant`` as in runs A19 and A20, which pass sign-off, and
-``dme_top`` at the 2:1 outline, whose sign-off fails (section 10).
-Every figure below names the run that gave it; where a figure is still
-that of run T5 (the earlier 1.78:1 outline) it says so. The die of R1 is
-3,866.40 x 1,886.22 um (2.050:1). The pin table of section 3 is generated
+Both levels pass sign-off (SIGNOFF PASS ``dme_ant`` and ``dme_top``,
+run B1: ``make signoff`` in a clean clone, its top ECO, final database and
+sign-off with the flow of 086bd83, recorded at f7bf766). The views described
+here come from B1's routed databases. One of the project's own checks fails
+on them, the partition tree's planned window (section 10). Every figure
+below names the run that gave it; where a figure is still that of an earlier
+run it says so. The die is 3,866.40 x 1,886.22 um (2.050:1). The pin table of section 3 is generated
 from a database (``make pin-table``).
 
 2. Hand-off views
@@ -173,34 +173,34 @@ and ``out_valid`` for hold, so both the block's mean arrival and the
 neighbours' 5.1 ns are timed. hclk has no insertion target, and the AHB
 budgets count from its mean arrival inside the block.
 
-The arrivals measured by ``make clock-check`` on R1 (partition A20's
-contents, every sink of both levels) are listed below, func mode,
-late-derated, from the clock port.
+The arrivals measured by ``make clock-check`` on B1 (every sink of both
+levels, one flat netlist with both levels' parasitics) are listed below,
+func mode, late-derated, from the clock port. ``make clock-check`` passes
+every item at both corners.
 
 =======  =======================  =======================  ===================
 Clock    Slow min / mean / max    Fast min / mean / max    Spread slow / fast
          (ns)                     (ns)                     (ns)
 =======  =======================  =======================  ===================
-clk_smp  4.778 / 5.004 / 5.481    1.961 / 2.057 / 2.276    0.703 / 0.315
-clk_s2   4.712 / 4.772 / 4.830    1.876 / 1.902 / 1.926    0.118 / 0.050
-clk_s4   4.686 / 4.902 / 5.308    1.905 / 2.008 / 2.216    0.622 / 0.311
-hclk     4.639 / 4.825 / 5.681    1.966 / 2.055 / 2.421    1.042 / 0.455
+clk_smp  4.583 / 4.780 / 5.070    1.902 / 1.976 / 2.103    0.486 / 0.201
+clk_s2   4.678 / 4.752 / 4.832    1.865 / 1.901 / 1.935    0.154 / 0.070
+clk_s4   4.515 / 4.788 / 5.070    1.875 / 1.963 / 2.124    0.554 / 0.249
+hclk     4.400 / 4.576 / 5.464    1.870 / 1.949 / 2.336    1.064 / 0.465
 =======  =======================  =======================  ===================
 
-The largest register arrival, 5.481 ns at the slow corner (``u_ofifo``
-pointer registers, behind a clk_smp leaf that a long-wire buffer
-lengthens), misses the 5.1 ns; the hclk maximum is a scan lockup latch,
-for which no target is set. The crossing registers lie 0.305 ns (clk_smp
-and clk_s2) and 0.786 ns (clk_smp and clk_s4, a miss against 0.7) apart at
-the slow corner, and 0.192 and 0.335 ns at the fast corner. The generator
-roots leave 0.094 ns apart at the slow corner and 0.031 ns at the fast one
-(limit 0.1 ns). A neighbour at 5.1 ns sees the block's clk_smp mean at
-5.004 ns at the slow corner.
+The largest register arrival is 5.070 ns at the slow corner, within the
+5.1 ns; the hclk maximum is a scan lockup latch, for which no target is set.
+The crossing registers lie 0.246 ns (clk_smp and clk_s2) and 0.477 ns
+(clk_smp and clk_s4) apart at the slow corner, and 0.131 and 0.211 ns at
+the fast corner. The generator roots leave 0.054 ns apart at the slow corner
+and 0.022 ns at the fast one (limit 0.1 ns). A neighbour at 5.1 ns sees the
+block's clk_smp mean at 4.780 ns at the slow corner (sign-off's port
+registers: 4.505 ns).
 
 The partition's own tree, from its clock pin to its sinks, is recorded with
 each Liberty view in ``dme_ant_CORNER_insertion.tcl``, and the top pads its
 trunks so that the partition's registers land on the top's mean. The means
-of A20 (as A19 and R1) are listed below.
+of B1's partition (as A19, A20 and R1) are listed below.
 
 =======  ===========  ==========  ===========
 Clock    Slow (ns)    Typ (ns)    Fast (ns)
@@ -358,9 +358,9 @@ is the only test mode constrained, and the SRAMs are not in the chains.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains of T5, as
 ``make scan-shift`` measured them on the final netlists of T5 and A6, are
-listed below; on R1's final netlists (2:1 outline) every chain shifted
-with the same lengths (1,471 and 1,472 flops in the partitions, 1,433 and
-1,434 in the top). A lockup latch (sg13g2_dllrq_1) is open while the clock ahead
+listed below; on R1's and B1's final netlists (2:1 outline) every chain
+shifted with the same lengths (1,471 and 1,472 flops in the partitions,
+1,433 and 1,434 in the top; B1: 10 chains, 2,072 shift cycles). A lockup latch (sg13g2_dllrq_1) is open while the clock ahead
 of it is low, so it adds no shift cycle.
 
 ======  ================================  ======  =======  ==========================
@@ -395,7 +395,7 @@ TopMetal2 over the whole die, so the chip routes nothing over the block.
 
 Between neighbouring straps the gap is 25 - 10 = 15 um, and
 ``make tm2-final`` measured 15.000 um as the closest wide parallel pair on
-T5 and on R1. The kit's TM2.bR asks for 5 um between TopMetal2 lines that run side by
+T5, R1 and B1. The kit's TM2.bR asks for 5 um between TopMetal2 lines that run side by
 side for more than 50 um where one is wider than 5 um, so chip TopMetal2 that
 runs beside the block's outermost straps must keep 5 um from them.
 
@@ -416,9 +416,9 @@ the next runs.
 =========  ======  ====================  ===========================================
 Level      Run     Static IR drop        Power at the workload's activity
 =========  ======  ====================  ===========================================
-dme_ant    A20     0.070% (0.839 mV)     22.76 mW per partition
-dme_top    R1      0.137% (1.65 mV) VDD, 117.35 mW in all, with four partitions of
-                   0.089% (1.07 mV) VSS  22.76 mW; 95.80 mW in macros
+dme_ant    B1      0.070% (0.839 mV)     22.76 mW per partition
+dme_top    B1      0.138% (1.65 mV) VDD, 117.39 mW in all, with four partitions of
+                   0.061% (0.73 mV) VSS  22.76 mW; 95.80 mW in macros
 =========  ======  ====================  ===========================================
 
 9. Memories
@@ -446,17 +446,14 @@ The SRAMs have no test access, and their contents are not reset.
 Every miss of sign-off and of the project's own checks stands in
 ``signoff/pending`` with its figure and cause. In short:
 
-- ``dme_ant`` (A19, A20, R1): passes sign-off. Its mean tree insertion at
-  the slow corner (clk_smp 1.995 ns, clk_s4 1.878 ns) lies below the
-  planned 2.0 to 2.3 ns; the top reads the views' own figures.
-- ``dme_top`` (R1): 103 nets left open by the timing ECO's reroute; setup
-  -0.388 ns on three AHB registers at the slow corner; output hold
-  -0.011 ns on ``out_data[26]`` at the fast corner; slew into the
-  coefficient SRAMs' address and data pins and 23 capacitance limits.
-- ``make clock-check`` (R1, slow corner): largest arrival 5.481 ns and the
-  clk_smp spreads of the table above; ``make top-flat-final`` (R1): the
-  named crossing groups meet, and a top scan link into an SCD pin misses
-  hold by 0.239 ns at the slow corner.
+- ``dme_ant`` (B1, as A19, A20 and R1): passes sign-off. Its mean tree
+  insertion at the slow corner (clk_smp 1.995 ns, clk_s4 1.878 ns) lies below
+  the planned 2.0 to 2.3 ns (``make tree-window`` fails); the top reads the
+  views' own figures, so its balance and clock check are unaffected.
+- ``dme_top`` (B1): passes sign-off (setup +0.121 ns, hold +0.054 ns);
+  ``make clock-check`` passes at both corners. The top's reset distribution
+  is the fanout chain that placement's repair builds (recovery met by
+  +0.276 ns), not designed as the partition's was.
 
 The views have the limitations below.
 
@@ -466,9 +463,9 @@ The views have the limitations below.
 2. The Liberty views, written by OpenROAD's ``write_timing_model``, give VDD
    and VSS as plain input pins and carry no power data. Power is taken from
    section 8.2.
-3. The views and figures are those of R1, whose top sign-off fails; a run
-   that closes it will move cells and wires, and the views and the figures
-   of sections 4 and 8 must be taken again from it.
+3. The views and figures are those of B1. A run that changes the partition
+   (for its tree window) will move cells and wires of both levels, and the
+   views and the figures of sections 4 and 8 must then be taken again.
 4. The shift mode is the only test mode constrained. There is no capture or
    at-speed mode.
 5. The output FIFO never drains while the inputs run, because the combiner

@@ -643,7 +643,7 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - B1
      - a0bb00c clean clone, with 2cbe3ac pulled before the top's tree stage and later commits before each stage that reads them; top ECO, final and sign-off at 086bd83 / 09c121c (10 and 14 threads)
      - both
-     - ``make signoff``: SIGNOFF PASS dme_ant (2,410 s, at a0bb00c); top tree stage as C3; top detailed route clean after 29 iterations (about 4 hours); ECO round 1 of d1c17c4 stopped (its marker rip-ups did not converge), then three ECO rounds of 086bd83 (348, 35 and 4 nets rerouted, each clean; 100 minutes), final and GDS; **SIGNOFF PASS dme_top** recorded (29 checks, 1,143 s); own checks: clock-check, top-check-final, tm2-final, ant-check pass, tree-window fails (partition views, as A19)
+     - ``make signoff``: SIGNOFF PASS dme_ant (2,410 s, at a0bb00c); top tree stage as C3; top detailed route clean after 29 iterations (about 4 hours); ECO round 1 of d1c17c4 stopped (its marker rip-ups did not converge), then three ECO rounds of 086bd83 (348, 35 and 4 nets rerouted, each clean; 100 minutes), final and GDS; **SIGNOFF PASS dme_top** recorded (29 checks, 1,143 s); own checks of ``make signoff``: top-check-final, ant-check, tm2-final, clock-check, scan-shift, top-flat-final (joined parasitics), fourstate and coverage pass, tree-window fails (partition views, as A19); ``signoff run --release`` passes at both levels; ``make handoff`` passes (runs/signoff_b1.rst)
      - +0.121 (top, slow); +0.635 (partition)
      - 0
      - +0.054 (top, fast, func and shift); +0.031 (partition)

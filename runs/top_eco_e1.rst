@@ -447,3 +447,8 @@ and cleared in the next; the router's later iterations, which the earlier
 limit of 30 iterations had cut off only just, did what ripping up nets did
 not. The three rounds took 100 minutes in all (03:04 to 04:43), and the
 final database and GDS followed at 04:43.
+
+Sign-off of the result (09c121c, recorded): SIGNOFF PASS dme_top, 29
+checks, setup +0.121 ns (slow), hold +0.054 ns (fast), 0 pins over any
+electrical limit, 0 antenna nets, 0 opens or shorts, DRC 0 with 862 rules,
+LVS 12 of 12 items (``runs/signoff_b1.rst``).
