@@ -137,3 +137,18 @@ run's history and ``runs/top_eco_e1.rst``, section 10, its ECO rounds.
     collect dme_top: 11 of 11 views in build/handoff/dme_top
     HANDOFF COLLECT PASS
     HANDOFF CHECK PASS
+
+7. Self-tests of the own checks on B1's databases
+=================================================
+
+``make flat-selftest`` (seven bad inputs) and ``make handoff-selftest`` on
+B1's final databases, scripts of 4e1ea35::
+
+    flat-selftest crossing: refused as expected (exception among clk_smp, clk_s2, clk_s4)
+    flat-selftest reason: refused as expected (exception without a reason)
+    flat-selftest unclocked: refused as expected (unconstrained endpoints reached from clk_smp)
+    flat-selftest pattern: refused as expected (group reload: launch pattern matches no clk_s4)
+    flat-selftest scan: refused as expected (does not hold scan_en at 0)
+    flat-selftest slack: refused as expected (worst hold)
+    flat-selftest spef: refused as expected (drivers with loads carry no parasitics)
+    HANDOFF SELFTEST PASS

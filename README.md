@@ -99,7 +99,10 @@ Open, each in `signoff/pending` or the run records with its figure:
 
 - The partition tree's window (`make tree-window`: clk_smp 1.995 ns and
   clk_s4 1.878 ns against 2.0 to 2.3 ns). The tree stage pads the means to
-  2.10 ns on the placement estimate and extraction reads them shorter; the
+  2.10 ns on the placement estimate (B1: 2.139, 2.074 and 2.114 ns), and
+  the routed, extracted trees differ from that by -0.144, +0.103 and
+  -0.236 ns, so no one offset of the target fixes all three clocks; a pad
+  step on the extracted tree in the partition's ECO is the fix in view. The
   top reads the views' own figures, so the top's balance and its
   clock-check are unaffected. Changing it rebuilds and signs off the
   partition and then the top again, which was not done.
