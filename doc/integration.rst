@@ -197,6 +197,34 @@ and 0.022 ns at the fast one (limit 0.1 ns). A neighbour at 5.1 ns sees the
 block's clk_smp mean at 4.780 ns at the slow corner (sign-off's port
 registers: 4.505 ns).
 
+Per domain and level (B1, func mode, late-derated, ns from the clock
+port; ``build/clock_check/CORNER_func.rpt``; a partition's sinks are its
+own registers and SRAMs, ``top`` the top's):
+
+========  =======  ======  ===============================  ===============================
+Clock     Level    Sinks   Slow min/mean/max (spread)       Fast min/mean/max (spread)
+========  =======  ======  ===============================  ===============================
+clk_smp   all      7,290   4.583 / 4.780 / 5.070 (0.486)    1.902 / 1.976 / 2.103 (0.201)
+clk_smp   top      1,142   4.583 / 4.747 / 4.958 (0.375)    1.920 / 1.988 / 2.103 (0.183)
+clk_smp   u_ant0   1,537   4.608 / 4.776 / 5.032 (0.424)    1.905 / 1.970 / 2.048 (0.143)
+clk_smp   u_ant1   1,537   4.603 / 4.772 / 5.028 (0.424)    1.902 / 1.967 / 2.045 (0.143)
+clk_smp   u_ant2   1,537   4.617 / 4.785 / 5.041 (0.424)    1.913 / 1.978 / 2.055 (0.142)
+clk_smp   u_ant3   1,537   4.646 / 4.814 / 5.070 (0.424)    1.917 / 1.982 / 2.060 (0.143)
+clk_s2    all      1,604   4.678 / 4.752 / 4.832 (0.154)    1.865 / 1.901 / 1.935 (0.070)
+clk_s2    u_ant0   401     4.678 / 4.724 / 4.770 (0.092)    1.865 / 1.887 / 1.906 (0.041)
+clk_s2    u_ant1   401     4.691 / 4.736 / 4.783 (0.092)    1.874 / 1.896 / 1.916 (0.041)
+clk_s2    u_ant2   401     4.715 / 4.761 / 4.807 (0.092)    1.884 / 1.906 / 1.926 (0.041)
+clk_s2    u_ant3   401     4.740 / 4.786 / 4.832 (0.092)    1.893 / 1.916 / 1.935 (0.041)
+clk_s4    all      5,672   4.515 / 4.788 / 5.070 (0.554)    1.875 / 1.963 / 2.124 (0.249)
+clk_s4    top      1,624   4.515 / 4.702 / 5.070 (0.554)    1.897 / 1.971 / 2.124 (0.228)
+clk_s4    u_ant0   1,012   4.686 / 4.849 / 4.892 (0.206)    1.906 / 1.972 / 1.990 (0.084)
+clk_s4    u_ant1   1,012   4.642 / 4.805 / 4.848 (0.206)    1.883 / 1.949 / 1.967 (0.084)
+clk_s4    u_ant2   1,012   4.697 / 4.859 / 4.903 (0.206)    1.911 / 1.978 / 1.995 (0.084)
+clk_s4    u_ant3   1,012   4.616 / 4.778 / 4.822 (0.206)    1.875 / 1.941 / 1.959 (0.084)
+hclk      all      105     4.400 / 4.576 / 5.464 (1.064)    1.870 / 1.949 / 2.336 (0.465)
+hclk      top      105     4.400 / 4.576 / 5.464 (1.064)    1.870 / 1.949 / 2.336 (0.465)
+========  =======  ======  ===============================  ===============================
+
 The partition's own tree, from its clock pin to its sinks, is recorded with
 each Liberty view in ``dme_ant_CORNER_insertion.tcl``, and the top pads its
 trunks so that the partition's registers land on the top's mean. The means
