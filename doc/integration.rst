@@ -441,13 +441,13 @@ groups, ``build/signoff/LEVEL/report.json``). The power is computed with the
 activity of the testbench's ``workload`` run. The figures will change with
 the next runs.
 
-=========  ======  ====================  ===========================================
-Level      Run     Static IR drop        Power at the workload's activity
-=========  ======  ====================  ===========================================
-dme_ant    B1      0.070% (0.839 mV)     22.76 mW per partition
-dme_top    B1      0.138% (1.65 mV) VDD, 117.39 mW in all, with four partitions of
-                   0.061% (0.73 mV) VSS  22.76 mW; 95.80 mW in macros
-=========  ======  ====================  ===========================================
+=========  ======  =====================  ===========================================
+Level      Run     Static IR drop         Power at the workload's activity
+=========  ======  =====================  ===========================================
+dme_ant    B1      0.070% (0.839 mV)      22.76 mW per partition
+dme_top    B1      0.138% (1.65 mV) VDD,  117.39 mW in all, with four partitions of
+                   0.061% (0.73 mV) VSS   22.76 mW; 95.80 mW in macros
+=========  ======  =====================  ===========================================
 
 9. Memories
 ===========

@@ -44,7 +44,7 @@ Standard-cell area after scan replacement        385,313 um2
 SRAM area                                        301,300 um2
 Core height (239 rows of 3.78 um)                 903.42 um
 Die height                                        918.54 um
-Die area                                      1,362,383 um2
+Die area                                        1,362,383 um2
 Starting utilization                               51.91 %
 SRAM width, two side by side                    1,370.98 um
 Gap between the SRAMs                              93.02 um

@@ -20,9 +20,9 @@ Run       ECO scripts                Outcome
 ========  =========================  ==================================================
 E1a       before f48ce0f: a buffer   round 1 rerouted clean after about 17 iterations
           beside every driver over   (8,108 markers at the first), then one antenna
-          its limit, repair_antennas round (10 nets, 19 diodes by repair_antennas):
-          in the reroute             865 markers again, 0 after 26 more minutes; the
-                                     session then stopped on a script edited while it
+          its limit, and             round (10 nets, 19 diodes by repair_antennas):
+          repair_antennas in the     865 markers again, 0 after 26 more minutes; the
+          reroute                    session then stopped on a script edited while it
                                      ran, before it wrote its database (no result)
 E1b       f48ce0f                    every cell type resized by the electrical pass
                                      (39 registers among them); round 1 stood at 305
@@ -132,17 +132,17 @@ case analysis among them.
 ``make top-flat-final`` on R1's final databases with the script of f39ac73
 then passes at every corner (summary of ``crossings.rpt``):
 
-=============  ========  =========================  =========================  ===============
-Group          Endpoints Setup slack (ns)           Hold slack (ns)            Skew (ns)
-                         slow / typ / fast          slow / typ / fast          setup / hold
-=============  ========  =========================  =========================  ===============
-reload         384       5.179 / 6.465 / 7.171      1.218 / 0.740 / 0.462      -0.438 / 0.329
-accumulator    196       1.135 / 3.970 / 5.585      0.732 / 0.435 / 0.262      -0.495 / 0.195
-pairs          204       5.051 / 6.254 / 6.884      1.232 / 0.780 / 0.555      -0.653 / 0.043
-dumps          580       13.614 / 14.762 / 15.411   0.734 / 0.388 / 0.181      -0.290 / 0.351
-corrections    236       30.324 / 31.646 / 32.354   1.177 / 0.725 / 0.487      -0.549 / 0.156
-other          8,190     0.247 / 3.057 / 4.333      0.343 / 0.169 / 0.095      -1.238 / 0.292
-=============  ========  =========================  =========================  ===============
+=============  =========  =========================  =========================  ===============
+Group          Endpoints  Setup slack (ns)           Hold slack (ns)            Skew (ns)
+                          slow / typ / fast          slow / typ / fast          setup / hold
+=============  =========  =========================  =========================  ===============
+reload         384        5.179 / 6.465 / 7.171      1.218 / 0.740 / 0.462      -0.438 / 0.329
+accumulator    196        1.135 / 3.970 / 5.585      0.732 / 0.435 / 0.262      -0.495 / 0.195
+pairs          204        5.051 / 6.254 / 6.884      1.232 / 0.780 / 0.555      -0.653 / 0.043
+dumps          580        13.614 / 14.762 / 15.411   0.734 / 0.388 / 0.181      -0.290 / 0.351
+corrections    236        30.324 / 31.646 / 32.354   1.177 / 0.725 / 0.487      -0.549 / 0.156
+other          8,190      0.247 / 3.057 / 4.333      0.343 / 0.169 / 0.095      -1.238 / 0.292
+=============  =========  =========================  =========================  ===============
 
 A weakness that this run shows: each session's report ends with the
 timer's worst setup and hold over all endpoints, and the verdict does not
@@ -193,7 +193,7 @@ the cause:
 Test   What the session does before the detailed route                  Markers, iterations 0 to 3
 =====  ===============================================================  ==========================
 X      the six nets' wires destroyed, no diode, no global route         155, 38
-G      incremental global route started and ended, nothing changed     guides of 0 nets changed
+G      incremental global route started and ended, nothing changed      guides of 0 nets changed
 D      E1h's antenna session (diodes, incremental global route)         2,863 (as E1h)
 E      as D, then a census: nets without wires                          67 (6 expected)
 E2     as E, every layer adjustment at 0                                30
