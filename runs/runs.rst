@@ -654,7 +654,7 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - RC1
      - 258ac18 clean clone (12 threads)
      - both
-     - ``make signoff`` from one clean checkout of 258ac18, whose flow, constraints and checks are those of release 1.0 (the commits after it change run records only), started at 06:23 on the day of release 1.0; it needs about six hours (the top's detailed route about four) and had not finished when this revision was written; its saved stages can be taken up by ``make signoff`` in the same clone
+     - ``make signoff`` from one clean checkout of 258ac18, whose flow, constraints and checks are those of release 1.0 (the commits after it change run records only), started at 06:23 on the day of release 1.0: SIGNOFF PASS dme_ant from the clean clone (28 checks, 3,007 s, figures as B1's), then the top's stages; it needs about six hours in all (the top's detailed route about four) and was in the top's placement when this revision was written; its saved stages can be taken up by ``make signoff`` in the same clone
      - -
      - -
      - -

@@ -91,8 +91,10 @@ partition tree's window fails (`make tree-window`, listed under Status), so
 the plan's clock budget for the partition is not met as written, although
 the top's insertion and skew limits are. The release run is not a
 `make signoff` from one clean checkout of the release commit: that run
-(about six hours, four of them in the top's detailed route) has not been
-made.
+(RC1, on 258ac18, whose flow and checks are the release's) passed the
+partition's sign-off from the clean clone (SIGNOFF PASS dme_ant, 28 checks)
+and was in the top's placement when this revision was written; the top
+needs about five hours more, four of them in its detailed route.
 
 ## Status
 
