@@ -232,3 +232,37 @@ and electrical among them. ``record`` compares with the figures in
 ``runs/signoff.csv``, which are B1's partition's; ``make signoff`` runs
 sign-off with ``--record`` and writes the new ones. The top has not been
 rebuilt on this partition.
+
+10. Run RC6: ``make signoff`` from a clean clone of d3efa3b
+============================================================
+
+RC6 is ``make signoff`` in a clean clone of d3efa3b with a build folder of
+its own. It ran with 3 threads up to the partition's clock tree and was
+taken up with ``make signoff THREADS=12`` in the same clone, its stages
+kept (stages are keyed by the content of their inputs, not by the thread
+count). Its partition gave the same figures as T26: the tree rounds
+rerouted 9 and then 2 nets, the electrical repair changed the same three
+drivers, and the ECO ended with ``repaired: setup 0.206 ns, hold 0.101 ns``
+(165 nets rerouted, 22 minutes with 12 threads). The views read
+**2.2177, 2.1542 and 2.1724 ns**
+(``build/dme_ant/abstract/dme_ant_slow_insertion.tcl``), inside the planned
+2.0 to 2.3 ns.
+
+Its partition step, ``make ant-sign-off`` (sign-off with ``--record``),
+passed after 2,863 s::
+
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=4.491e+05 wire_length_um=1.2442e+06 power_mw=22.811
+             period_ns=8.695 setup_slack_ns=0.10354 hold_slack_ns=0.022115 ...
+    SIGNOFF PASS dme_ant: 28 passed; not applicable: lock, frozen, rebuilt,
+             levels, faults, record
+
+The figures it wrote stay in the clone until the top has passed on this
+partition too, so that ``runs/signoff.csv`` holds the figures of one run
+for both levels. The top's stages up to its clock tree were built on
+RC6's partition views; its route, timing ECO and sign-off follow in the
+same clone.

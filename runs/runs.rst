@@ -753,11 +753,11 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - RC6
      - d3efa3b clean clone (3 threads, taken up again with 12 threads after the tree stage, its stages kept)
      - both
-     - ``make signoff`` from one clean checkout of d3efa3b; in the partition's route when this row was written; its stages are kept for ``make signoff`` in the same clone
+     - ``make signoff`` from one clean checkout of d3efa3b: the partition step passed (ECO as T26, views 2.2177, 2.1542, 2.1724 ns; SIGNOFF PASS dme_ant, 28 passed, recorded in the clone); the top through its clock tree on those views, then ``make top-final`` with 12 threads and ``make signoff`` in the same clone; in the top's detailed route when this row was written
+     - +0.104 (partition)
+     - 0
+     - +0.022 (partition)
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 0 (partition)
+     - 449,097 (partition)
+     - ant_tree_window.rst

@@ -128,11 +128,16 @@ and failed only `record`, whose recorded setup slack is B1's (+0.635 ns):
 SIGNOFF FAIL dme_ant on that item alone. A `make signoff` records the new
 figures.
 
-The top has not been rebuilt on this partition, so nothing on main after
-release 1.0 is signed off at the top: `make signoff` from a clean clone of
-d3efa3b (RC6) was started and had not reached the top when this revision
-was written. Its top needs about six hours, four of them in the detailed
-route.
+RC6, `make signoff` in a clean clone of d3efa3b (taken up with 12 threads
+after the partition's clock tree, its stages kept), repeated T26's
+partition exactly (views 2.2177, 2.1542 and 2.1724 ns) and its partition
+step passed: SIGNOFF PASS dme_ant, 28 passed, setup +0.104 ns, hold
++0.022 ns, 22.81 mW (runs/ant_tree_window.rst, section 10). The top has
+not yet been signed off on this partition, so nothing on main after
+release 1.0 is signed off at the top: RC6's top was in its detailed route
+when this revision was written. The top needs about six hours, four of
+them in the detailed route, and its sign-off and the own checks about one
+more.
 
 ## Status
 
