@@ -134,10 +134,13 @@ partition exactly (views 2.2177, 2.1542 and 2.1724 ns) and its partition
 step passed: SIGNOFF PASS dme_ant, 28 passed, setup +0.104 ns, hold
 +0.022 ns, 22.81 mW (runs/ant_tree_window.rst, section 10). The top has
 not yet been signed off on this partition, so nothing on main after
-release 1.0 is signed off at the top: RC6's top was in its detailed route
-when this revision was written. The top needs about six hours, four of
-them in the detailed route, and its sign-off and the own checks about one
-more.
+release 1.0 is signed off at the top. RC6's top (runs/top_rc6.rst),
+taken up with `make top-final FLOW_THREADS=12`, routed without overflow
+and to 0 markers in 3 h 3 min (B1: about 4 h 26 min with 7 threads); its
+first timing ECO round went as B1's, and its reroute stood at the east
+partitions' port stretch (429 markers for six iterations, then 921 and
+210) when this revision was written. The ECO's rounds, the top's
+sign-off and the own checks follow in the same clone.
 
 ## Status
 
@@ -173,14 +176,20 @@ Open, each in `signoff/pending` or the run records with its figure:
   T24, T26), but the top has not been rebuilt on it. The top reads the
   views' own figures, so release 1.0's balance and clock check are
   unaffected.
-- The top's detailed route takes about four hours (B1: 3 h 46 min on 7
-  threads), 2 h 16 min of them in iterations 12 to 18, which take the
-  markers from 291 to 66 with about one thread busy (CPU time close to
-  elapsed time). In the router's report after iteration 15 the markers lie
-  at the two 4:1 dump selects beside the clock generator (x 2,040 to
-  2,120 um, y 900 to 970 um; `dump_value` nets among them) and at the east
-  partitions' port stretches (x 2,370 to 2,380 um, y 830 to 840 um). A top
-  run with its ECO and sign-off takes about six hours.
+- The top's detailed route takes two and a half to four hours (B1:
+  3 h 46 min on 7 threads, 2 h 16 min of them in iterations 12 to 18,
+  which take the markers from 291 to 66 with about one thread busy; RC6:
+  2 h 30 min on 12 threads, iterations 12 to 18 in 5 to 10 minutes each),
+  and the first timing ECO round's reroute stalls at the east partitions'
+  port stretch (B1: 168 markers for three iterations, 0 after 27; RC6:
+  429 for six, runs/top_rc6.rst). In B1's route report after iteration
+  15 the markers lie at the two 4:1 dump selects beside the clock
+  generator (x 2,040 to 2,120 um, y 900 to 970 um; `dump_value` nets among
+  them) and at the east partitions' port stretches (x 2,370 to 2,380 um,
+  y 830 to 840 um); RC6's ECO markers all lie at that stretch (x 2,350 to
+  2,400 um). Moving cells at those places was tried before and did not
+  lower the markers (runs/top_route_t7.rst, sections 6 and 9). A top run
+  with its ECO and sign-off takes five to six hours.
 - The top's reset distribution is still the fanout chain that placement's
   repair builds; B1 meets recovery by +0.276 ns, but it is not designed as
   the partition's was.
