@@ -83,10 +83,42 @@ partitions' edge there, and the electrical repair's buffers for the
 configuration registers (8 loads each, one in every partition) add new
 nets to that zone.
 
+The round went on from there::
+
+    iteration  16   17   18   19   20   21   22   23   24   25
+    RC6       429  921  210  148  116  112  111  111  100  100
+
+with 5 to 8 minutes an iteration and one thread busy. After iteration 20
+the 116 markers (102 shorts, 14 spacing; 68 on Metal2) lay in one spot of
+30 x 90 um in front of u_ant3's pins (x 2,360 to 2,390 um, y 850 to
+940 um), on ``eco1_drive_44_net`` (14), ``coef_data[7]`` (11),
+``smp_epoch[0]`` (10), ``corr_delay[13]``, ``rot_data3[16]`` and
+``dump_data[302]`` among others: nets that serve both east partitions,
+and one of the electrical repair's new buffers (``eco1_drive_44``, at
+2,224 um across, driving ``cfg_n_int[12]`` of u_ant2 and u_ant3).
+
+What stands in that spot, read on the database the reroute starts from
+(``eco1_hold_func_slow.odb``)::
+
+    zone (um)                           cells  area used  edge diodes
+    x 2,340-2,383, y 840-950 (east)       317      85%        217
+    x 2,340-2,383, y 730-840 (east)       256      71%         80
+    x 1,483-1,526, y 840-950 (west)       236      83%        136
+    x 1,483-1,526, y 730-840 (west)       284      75%        131
+
+The route stage's partition edge diodes (``flow/dme_top/route.tcl``:
+one ``sg13g2_antennanp`` 10 to 40 um in from each partition input) make
+two thirds of the cells in front of the east stretch's end; the other
+cells there are 34 port flops, 43 tie cells and 10 ``sg13g2_buf_8``. The
+west zones are as full with fewer diodes and have no marker in this
+round, so the diodes
+are one part of the cause, not the whole of it; spreading them deeper
+has not been tried.
+
 3. State
 ========
 
-When this record was written RC6 was in iteration 18 of the first ECO
-round's detailed route (921 markers), so neither the top's final
+When this record was written RC6 was in iteration 26 of the first ECO
+round's detailed route (100 markers), so neither the top's final
 database nor its sign-off exists yet. Its stages up to the round's hold
 passes are saved and are taken up by ``make signoff`` in the same clone.

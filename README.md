@@ -138,8 +138,10 @@ release 1.0 is signed off at the top. RC6's top (runs/top_rc6.rst),
 taken up with `make top-final FLOW_THREADS=12`, routed without overflow
 and to 0 markers in 3 h 3 min (B1: about 4 h 26 min with 7 threads); its
 first timing ECO round went as B1's, and its reroute stood at the east
-partitions' port stretch (429 markers for six iterations, then 921 and
-210) when this revision was written. The ECO's rounds, the top's
+partitions' port stretch (429 markers for six iterations, then falling to
+100 after iteration 25, in a 30 x 90 um spot in front of u_ant3's pins
+where 217 of 317 cells are the route stage's partition edge diodes) when
+this revision was written. The ECO's rounds, the top's
 sign-off and the own checks follow in the same clone.
 
 ## Status
