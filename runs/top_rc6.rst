@@ -111,9 +111,8 @@ one ``sg13g2_antennanp`` 10 to 40 um in from each partition input) make
 two thirds of the cells in front of the east stretch's end; the other
 cells there are 34 port flops, 43 tie cells and 10 ``sg13g2_buf_8``. The
 west zones are as full with fewer diodes and have no marker in this
-round, so the diodes
-are one part of the cause, not the whole of it; spreading them deeper
-has not been tried.
+round, so the diodes are one part of the cause, not the whole of it;
+spreading them deeper has not been tried.
 
 3. State
 ========
