@@ -292,8 +292,11 @@ not run is marked so; none of those counts as passed.
        2.3 ns) fails on B1, ``make tree-window``: clk_smp 1.995 ns, clk_s4
        1.878 ns. The partition's flow after release 1.0 passes it (runs
        T23 and T24 on RC3's routed partition: 2.204 / 2.132 / 2.179 ns and
-       2.226 / 2.162 / 2.168 ns; ``runs/ant_tree_window.rst``); the top
-       has not been rebuilt on that partition.
+       2.226 / 2.162 / 2.168 ns; ``runs/ant_tree_window.rst``), as does
+       RC6, ``make signoff`` from a clean clone of d3efa3b (2.2177 /
+       2.1542 / 2.1724 ns, partition SIGNOFF PASS); RC6's top was in its
+       timing ECO when this revision was written (``runs/top_rc6.rst``),
+       so the window is not yet met at both levels of one run.
    * - DR-2
      - Top placement; ``make top-check``
      - ``make top-check-final`` on the routed top of the 2:1 outline (runs
