@@ -108,6 +108,16 @@ global_route -congestion_iterations 100 -verbose -allow_congestion \
 # rounds and stop with GRT-0232 on overflow that those leave, since the
 # detailed router refuses congested guides anyway (DRT-0352, run A16 with
 # two rounds and congestion allowed).
+# The platform's Metal5 capacitance is a third of what extraction gives on
+# this top's dense Metal5, so repair on the routed estimate left the long
+# partition nets at half their extracted load for the timing ECO to buffer
+# after routing (runs/top_rc_correlation.rst). The fitted values are used.
+source flow/dme_top/route_rc.tcl
+foreach corner $corners {
+    dict for {layer cap} $route_layer_cap {
+        set_layer_rc -corner $corner -layer $layer -capacitance [expr {$cap * [dict get $rc_scale $corner]}]
+    }
+}
 estimate_parasitics -global_routing
 report_clock_pairs groute
 

@@ -106,7 +106,8 @@ top-cts: top-place
 top-route: top-cts
 	@$(STAGE) $(TOP_BUILD)/route.odb $(TOP_LOGS)/route.log \
 	    $(TOP_BUILD)/cts.odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
-	    flow/dme_top/reports.tcl flow/dme_top/route_room.tcl flow/dme_top/route.tcl -- \
+	    flow/dme_top/reports.tcl flow/dme_top/route_room.tcl flow/dme_top/route_rc.tcl \
+	    flow/dme_top/route.tcl -- \
 	    $(OPENROAD) flow/dme_top/route.tcl
 	@for round in $(TOP_ECO_ROUNDS); do \
 	    source=route; [ $$round -gt 1 ] && source=eco$$((round - 1))_route; \
