@@ -117,7 +117,18 @@ spreading them deeper has not been tried.
 3. State
 ========
 
-When this record was written RC6 was in iteration 26 of the first ECO
-round's detailed route (100 markers), so neither the top's final
-database nor its sign-off exists yet. Its stages up to the round's hold
-passes are saved and are taken up by ``make signoff`` in the same clone.
+The reroute went on with one thread busy and about 5 minutes an
+iteration: 60 markers after iteration 27, 16 after iteration 36 and 15
+from iteration 39 to 42, the last report (``drc_timing_eco1.rpt-40.rpt``)
+holding 15 shorts on Metal2 to Metal4 within x 2,368 to 2,383 um and
+y 915 to 941 um, on ``net9869``, ``net9874``, ``net9875`` and ``net9877``
+(four of the eight ``corr_phase`` distribution nets) against
+``dump_value``, ``corr_delay``, ``smp_epoch[0]`` and other nets that enter
+u_ant3 there. The session ended during iteration 43, so RC6 has no final
+top database and no top sign-off. Its saved stages up to the round's hold
+passes are kept.
+
+The nets that the ECO ripped up there were long partition nets that the
+route stage had left under-driven, because its routed estimate gives them
+about half their extracted capacitance. ``runs/top_rc7.rst`` gives that
+measurement and the route-stage change made for it.
