@@ -8,7 +8,7 @@ THREADS ?= 4
 
 .PHONY: all test model-test cases order3 lock-bench early ci-flow fourstate tm2-check coverage clock-check scan-shift \
         tree-window tree-window-selftest
-.PHONY: signoff ant-sign-off top-sign-off tm2-final
+.PHONY: signoff ant-sign-off top-sign-off tm2-final top-rc-correlation
 
 all: test
 
@@ -67,6 +67,15 @@ early: ci-flow
 # ----------------------------------------------------------------------------
 tm2-check:
 	openroad -python -exit scripts/check_tm2_spacing.py build/dme_top/grid.odb
+
+# ----------------------------------------------------------------------------
+# Routed-layer capacitance of the top's route stage
+# ----------------------------------------------------------------------------
+# Rewrites flow/dme_top/route_rc.tcl from a routed top and its extraction,
+# which changes the route stage's inputs.
+top-rc-correlation:
+	openroad -python -exit scripts/rc_correlation.py build/dme_top/route.odb \
+	    build/dme_top/eco1/route.spef flow/dme_top/route_rc.tcl
 
 # ----------------------------------------------------------------------------
 # Clock insertion delay and skew on the flat layout

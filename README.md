@@ -216,7 +216,7 @@ Open, each in `signoff/pending` or the run records with its figure:
 | constraints/ | SDC of both levels and both modes (`func`, `shift`) |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
 | signoff/ | sign-off configurations, locked limits, open items |
-| scripts/ | the project's own checks (floorplan, flat timing, clock insertion, scan shift, TopMetal2 spacing, coverage, layout picture) |
+| scripts/ | the project's own checks (floorplan, flat timing, clock insertion, scan shift, TopMetal2 spacing, coverage, layout picture) and the wire-capacitance fit of the top's route stage |
 | doc/ | specification, interface, integration notes, verification plan, physical design, design review |
 | runs/ | table of runs and a record of each run that decided something |
 
@@ -244,3 +244,4 @@ Verilog, KLayout, python3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flat-selftest`, `make top-check-selftest`, `make handoff-selftest`, `make tree-window-selftest` | each own check run on bad inputs, which it must refuse |
 | `make scan-shift`, `make tm2-final`, `make coverage` | scan shift through every chain, TopMetal2 spacing on the routed top, code coverage |
 | `make order3` | bench runs of the cubic interpolator build |
+| `make top-rc-correlation` | fits the route stage's per-layer wire capacitance to a routed top's extraction and rewrites flow/dme_top/route_rc.tcl |
