@@ -433,7 +433,13 @@ routing at the stretches by 425 (run T8's tree). Global routing gets 100
 rounds, and its overflow must reach zero, because the reroute after repair
 and the detailed router refuse congested guides. Design repair then works on
 the routed estimate and timing repair on the placement estimate, inside one
-incremental route; antenna repair, fill and detailed routing follow, with up
+incremental route. The routed estimate takes its per-layer capacitance from
+``route_rc.tcl``, fitted by ``scripts/rc_correlation.py`` to the extraction
+of a routed top (``make top-rc-correlation``): on run RC6 the platform's
+Metal5 value (0.086 fF/um) was a third of the extracted 0.231 fF/um, so the
+long partition nets on Metal5 were judged at about half their load and the
+timing ECO had to buffer them after routing (``runs/top_rc7.rst``).
+Antenna repair, fill and detailed routing follow, with up
 to five antenna rounds. The database with fill and guides is written
 before detailed routing (``route_guides.odb``), so that a stopped detailed
 route can be taken up again. Global-route capacity is set in
