@@ -294,9 +294,12 @@ not run is marked so; none of those counts as passed.
        T23 and T24 on RC3's routed partition: 2.204 / 2.132 / 2.179 ns and
        2.226 / 2.162 / 2.168 ns; ``runs/ant_tree_window.rst``), as does
        RC6, ``make signoff`` from a clean clone of d3efa3b (2.2177 /
-       2.1542 / 2.1724 ns, partition SIGNOFF PASS); RC6's top was in its
-       timing ECO when this revision was written (``runs/top_rc6.rst``),
-       so the window is not yet met at both levels of one run.
+       2.1542 / 2.1724 ns, partition SIGNOFF PASS); RC6's top stalled in
+       its first timing ECO reroute (``runs/top_rc6.rst``), and RC7, the
+       top rebuilt from its route stage on the same partition
+       (``runs/top_rc7.rst``), was in its detailed route when this
+       revision was written, so the window is not yet met at both levels
+       of one run.
    * - DR-2
      - Top placement; ``make top-check``
      - ``make top-check-final`` on the routed top of the 2:1 outline (runs

@@ -753,7 +753,7 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - RC6
      - d3efa3b clean clone (3 threads, taken up again with 12 threads after the tree stage, its stages kept)
      - both
-     - ``make signoff`` from one clean checkout of d3efa3b: the partition step passed (ECO as T26, views 2.2177, 2.1542, 2.1724 ns; SIGNOFF PASS dme_ant, 28 passed, recorded in the clone); the top through its clock tree on those views, then ``make top-final`` with 12 threads and ``make signoff`` in the same clone; top route stage 3 h 3 min (detailed route 2 h 30 min, 0 markers after iteration 39, no overflow); first ECO round as B1's (setup -0.286 ns after its clock splits), its detailed route at the east stretch (429 markers for six iterations, then falling to 100 after iteration 25) when this row was written; runs/top_rc6.rst
+     - ``make signoff`` from one clean checkout of d3efa3b: the partition step passed (ECO as T26, views 2.2177, 2.1542, 2.1724 ns; SIGNOFF PASS dme_ant, 28 passed, recorded in the clone); the top through its clock tree on those views, then ``make top-final`` with 12 threads and ``make signoff`` in the same clone; top route stage 3 h 3 min (detailed route 2 h 30 min, 0 markers after iteration 39, no overflow); first ECO round as B1's (setup -0.286 ns after its clock splits), its detailed route stalled at the east stretch (429 markers for six iterations, 100 after iteration 25, 15 from iteration 39 to 42) and was ended with the session, so the top has no final database and no sign-off; runs/top_rc6.rst
      - +0.104 (partition)
      - 0
      - +0.022 (partition)
@@ -761,3 +761,14 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 0 (partition)
      - 449,097 (partition)
      - ant_tree_window.rst
+   * - RC7
+     - 3e14ab5 clean clone, RC6's build folder copied in (12 threads)
+     - dme_top
+     - ``make top-final`` from the route stage with the routed-layer capacitance fitted to RC6's extraction, on RC6's partition and clock tree: repair before detailed routing 145 slew and 135 capacitance violations, 258 buffers in 259 nets (RC6: 115, 32, 162 in 136); routed estimate clk_smp -0.712 ns, hclk -3.212 ns; detailed route 2 markers from iteration 44, in iteration 53 when this row was written; runs/top_rc7.rst
+     - -3.212 (routed estimate)
+     - -44.490 (hclk)
+     - -
+     - 0
+     - 2 (iteration 52)
+     - -
+     - top_rc7.rst

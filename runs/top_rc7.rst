@@ -84,11 +84,47 @@ buffers inserted           162   258
 nets buffered              136   259
 =========================  ====  ====
 
-3. State
+3. Route stage
+==============
+
+After the repair the routed estimate read clk_smp -0.712 ns and hclk
+-3.212 ns (RC6: -0.735 and -1.825 ns). The hclk figure is closer to what
+RC6's extraction gave before the ECO (-3.956 ns), as the fitted values
+should make it. Global routing before the repair was RC6's on the same
+tree (no overflow, 3,301,790 um), and the incremental route of the
+repaired nets ended without overflow (no GRT-0232 in the log).
+
+Markers after each detailed-route iteration::
+
+    iteration   0      1      2      3     4     5     6     7     8    9   10   11   12   13   14   15   16   17   18   19   20   21   22
+    RC7      23,946 12,813 12,147 2,922 2,183 1,502 1,250 1,201 1,107 882  555  464  332  162  141  141  117  308   94   69   43   43   12
+    RC6      23,088 12,755 11,630 2,882 1,858 1,702 1,399 1,170 1,127 957  622  564  309  218  186  186  135  135  107   75    -    -    -
+
+RC7 came down faster than RC6 up to iteration 22, with 141 markers after
+iteration 15 (62 of them at the east stretch's end, x 2,350 to 2,400 um,
+y 850 to 900 um, and 50 at the dump selects). It then held 7 markers from
+iteration 28 to 34, 3 from 36 to 43 and 2 from 44 on, where RC6 reached 0
+after iteration 39. The two left are a Metal2 spacing marker between
+``_15245_`` and ``_15253_`` and a Metal4 short between ``net11182`` and
+VSS, both at the dump selects beside the clock generator (x 2,046 to
+2,055 um, y 930 to 947 um). The router's late iterations over the whole
+die took 18 to 31 minutes each (iterations 43, 46 and 53), with six
+threads busy.
+
+4. State
 ========
 
-RC7 is ``make top-final FLOW_THREADS=12`` followed by ``make signoff
-THREADS=12`` in a clean clone of the commit that brings this change, with
-RC6's build folder copied in, so that every stage up to the clock tree and
-the whole partition are kept by their content stamps and the top is
-rebuilt from its route stage.
+RC7 is ``make top-final FLOW_THREADS=12`` in a clean clone of 3e14ab5
+with RC6's build folder copied in, so that every stage up to the clock
+tree and the whole partition were kept by their content stamps and the
+top was rebuilt from its route stage; ``make signoff THREADS=10`` in the
+same clone was to follow once the second ECO round was routed. When this
+record was written the route stage was in iteration 53 of its detailed
+route, 2 markers left, so RC7 has no routed top database, no timing ECO
+and no sign-off yet. The database with fill and guides before detailed
+routing (``route_guides.odb``) is saved.
+
+The change is judged so far on the routed estimate and on the detailed
+route's first iterations, not on the timing ECO it was made for: whether
+the first ECO round now rips up fewer long nets at the east stretch, and
+reroutes them, is not yet measured.

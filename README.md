@@ -134,15 +134,21 @@ partition exactly (views 2.2177, 2.1542 and 2.1724 ns) and its partition
 step passed: SIGNOFF PASS dme_ant, 28 passed, setup +0.104 ns, hold
 +0.022 ns, 22.81 mW (runs/ant_tree_window.rst, section 10). The top has
 not yet been signed off on this partition, so nothing on main after
-release 1.0 is signed off at the top. RC6's top (runs/top_rc6.rst),
-taken up with `make top-final FLOW_THREADS=12`, routed without overflow
-and to 0 markers in 3 h 3 min (B1: about 4 h 26 min with 7 threads); its
-first timing ECO round went as B1's, and its reroute stood at the east
-partitions' port stretch (429 markers for six iterations, then falling to
-100 after iteration 25, in a 30 x 90 um spot in front of u_ant3's pins
-where 217 of 317 cells are the route stage's partition edge diodes) when
-this revision was written. The ECO's rounds, the top's
-sign-off and the own checks follow in the same clone.
+release 1.0 is signed off at the top. RC6's top (runs/top_rc6.rst) routed
+without overflow and to 0 markers in 3 h 3 min; its first timing ECO
+round's reroute stalled in a 30 x 90 um spot in front of u_ant3's pins
+(15 markers from iteration 39 to 42) and was ended with the session.
+
+The nets fought over there were long partition nets that the ECO had
+ripped up to resize or buffer their drivers. The route stage had passed them because its
+routed estimate takes Metal5 at the platform's 0.086 fF/um, where RC6's
+extraction gives 0.231 fF/um, so nets over 0.2 pF were estimated at a
+median 57% of their extracted capacitance (runs/top_rc7.rst). Since
+3e14ab5 the route stage uses per-layer values fitted to that extraction
+(`make top-rc-correlation`). Run RC7, the top rebuilt from its route stage
+on RC6's partition and clock tree with that change, repaired 259 nets
+before detailed routing where RC6 repaired 136; its detailed route is
+given in runs/top_rc7.rst.
 
 ## Status
 
@@ -191,7 +197,18 @@ Open, each in `signoff/pending` or the run records with its figure:
   y 830 to 840 um); RC6's ECO markers all lie at that stretch (x 2,350 to
   2,400 um). Moving cells at those places was tried before and did not
   lower the markers (runs/top_route_t7.rst, sections 6 and 9). A top run
-  with its ECO and sign-off takes five to six hours.
+  with its ECO and sign-off takes five to six hours. RC7, with the
+  fitted layer capacitance, came down faster to iteration 22 and then held
+  2 markers at the dump selects from iteration 44, its late whole-die
+  iterations taking 18 to 31 minutes each (runs/top_rc7.rst).
+- In front of the east stretches' meeting point (x 2,340 to 2,400 um,
+  y 840 to 950 um) the route stage's edge diodes are 256 of 361 cells,
+  against 142 of 245 in the mirrored west zone; 90 of them sit on
+  nets that a top register drives straight into both east partitions. Diodes
+  inside the partition at its input ports, declared in its abstract, would
+  take them out of the top; this has not been tried.
+- Placement and the clock tree still estimate wires with the platform's
+  layer values; only the route stage uses the fitted ones.
 - The top's reset distribution is still the fanout chain that placement's
   repair builds; B1 meets recovery by +0.276 ns, but it is not designed as
   the partition's was.
