@@ -140,15 +140,15 @@ round's reroute stalled in a 30 x 90 um spot in front of u_ant3's pins
 (15 markers from iteration 39 to 42) and was ended with the session.
 
 The nets fought over there were long partition nets that the ECO had
-ripped up to resize or buffer their drivers. The route stage had passed them because its
-routed estimate takes Metal5 at the platform's 0.086 fF/um, where RC6's
-extraction gives 0.231 fF/um, so nets over 0.2 pF were estimated at a
-median 57% of their extracted capacitance (runs/top_rc7.rst). Since
-3e14ab5 the route stage uses per-layer values fitted to that extraction
-(`make top-rc-correlation`). Run RC7, the top rebuilt from its route stage
-on RC6's partition and clock tree with that change, repaired 259 nets
-before detailed routing where RC6 repaired 136; its detailed route is
-given in runs/top_rc7.rst.
+ripped up to resize or buffer their drivers. The route stage had passed
+them because its routed estimate takes Metal5 at the platform's 0.086
+fF/um, where RC6's extraction gives 0.231 fF/um, so nets over 0.2 pF were
+estimated at a median 57% of their extracted capacitance
+(runs/top_rc7.rst). Since 3e14ab5 the route stage uses per-layer values
+fitted to that extraction (`make top-rc-correlation`). Run RC7, the top
+rebuilt from its route stage on RC6's partition and clock tree with that
+change, repaired 259 nets before detailed routing where RC6 repaired 136;
+its detailed route is given in runs/top_rc7.rst.
 
 ## Status
 
@@ -201,10 +201,10 @@ Open, each in `signoff/pending` or the run records with its figure:
   fitted layer capacitance, came down faster to iteration 22 and then held
   2 markers at the dump selects from iteration 44, its late whole-die
   iterations taking 18 to 31 minutes each (runs/top_rc7.rst).
-- In front of the east stretches' meeting point (x 2,340 to 2,400 um,
-  y 840 to 950 um) the route stage's edge diodes are 256 of 361 cells,
-  against 142 of 245 in the mirrored west zone; 90 of them sit on
-  nets that a top register drives straight into both east partitions. Diodes
+- In front of the east stretches' meeting point (x 2,340 to 2,400 um, y
+  840 to 950 um) the route stage's edge diodes are 256 of 361 cells,
+  against 142 of 245 in the mirrored west zone; 90 of them sit on nets
+  that a top register drives straight into both east partitions. Diodes
   inside the partition at its input ports, declared in its abstract, would
   take them out of the top; this has not been tried.
 - Placement and the clock tree still estimate wires with the platform's
