@@ -764,11 +764,11 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - RC7
      - 3e14ab5 clean clone, RC6's build folder copied in (12 threads)
      - dme_top
-     - ``make top-final`` from the route stage with the routed-layer capacitance fitted to RC6's extraction, on RC6's partition and clock tree: repair before detailed routing 145 slew and 135 capacitance violations, 258 buffers in 259 nets (RC6: 115, 32, 162 in 136); routed estimate clk_smp -0.712 ns, hclk -3.212 ns; detailed route 2 markers from iteration 44, in iteration 53 when this row was written; runs/top_rc7.rst
+     - ``make top-final`` from the route stage with the routed-layer capacitance fitted to RC6's extraction, on RC6's partition and clock tree: repair before detailed routing 145 slew and 135 capacitance violations, 258 buffers in 259 nets (RC6: 115, 32, 162 in 136); routed estimate clk_smp -0.712 ns, hclk -3.212 ns; detailed route 2 markers from iteration 44, 1 after iterations 53 and 54, in iteration 55 when this row was written; runs/top_rc7.rst
      - -3.212 (routed estimate)
      - -44.490 (hclk)
      - -
      - 0
-     - 2 (iteration 52)
+     - 1 (iteration 54)
      - -
      - top_rc7.rst

@@ -103,26 +103,28 @@ Markers after each detailed-route iteration::
 RC7 came down faster than RC6 up to iteration 22, with 141 markers after
 iteration 15 (62 of them at the east stretch's end, x 2,350 to 2,400 um,
 y 850 to 900 um, and 50 at the dump selects). It then held 7 markers from
-iteration 28 to 34, 3 from 36 to 43 and 2 from 44 on, where RC6 reached 0
-after iteration 39. The two left are a Metal2 spacing marker between
-``_15245_`` and ``_15253_`` and a Metal4 short between ``net11182`` and
-VSS, both at the dump selects beside the clock generator (x 2,046 to
-2,055 um, y 930 to 947 um). The router's late iterations over the whole
-die took 18 to 31 minutes each (iterations 43, 46 and 53), with six
-threads busy.
+iteration 28 to 34, 3 from 36 to 43, 2 from 44 to 52 and 1 after
+iterations 53 and 54, where RC6 reached 0 after iteration 39. After
+iteration 40 the three were a Metal2 spacing marker between ``_15245_``
+and ``_15253_`` and a Metal4 short between ``net11182`` and VSS, and
+after iteration 50 one Metal2 short between ``net9023`` and ``_15253_``
+(reported twice), all at the dump selects beside the clock generator
+(x 2,045 to 2,055 um, y 930 to 947 um). The router's late iterations
+over the whole die took 18 to 31 minutes each (iterations 43, 46, 53 and
+55), with one to six threads busy.
 
 4. State
 ========
 
-RC7 is ``make top-final FLOW_THREADS=12`` in a clean clone of 3e14ab5
-with RC6's build folder copied in, so that every stage up to the clock
-tree and the whole partition were kept by their content stamps and the
-top was rebuilt from its route stage; ``make signoff THREADS=10`` in the
-same clone was to follow once the second ECO round was routed. When this
-record was written the route stage was in iteration 53 of its detailed
-route, 2 markers left, so RC7 has no routed top database, no timing ECO
-and no sign-off yet. The database with fill and guides before detailed
-routing (``route_guides.odb``) is saved.
+RC7 is ``make top-final FLOW_THREADS=12`` in a clean clone of 3e14ab5 with
+RC6's build folder copied in, so that every stage up to the clock tree and
+the whole partition were kept by their content stamps and the top was
+rebuilt from its route stage; ``make signoff THREADS=10`` in the same
+clone was to follow once the second ECO round was routed. When this record
+was written the route stage was in iteration 55 of its detailed route, 1
+marker left, so RC7 has no routed top database, no timing ECO and no
+sign-off yet. The database with fill and guides before detailed routing
+(``route_guides.odb``) is saved.
 
 The change is judged so far on the routed estimate and on the detailed
 route's first iterations, not on the timing ECO it was made for: whether

@@ -199,8 +199,9 @@ Open, each in `signoff/pending` or the run records with its figure:
   lower the markers (runs/top_route_t7.rst, sections 6 and 9). A top run
   with its ECO and sign-off takes five to six hours. RC7, with the
   fitted layer capacitance, came down faster to iteration 22 and then held
-  2 markers at the dump selects from iteration 44, its late whole-die
-  iterations taking 18 to 31 minutes each (runs/top_rc7.rst).
+  2 markers at the dump selects from iteration 44 and 1 from iteration 53,
+  its late whole-die iterations taking 18 to 31 minutes each
+  (runs/top_rc7.rst).
 - In front of the east stretches' meeting point (x 2,340 to 2,400 um, y
   840 to 950 um) the route stage's edge diodes are 256 of 361 cells,
   against 142 of 245 in the mirrored west zone; 90 of them sit on nets
