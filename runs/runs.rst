@@ -753,7 +753,7 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - RC6
      - d3efa3b clean clone (3 threads, taken up again with 12 threads after the tree stage, its stages kept)
      - both
-     - ``make signoff`` from one clean checkout of d3efa3b: the partition step passed (ECO as T26, views 2.2177, 2.1542, 2.1724 ns; SIGNOFF PASS dme_ant, 28 passed, recorded in the clone); the top through its clock tree on those views, then ``make top-final`` with 12 threads and ``make signoff`` in the same clone; top route stage 3 h 3 min (detailed route 2 h 30 min, 0 markers after iteration 39, no overflow); first ECO round as B1's (setup -0.286 ns after its clock splits), its detailed route stalled at the east stretch (429 markers for six iterations, 100 after iteration 25, 15 from iteration 39 to 42) and was ended with the session, so the top has no final database and no sign-off; runs/top_rc6.rst
+     - ``make signoff`` from one clean checkout of d3efa3b: the partition step passed (ECO as T26, views 2.2177, 2.1542, 2.1724 ns; SIGNOFF PASS dme_ant, 28 passed, recorded in the clone); the top through its clock tree on those views, then ``make top-final`` with 12 threads and ``make signoff`` in the same clone; top route stage 3 h 3 min (detailed route 2 h 30 min, 0 markers after iteration 39, no overflow); first ECO round as B1's (setup -0.286 ns after its clock splits), its detailed route stalled at the east stretch (429 markers for six iterations, 100 after iteration 25, 15 from iteration 39 to 42) and the run was stopped there, so the top has no final database and no sign-off; runs/top_rc6.rst
      - +0.104 (partition)
      - 0
      - +0.022 (partition)

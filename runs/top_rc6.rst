@@ -124,7 +124,7 @@ holding 15 shorts on Metal2 to Metal4 within x 2,368 to 2,383 um and
 y 915 to 941 um, on ``net9869``, ``net9874``, ``net9875`` and ``net9877``
 (four of the eight ``corr_phase`` distribution nets) against
 ``dump_value``, ``corr_delay``, ``smp_epoch[0]`` and other nets that enter
-u_ant3 there. The session ended during iteration 43, so RC6 has no final
+u_ant3 there. The run was stopped during iteration 43, so RC6 has no final
 top database and no top sign-off. Its saved stages up to the round's hold
 passes are kept.
 

@@ -137,7 +137,7 @@ not yet been signed off on this partition, so nothing on main after
 release 1.0 is signed off at the top. RC6's top (runs/top_rc6.rst) routed
 without overflow and to 0 markers in 3 h 3 min; its first timing ECO
 round's reroute stalled in a 30 x 90 um spot in front of u_ant3's pins
-(15 markers from iteration 39 to 42) and was ended with the session.
+(15 markers from iteration 39 to 42) and the run was stopped there.
 
 The nets fought over there were long partition nets that the ECO had
 ripped up to resize or buffer their drivers. The route stage had passed
