@@ -297,9 +297,9 @@ not run is marked so; none of those counts as passed.
        2.1542 / 2.1724 ns, partition SIGNOFF PASS); RC6's top stalled in
        its first timing ECO reroute (``runs/top_rc6.rst``), and RC7, the
        top rebuilt from its route stage on the same partition
-       (``runs/top_rc7.rst``), was in its detailed route when this
-       revision was written, so the window is not yet met at both levels
-       of one run.
+       (``runs/top_rc7.rst``), reached a final top whose own sign-off
+       fails hold (-1.193 ns), so the window is not yet met at both
+       levels of one signed-off run.
    * - DR-2
      - Top placement; ``make top-check``
      - ``make top-check-final`` on the routed top of the 2:1 outline (runs

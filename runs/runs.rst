@@ -764,11 +764,11 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - RC7
      - 3e14ab5 clean clone, RC6's build folder copied in (12 threads)
      - dme_top
-     - ``make top-final`` from the route stage with the routed-layer capacitance fitted to RC6's extraction, on RC6's partition and clock tree: repair before detailed routing 145 slew and 135 capacitance violations, 258 buffers in 259 nets (RC6: 115, 32, 162 in 136); routed estimate clk_smp -0.712 ns, hclk -3.212 ns; detailed route 2 markers from iteration 44, 1 after iterations 53 and 54, in iteration 55 when this row was written; runs/top_rc7.rst
-     - -3.212 (routed estimate)
-     - -44.490 (hclk)
-     - -
+     - ``make top-final`` from the route stage with the routed-layer capacitance fitted to RC6's extraction, on RC6's partition and clock tree: repair before detailed routing 145 slew and 135 capacitance violations, 258 buffers in 259 nets (RC6: 115, 32, 162 in 136); detailed route 0 markers after iteration 55, route stage 6 h 0 min; timing ECO in three rounds (first round 54 electrical changes and 180 nets rerouted, 0 markers after iteration 6; RC6 149 and 368, stalled); then ``make top-sign-off`` and the own checks separately: SIGNOFF FAIL dme_top (28 passed, slack failed on hold, -1.193 ns on 43 endpoints in u_ofifo), clock-check and top-flat-final fail; runs/top_rc7.rst
+     - +0.059
      - 0
-     - 1 (iteration 54)
-     - -
+     - -1.193 (slow)
+     - 0
+     - 0
+     - 475,024
      - top_rc7.rst

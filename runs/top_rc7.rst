@@ -113,20 +113,99 @@ after iteration 50 one Metal2 short between ``net9023`` and ``_15253_``
 over the whole die took 18 to 31 minutes each (iterations 43, 46, 53 and
 55), with one to six threads busy.
 
-4. State
+The detailed route reached 0 markers after iteration 55. The antenna
+check then found 29 nets (RC6: none), and the route stage's two antenna
+rounds took them to 5 and then 0, each detailed route ending at 0 markers
+(after iterations 6 and 3). The route stage took 6 h 0 min (RC6: 3 h 3 min), most of it
+in the detailed route's last iterations.
+
+4. Timing ECO
+=============
+
+The first round read the extracted wires as follows (``eco1_timing.log``),
+against RC6's on the same partition and clock tree:
+
+=============================================  =========  ===================
+first ECO round                                RC6        RC7
+=============================================  =========  ===================
+setup on the extraction                        -3.956 ns  -2.857 ns
+hold on the extraction                         -0.513 ns  +0.104 ns
+electrical changes                             149        54
+drivers given a sg13g2_buf_8 for their loads   58         16
+setup after repair                             +0.110 ns  +0.072 ns
+setup after clock splits                       -0.286 ns  +0.072 ns
+nets rerouted                                  368        180
+markers, first iteration of the reroute        8,920      2,163
+reroute                                        stalled    0 after iteration 6
+=============================================  =========  ===================
+
+RC6's reroute stood at 15 markers after iteration 42 and was stopped;
+RC7's took 7 minutes. Its antenna rounds found one net, then none. The
+second round read setup -1.198 ns and hold +0.165 ns on the rerouted top,
+repaired setup to -0.041 ns with 3 electrical changes and 4 clock splits,
+and rerouted 39 nets (0 markers after iteration 7). The third read setup
+-0.098 ns and hold +0.110 ns, repaired setup to +0.050 ns with one
+electrical change and 2 clock splits, and rerouted 20 nets (0 markers
+after iteration 3). No antenna round of rounds 2 and 3 found a violation,
+and the final database has none. The three rounds took 17 minutes, and
+``make top-final`` ended 6 h 18 min after it started.
+
+5. Top sign-off and own checks
+==============================
+
+``make top-sign-off THREADS=8`` and the own checks were run side by side in
+the same clone on RC7's final top and RC6's partition, each on its own
+(not as one ``make signoff``, whose partition step would not have ended in
+time). The sign-off command gave SIGNOFF FAIL dme_top: 28 checks passed
+and ``slack`` failed on hold alone (setup +0.059 ns at the slow corner,
+hold -1.193 ns). Electrical (19 of 19), antenna, clocks, crossings,
+equivalence, LVS, DRC (0), routing and IR (0.105%, 1.26 mV) passed, at
+117.94 mW::
+
+    FAIL  slack        33 of 39 items passed, 79 s
+      fail hold/func/slow_1p08V_125C: -1.1928 ns (at least 0), u_ofifo/read_data1[6]$_DFF_P_/Q
+           to u_ofifo/read_data0[7]$_DFF_P_/SCD; 43 of 6687 endpoints miss, by 16.69 ns in all
+      fail hold/func/fast_1p32V_m40C: -0.41133 ns (at least 0), the same path; 28 of 6687 endpoints miss
+
+and the same in shift mode and at the typical corner (-0.697 ns). The own
+checks:
+
+=================  ======  =============================================
+check              result  figure
+=================  ======  =============================================
+clock-check        FAIL    slow corner, func: insertion 6.156 ns (at most
+                           5.1), clk_smp spread 1.578 ns within the top
+                           (at most 0.7); the partitions 0.572 ns, roots
+                           0.068 ns apart
+top-flat-final     FAIL    func slow: setup -0.031 ns on 5 endpoints
+                           (group "other"), hold -0.840 ns on 39
+scan-shift         pass
+top-check-final    pass
+tm2-final          pass
+tree-window        pass    the partition's views, as RC6
+ant-check          pass
+fourstate          pass
+=================  ======  =============================================
+
+The late top clk_smp sinks and the hold misses in ``u_ofifo`` point at the
+top's clock tree after the ECO. One clk_smp net was split in every round
+(``clknet_5_16_0_tap_clk_smp_centre_net_1``, then its ``_split1`` and
+``_split1_split2``), which puts a buffer more ahead of part of its loads
+each time. That is the first suspect. It has not been confirmed, and no
+fix was run.
+
+6. State
 ========
 
-RC7 is ``make top-final FLOW_THREADS=12`` in a clean clone of 3e14ab5 with
-RC6's build folder copied in, so that every stage up to the clock tree and
-the whole partition were kept by their content stamps and the top was
-rebuilt from its route stage; ``make signoff THREADS=10`` in the same
-clone was to follow once the second ECO round was routed. When this record
-was written the route stage was in iteration 55 of its detailed route, 1
-marker left, so RC7 has no routed top database, no timing ECO and no
-sign-off yet. The database with fill and guides before detailed routing
-(``route_guides.odb``) is saved.
+``runs/top_route_rc7.png`` shows RC7's final top, drawn from its GDS with
+the partitions' contents (``scripts/layout_png.py``).
 
-The change is judged so far on the routed estimate and on the detailed
-route's first iterations, not on the timing ECO it was made for: whether
-the first ECO round now rips up fewer long nets at the east stretch, and
-reroutes them, is not yet measured.
+RC7 is ``make top-final FLOW_THREADS=12`` in a clean clone of 3e14ab5
+with RC6's build folder copied in, so that every stage up to the clock
+tree and the whole partition were kept by their content stamps and the top
+was rebuilt from its route stage. It reached a final top with no marker
+and no antenna violation, and its timing ECO converged in three rounds
+where RC6's first round stalled. It is not signed off: ``make signoff``
+was not run on it, and the top's own sign-off fails hold by 1.193 ns, the
+clock check fails insertion and clk_smp spread, and the flat timing fails
+setup by 0.031 ns. These misses are listed in ``signoff/pending``.

@@ -147,8 +147,16 @@ estimated at a median 57% of their extracted capacitance
 (runs/top_rc7.rst). Since 3e14ab5 the route stage uses per-layer values
 fitted to that extraction (`make top-rc-correlation`). Run RC7, the top
 rebuilt from its route stage on RC6's partition and clock tree with that
-change, repaired 259 nets before detailed routing where RC6 repaired 136;
-its detailed route is given in runs/top_rc7.rst.
+change, repaired 259 nets before detailed routing where RC6 repaired 136.
+Its first timing ECO round made 54 electrical changes (RC6: 149) and
+rerouted 180 nets (368) to 0 markers in 7 minutes, where RC6's stalled,
+and all three rounds ended clean. Its top sign-off, run on its own, gave
+SIGNOFF FAIL dme_top on hold alone (-1.193 ns on 43 endpoints in
+`u_ofifo`, setup +0.059 ns, every other check passed), and `make
+clock-check` (insertion 6.156 ns, top clk_smp spread 1.578 ns) and `make
+top-flat-final` fail with it (runs/top_rc7.rst, section 5). The cause is
+not yet read; a clk_smp net split again in each ECO round is the first
+suspect.
 
 ## Status
 
@@ -200,8 +208,9 @@ Open, each in `signoff/pending` or the run records with its figure:
   with its ECO and sign-off takes five to six hours. RC7, with the
   fitted layer capacitance, came down faster to iteration 22 and then held
   2 markers at the dump selects from iteration 44 and 1 from iteration 53,
-  its late whole-die iterations taking 18 to 31 minutes each
-  (runs/top_rc7.rst).
+  its late whole-die iterations taking 18 to 31 minutes each, and reached
+  0 after iteration 55 (route stage 6 h 0 min); its timing ECO then took
+  17 minutes for three rounds (runs/top_rc7.rst).
 - In front of the east stretches' meeting point (x 2,340 to 2,400 um, y
   840 to 950 um) the route stage's edge diodes are 256 of 361 cells,
   against 142 of 245 in the mirrored west zone; 90 of them sit on nets
