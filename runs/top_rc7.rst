@@ -187,12 +187,26 @@ ant-check          pass
 fourstate          pass
 =================  ======  =============================================
 
-The late top clk_smp sinks and the hold misses in ``u_ofifo`` point at the
-top's clock tree after the ECO. One clk_smp net was split in every round
-(``clknet_5_16_0_tap_clk_smp_centre_net_1``, then its ``_split1`` and
-``_split1_split2``), which puts a buffer more ahead of part of its loads
-each time. That is the first suspect. It has not been confirmed, and no
-fix was run.
+The capture clock in sign-off's hold report (slow corner, func) shows
+the cause::
+
+    sram_pad_2_1/X (sg13g2_dlygate4sd3_1)            3.0604
+    sram_pad_2_0/X (sg13g2_dlygate4sd3_1)  288.5 fF  slew 1.8204  +1.7849  4.8454
+    sram_trunk_2_0_split3/X (sg13g2_buf_16)                      +0.7205  5.5658
+    sram_trunk_2_1_split2/X (sg13g2_buf_16)                               5.7065
+    sram_trunk_2_2_split1/X (sg13g2_buf_16)                               5.8048
+    u_ofifo/read_data0[7]$_DFF_P_/CLK                                     6.1247
+
+against 4.2508 ns at the launch flop. The ECO's clock-slew pass split one
+net of the output FIFO's SRAM clock trunk in each round
+(``sram_trunk_2_net_2``, ``_1`` and ``_0``): a second sg13g2_buf_16 on
+the same input, placed at the centroid of the farther loads. For the
+trunk's first buffer that input is driven by the last delay pad of the
+tree, a sg13g2_dlygate4sd3_1, which then drove 288 fF of new wire to the
+distant clone. The round that made the last split had no later round to
+extract it, so the miss reached sign-off. The split needs its clone
+beside the driver, or no split where the driver's input comes from a pad
+cell; the change has not been made or run.
 
 6. State
 ========

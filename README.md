@@ -154,9 +154,10 @@ and all three rounds ended clean. Its top sign-off, run on its own, gave
 SIGNOFF FAIL dme_top on hold alone (-1.193 ns on 43 endpoints in
 `u_ofifo`, setup +0.059 ns, every other check passed), and `make
 clock-check` (insertion 6.156 ns, top clk_smp spread 1.578 ns) and `make
-top-flat-final` fail with it (runs/top_rc7.rst, section 5). The cause is
-not yet read; a clk_smp net split again in each ECO round is the first
-suspect.
+top-flat-final` fail with it (runs/top_rc7.rst, section 5). The cause is read:
+the ECO's clock-slew split put a clone of the output FIFO's SRAM clock
+trunk buffer far from it, on a net driven by a delay pad, which then
+drove 288 fF (1.78 ns) in the last round.
 
 ## Status
 
