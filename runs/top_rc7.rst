@@ -185,6 +185,7 @@ tm2-final          pass
 tree-window        pass    the partition's views, as RC6
 ant-check          pass
 fourstate          pass
+coverage           pass
 =================  ======  =============================================
 
 The capture clock in sign-off's hold report (slow corner, func) shows
