@@ -174,10 +174,22 @@ upper_clamp   4,000   128      256    1        296        45    Antenna 1 held 1
 antiphase     4,000   128      256    1        297        44    Antenna 2 inverted (0.53 turn) with weight
                                                                 -0x4000, so its prompt correlation has P_I
                                                                 below 0 in every dump.
+arm_epoch     2,200   200      40     0        170        6     Bank 1 active and loaded with segment 0, bank
+                                                                0 loaded with segments 0 to 3, then FLAGS
+                                                                cleared, an idle SWAP_REQ and ARM, so the run
+                                                                is from bank 0. SKY_RATIO 0x03000000.
+arm_clear     2,400   272      128    1        520        20    F0 of 3 samples in every segment, KP and KI 0,
+                                                                SKY_RATIO 0x01000000. DCORR and PCORR of every
+                                                                antenna from the first window on.
 ============  ======  =======  =====  =======  =========  ====  ================================================
 
 The workload, short and valid_gaps cases also carry an ``in_epoch`` strobe
-during the run, which the running timeline ignores. The loop gains of the specification are small against a case of this
+during the run, which the running timeline ignores. The arm_epoch and
+arm_clear cases carry one white source instead of the sky signal, I and Q
+uniform in -120 to 120, delayed by 0, 1, 0 and 1 samples and turned by 0,
+0.1, -0.1 and 0.2 turns on antennas 0 to 3. The testbench runs them after a
+command race that the model does not follow (doc/verification.rst), so each
+case starts where the specification leaves the block in a known state. The loop gains of the specification are small against a case of this
 length: after 19 windows the loop case's DCORR values stay below a thousandth
 of a sample, so the case checks the loop arithmetic and the path of each
 correction into tau and phi rather than a closed loop.
@@ -193,7 +205,7 @@ The cases are regenerated with
 
 which runs ``python3 model/gen_cases.py --out tests/cases``. Names given
 after the options regenerate only those cases. The seeds are fixed, so the
-files are reproduced exactly. All eight cases take about 8 s together, and none
+files are reproduced exactly. All ten cases take about 8 s together, and none
 takes more than 3 s.
 
 The generator fails, and writes nothing for the case, if a run-time write

@@ -93,6 +93,23 @@ def polynomial(c0, c1=0.0, c2=0.0, c3=0.0):
     return lambda s: c0 + s * (c1 + s * (c2 + s * c3))
 
 
+def random_source(seed, count, delays, turns, spread=120):
+    """One white source on every antenna, delayed by whole samples and rotated.
+
+    I and Q of the source are uniform integers in -spread to spread. Antenna a
+    sees it delays[a] samples late and turned by turns[a] of a turn.
+    """
+    rng = random.Random(seed)
+    source = [complex(rng.randint(-spread, spread), rng.randint(-spread, spread))
+              for _ in range(count)]
+    streams = []
+    for delay, turn in zip(delays, turns):
+        rotation = cmath.exp(2j * math.pi * turn)
+        streams.append([pack_sample(source[p - delay] * rotation) if p >= delay else 0
+                        for p in range(count)])
+    return streams
+
+
 # ============================================================================
 # Coefficients
 # ============================================================================
@@ -116,6 +133,11 @@ def fit_segment(tau, start_tick, length):
     p0, p1, p2, p3 = (cubic(float(k)) for k in range(4))
     differences = (p0, p1 - p0, p2 - 2 * p1 + p0, p3 - 3 * p2 + 3 * p1 - p0)
     return [int(round(value * (1 << 36))) & dme.MASK48 for value in differences]
+
+
+def fixed(samples):
+    """A delay or delay step in samples as a 48-bit coefficient."""
+    return int(round(samples * (1 << 36))) & dme.MASK48
 
 
 def coefficient_writes(bank_segment, coefficients):
@@ -150,9 +172,11 @@ def segments_touched(count, epoch, seg_len):
 
 class Case:
     def __init__(self, name, count, epoch, seg_len, n_int, loop_enable=False,
-                 weights=(0x4000,) * 4, kp=4, ki=8, ant_shift=4, ref_shift=6):
+                 weights=(0x4000,) * 4, kp=4, ki=8, ant_shift=4, ref_shift=6,
+                 sky_ratio=SKY_RATIO):
         self.name = name
         self.count = count
+        self.sky_ratio = sky_ratio
         self.epochs = [epoch]
         self.epoch = epoch
         self.seg_len = seg_len
@@ -176,7 +200,7 @@ class Case:
         writes = [(dme.ADDR_SHIFTS, shifts),
                   (dme.ADDR_SEG_LEN, self.seg_len),
                   (dme.ADDR_N_INT, self.n_int),
-                  (dme.ADDR_SKY_RATIO, SKY_RATIO)]
+                  (dme.ADDR_SKY_RATIO, self.sky_ratio)]
         for antenna, weight in enumerate(self.weights):
             if weight != 0x4000:
                 writes.append((dme.ADDR_WEIGHT + 4 * antenna, weight & 0xFFFF))
@@ -772,6 +796,65 @@ def case_antiphase():
     return case, outputs
 
 
+def linear_segments(bases, step, seg_len, segments):
+    """Per segment, F0 and F1 of delays that start at bases and move by step per tick."""
+    return {j: [[fixed(base + step * j * seg_len), fixed(step), 0, 0] for base in bases]
+            for j in segments}
+
+
+def case_arm_epoch():
+    # Bank 1 is active and armed while the testbench makes an ARM meet the
+    # epoch, which the model does not follow. The case is the run after it:
+    # an idle SWAP_REQ makes bank 0 active, and ARM must load bank 0.
+    case = Case("arm_epoch", 2200, 31, seg_len=200, n_int=40, sky_ratio=0x03000000)
+    case.streams = random_source(91, case.count, (0, 1, 0, 1), (0.0, 0.1, -0.1, 0.2))
+    raced = linear_segments((6.5, 5.25, 7.0, 4.75), -1e-3, case.seg_len, range(1))
+    used = segments_touched(case.count, case.epoch, case.seg_len)
+    loaded = linear_segments((2.25, 3.5, 2.75, 3.125), 1.5e-3, case.seg_len, range(used))
+    case.load_banks(raced, loaded)
+    case.cfg = case.cfg[:-1] + [(dme.ADDR_FLAGS, dme.FLAGS_W1C),
+                                (dme.ADDR_CTRL, case.ctrl(swap=True)),
+                                (dme.ADDR_CTRL, case.ctrl(arm=True))]
+
+    # Windows of 80 slots leave no DUMP value stable for the 64-slot margin
+    models, outputs = build(case)
+    finish_checks(case, models, lambda c, m: None)
+    require_check(case, dme.ADDR_STATUS, 0x2)
+    assert models[0].active_bank == 0, "arm_epoch: bank %d active" % models[0].active_bank
+    case.summary["segments of bank 0"] = used
+    return case, outputs
+
+
+def case_arm_clear():
+    # The testbench stops an earlier run of this case next to a window end
+    # and arms again at once. The case is the run after that ARM, from a
+    # cleared loop. SEG_LEN 272 keeps every window end at least 32 ticks
+    # before the next preparation tick (256 would leave the tick-191 window
+    # open before the tick-216 preparation).
+    case = Case("arm_clear", 2400, 40, seg_len=272, n_int=128, loop_enable=True,
+                kp=0, ki=0, ant_shift=5, ref_shift=7, sky_ratio=0x01000000)
+    case.streams = random_source(92, case.count, (0, 1, 0, 1), (0.0, 0.1, -0.1, 0.2))
+    case.load_banks({j: [[fixed(3.0), 0, 0, 0]] * 4 for j in range(16)})
+
+    models, outputs = build(case)
+
+    # The testbench reads the cleared corrections itself right after ARM, so
+    # the bus slots go to loop values, not to the DUMP words
+    def loop_checks(c, m):
+        for antenna in range(4):
+            add_checks(c, m, dme.ADDR_DCORR + 4 * antenna, count=2, after=c.epoch)
+            add_checks(c, m, dme.ADDR_PCORR + 4 * antenna, count=2, after=c.epoch)
+
+    finish_checks(case, models, loop_checks)
+    assert any(dme.ADDR_PCORR <= a < dme.ADDR_PCORR + 16 and v for _, a, v, _ in case.checks), \
+        "arm_clear: no check of a nonzero PCORR"
+    model = models[0]
+    case.summary["segments reached"] = 1 + (case.count - 1 - case.epoch) // (4 * case.seg_len)
+    case.summary["DCORR (2^-24 samples)"] = " ".join(str(v) for v in model.dcorr)
+    case.summary["PCORR (2^-24 turns)"] = " ".join(str(v) for v in model.pcorr)
+    return case, outputs
+
+
 CASES = {
     "workload": case_workload,
     "delay_ends": case_delay_ends,
@@ -781,6 +864,8 @@ CASES = {
     "short": case_short,
     "upper_clamp": case_upper_clamp,
     "antiphase": case_antiphase,
+    "arm_epoch": case_arm_epoch,
+    "arm_clear": case_arm_clear,
 }
 
 # ============================================================================

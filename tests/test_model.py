@@ -16,7 +16,7 @@ import dme_model as dme  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ("workload", "delay_ends", "segments", "loop", "valid_gaps", "short",
-              "upper_clamp", "antiphase")
+              "upper_clamp", "antiphase", "arm_epoch", "arm_clear")
 SKY_RATIO = round(73.04 * (1 << 24))
 
 
