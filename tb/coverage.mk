@@ -23,10 +23,10 @@ COV_FLAGS    := --binary --timing -j 3 --threads 1 --coverage-line \
 
 coverage-build: $(COV_BIN)
 
-$(COV_BIN): tb/dme_top_tb.sv $(SIM_RTL)
+$(COV_BIN): $(SIM_BENCH) $(SIM_RTL)
 	@mkdir -p $(COV_DIR)
 	verilator $(COV_FLAGS) -Mdir $(COV_DIR)/obj \
-	    tb/dme_top_tb.sv $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) > $(COV_DIR)/build.log 2>&1 \
+	    $(SIM_BENCH) $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) > $(COV_DIR)/build.log 2>&1 \
 	    || (tail -40 $(COV_DIR)/build.log; exit 1)
 
 # Every run of sim.mk writes its own data file. A run that ends without

@@ -55,6 +55,7 @@ module dme_top_tb;
     localparam int     AHB_HANG_CYCLES = 4000;
     localparam int     WATCHDOG_CYCLES = 60000;
     localparam int     MAX_REPORTS     = 12;
+    localparam longint NO_SLOT         = 64'h7FFF_FFFF_FFFF_FFFF;
 
     // An access that completes within this time after rst_n is asserted may
     // still end OKAY, because the assertion reaches the AHB side through a
@@ -175,8 +176,15 @@ module dme_top_tb;
     real    rst_assert_ns = -1.0e9;
     int     run_generation = 0;
 
+    int     watchdog_cycles = WATCHDOG_CYCLES;
+    bit     ram_check_bound = 1'b0;
+
+    // Read through a variable: Verilator 5.046 takes $realtime inside the
+    // cast as whole nanoseconds.
     function automatic longint now_ps();
-        return longint'($realtime * 1000.0);
+        realtime now_ns;
+        now_ns = $realtime;
+        return longint'(now_ns * 1000.0);
     endfunction
 
     function automatic bit [31:0] rand32();
@@ -254,12 +262,31 @@ module dme_top_tb;
         bus_rise_ps = now_ps();
     end
 
+    // Address phase of the next transfer, for runs that time an event
+    // against it: its hclk edge, the clk_smp edges up to it and the last one.
+    bit     phase_watch   = 1'b0;
+    bit     phase_seen    = 1'b0;
+    longint phase_ps      = 0;
+    longint phase_edges   = 0;
+    longint phase_rise_ps = 0;
+
+    always @(posedge bus_clk) begin
+        if (phase_watch && ahb_hsel && ahb_htrans[1] && ahb_hready) begin
+            phase_watch   = 1'b0;
+            phase_seen    = 1'b1;
+            phase_ps      = now_ps();
+            phase_edges   = smp_edges;
+            phase_rise_ps = smp_rise_ps;
+            if (epoch_offset > 0) epoch_edge = smp_edges + longint'(epoch_offset);
+        end
+    end
+
     initial begin : watchdog
         wait (clocks_on);
-        while (smp_cycles < WATCHDOG_CYCLES) begin
+        while (smp_cycles < watchdog_cycles) begin
             @(negedge clk_smp);
         end
-        fatal($sformatf("watchdog: no verdict after %0d clk_smp cycles", WATCHDOG_CYCLES));
+        fatal($sformatf("watchdog: no verdict after %0d clk_smp cycles", watchdog_cycles));
     end
 
     // =========================================================================
@@ -351,6 +378,10 @@ module dme_top_tb;
     int     stim_index    = 0;
     longint drive_slot    = -1000;
 
+    // epoch strobe placed against a bus transfer
+    longint epoch_edge    = -1;
+    int     epoch_offset  = -1;
+
     // output side
     int     ready_mode    = READY_HIGH;
     int     ready_percent = 50;
@@ -361,6 +392,8 @@ module dme_top_tb;
     logic [31:0] prev_data = 32'd0;
     int     mismatches    = 0;
     int     first_bad     = -1;
+    longint compare_from  = -1;
+    longint compare_to    = NO_SLOT;
 
     // output FIFO run
     bit     gap_armed     = 1'b0;
@@ -465,6 +498,8 @@ module dme_top_tb;
                 stim_index = stim_index + 1;
             end else if (epoch_junk) begin
                 in_epoch = rand32()[0];
+            end else if (smp_edges + 1 == epoch_edge) begin
+                in_epoch = 1'b1;
             end
         end
     endtask
@@ -512,6 +547,8 @@ module dme_top_tb;
                 checked = 1'b0;
             end
         end
+
+        if (slot < compare_from || slot >= compare_to) checked = 1'b0;
 
         if (checked && data !== expected) begin
             mismatches = mismatches + 1;
@@ -1939,6 +1976,471 @@ module dme_top_tb;
     endtask
 
     // =========================================================================
+    // Command races and coefficient SRAM under rst_n
+    // =========================================================================
+
+    task automatic wait_armed(output logic [31:0] status);
+        for (int polls = 0; polls < 500; polls++) begin
+            read_ok(ADDR_STATUS, status);
+            if (status[0]) return;
+        end
+        fatal("STATUS.ARMED never set");
+    endtask
+
+    task automatic arm_expect(input logic [31:0] command, input logic [31:0] want, input string what);
+        logic [31:0] status;
+        write_ok(ADDR_CTRL, command);
+        wait_armed(status);
+        if (status !== want) fail($sformatf("%s: STATUS %h once armed, expected %h", what, status, want));
+    endtask
+
+    task automatic stop_stimulus();
+        stim_request = 1'b0;
+        stim_active  = 1'b0;
+    endtask
+
+    task automatic restart_stimulus(input int phase);
+        stop_stimulus();
+        outputs_done = 1'b0;
+        start_stimulus(phase);
+    endtask
+
+    function automatic longint edge_ps(input longint number);
+        return phase_rise_ps + (number - phase_edges) * (smp_high_ps + smp_low_ps);
+    endfunction
+
+    // The clk_smp edge of the watched transfer's access in the register file.
+    // Its request toggle leaves at the hclk edge after the address phase, and
+    // the third clk_s4 edge after the first one that follows takes it. clk_s4
+    // rises at E0+3 and every fourth edge after.
+    function automatic longint access_edge();
+        longint launch_ps;
+        longint period_ps;
+        longint number;
+        period_ps = smp_high_ps + smp_low_ps;
+        launch_ps = phase_ps + 2 * HCLK_HALF_PS;
+        number = phase_edges + (launch_ps - phase_rise_ps) / period_ps;
+        if (edge_ps(number) < launch_ps) number = number + 1;
+        while ((number - release_edge) % 4 != 0) number = number + 1;
+        return number + 12;
+    endfunction
+
+    task automatic wait_until_ps(input longint target_ps);
+        if (target_ps <= now_ps()) fatal($sformatf("event planned for %0d ps is already past", target_ps));
+        #((target_ps - now_ps()) * 1ps);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // ARM meeting the epoch
+    // -------------------------------------------------------------------------
+
+    int race_idle  = 0;
+    int race_armed = 0;
+    int race_last  = -1;
+
+    // Written while armed from bank 1, with in_epoch the given number of
+    // slots after its address phase. STATUS is read 400 slots after the epoch.
+    task automatic arm_meets_epoch(input logic [31:0] command, input int offset, output logic [31:0] status);
+        int ticket;
+        wait_bus_idle();
+        phase_seen   = 1'b0;
+        epoch_offset = offset;
+        phase_watch  = 1'b1;
+        ticket = issue_write(ADDR_CTRL, command);
+        ahb_wait(ticket);
+        if (tk_resp[slot_of(ticket)] != RESP_OKAY) fail($sformatf("CTRL write %h against the epoch not OKAY", command));
+        epoch_offset = -1;
+        while (smp_edges < epoch_edge + 400) @(negedge clk_smp);
+        read_ok(ADDR_STATUS, status);
+    endtask
+
+    // STOP, and any swap still pending is taken within 17 clk_s4 cycles. A
+    // swap request while idle then makes bank 1 active again.
+    task automatic back_to_bank1(input string what);
+        logic [31:0] status;
+        write_ok(ADDR_CTRL, CTRL_STOP);
+        repeat (80) @(negedge clk_smp);
+        read_ok(ADDR_STATUS, status);
+        if (status !== 32'h0) fail($sformatf("%s: STATUS %h after STOP, expected 0 (idle, swap taken)", what, status));
+        write_ok(ADDR_CTRL, CTRL_SWAP_REQ);
+        read_ok(ADDR_STATUS, status);
+        if (status !== STATUS_BANK) fatal($sformatf("%s: STATUS %h after an idle swap, expected 4", what, status));
+    endtask
+
+    // Either outcome of the race is allowed. From idle, a SWAP_REQ is taken
+    // before its write completes and ARM then loads bank 0. Armed again, the
+    // request waits for bank segment 15.
+    task automatic race_arm(input int offset);
+        logic [31:0] status;
+        logic [31:0] after;
+        string what;
+        what = $sformatf("ARM with the epoch %0d slots after its address phase", offset);
+        arm_expect(CTRL_ARM, 32'h5, "ARM from bank 1");
+        arm_meets_epoch(CTRL_ARM, offset, status);
+        if (status === STATUS_BANK) begin
+            race_idle = race_idle + 1;
+            race_last = offset;
+            write_ok(ADDR_CTRL, CTRL_SWAP_REQ);
+            read_ok(ADDR_STATUS, after);
+            if (after !== 32'h0) begin
+                fail($sformatf("%s left the model idle, then STATUS %h once SWAP_REQ completed, expected 0", what, after));
+            end
+            arm_expect(CTRL_ARM, STATUS_ARMED, $sformatf("%s, idle swap, ARM", what));
+        end else if (status === (STATUS_BANK | STATUS_ARMED)) begin
+            race_armed = race_armed + 1;
+            write_ok(ADDR_CTRL, CTRL_SWAP_REQ);
+            expect_reg(ADDR_STATUS, STATUS_SWAP | STATUS_BANK | STATUS_ARMED, 32'hFFFF_FFFF);
+        end else begin
+            fail($sformatf("%s: STATUS %h, expected 4 (idle) or 5 (armed again)", what, status));
+        end
+        back_to_bank1(what);
+    endtask
+
+    task automatic race_arm_swap(input int offset);
+        logic [31:0] status;
+        string what;
+        what = $sformatf("ARM and SWAP_REQ with the epoch %0d slots after their address phase", offset);
+        arm_expect(CTRL_ARM, 32'h5, "ARM from bank 1");
+        arm_meets_epoch(CTRL_ARM | CTRL_SWAP_REQ, offset, status);
+        if (status === 32'h0) begin
+            race_idle = race_idle + 1;
+            arm_expect(CTRL_ARM, STATUS_ARMED, $sformatf("%s, ARM", what));
+        end else if (status === (STATUS_SWAP | STATUS_BANK | STATUS_ARMED)) begin
+            race_armed = race_armed + 1;
+        end else begin
+            fail($sformatf("%s: STATUS %h, expected 0 (idle, swap taken) or D (armed again, swap pending)",
+                           what, status));
+        end
+        back_to_bank1(what);
+    endtask
+
+    // The case's last three writes (FLAGS clear, SWAP_REQ, ARM) follow an
+    // ARM that met the epoch, and the run after them must match the model
+    // from bank 0. The model does not follow the race itself, so the rounds
+    // before it are judged by STATUS, with every input at zero. The last
+    // offset that left the model idle is the one nearest the ARM being
+    // taken, and the compared run follows an ARM at that offset.
+    task automatic test_arm_epoch();
+        logic [31:0] status;
+        int last;
+        power_on();
+        load_case("arm_epoch");
+        last = cfg_count - 1;
+        if (case_cfg[last - 2][43:32] != ADDR_FLAGS || case_cfg[last - 1][43:32] != ADDR_CTRL ||
+            case_cfg[last - 1][31:0] != CTRL_SWAP_REQ || case_cfg[last][31:0] != CTRL_ARM) begin
+            fatal("case arm_epoch does not end with FLAGS, SWAP_REQ and ARM");
+        end
+        watchdog_cycles = 300000;
+        wait_sample_ready();
+        for (int i = 0; i < last - 2; i++) write_ok(case_cfg[i][43:32], case_cfg[i][31:0]);
+        expect_reg(ADDR_STATUS, STATUS_BANK, 32'hFFFF_FFFF);
+
+        for (int offset = 2; offset <= 34; offset++) race_arm(offset);
+        $display("arm_epoch: ARM at epoch offsets 2 to 34, %0d ended idle, %0d armed again", race_idle, race_armed);
+        if (race_idle == 0 || race_armed == 0) fail("the epoch offsets did not reach both outcomes of the race");
+        race_idle = 0;
+        race_armed = 0;
+        for (int offset = 2; offset <= 34; offset++) race_arm_swap(offset);
+        $display("arm_epoch: ARM and SWAP_REQ at epoch offsets 2 to 34, %0d ended idle, %0d armed again",
+                 race_idle, race_armed);
+        if (race_idle == 0 || race_armed == 0) fail("the epoch offsets did not reach both outcomes of the race");
+
+        if (race_last < 0) race_last = 8;
+        arm_expect(CTRL_ARM, 32'h5, "ARM from bank 1");
+        arm_meets_epoch(CTRL_ARM, race_last, status);
+        $display("arm_epoch: compared run after an ARM with the epoch %0d slots after its address phase, STATUS %h",
+                 race_last, status);
+        if (status === (STATUS_BANK | STATUS_ARMED)) begin
+            write_ok(ADDR_CTRL, CTRL_STOP);
+            repeat (80) @(negedge clk_smp);
+            expect_reg(ADDR_STATUS, STATUS_BANK, 32'hFFFF_FFFF);
+        end else if (status !== STATUS_BANK) begin
+            fail($sformatf("ARM with the epoch %0d slots after its address phase: STATUS %h, expected 4 or 5",
+                           race_last, status));
+        end
+        write_ok(case_cfg[last - 2][43:32], case_cfg[last - 2][31:0]);
+        write_ok(case_cfg[last - 1][43:32], case_cfg[last - 1][31:0]);
+        read_ok(ADDR_STATUS, status);
+        if (status !== 32'h0) fail($sformatf("STATUS %h once the idle SWAP_REQ completed, expected 0", status));
+        write_ok(case_cfg[last][43:32], case_cfg[last][31:0]);
+        wait_armed(status);
+
+        start_stimulus(2);
+        launch_host_traffic();
+        wait_case_outputs();
+        expect_no_loss();
+        $display("case %s: %0d outputs compared, %0d mismatches", case_name, xfer_count, mismatches);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // ARM after a window end
+    // -------------------------------------------------------------------------
+
+    int window_slots = 0;
+
+    task automatic expect_corrections_clear(input string what);
+        logic [31:0] values [8];
+        bit dirty;
+        dirty = 1'b0;
+        for (int a = 0; a < 4; a++) begin
+            read_ok(ADDR_DCORR0 + 12'(4 * a), values[a]);
+            read_ok(ADDR_PCORR0 + 12'(4 * a), values[4 + a]);
+        end
+        foreach (values[i]) if (values[i] !== 32'd0) dirty = 1'b1;
+        if (dirty) begin
+            $display("arm_clear: %s, DCORR and PCORR not cleared", what);
+            fail($sformatf("%s: DCORR0..3 %h %h %h %h, PCORR0..3 %h %h %h %h, expected 0", what,
+                           values[0], values[1], values[2], values[3], values[4], values[5], values[6], values[7]));
+        end else begin
+            $display("arm_clear: %s, DCORR and PCORR cleared", what);
+        end
+    endtask
+
+    // The old run is the case itself up to the slot where the command is
+    // issued. It is compared with the model that far, since the command
+    // cannot act earlier.
+    task automatic run_until_window_end(input int offset, output int issue_index);
+        restart_stimulus(1);
+        compare_from = stim_start;
+        issue_index  = case_epoch + 3 * window_slots - 1 + offset;
+        compare_to   = stim_start + longint'(issue_index);
+        while (stim_index < issue_index) @(negedge clk_smp);
+        wait_bus_idle();
+        phase_seen  = 1'b0;
+        phase_watch = 1'b1;
+    endtask
+
+    // Slot of the access, counted from the last slot of window 2
+    function automatic longint access_after_window();
+        return access_edge() - release_edge - 5 - stim_start - longint'(case_epoch + 3 * window_slots - 1);
+    endfunction
+
+    task automatic stop_then_arm(input int offset);
+        int issue_index;
+        int stop_ticket;
+        int arm_ticket;
+        longint landed;
+        string what;
+        run_until_window_end(offset, issue_index);
+        stop_ticket = issue_write(ADDR_CTRL, CTRL_LOOP_EN | CTRL_STOP);
+        arm_ticket  = issue_write(ADDR_CTRL, CTRL_LOOP_EN | CTRL_ARM);
+        ahb_wait(arm_ticket);
+        landed = access_after_window();
+        what = $sformatf("STOP at slot %0d after a window end, then ARM", landed);
+        if (tk_resp[slot_of(stop_ticket)] != RESP_OKAY || tk_resp[slot_of(arm_ticket)] != RESP_OKAY) begin
+            fail($sformatf("%s: not OKAY", what));
+        end
+        stop_stimulus();
+        compare_from = NO_SLOT;
+        arm_expect_status(what);
+        expect_corrections_clear(what);
+
+        // the new run starts from a cleared loop, as the model's case does
+        restart_stimulus(1);
+        compare_from = stim_start;
+        compare_to   = NO_SLOT;
+        launch_host_traffic();
+        wait_case_outputs();
+        compare_from = NO_SLOT;
+
+        // back to armed, with the loop at rest before ARM
+        write_ok(ADDR_CTRL, CTRL_LOOP_EN | CTRL_STOP);
+        stop_stimulus();
+        repeat (100) @(negedge clk_smp);
+        arm_expect(CTRL_LOOP_EN | CTRL_ARM, 32'h5, "ARM at rest");
+    endtask
+
+    task automatic arm_expect_status(input string what);
+        logic [31:0] status;
+        wait_armed(status);
+        if (status !== 32'h5) fail($sformatf("%s: STATUS %h once armed, expected 5", what, status));
+    endtask
+
+    task automatic arm_while_running(input int offset);
+        int issue_index;
+        int ticket;
+        longint landed;
+        string what;
+        run_until_window_end(offset, issue_index);
+        ticket = issue_write(ADDR_CTRL, CTRL_LOOP_EN | CTRL_ARM);
+        ahb_wait(ticket);
+        landed = access_after_window();
+        what = $sformatf("ARM while running at slot %0d after a window end", landed);
+        if (tk_resp[slot_of(ticket)] != RESP_OKAY) fail($sformatf("%s: not OKAY", what));
+        repeat (100) @(negedge clk_smp);
+        stop_stimulus();
+        compare_from = NO_SLOT;
+        expect_reg(ADDR_STATUS, STATUS_BANK, 32'hFFFF_FFFF);
+        expect_corrections_clear(what);
+        arm_expect(CTRL_LOOP_EN | CTRL_ARM, 32'h5, "second ARM");
+    endtask
+
+    task automatic test_arm_clear();
+        power_on();
+        load_case("arm_clear");
+        for (int i = 0; i < cfg_count; i++) begin
+            if (case_cfg[i][43:32] == ADDR_N_INT) window_slots = 2 * int'(case_cfg[i][13:0]);
+        end
+        if (window_slots == 0) fatal("case arm_clear does not set N_INT");
+        watchdog_cycles = 400000;
+        configure_case();
+
+        for (int offset = -28; offset <= 8; offset += 2) stop_then_arm(offset);
+        for (int offset = -28; offset <= 8; offset += 4) arm_while_running(offset);
+        expect_no_loss();
+        $display("arm_clear: %0d outputs of the case's runs compared, %0d mismatches", xfer_count, mismatches);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // rst_n against the coefficient SRAMs
+    // -------------------------------------------------------------------------
+
+    logic [31:0] coef_expect [2][256][2];
+    logic [31:0] coef_other  [2][256][2];
+    bit          coef_open   [2][256][2];
+
+    function automatic logic [31:0] coef_pattern(input int bank, input int entry, input int word);
+        logic [7:0] low;
+        low = 8'(entry);
+        if (word == 0) return {low, (bank != 0) ? 8'hC3 : 8'h3C, ~low, (bank != 0) ? 8'hA5 : 8'h5A};
+        return {16'h0000, low ^ ((bank != 0) ? 8'h96 : 8'h69), ~low};
+    endfunction
+
+    function automatic logic [11:0] coef_addr(input int entry, input int word);
+        return ADDR_COEF + 12'(8 * entry + 4 * word);
+    endfunction
+
+    // The window reaches bank COEF_BANK while the other one is active
+    task automatic fill_bank(input int bank);
+        for (int k = 0; k < 256; k++) begin
+            for (int w = 0; w < 2; w++) begin
+                coef_expect[bank][k][w] = coef_pattern(bank, k, w);
+                coef_open[bank][k][w] = 1'b0;
+                write_ok(coef_addr(k, w), coef_expect[bank][k][w]);
+            end
+        end
+    endtask
+
+    // A word cut by rst_n holds its old or its new value whole, and then
+    // keeps the one it holds.
+    task automatic check_bank(input int bank, input string when);
+        int tickets [32];
+        int bad;
+        int cut_new;
+        logic [31:0] data;
+        bad = 0;
+        cut_new = 0;
+        for (int base = 0; base < 512; base += 32) begin
+            for (int i = 0; i < 32; i++) tickets[i] = issue_read(coef_addr((base + i) / 2, (base + i) % 2));
+            for (int i = 0; i < 32; i++) begin
+                int k;
+                int w;
+                k = (base + i) / 2;
+                w = (base + i) % 2;
+                ahb_wait(tickets[i]);
+                data = tk_rdata[slot_of(tickets[i])];
+                if (tk_resp[slot_of(tickets[i])] != RESP_OKAY) begin
+                    fail($sformatf("%s: read of bank %0d entry %02h word %0d not OKAY", when, bank, k, w));
+                end else if (coef_open[bank][k][w] && data === coef_other[bank][k][w]) begin
+                    cut_new = cut_new + 1;
+                    coef_expect[bank][k][w] = data;
+                    coef_open[bank][k][w] = 1'b0;
+                end else if (data !== coef_expect[bank][k][w]) begin
+                    bad = bad + 1;
+                    fail($sformatf("%s: bank %0d entry %02h word %0d reads %h, expected %h%s", when, bank, k, w,
+                                   data, coef_expect[bank][k][w],
+                                   coef_open[bank][k][w] ? $sformatf(" or %h", coef_other[bank][k][w]) : ""));
+                end else begin
+                    coef_open[bank][k][w] = 1'b0;
+                end
+            end
+        end
+        $display("%s: bank %0d read back, %0d words wrong, %0d cut writes found whole", when, bank, bad, cut_new);
+    endtask
+
+    // Bank 0 is active after rst_n, so bank 1 is read first
+    task automatic check_banks(input string when);
+        write_ok(ADDR_CTRL, CTRL_COEF_BANK);
+        check_bank(1, when);
+        write_ok(ADDR_CTRL, CTRL_SWAP_REQ);
+        expect_reg(ADDR_STATUS, STATUS_BANK, 32'hFFFF_FFFF);
+        check_bank(0, when);
+    endtask
+
+    task automatic rst_n_at(input longint target_ps, input int ticket, input string what);
+        wait_until_ps(target_ps);
+        assert_smp();
+        check_in_flight(ticket, what);
+        while ($realtime < rst_assert_ns + real'(RESET_MIN_PS) / 1000.0) @(negedge bus_clk);
+        release_smp();
+        wait_sample_ready();
+    endtask
+
+    // rst_n alone, a few ns after a clk_smp edge counted from the access
+    // edge of a window write (the edge whose clk_s4 edge closes the write
+    // cycle) or of an ARM (whose segment-load burst starts two clk_s4 cycles
+    // later and lasts 16). The SRAM pin check of tb/sim.mk's build fails
+    // the run on any pin change away from a clk_smp edge.
+    task automatic test_rst_coef();
+        int window_edge  [10] = '{0, 0, 0, -1, -2, -3, -4, -5, -6, 1};
+        int window_delay [10] = '{500, 1500, 2500, 1000, 2000, 700, 1200, 2200, 400, 1000};
+        int burst_edge   [6]  = '{13, 21, 31, 37, 45, 55};
+        int burst_delay  [6]  = '{800, 1600, 2400, 500, 2000, 1200};
+        int ticket;
+        int entry;
+        int word;
+        longint target;
+        logic [31:0] value;
+
+        power_on();
+        if (!ram_check_bound) fatal("the coefficient SRAM pin check is not built in (tb/sim.mk)");
+        watchdog_cycles = 200000;
+        wait_sample_ready();
+
+        // both banks full, bank 0 active and bank 1 in the window
+        write_ok(ADDR_CTRL, CTRL_COEF_BANK);
+        fill_bank(1);
+        write_ok(ADDR_CTRL, CTRL_SWAP_REQ);
+        fill_bank(0);
+        write_ok(ADDR_CTRL, CTRL_SWAP_REQ | CTRL_COEF_BANK);
+        expect_reg(ADDR_STATUS, 32'd0, 32'hFFFF_FFFF);
+
+        // window writes to the inactive bank 1
+        foreach (window_edge[i]) begin
+            entry = (37 * i + 11) % 256;
+            word  = i % 2;
+            write_ok(ADDR_CTRL, CTRL_COEF_BANK);
+            value = word ? (~coef_expect[1][entry][word] & 32'h0000_FFFF) : ~coef_expect[1][entry][word];
+            coef_other[1][entry][word] = value;
+            coef_open[1][entry][word] = 1'b1;
+            wait_bus_idle();
+            phase_seen  = 1'b0;
+            phase_watch = 1'b1;
+            ticket = issue_write(coef_addr(entry, word), value);
+            wait (phase_seen);
+            target = edge_ps(access_edge() + window_edge[i]) + window_delay[i];
+            $display("rst_coef: rst_n %0d ps after edge %0d of the window write to entry %02h word %0d",
+                     window_delay[i], window_edge[i], entry, word);
+            rst_n_at(target, ticket, "window write");
+        end
+        check_banks("after rst_n in window writes");
+
+        // segment-load bursts after ARM
+        foreach (burst_edge[i]) begin
+            wait_bus_idle();
+            phase_seen  = 1'b0;
+            phase_watch = 1'b1;
+            ticket = issue_write(ADDR_CTRL, CTRL_ARM);
+            wait (phase_seen);
+            target = edge_ps(access_edge() + burst_edge[i]) + burst_delay[i];
+            $display("rst_coef: rst_n %0d ps after edge %0d of ARM", burst_delay[i], burst_edge[i]);
+            rst_n_at(target, ticket, "ARM");
+        end
+        check_banks("after rst_n in segment loads");
+        if (xfer_count == 0) fail("no output transfer");
+    endtask
+
+    // =========================================================================
     // Main
     // =========================================================================
 
@@ -1973,6 +2475,9 @@ module dme_top_tb;
             "rst_both":    test_rst_both();
             "ahb":         test_ahb();
             "test_mode":   test_test_mode();
+            "arm_epoch":   test_arm_epoch();
+            "arm_clear":   test_arm_clear();
+            "rst_coef":    test_rst_coef();
             default:       fatal($sformatf("unknown test %s", test_name));
         endcase
 

@@ -12,6 +12,11 @@ SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 SIM_RTL      := $(wildcard rtl/*.v)
+
+# The coefficient SRAM pin check is bound into dme_top from a file of its
+# own. It reaches inside the design, so design.json's bench, which sign-off
+# also runs on netlists, does not list it.
+SIM_BENCH    := tb/dme_top_tb.sv tb/dme_coef_ram_check.sv
 SIM_MODELS   := $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -20,7 +25,8 @@ SIM_MODELS   := $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 # Cell libraries are read as libraries, so only the cells in use are built
 SIM_CELLS    := -v $(CELL_VERILOG)/sg13g2_stdcell.v -v $(CELL_VERILOG)/sg13g2_udp.v
 
-# One entry per run, as sign-off runs them
+# One entry per run, as sign-off runs them. design.json names twelve of them,
+# the limit of the sign-off bench.
 SIM_RUNS     := test=workload \
                 test=delay_ends \
                 test=segments \
@@ -34,7 +40,10 @@ SIM_RUNS     := test=workload \
                 test=rst_ahb+seed=2 \
                 test=rst_both+seed=3 \
                 test=ahb \
-                test=test_mode
+                test=test_mode \
+                test=arm_epoch \
+                test=arm_clear \
+                test=rst_coef
 
 SIM_FLAGS := --binary --timing -j 2 --threads 1 \
                    --top-module dme_top_tb --timescale 1ns/1ps \
@@ -45,10 +54,10 @@ SIM_FLAGS := --binary --timing -j 2 --threads 1 \
 
 sim-build: $(SIM_BIN)
 
-$(SIM_BIN): tb/dme_top_tb.sv $(SIM_RTL)
+$(SIM_BIN): $(SIM_BENCH) $(SIM_RTL)
 	@mkdir -p $(SIM_DIR)
 	verilator $(SIM_FLAGS) -Mdir $(SIM_DIR)/obj \
-	    tb/dme_top_tb.sv $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) > $(SIM_DIR)/build.log 2>&1 \
+	    $(SIM_BENCH) $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) > $(SIM_DIR)/build.log 2>&1 \
 	    || (tail -40 $(SIM_DIR)/build.log; exit 1)
 
 # make -f tb/sim.mk sim TEST=fifo SEED=4
