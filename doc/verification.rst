@@ -18,6 +18,17 @@ does not reach inside the design, override a parameter or write a file. It
 reads the model's cases from ``tests/cases/``. The same runs check the
 partition ``dme_ant`` through its four instances.
 
+The build of ``tb/sim.mk`` adds one checker, ``tb/dme_coef_ram_check.sv``,
+which is bound into ``dme_top`` and watches the enable, write enable, read
+enable and address pins of the two coefficient SRAMs (``u_coef_ram0`` and
+``u_coef_ram1``). A clk_s4 edge reaches these macros up to 5.1 ns after the
+clk_smp edge that launched it, so a pin that changes at any other time can
+meet an edge in flight, and zero-delay simulation would not show the damage.
+The checker fails the run on any change away from the time step of a rising
+clk_smp edge at the port, from the first such edge on. It reaches inside the
+design, so ``design.json`` does not list it and the sign-off bench, which is
+also run on netlists, runs without it.
+
 Each run is selected by plusargs (``+test=NAME``, optionally ``+seed=N``), and
 the clk_smp period is taken from ``+period_ns``. A run ends with ``BENCH PASS``
 when no check failed, and with ``BENCH FAIL`` otherwise. A watchdog stops any
@@ -96,6 +107,9 @@ ERROR response exactly two cycles long           every ERROR
 IDLE transfer with ``ahb_hsel`` gets a           every IDLE transfer to the design
 zero-wait OKAY
 RTL assertions (divider phase)                   every cycle
+Coefficient SRAM enable, write enable, read      every change after the first clk_smp
+enable and address change only at a rising       edge, in the ``tb/sim.mk`` build
+clk_smp edge
 ===============================================  ========================================
 
 1.3 Bus model
@@ -113,11 +127,13 @@ phases.
 2. Runs
 =======
 
-The fourteen runs are listed below with what each adds to the checks of section
-1.2. ``make -f tb/sim.mk sim-all`` and the coverage build run all fourteen.
-``design.json`` names twelve of them for the sign-off bench, its mutants and
-its gate-level runs, because the specification's limits allow twelve there,
-and ``upper_clamp`` and ``antiphase`` are left out of that list. Spec refers to the sections of the specification, and DR, R2 and D to the
+The seventeen runs are listed below with what each adds to the checks of
+section 1.2. ``make -f tb/sim.mk sim-all`` and the coverage build run all
+seventeen. ``design.json`` names twelve of them for the sign-off bench, its
+mutants and its gate-level runs, because the specification's limits allow
+twelve there, and ``upper_clamp``, ``antiphase``, ``arm_epoch``, ``arm_clear``
+and ``rst_coef`` are left out of that list. ``rst_coef`` also needs the SRAM
+pin checker, which the sign-off bench does not have. Spec refers to the sections of the specification, and DR, R2 and D to the
 findings of the design review record.
 
 +--------------------------+------------+--------------------------------------------------+---------------+-------------+
@@ -170,11 +186,22 @@ findings of the design review record.
 +--------------------------+------------+--------------------------------------------------+---------------+-------------+
 | ``test=test_mode``       | none       | Section 6.                                       | 2.1, 2.3      | DR-6        |
 +--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=arm_epoch``       | arm_epoch  | Section 5.1. ARM and ARM with SWAP_REQ meeting   | 4.1, 4.3      |             |
+|                          |            | the epoch, then an idle swap and the run from    |               |             |
+|                          |            | the bank it makes active.                        |               |             |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=arm_clear``       | arm_clear  | Section 5.2. STOP then ARM, and ARM while        | 6.1, 6.3      |             |
+|                          |            | running, next to a window end. DCORR and PCORR   |               |             |
+|                          |            | cleared, and the next run from a cleared loop.   |               |             |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
+| ``test=rst_coef``        | none       | Section 4.4. ``rst_n`` alone in window writes    | 2.3           |             |
+|                          |            | and segment loads, both banks read back.         |               |             |
++--------------------------+------------+--------------------------------------------------+---------------+-------------+
 
 Every model case except ``epoch_phase`` places its epoch in a fixed clk_s4
 phase (workload 1, delay_ends 2, segments 3, loop 1, valid_gaps 2,
 upper_clamp 3, antiphase 0, fifo 3, rst_smp 3 then 1, rst_ahb 1, rst_both 2
-then 3), so that a result does not
+then 3, arm_epoch 2, arm_clear 1), so that a result does not
 depend on how long the configuration took. Phase k means that the epoch's slot
 is 4m + k counted from slot 0, so phase 0 is the slot sampled one clk_smp edge
 after clk_s4 rises.
@@ -279,6 +306,26 @@ The coefficient banks are not reset, so a case repeated after a reset
 (``epoch_phase``, ``rst_smp``, ``rst_both``) skips its coefficient writes and
 also shows that the SRAM contents survive the reset.
 
+4.4 ``rst_coef``
+----------------
+
+Both banks are filled through the window, every word with its own value.
+Ten window writes to the inactive bank 1 are then cut by ``rst_n`` alone.
+The bench finds the clk_smp edge at which the write reaches the register
+file (interface section 4.3: the request toggle leaves at the hclk edge
+after the address phase, and the third clk_s4 edge after the first one that
+follows it takes the access). ``rst_n`` is asserted 0.4 to 2.5 ns after that
+edge, after the edge that follows it, or after one of the six edges before
+it, so that it falls in the clk_s4 cycle that carries the write, just after
+the edge whose clk_s4 edge closes it, or before the write starts. Six ARM
+writes are cut alike, 3 to 13 clk_s4 cycles after their access, inside the
+16-cycle burst that loads segment 0. Each reset is held for 140 ns and the
+domain is waited for. Both banks are then read back through the window, bank
+1 first because bank 0 is active after ``rst_n`` and bank 0 after an idle
+swap. A cut write must read back whole with its old or its new value, and
+every other word must be unchanged. The SRAM pin checker of section 1 makes
+the run fail on any pin that the reset moves away from a clk_smp edge.
+
 5. Register port
 ================
 
@@ -303,6 +350,54 @@ output transfer must be zero. It covers:
 * back-to-back transfers with reads straight after writes, transfers between
   another slave's waited transfers, IDLE transfers with ``ahb_hsel`` set, and
   an INCR4 burst of writes and one of reads (SEQ beats).
+
+5.1 ``arm_epoch``
+-----------------
+
+The case loads bank 1 (segment 0), makes it active by an idle swap and loads
+bank 0 (segments 0 to 3), with SEG_LEN 200, N_INT 40 and SKY_RATIO
+0x03000000. Each round arms from bank 1 (STATUS 0x5), then writes ARM again
+with ``in_epoch`` a given number of slots after the write's address phase,
+from 2 to 34, while every input is zero. The interface (section 5.2) lets
+such an ARM arm again or return to idle, and STATUS read 400 slots after the
+epoch must show one of them:
+
+* 0x4, idle. A SWAP_REQ must then read 0x0 (bank 0 active, nothing pending)
+  as soon as its write completes, and ARM must arm from bank 0 (0x1).
+* 0x5, armed again. A SWAP_REQ must then wait for bank segment 15 (0xD).
+
+A second sweep writes ARM and SWAP_REQ together, which must end at 0x0
+(idle, the pending swap taken) or 0xD (armed again, the request waiting).
+After each round STOP must leave the model idle with bank 0 active (0x0),
+and an idle swap makes bank 1 active again. Each sweep must reach both
+outcomes. Last, ARM meets the epoch at the largest offset that left the
+model idle, the one nearest the ARM being taken. The case's own last writes
+then clear FLAGS, request the idle swap (STATUS 0x0 once it completes) and
+arm, and the run that follows must match the model, which loads bank 0.
+The model does not follow the race itself, so the rounds are judged by
+STATUS alone.
+
+5.2 ``arm_clear``
+-----------------
+
+Every segment of the active bank has F0 = 3 samples and F1 = F2 = F3 = 0 for
+every antenna. SHIFTS is 0x00000705 (KP and KI 0) with LOOP_EN set, N_INT is
+128 and SKY_RATIO 0x01000000. The four antennas carry one random source (I
+and Q uniform in -120 to 120) delayed by 0, 1, 0 and 1 samples and turned by
+0, 0.1, -0.1 and 0.2 turns. SEG_LEN is 272 rather than 256, so that no
+window of the compared run ends within 32 ticks before a preparation tick,
+where the specification (section 6.3) leaves the reload open.
+
+Each round runs the case until the third window has ended. A STOP is
+written so that its access reaches the register file from about 13 slots
+before to 23 slots after that window's last slot, and ARM follows as the very next
+transfer, both with LOOP_EN set. Once ARMED is set, every DCORR and PCORR
+must read 0. The case is then started again, and its run must match the
+model started from a cleared loop, outputs and register checks alike, over
+2,400 slots that reach segment 2. A second sweep writes ARM while running at
+the same places, and the model must then be idle with every DCORR and PCORR
+at 0. The first run of each round is compared with the model up to the slot
+at which the command is issued.
 
 6. Test mode
 ============
@@ -443,7 +538,7 @@ and the ``test_mode`` run covers the clock and reset bypass that it relies on.
 -----------------
 
 ``make coverage`` builds a second Verilator model with ``--coverage-line`` in
-``build/coverage/``, runs the fourteen runs on it, merges their data with
+``build/coverage/``, runs every run of ``tb/sim.mk`` on it, merges their data with
 ``verilator_coverage`` and writes ``build/coverage/summary.txt`` with the
 figures per module and every point not reached. It fails when line or branch
 coverage of the RTL is below 90%, when a run does not end with ``BENCH PASS``

@@ -163,7 +163,7 @@ drove 288 fF (1.78 ns) in the last round.
 
 The RTL is frozen at 9e09a08 (runs/rtl_changes.rst). Closed: the
 specification and its review record, the bit-exact model, the RTL of both
-levels, the self-checking bench (14 runs, 12 of them named for sign-off,
+levels, the self-checking bench (17 runs, 12 of them named for sign-off,
 the limit; every output compared with the model), coverage of every line and
 branch (in CI), the four-state reset simulation, the scan shift simulation
 of every chain, the constraints of both modes at both levels, the flat
