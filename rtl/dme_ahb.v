@@ -7,6 +7,7 @@ module dme_ahb (
     input  wire        hrst_n,
     input  wire        clk_s4,
     input  wire        rst_n,
+    input  wire        rst_store_n,
     input  wire        ahb_hsel,
     input  wire [11:0] ahb_haddr,
     input  wire [1:0]  ahb_htrans,
@@ -237,7 +238,7 @@ module dme_ahb (
         .RESET_VALUE (1'b1)
     ) u_sync_ahb_alive (
         .clk   (clk_s4),
-        .rst_n (rst_n),
+        .rst_n (rst_store_n),
         .clear (1'b0),
         .d     (ahb_alive),
         .q     (ahb_alive_sync)
@@ -259,23 +260,30 @@ module dme_ahb (
 
     always @(posedge clk_s4 or negedge rst_n) begin
         if (!rst_n) begin
-            request_stage3    <= 1'b0;
-            request_stage4    <= 1'b0;
             ack_toggle        <= 1'b0;
             sample_ready_flag <= 1'b0;
         end else begin
             sample_ready_flag <= 1'b1;
             if (ahb_reset) begin
-                request_stage3 <= 1'b0;
-                request_stage4 <= 1'b0;
-                ack_toggle     <= 1'b0;
-            end else begin
-                request_stage3 <= request_sync;
-                request_stage4 <= request_stage3;
-                if (reg_response) begin
-                    ack_toggle <= ~ack_toggle;
-                end
+                ack_toggle <= 1'b0;
+            end else if (reg_response) begin
+                ack_toggle <= ~ack_toggle;
             end
+        end
+    end
+
+    // The request reaches the coefficient SRAMs' enables, so it takes the
+    // coefficient store's late-asserting reset.
+    always @(posedge clk_s4 or negedge rst_store_n) begin
+        if (!rst_store_n) begin
+            request_stage3 <= 1'b0;
+            request_stage4 <= 1'b0;
+        end else if (ahb_reset) begin
+            request_stage3 <= 1'b0;
+            request_stage4 <= 1'b0;
+        end else begin
+            request_stage3 <= request_sync;
+            request_stage4 <= request_stage3;
         end
     end
 

@@ -74,6 +74,8 @@ module dme_coef (
 
     reg        model_on;
     reg        arm_pending;
+    reg        arm_sent1;
+    reg        arm_sent2;
     reg [3:0]  segment;
     reg        burst_active;
     reg [3:0]  burst_segment;
@@ -86,6 +88,7 @@ module dme_coef (
     wire       preload_late;
     wire       preload_next;
     wire       arm_start;
+    wire       arm_refused;
 
     // ARM while running returns the model to idle, like STOP
     assign stop_now     = stop | (arm & status_running);
@@ -100,6 +103,12 @@ module dme_coef (
     assign preload_next = model_on & ~burst_active & preload & ~last_segment;
     assign arm_start    = arm_pending & ~burst_active & ~idle_swap & ~stop_now;
 
+    // Each partition decides cmd_arm again one cycle after it leaves here,
+    // and takes it as a STOP if an epoch has started its timeline meanwhile.
+    // running_sampled shows that decision one cycle later, and the sequencer
+    // then returns to idle with the partitions.
+    assign arm_refused  = arm_sent2 & status_running;
+
     assign swap_done        = idle_swap | preload_swap;
     assign active_bank_next = active_bank ^ swap_done;
 
@@ -107,6 +116,8 @@ module dme_coef (
         if (!rst_n) begin
             model_on      <= 1'b0;
             arm_pending   <= 1'b0;
+            arm_sent1     <= 1'b0;
+            arm_sent2     <= 1'b0;
             segment       <= 4'd0;
             burst_active  <= 1'b0;
             burst_segment <= 4'd0;
@@ -116,12 +127,14 @@ module dme_coef (
             cmd_stop      <= 1'b0;
             swap_late     <= 1'b0;
         end else begin
-            cmd_arm   <= arm_start;
-            cmd_stop  <= stop_now;
-            swap_late <= preload_late;
+            cmd_arm     <= arm_start;
+            cmd_stop    <= stop_now;
+            arm_sent1   <= cmd_arm;
+            arm_sent2   <= arm_sent1;
+            swap_late   <= preload_late;
             active_bank <= active_bank_next;
 
-            if (stop_now) begin
+            if (stop_now | arm_refused) begin
                 model_on    <= 1'b0;
                 arm_pending <= 1'b0;
             end else if (arm_start) begin

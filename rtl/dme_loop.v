@@ -9,6 +9,7 @@ module dme_loop (
     input  wire [4:0]   kp,
     input  wire [4:0]   ki,
     input  wire         arm,
+    input  wire         armed,
     input  wire [3:0]   dump_toggle,
     input  wire [575:0] dump_data,
     output reg  [575:0] dump_value,
@@ -29,6 +30,8 @@ module dme_loop (
     reg [3:0] toggle_sampled;
     reg [3:0] toggle_seen;
     reg [3:0] pending;
+    reg       armed_seen;
+    reg       discard;
 
     always @(posedge clk) begin
         dump_value <= dump_data;
@@ -106,6 +109,8 @@ module dme_loop (
             toggle_sampled <= 4'd0;
             toggle_seen    <= 4'd0;
             pending        <= 4'd0;
+            armed_seen     <= 1'b0;
+            discard        <= 1'b0;
             error_valid    <= 1'b0;
             error_ant      <= 2'd0;
             error_phase    <= 32'sd0;
@@ -113,7 +118,19 @@ module dme_loop (
         end else begin
             toggle_sampled <= dump_toggle;
             toggle_seen    <= toggle_sampled;
+            armed_seen     <= armed;
+
+            // Dumps of windows that ended before an ARM are still in the
+            // partitions' correlators and in the toggle samplers when the ARM
+            // clears the loop. Every dump is dropped until the partitions
+            // report ARMED again, after which only the new run's windows end.
             if (arm) begin
+                discard <= 1'b1;
+            end else if (armed & ~armed_seen) begin
+                discard <= 1'b0;
+            end
+
+            if (arm | discard) begin
                 pending <= 4'd0;
             end else if (any_pending) begin
                 pending <= (pending & ~select_mask) | (toggle_sampled ^ toggle_seen);

@@ -6,7 +6,8 @@ module dme_rst_sync (
     input  wire clk,
     input  wire rst_in_n,
     input  wire test_mode,
-    output wire rst_out_n
+    output wire rst_out_n,
+    output wire rst_first_n
 );
 
     reg stage1;
@@ -25,5 +26,8 @@ module dme_rst_sync (
     // Scan shift must never run through the synchronizer, because a 0 shifted
     // into it would clear the chain being shifted.
     assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+    // first stage, for a reset that must assert late
+    assign rst_first_n = stage1;
 
 endmodule

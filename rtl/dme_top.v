@@ -46,6 +46,7 @@ module dme_top (
     wire clk_s4_root;
     wire hclk_root;
     wire rst_smp_n;
+    wire rst_store_n;
     wire rst_ahb_n;
 
     dme_clkgen u_clkgen (
@@ -60,13 +61,14 @@ module dme_top (
     );
 
     dme_rstgen u_rstgen (
-        .clk_smp   (clk_smp_root),
-        .hclk      (hclk_root),
-        .test_mode (test_mode),
-        .rst_n     (rst_n),
-        .hresetn   (hresetn),
-        .rst_smp_n (rst_smp_n),
-        .rst_ahb_n (rst_ahb_n)
+        .clk_smp     (clk_smp_root),
+        .hclk        (hclk_root),
+        .test_mode   (test_mode),
+        .rst_n       (rst_n),
+        .hresetn     (hresetn),
+        .rst_smp_n   (rst_smp_n),
+        .rst_store_n (rst_store_n),
+        .rst_ahb_n   (rst_ahb_n)
     );
 
     // ------------------------------------------------------------------------
@@ -378,6 +380,7 @@ module dme_top (
     wire [575:0] dump_value;
     wire [127:0] dcorr;
     wire [127:0] pcorr;
+    wire         status_armed;
 
     dme_loop u_loop (
         .clk         (clk_s4_root),
@@ -386,6 +389,7 @@ module dme_top (
         .kp          (kp),
         .ki          (ki),
         .arm         (arm),
+        .armed       (status_armed),
         .dump_toggle (dump_toggle),
         .dump_data   (dump_data),
         .dump_value  (dump_value),
@@ -406,7 +410,6 @@ module dme_top (
     wire        swap_late;
     wire        active_bank;
     wire        active_bank_next;
-    wire        status_armed;
     wire        status_running;
     wire        host_enable;
     wire        host_write;
@@ -431,7 +434,7 @@ module dme_top (
 
     dme_coef u_coef (
         .clk              (clk_s4_root),
-        .rst_n            (rst_smp_n),
+        .rst_n            (rst_store_n),
         .arm              (arm),
         .stop             (stop),
         .swap_request     (swap_request),
@@ -510,6 +513,7 @@ module dme_top (
         .hrst_n        (rst_ahb_n),
         .clk_s4        (clk_s4_root),
         .rst_n         (rst_smp_n),
+        .rst_store_n   (rst_store_n),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr),
         .ahb_htrans    (ahb_htrans),
@@ -532,7 +536,7 @@ module dme_top (
 
     dme_ahb_regs u_regs (
         .clk                   (clk_s4_root),
-        .rst_n                 (rst_smp_n),
+        .rst_n                 (rst_store_n),
         .request               (reg_request),
         .write                 (reg_write),
         .word                  (reg_word),

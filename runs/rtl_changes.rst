@@ -13,5 +13,48 @@ does not match the divider flop's clock-to-output time (about 0.45 ns short
 at the slow corner), and the top's clock tree stage pads the root muxes
 instead, because the padding follows the loads that only layout fixes.
 
-No change has been made since the freeze. A change would be listed here with
-its commit, its files and the report, review or failing test behind it.
+One change has been made since the freeze. It touches the top level only
+(``dme_ant`` is unchanged, so its layout stands), and it mends three faults
+that the bench did not reach. The table lists the change by fault.
+
+=========================  ===============================  ==========================================
+Fault                      Files                            Found by
+=========================  ===============================  ==========================================
+ARM meeting the epoch      ``dme_coef.v``                   directed bench run (``arm_epoch``)
+Stale loop update at ARM   ``dme_loop.v``, ``dme_top.v``    directed bench run (``arm_stale``)
+rst_n and coefficient      ``dme_rstgen.v``,                path-delay reading of the reset tree
+SRAM inputs                ``dme_rst_sync.v``,              against the macro's A_MEN setup and hold
+                           ``dme_ahb.v``, ``dme_top.v``     (slow-corner Liberty); bench checker
+                                                            (``store_reset``)
+=========================  ===============================  ==========================================
+
+ARM meeting the epoch. The sequencer decided an ARM against the partitions'
+running flags when the register file's pulse arrived, and each partition
+decided it again two clk_s4 cycles later, taking it as a STOP when an epoch
+had started its timeline in between. The sequencer then stayed on while every
+partition was idle, so an idle SWAP_REQ was never taken and the next ARM ran
+the old bank. The sequencer now reads the partitions' running flags in the
+cycle that shows their decision (three cycles after ``cmd_arm``) and returns
+to idle with them.
+
+Stale loop update at ARM. ``dme_loop`` cleared its pending dumps at the ARM
+pulse, but a window that ended before the STOP or ARM was still in the
+partitions' correlators and in the loop's toggle samplers. Its update landed
+after the clear, in DCORR and PCORR and, through the broadcast, in the
+models' held corrections. The loop now drops every dump from the ARM until
+STATUS.ARMED next rises.
+
+rst_n and the coefficient SRAMs. The sample-domain reset cleared the request
+stages of the AHB handshake, the register file and the sequencer at once,
+and these drive the coefficient SRAMs' enable, write enable and address
+through gates. A clk_s4 edge that had left the divider before the reset
+still reached the macros 4.5 to 5.1 ns later, so the controls could move
+inside the macro's setup and hold window (A_MEN setup up to 0.85 ns and hold
+up to 0.38 ns at the slow corner) and corrupt a word. Those flops now take
+``rst_store_n``, which ``dme_rstgen`` asserts two clk_smp edges after the
+synchronizer's first stage clears, when the divider has stopped and no
+clk_s4 edge is in flight, and releases one clk_smp cycle before the first
+clk_s4 edge. In shift mode it is bypassed to rst_n like the other resets.
+The coefficient SRAMs are the only macros whose contents the interface keeps
+across rst_n, so the delay-buffer and output FIFO SRAMs keep the plain
+sample-domain reset on their inputs.
