@@ -147,7 +147,10 @@ report_state "clock buffers sized"
 
 # A clock net still over the limit behind a sg13g2_buf_16 is split: a second
 # sg13g2_buf_16 on the same input drives the half of the loads that lies
-# farther from the first, so that both halves keep the same depth.
+# farther from the first, so that both halves keep the same depth. The second
+# buffer is placed beside the first. Placed at its loads, it hung a long wire
+# on the input net, whose driver can be a delay pad (RC7: 288 fF on a
+# sg13g2_dlygate4sd3_1, 1.8 ns late on the output FIFO's SRAM clocks).
 set cloned 0
 foreach net [sta::find_all_clk_nets] {
     set slew [clock_net_slew $net]
@@ -174,7 +177,7 @@ foreach net [sta::find_all_clk_nets] {
         set far $second
     }
     set far_net [odb::dbNet_create $block [$net getName]_split$eco_round]
-    new_buffer [lindex $buffer_sizes end] [$inst getName]_split$eco_round $input $far_net [centroid $far]
+    new_buffer [lindex $buffer_sizes end] [$inst getName]_split$eco_round $input $far_net [list $x $y]
     foreach iterm $far {
         $iterm disconnect
         $iterm connect $far_net
