@@ -217,9 +217,7 @@ the clk_s4 edge at E0+3, has passed two hclk flops. Until then every access to
 a sample-domain address ends with ERROR after one wait state, while ID and
 unmapped addresses answer OKAY. An access whose address phase is sampled at
 the second rising hclk edge after E0+3 or later is served, or one edge later
-if the synchronizer resolves late. A test may rely on the flag from 10 clk_s4
-periods (347.8 ns) after E0. Before that point an access ends with OKAY or
-with ERROR, and the order is free.
+if the synchronizer resolves late. An access sampled earlier ends with ERROR.
 
 3.3 AHB reset
 -------------
@@ -245,10 +243,12 @@ The outcome of a reset that meets traffic is listed below.
 +------------------------------+---------------------------------------------+
 | Event                        | Outcome at the ports                        |
 +==============================+=============================================+
-| ``rst_n`` during a           | The access ends with ERROR, within five     |
-| sample-domain access         | hclk edges of the assertion unless it ended |
-|                              | first. A write took place whole or not at   |
-|                              | all.                                        |
+| ``rst_n`` during a           | The access ends with ERROR within five hclk |
+| sample-domain access         | edges of the assertion, or with OKAY within |
+|                              | three if its acknowledge had already passed |
+|                              | the two-flop hclk synchronizer. A write     |
+|                              | took place whole or not at all, and one     |
+|                              | that ended OKAY took place.                 |
 +------------------------------+---------------------------------------------+
 | ``rst_n`` during output      | ``out_valid`` falls at once. The samples in |
 | traffic                      | the FIFO are lost and are not counted in    |
@@ -339,7 +339,8 @@ reset and toggles a request. The clk_s4 side synchronizes the request in two
 flops and one stage more, performs the access in one clk_s4 cycle and toggles
 an acknowledge with held read data and response, which the AHB side
 synchronizes alike. An access that meets a reset of either domain ends with
-ERROR, and a write then took place whole or not at all.
+ERROR, except as section 3.4 gives, and a write then took place whole or not
+at all.
 
 4.3 Bus timing
 --------------
@@ -409,7 +410,15 @@ Unused bits read 0 and are ignored on write. Every other address in 0x000 to
 DCORR, PCORR and DUMP are ignored and end OKAY. SEG_LEN, N_INT and SKY_RATIO
 are sampled when ARM is written and hold until the next ARM. SEG_LEN and N_INT
 are not checked against their ranges, and a value outside them gives an
-unspecified timeline. ARM clears DCORR and PCORR.
+unspecified timeline. ARM clears DCORR and PCORR, and they read 0 until the
+first loop update of the new run. The DUMP registers keep the last window
+dumped.
+
+A read shows an event of the sample domain once its address phase begins at
+least 12 clk_s4 cycles (48 slots) after the event's slot for STATUS, 20 for
+FLAGS and LOSS, and, counted from the last slot of the window, 30 for DUMP
+and 50 for DCORR and PCORR. The loop updates DCORR and PCORR one antenna
+after another.
 
 4.5 Register fields
 -------------------
@@ -436,7 +445,9 @@ The fields of STATUS are listed below.
 =====  ============  ============================================================
 Bit    Name          Meaning
 =====  ============  ============================================================
-0      ARMED         ARM done in all four partitions, waiting for ``in_epoch``
+0      ARMED         ARM done in all four partitions, waiting for ``in_epoch``,
+                     set at most 80 clk_s4 cycles (2.8 us) after the ARM write
+                     completes
 1      RUNNING       timeline running
 2      ACTIVE_BANK   bank read by the sequencer
 3      SWAP_REQ      swap pending, the same bit as CTRL.SWAP_REQ
@@ -475,13 +486,23 @@ k[7:4], antenna k[3:2] and coefficient k[1:0] (F0 to F3). Word 0 is bits 31:0
 and word 1 bits 47:32 of the coefficient. Bits 31:16 of word 1 read 0 and are
 ignored on write.
 
-A SWAP_REQ written while the model is idle (neither armed nor running) is
-taken in the next clk_s4 cycle, so STATUS.ACTIVE_BANK has changed by the time
-the write completes. This is how the host loads the first bank.
-After ``rst_n`` bank 0 is active and COEF_BANK is 0, so the host writes bank 1
-through the window with COEF_BANK at 1 and then sets SWAP_REQ. While the model
-is armed or running, a request waits for the preload tick of bank segment 15
-(specification section 4.3).
+A SWAP_REQ written while the model is idle (neither arming, armed nor
+running, where arming lasts from the ARM write until ARMED) is taken in the
+next clk_s4 cycle, so STATUS.ACTIVE_BANK has changed by the time the write
+completes. This is how the host loads the first bank. After ``rst_n`` bank 0
+is active and COEF_BANK is 0, so the host writes bank 1 through the window
+with COEF_BANK at 1 and then sets SWAP_REQ.
+
+After a STOP, or an ARM while running, that cut a segment load, a request is
+taken once that load has ended, within 17 clk_s4 cycles after the STOP or ARM
+write completes. After an ARM that meets the epoch and returns the model to
+idle (section 5.2), it is taken once the load started by that ARM has ended,
+within 18 clk_s4 cycles. An ARM written before such a load has ended waits for
+it too, and a request pending then is taken first, so that the ARM loads
+segment 0 of the new active bank.
+
+While the model is arming, armed or running, a request waits for the preload
+tick of bank segment 15 (specification section 4.3).
 
 5. Conflicts
 ============
@@ -517,9 +538,11 @@ requests meet are settled below.
 | Window access while the sample  | ERROR after one wait state, nothing        |
 | domain is in reset or not ready | written, COEF_REJECT not set.              |
 +---------------------------------+--------------------------------------------+
-| Window write in flight at       | ERROR. The write took place whole or not   |
-| ``rst_n``                       | at all, and one that took place stays in   |
-|                                 | the SRAM.                                  |
+| Window write in flight at       | ERROR, or OKAY as section 3.4 gives. The   |
+| ``rst_n``                       | write took place whole or not at all, and  |
+|                                 | one that ended OKAY took place. A write    |
+|                                 | that took place stays in the SRAM, and no  |
+|                                 | other word changes.                        |
 +---------------------------------+--------------------------------------------+
 | SWAP_REQ reaching the register  | Counted as late. SWAP_LATE is set, the     |
 | file in the clk_s4 cycle of the | segment is extended and the request is     |
@@ -554,24 +577,39 @@ settled below.
 |                                 | 15.                                        |
 +---------------------------------+--------------------------------------------+
 | SWAP_REQ and ARM in one write,  | ARM returns the model to idle, and the     |
-| model running                   | pending swap is then taken at once.        |
+| model running                   | pending swap is then taken as for an idle  |
+|                                 | model (section 4.6). If the write reaches  |
+|                                 | the sequencer in the cycle of the segment  |
+|                                 | 15 check, the swap is taken at that check, |
+|                                 | without SWAP_LATE.                         |
 +---------------------------------+--------------------------------------------+
 | SWAP_REQ pending when the model | The swap is taken as soon as the model is  |
 | becomes idle (STOP, or ARM      | idle and any segment load in progress has  |
-| while running)                  | ended, within 17 clk_s4 cycles.            |
+| while running)                  | ended (section 4.6). If the STOP or ARM    |
+|                                 | write reaches the sequencer in the cycle   |
+|                                 | of the segment 15 check, the swap is taken |
+|                                 | at that check, without SWAP_LATE.          |
 +---------------------------------+--------------------------------------------+
 | ARM and STOP in one write       | STOP wins and the model is idle.           |
 +---------------------------------+--------------------------------------------+
 | ARM while armed                 | The model arms again. ARMED falls and      |
 |                                 | rises again, and the corrections held by   |
-|                                 | the models are cleared.                    |
+|                                 | the models are cleared. ARMED reads 0 from |
+|                                 | at most 6 clk_s4 cycles (209 ns) after the |
+|                                 | write completes, so the host waits for it  |
+|                                 | to fall before it waits for ARMED.         |
 +---------------------------------+--------------------------------------------+
 | ARM while running               | The model returns to idle, as with STOP.   |
 |                                 | A second ARM is needed to arm it.          |
 +---------------------------------+--------------------------------------------+
 | ARM meeting the ``in_epoch``    | The model either arms again or returns to  |
 | that starts the timeline        | idle, and the order is free. It never runs |
-|                                 | from a partial load.                       |
+|                                 | from a partial load. It returns to idle    |
+|                                 | only if the epoch started the timeline     |
+|                                 | before the partitions took the ARM, and    |
+|                                 | STATUS then shows neither ARMED nor        |
+|                                 | RUNNING and a SWAP_REQ is taken as section |
+|                                 | 4.6 gives.                                 |
 +---------------------------------+--------------------------------------------+
 | SEG_LEN, N_INT or SKY_RATIO     | No effect until the next ARM.              |
 | written while armed or running  |                                            |
@@ -584,7 +622,9 @@ settled below.
 +---------------------------------+--------------------------------------------+
 | SHIFTS or LOOP_EN written       | Each field changes whole at one clk_s4     |
 | during a run                    | edge. Which slot, tick or dump first sees  |
-|                                 | it is free.                                |
+|                                 | it is free. A loop update that the change  |
+|                                 | meets uses the new value for the antennas  |
+|                                 | processed after it.                        |
 +---------------------------------+--------------------------------------------+
 | FLAGS clear in the cycle a flag | The flag stays set, since a new event wins |
 | is set                          | over a clear.                              |

@@ -24,9 +24,9 @@ shared logic, the clock and reset generation and 4 of the 12 SRAMs.
 Every figure of this document is normative. Where a behaviour is called
 unspecified, a test must not depend on it.
 
-The RTL is frozen at commit 9e09a08, the last change to ``rtl/``. A later
-change needs a reason from a report, a review or a failing test, and is
-recorded in ``runs/rtl_changes.rst``.
+The RTL was frozen at commit 9e09a08. Every later change needs a reason from
+a report, a review or a failing test, and is recorded in
+``runs/rtl_changes.rst``.
 
 2. Clocks, modes and resets
 ===========================
@@ -90,9 +90,11 @@ The effect of each reset is listed below.
        its reset values, the model goes idle, the output FIFO empties and
        ``out_valid`` is 0. Sample inputs are ignored. Bank 0 becomes the
        active bank.
-     - An AHB access in flight ends with ERROR. While the sample domain is in
-       reset or not yet ready, every access to a sample-domain address ends
-       with ERROR. ID reads stay OKAY.
+     - An AHB access in flight ends with ERROR, or with OKAY if its
+       acknowledge had already passed the hclk synchronizer
+       (doc/interface.rst). While the sample domain is in reset or not yet
+       ready, every access to a sample-domain address ends with ERROR. ID
+       reads stay OKAY.
    * - ``hresetn`` alone
      - The AHB side returns to idle. ``ahb_hreadyout`` is 1 and ``ahb_hresp``
        is OKAY.
@@ -115,6 +117,15 @@ stage samples ``rst_n`` high. The sample domain leaves reset at E0+1, the
 divided clocks first rise at E0+3 and slot 0 (section 3.1) is the sample
 presented to the input ports at edge E0+4. Samples and ``in_epoch`` presented
 at earlier edges are ignored.
+
+The flops that drive the enable, write enable, address and data of the
+coefficient SRAMs (the sequencer, the register file and the clk_s4 end of the
+AHB request handshake) take ``rst_n`` through two more clk_smp flops. Their
+reset is asserted at the second rising clk_smp edge after ``rst_n`` falls,
+when the divider has stopped, so that no coefficient SRAM input moves while a
+clk_s4 edge is on its way to the macros. It is released at E0+2, before the
+first clk_s4 edge. A window write in flight at ``rst_n`` therefore takes place
+whole or not at all, and no other word changes.
 
 The AHB side leaves reset two hclk edges after ``hresetn`` rises, through its
 synchronizer. A transfer may start from the third rising hclk edge after
@@ -293,6 +304,12 @@ SEG_LEN, N_INT and SKY_RATIO are sampled when ARM is written and hold until
 the next ARM. SEG_LEN counts ticks (128 to 65,535) and N_INT counts slot pairs
 (16 to 16,383).
 
+The sequencer takes a STOP, or an ARM while running, two clk_s4 cycles before
+the partitions, and the tracking loop takes an ARM in the same cycle as the
+sequencer. A segment 15 check whose preload tick (section 4.3) is one of the
+last three ticks that the partitions run sets no SWAP_LATE, and a pending
+request is then taken as for an idle model.
+
 4.2 Segments and forward differences
 ------------------------------------
 
@@ -388,7 +405,10 @@ integers,
 Each of E_I, E_Q, P_I, P_Q, L_I, L_Q is a 24-bit two's complement sum. At the
 end of each window the six sums are copied to the dump registers and the
 accumulators restart. The L sum of the first window uses v of the slot before
-the epoch, taken from the idle data path. The dump registers reset to 0.
+the epoch, taken from the idle data path. A window whose last slot runs
+before a STOP takes effect is dumped, and its last E term takes v of the next
+slot from the idle data path. A window that a STOP cuts is not dumped.
+The dump registers reset to 0.
 
 6. Tracking loop
 ================
@@ -412,6 +432,11 @@ feedback: an antenna whose phase leads the reference gets a positive pcorr,
 which the rotator subtracts, and one that lags in delay (early power above
 late power) gets a smaller delay. With LOOP_EN clear the
 loop changes nothing. ARM clears every acc and corr to zero.
+
+From an ARM until STATUS.ARMED next rises, every dump that reaches the loop
+is dropped, so a window that ended before the ARM changes neither the loop
+nor the models. The loop does not see a STOP, so a window dumped at a STOP
+(section 5) still updates it.
 
 6.2 Broadcast
 -------------
