@@ -394,9 +394,9 @@ before to 23 slots after that window's last slot, and ARM follows as the very ne
 transfer, both with LOOP_EN set. Once ARMED is set, every DCORR and PCORR
 must read 0. The case is then started again, and its run must match the
 model started from a cleared loop, outputs and register checks alike, over
-2,400 slots that reach segment 2. A second sweep writes ARM while running at
-the same places, and the model must then be idle with every DCORR and PCORR
-at 0. The first run of each round is compared with the model up to the slot
+2,400 slots that reach segment 2. A second sweep writes ARM while running
+from about 13 slots before to 31 slots after the window end, and the model
+must then be idle with every DCORR and PCORR at 0. The first run of each round is compared with the model up to the slot
 at which the command is issued.
 
 6. Test mode
@@ -507,23 +507,38 @@ simulation's wall time.
 =========================  =======  ========  ==========================================
 Run                        Cycles   Time (s)  Result
 =========================  =======  ========  ==========================================
-``test=workload``          31,790   0.18      pass, ``FIGURE combined_per_kcycle 1000``
-``test=delay_ends``        19,043   0.10      pass
-``test=segments``          39,595   0.21      pass
-``test=loop``              19,043   0.17      pass
-``test=valid_gaps``        12,043   0.11      pass
-``test=upper_clamp``       11,503   0.09      pass, upper clamp from case slot 3,113
-``test=antiphase``         11,527   0.07      pass, P_I of antenna 2 below 0 throughout
-``test=epoch_phase``       19,711   0.12      pass, epoch in all four clk_s4 phases
-``test=fifo``               9,939   0.10      pass, 1,351 cycles low, LOSS 334
+``test=workload``          31,790   0.26      pass, ``FIGURE combined_per_kcycle 1000``
+``test=delay_ends``        19,043   0.21      pass
+``test=segments``          39,595   0.37      pass
+``test=loop``              19,043   0.19      pass
+``test=valid_gaps``        12,043   0.14      pass
+``test=upper_clamp``       11,503   0.12      pass, upper clamp from case slot 3,113
+``test=antiphase``         11,527   0.14      pass, P_I of antenna 2 below 0 throughout
+``test=epoch_phase``       19,711   0.19      pass, epoch in all four clk_s4 phases
+``test=fifo``               9,938   0.08      pass, 1,351 cycles low, LOSS 335
 ``test=rst_smp +seed=1``   11,230   0.10      pass
-``test=rst_ahb +seed=2``   19,043   0.14      pass
-``test=rst_both +seed=3``  29,839   0.16      pass
-``test=ahb``                4,358   0.03      pass
+``test=rst_ahb +seed=2``   19,043   0.20      pass
+``test=rst_both +seed=3``  29,667   0.29      pass
+``test=ahb``                4,358   0.06      pass
 ``test=test_mode``          1,502   0.02      pass, served 4 cycles after ``rst_n``
+``test=arm_epoch``         79,695   0.81      pass, 24 of 33 offsets idle, 9 armed again,
+                                              both for ARM and for ARM with SWAP_REQ
+``test=arm_clear``         107,491  0.79      pass, 19 STOP then ARM and 12 ARM while
+                                              running, 0 output mismatches
+``test=rst_coef``          84,202   0.63      pass, 4 of 10 cut writes found whole and
+                                              new, no other word changed
 =========================  =======  ========  ==========================================
 
-All runs together take about 2 s. The configuration writes are most of the
+On the RTL of 7f518ca, before the ARM and reset changes of
+``runs/rtl_changes.rst``, the three new runs fail: ``arm_epoch`` with STATUS
+0xC after the idle SWAP_REQ at epoch offsets 10 to 25, ``arm_clear`` with
+DCORR and PCORR not cleared after a STOP that reaches the register file from
+5 slots before to 19 slots after the window end, and ``rst_coef`` with the
+SRAM controls moved by ``rst_n`` inside the clk_s4 cycle of a window write
+and during segment loads. ``epoch_phase``, ``rst_smp`` and ``rst_both``
+fail there too, on the pin checker.
+
+All runs together take about 5 s. The configuration writes are most of the
 cycles of the longer runs, because each register write waits for the
 handshake to clk_s4 (about 200 ns). The latency from slot 0 to its output
 transfer is 36 clk_smp edges, and the sample domain answers OKAY 214 to 284 ns
@@ -553,8 +568,8 @@ The figures against the RTL as it stands are listed below.
 =======  ======  =======  ========  ======================================
 Points   Count   Reached  Coverage  With the unreachable points counted
 =======  ======  =======  ========  ======================================
-Line     484     484      100.0%    99.2%
-Branch   334     334      100.0%    99.4%
+Line     491     491      100.0%    99.2%
+Branch   336     336      100.0%    99.4%
 =======  ======  =======  ========  ======================================
 
 The sine table in ``dme_ant_sincos`` gives 257 of the line points. The kit's

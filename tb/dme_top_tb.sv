@@ -2286,7 +2286,7 @@ module dme_top_tb;
         configure_case();
 
         for (int offset = -28; offset <= 8; offset += 2) stop_then_arm(offset);
-        for (int offset = -28; offset <= 8; offset += 4) arm_while_running(offset);
+        for (int offset = -28; offset <= 16; offset += 4) arm_while_running(offset);
         expect_no_loss();
         $display("arm_clear: %0d outputs of the case's runs compared, %0d mismatches", xfer_count, mismatches);
     endtask
@@ -2422,6 +2422,12 @@ module dme_top_tb;
             $display("rst_coef: rst_n %0d ps after edge %0d of the window write to entry %02h word %0d",
                      window_delay[i], window_edge[i], entry, word);
             rst_n_at(target, ticket, "window write");
+
+            // a cut write that still ended OKAY took place
+            if (tk_resp[slot_of(ticket)] == RESP_OKAY) begin
+                coef_expect[1][entry][word] = value;
+                coef_open[1][entry][word] = 1'b0;
+            end
         end
         check_banks("after rst_n in window writes");
 
