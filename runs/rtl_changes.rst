@@ -13,19 +13,20 @@ does not match the divider flop's clock-to-output time (about 0.45 ns short
 at the slow corner), and the top's clock tree stage pads the root muxes
 instead, because the padding follows the loads that only layout fixes.
 
-One change has been made since the freeze. It touches the top level only
-(``dme_ant`` is unchanged, so its layout stands), and it mends three faults
-that the bench did not reach. The table lists the change by fault.
+One change has been made since the freeze, commit 2aaa709. It touches the
+top level only (``dme_ant`` is unchanged, so its layout stands), and it
+mends three faults that the bench did not reach. The table lists the change
+by fault.
 
 =========================  ===============================  ==========================================
 Fault                      Files                            Found by
 =========================  ===============================  ==========================================
 ARM meeting the epoch      ``dme_coef.v``                   directed bench run (``arm_epoch``)
-Stale loop update at ARM   ``dme_loop.v``, ``dme_top.v``    directed bench run (``arm_stale``)
+Stale loop update at ARM   ``dme_loop.v``, ``dme_top.v``    directed bench run (``arm_clear``)
 rst_n and coefficient      ``dme_rstgen.v``,                path-delay reading of the reset tree
 SRAM inputs                ``dme_rst_sync.v``,              against the macro's A_MEN setup and hold
                            ``dme_ahb.v``, ``dme_top.v``     (slow-corner Liberty); bench checker
-                                                            (``store_reset``)
+                                                            and run (``rst_coef``)
 =========================  ===============================  ==========================================
 
 ARM meeting the epoch. The sequencer decided an ARM against the partitions'
@@ -58,3 +59,11 @@ clk_s4 edge. In shift mode it is bypassed to rst_n like the other resets.
 The coefficient SRAMs are the only macros whose contents the interface keeps
 across rst_n, so the delay-buffer and output FIFO SRAMs keep the plain
 sample-domain reset on their inputs.
+
+On the RTL before the change the three runs fail, each at its first check:
+``arm_epoch`` reads STATUS 0x0000000C after the idle SWAP_REQ where 0x0 is
+due, ``arm_clear`` reads DCORR and PCORR non-zero after the ARM, and
+``rst_coef`` sees the coefficient SRAM controls change 1.0 ns after a
+clk_smp edge. On the changed RTL all 17 bench runs pass, as do the
+four-state reset simulation and the sign-off's ``bench`` and ``mutants``
+groups at both levels.
