@@ -8,7 +8,7 @@ THREADS ?= 4
 
 .PHONY: all test model-test cases order3 lock-bench early ci-flow fourstate tm2-check coverage clock-check scan-shift \
         tree-window tree-window-selftest
-.PHONY: signoff ant-sign-off top-sign-off tm2-final top-rc-correlation
+.PHONY: signoff ant-sign-off top-sign-off tm2-final top-rc-correlation cell-count
 
 all: test
 
@@ -173,6 +173,11 @@ top-sign-off:
 
 tm2-final:
 	openroad -python -exit scripts/check_tm2_spacing.py build/dme_top/final/6_final.odb
+
+# Cell counts of both levels after placement and in the final databases
+cell-count:
+	openroad -python -exit scripts/cell_count.py build/dme_ant/place.odb build/dme_ant/final/6_final.odb \
+	    build/dme_top/place.odb build/dme_top/final/6_final.odb
 
 # ----------------------------------------------------------------------------
 # CI: the test command named in the README

@@ -8,7 +8,10 @@ predicts, and weighted and summed into one combined stream of 115 MS/s
 (3.68 Gb/s). Early, prompt and late correlations against the sum feed a
 tracking loop that corrects each antenna's model. The antenna partition
 `dme_ant` is hardened once and placed four times in the top `dme_top`, with
-12 SRAMs in all and clk_smp divided by 2 and 4 on the block.
+12 SRAMs in all and clk_smp divided by 2 and 4 on the block. The delivered
+build uses the quadratic interpolator (`INTERP_ORDER` 2), which the
+requirements accept; the cubic build is offered through `make order3`, which
+runs it on the bench and has not been laid out.
 
 ![routed dme_top at 2:1, run B1](runs/top_route_b1.png)
 
@@ -39,6 +42,10 @@ figures in this table are release 1.0's.
 |---|---|---|---|
 | Block outline | rectangle of 2:1 within 5%, at most 7,300,000 um2 | 3,866.40 x 1,886.22 um, 2.050:1, 7,292,881 um2, no dead area (900.00 um column); sign-off `goals` passes the area | B1, `make top-check-final` |
 | Partition outline | 52% starting utilization, at most 1,365,000 um2 | 1,483.20 x 918.54 um, 51.91%, 1,362,379 um2 | B1 (as A19) |
+| Size, block | about 86,000 placed cells | 135,000 cells after placement (four partitions of 26,720 and a top of 28,120), 1.57 times the estimate: **missed** | RC8 placement of both levels |
+| Size, partition | 18,000 cells | 26,720 after placement (26,718 standard cells and 2 SRAMs), 1.48 times the estimate: **missed**; 28,783 in the routed partition (28,711 standard cells, 2 SRAMs, 70 antenna diodes; 51,423 fill cells not counted) | RC8, `dme_ant` placement and final database |
+| Size, top | 14,000 cells | 28,120 after placement (28,116 standard cells and 4 SRAMs; the four partitions not counted), 2.01 times the estimate: **missed** | RC8, `dme_top` placement |
+| Interpolator order | cubic planned, quadratic accepted | quadratic (`INTERP_ORDER` 2) in every layout; the cubic build passes the bench (`make order3`) and has not been laid out | `make order3` |
 | Port registers | within 400 um of their pins | sample inputs 308.3 um, combined output 338.1 um, AHB 378.7 um; 0 of 186 registered ports beyond 400 um | B1, `make top-check-final` |
 | Sample clock, partition | 8.695 ns at 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup +0.635 ns (slow), hold +0.031 ns (shift, fast); every corner and mode met | B1 sign-off |
 | Sample clock, top | as above | setup +0.121 ns slow (`out_ready` to `u_ofifo/out_data[13]`), +1.657 typical, +2.502 fast; hold +0.219 slow, +0.114 typical, +0.054 fast (func), +0.255 / +0.142 / +0.054 (shift); recovery +0.276 ns; every item of the 39 of `slack` met | B1 sign-off |
@@ -272,4 +279,5 @@ Verilog, KLayout, python3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flat-selftest`, `make top-check-selftest`, `make handoff-selftest`, `make tree-window-selftest` | each own check run on bad inputs, which it must refuse |
 | `make scan-shift`, `make tm2-final`, `make coverage` | scan shift through every chain, TopMetal2 spacing on the routed top, code coverage |
 | `make order3` | bench runs of the cubic interpolator build |
+| `make cell-count` | cell counts of both levels after placement and in the final databases (the size rows of the targets table) |
 | `make top-rc-correlation` | fits the route stage's per-layer wire capacitance to a routed top's extraction and rewrites flow/dme_top/route_rc.tcl |
