@@ -59,7 +59,7 @@ figures in this table are release 1.0's.
 | Power | (workload activity) | partition 22.76 mW; top 117.39 mW with the four partitions, 95.80 mW of it in macros (typical corner) | B1 sign-off `power` |
 | Physical | clean | DRC 0 (862 KLayout rules), LVS 12 of 12 items, 0 antenna nets, 0 open or shorted nets, 2.73 m of wire on Metal2 to Metal5; TopMetal2 straps 15.0 um apart (TM2.bR) | B1 sign-off, `make tm2-final` |
 | Channels | at most 50 um | 49.14 um | B1 |
-| Verification | coverage 90% of lines and branches | 100% of lines (484) and of branches (334) over 14 runs; the four-state reset simulation passes; every scan chain shifts in gate-level simulation of the routed netlists (10 chains, 2,072 shift cycles) | `make coverage`, `make scan-shift` on B1 |
+| Verification | coverage 90% of lines and branches | 100% of lines (491) and of branches (336) over 17 runs, on the RTL of 2aaa709; the four-state reset simulation passes; every scan chain shifts in gate-level simulation of the routed netlists (10 chains, 2,072 shift cycles) | `make coverage`, `make scan-shift` on B1 |
 | Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS dme_ant** (28 checks) and **SIGNOFF PASS dme_top** (29 checks, 1,143 s), both recorded | B1, recorded at f7bf766 |
 
 Insertion delay and skew per domain and level, from `make clock-check` on
@@ -166,10 +166,26 @@ the ECO's clock-slew split put a clone of the output FIFO's SRAM clock
 trunk buffer far from it, on a net driven by a delay pad, which then
 drove 288 fF (1.78 ns) in the last round.
 
+The RTL changed at 2aaa709 for three faults at the top level: an ARM that
+the partitions took as a STOP left the sequencer on, the loop took the
+update of a window that ended before an ARM after the ARM's clear, and
+rst_n moved the coefficient SRAMs' inputs while a clk_s4 edge was still on
+its way to them (runs/rtl_changes.rst; bench runs `arm_epoch`, `arm_clear`
+and `rst_coef`, which fail on the RTL before it). The partition's sources
+did not change. Run RC8 lays out both levels from an empty build folder on
+that RTL, with the timing ECO's clock split of 715bfdb, which places the
+clone beside the buffer it splits (RC7's hold miss). Its partition passed
+sign-off (SIGNOFF PASS dme_ant, 28 passed, setup +0.104 ns, hold +0.022 ns,
+views 2.218, 2.154 and 2.172 ns, as RC6's); its top was in its route stage
+when this revision was written (runs/rc8.rst). No layout of the changed RTL
+has been signed off at the top.
+
 ## Status
 
-The RTL is frozen at 9e09a08 (runs/rtl_changes.rst). Closed: the
-specification and its review record, the bit-exact model, the RTL of both
+The RTL was frozen at 9e09a08 and has changed once since, at 2aaa709
+(runs/rtl_changes.rst). Release 1.0 and every layout before RC8 are of the
+RTL of 9e09a08. Closed: the specification and its review record, the
+bit-exact model, the RTL of both
 levels, the self-checking bench (17 runs, 12 of them named for sign-off,
 the limit; every output compared with the model), coverage of every line and
 branch (in CI), the four-state reset simulation, the scan shift simulation
