@@ -67,5 +67,25 @@ against +0.031 ns, 22.81 mW against 22.76 mW); main's file keeps release
 
 The top was synthesized (11 min), placed (28,120 cells: 28,116 standard and
 4 SRAMs, besides the four partitions) and given its clock trees and hold
-passes by 20:58, 20 minutes after the partition's views. Its route stage was
-running when this revision was written.
+passes by 20:58, 20 minutes after the partition's views.
+
+The route stage's repair before detailed routing found 143 slew, 1 fanout
+and 162 capacitance violations and put 314 buffers in 282 nets (RC7: 258 in
+259), and the global route ended without overflow. The detailed route took
+2 h 33 min on 12 threads and reached 0 markers after iteration 28, where
+RC6 needed 39 iterations and RC7 55. Markers after each iteration::
+
+    iteration     0      1      2     3     4     5     6     7     8   9  10  11  12  13  14  16 20 21 23 27 28
+    RC8      24,193 13,030 11,726 2,393 1,427 1,066   847   670   587 547 407 406 107  69  66   7  5  3  2  1  0
+    RC7      23,946 12,813 12,147 2,922 2,183 1,502 1,250 1,201 1,107 882 555 464 332 162 141 117 43 43  -  -  7
+
+The markers lay where they lay in RC7: after iteration 5, 394 of 1,066 at
+the east stretches' meeting point (x 2,350 to 2,400 um, y 850 to 950 um)
+and 472 at the dump selects beside the clock generator (x 1,950 to
+2,100 um, y 900 to 1,000 um); after iteration 20 the last five, all on
+Metal2, at the same two places. Iterations 12 to 16 took 11 to 18 minutes
+each with one or two threads busy.
+
+The antenna check then found 43 nets, and the first antenna round's
+detailed route (73 diodes) stood at 134 markers after its iteration 8 when
+this revision was written.
