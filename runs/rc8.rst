@@ -86,6 +86,19 @@ and 472 at the dump selects beside the clock generator (x 1,950 to
 Metal2, at the same two places. Iterations 12 to 16 took 11 to 18 minutes
 each with one or two threads busy.
 
-The antenna check then found 43 nets, and the first antenna round's
-detailed route (73 diodes) stood at 134 markers after its iteration 8 when
-this revision was written.
+The antenna check then found 43 nets (RC7: 29). The first antenna round
+put in 73 diodes with the global-route repair, and its detailed route
+started at 3,429 markers, stood at 134 after iteration 8 and at 87 after
+iteration 13, which alone took 24 minutes, when this revision was written.
+The round writes no marker report before it ends, so where these markers
+lie was not read. The top has no final database yet,
+so its ECO, sign-off and own checks have not run on the changed RTL.
+
+3. What is open
+===============
+
+The route stage's antenna rounds still repair through the global route
+(listed in the README's Status), and on RC8 that repair, not the main
+detailed route, holds the top back. The ECO's rounds draw guides to their
+diodes instead. Diodes inside the partition at its input ports would take
+the edge diodes out of the top. Neither has been tried.

@@ -775,7 +775,7 @@ clocks before the clock tree; a dash means the stage does not give the figure.
    * - RC8
      - 7f518ca clean clone, empty build folder, brought to 715bfdb and d8d26f9 before the stages that read them (RTL of 2aaa709; partition 10 threads, top 12)
      - both
-     - first layout of the changed RTL: ``make ant-sign-off`` (partition to views in 1 h 35 min, detailed route 0 markers after iteration 6, ECO tree rounds and views 2.218, 2.154, 2.172 ns as RC6's; SIGNOFF PASS dme_ant, 28 passed); ``make top-final`` from synthesis on those views: placement 28,120 cells, clock trees and hold passes by 20:58; route stage repair 314 buffers in 282 nets, no overflow, detailed route 0 markers after iteration 28 in 2 h 33 min (RC6 39, RC7 55 iterations), then 43 antenna nets, the first antenna round running when this revision was written; runs/rc8.rst
+     - first layout of the changed RTL: ``make ant-sign-off`` (partition to views in 1 h 35 min, detailed route 0 markers after iteration 6, ECO tree rounds and views 2.218, 2.154, 2.172 ns as RC6's; SIGNOFF PASS dme_ant, 28 passed); ``make top-final`` from synthesis on those views: placement 28,120 cells, clock trees and hold passes by 20:58; route stage repair 314 buffers in 282 nets, no overflow, detailed route 0 markers after iteration 28 in 2 h 33 min (RC6 39, RC7 55 iterations), then 43 antenna nets, the first antenna round's detailed route (73 diodes) at 87 markers after iteration 13 when this revision was written, so no final database, ECO or top sign-off; runs/rc8.rst
      - +0.104 (partition)
      - 0
      - +0.022 (partition)

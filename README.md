@@ -178,8 +178,9 @@ clone beside the buffer it splits (RC7's hold miss). Its partition passed
 sign-off (SIGNOFF PASS dme_ant, 28 passed, setup +0.104 ns, hold +0.022 ns,
 views 2.218, 2.154 and 2.172 ns, as RC6's). Its top's detailed route
 reached 0 markers after iteration 28 in 2 h 33 min (RC6: 39, RC7: 55), and
-the route stage's antenna rounds were running when this revision was
-written (runs/rc8.rst). No layout of the changed RTL has been signed off
+the route stage's first antenna round (43 nets, 73 diodes) was still
+at 87 markers after 13 iterations when this revision was written
+(runs/rc8.rst). No layout of the changed RTL has been signed off
 at the top.
 
 ## Status
