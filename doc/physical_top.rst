@@ -439,11 +439,20 @@ of a routed top (``make top-rc-correlation``): on run RC6 the platform's
 Metal5 value (0.086 fF/um) was a third of the extracted 0.231 fF/um, so the
 long partition nets on Metal5 were judged at about half their load and the
 timing ECO had to buffer them after routing (``runs/top_rc7.rst``).
-Antenna repair, fill and detailed routing follow, with up
-to five antenna rounds. The database with fill and guides is written
-before detailed routing (``route_guides.odb``), so that a stopped detailed
-route can be taken up again. Global-route capacity is set in
-``route_room.tcl``, shared with the timing ECO.
+Antenna repair and fill follow, and the stage ends with the database with
+fill and guides (``route_guides.odb``). The detailed route is a stage of its
+own (``route_detail.tcl``, writing ``route_detail.odb``), and so are its
+antenna rounds (``route_antenna.tcl``, writing ``route.odb``), so that each
+can be taken up again from the database before it. An antenna round places a
+diode beside each gate of the nets over the ratio, with every other cell
+locked, and routes only those nets again, on their guides and guides drawn
+to the diodes, as the timing ECO's antenna rounds do; up to three rounds, and
+the ECO's rounds take what is left. ``repair_antennas`` with an incremental
+global route served here before: in run RC8 its first round (73 diodes on 43
+nets) also rerouted the congested cells' nets round them, began at 3,429
+markers and stood at 83 after 14 iterations and three hours
+(``runs/rc8.rst``). Global-route capacity is set in ``route_room.tcl``,
+shared with the timing ECO.
 
 The timing ECO runs in three rounds on the routed database
 (``TOP_ECO_ROUNDS`` in ``top.mk``): round 1 starts from ``route.odb`` and

@@ -435,8 +435,9 @@ proc eco_diode_guides {net diode gate} {
 # Antennas: a diode beside each gate of a violating net, placed with every
 # other cell locked, and only that net rerouted. repair_antennas, which
 # legalizes its diodes among unlocked cells, took the reroute of run E1a
-# from 0 markers back to 865 for 10 nets and 19 diodes.
-proc eco_antenna_diodes {report round} {
+# from 0 markers back to 865 for 10 nets and 19 diodes. The diodes' names
+# begin with the prefix and the round.
+proc eco_antenna_diodes {report round {prefix eco}} {
     set block [ord::get_db_block]
     set channel [open $report]
     set pins {}
@@ -470,7 +471,7 @@ proc eco_antenna_diodes {report round} {
             if {$gate eq "NULL"} {
                 error "antenna report names pin $name, whose cell the database lacks"
             }
-            set diode [odb::dbInst_create $block $master eco${round}_antenna_$count]
+            set diode [odb::dbInst_create $block $master ${prefix}${round}_antenna_$count]
             $diode setLocation {*}[$gate getLocation]
             $diode setPlacementStatus PLACED
             [$diode findITerm A] connect $net

@@ -25,7 +25,7 @@ source flow/dme_top/route_room.tcl
 set before [eco_read_before]
 
 # Touched nets, and the nets on markers that the route before left
-set previous [expr {$eco_round == 1 ? "drc.rpt" : "drc_timing_eco[expr {$eco_round - 1}].rpt"}]
+set previous [expr {$eco_round == 1 ? "drc_route.rpt" : "drc_timing_eco[expr {$eco_round - 1}].rpt"}]
 set touched [lsort -unique [concat [eco_touched_nets $before] \
     [eco_marker_nets $build/reports/route/$previous]]]
 set guideless {}

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : dme_top global route, antennas, fill and detailed route
+# route.tcl : dme_top global route, repair, antennas and fill
 # ============================================================================
 source flow/dme_top/settings.tcl
 source flow/common/setup.tcl
@@ -149,24 +149,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-# The database with fill and guides is kept, so that a detailed route that is
-# stopped can be taken up again without the global route and its repair.
-write_db $build/route_guides.odb
+# The database with fill and guides ends this stage. The detailed route
+# (route_detail.tcl) and its antenna rounds (route_antenna.tcl) are stages of
+# their own, so that either can be taken up again from the database before it.
 write_guides $build/route_guides.guide
-detailed_route -output_drc $build/reports/route/drc.rpt -drc_report_iter_step 5 -verbose 1
-
-# A diode needs a free site, so the fill is taken out around a repair.
-set antenna_rounds 0
-while {[check_antennas -report_file $build/reports/route/antennas.txt] && $antenna_rounds < 5} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $build/reports/route/drc.rpt -verbose 1
-    incr antenna_rounds
-}
-
-save_stage route
+save_stage route_guides

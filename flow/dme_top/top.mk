@@ -103,12 +103,21 @@ top-cts: top-place
 	    from=$$to; \
 	done
 
+# Global route and repair, detailed route, and antenna rounds: three stages,
+# each taken up from the database before it.
 top-route: top-cts
-	@$(STAGE) $(TOP_BUILD)/route.odb $(TOP_LOGS)/route.log \
+	@$(STAGE) $(TOP_BUILD)/route_guides.odb $(TOP_LOGS)/route.log \
 	    $(TOP_BUILD)/cts.odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
 	    flow/dme_top/reports.tcl flow/dme_top/route_room.tcl flow/dme_top/route_rc.tcl \
 	    flow/dme_top/route.tcl -- \
 	    $(OPENROAD) flow/dme_top/route.tcl
+	@$(STAGE) $(TOP_BUILD)/route_detail.odb $(TOP_LOGS)/route_detail.log \
+	    $(TOP_BUILD)/route_guides.odb $(TOP_COMMON) flow/dme_top/route_detail.tcl -- \
+	    $(OPENROAD) flow/dme_top/route_detail.tcl
+	@$(STAGE) $(TOP_BUILD)/route.odb $(TOP_LOGS)/route_antenna.log \
+	    $(TOP_BUILD)/route_detail.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) \
+	    flow/dme_top/route_antenna.tcl -- \
+	    $(OPENROAD) flow/dme_top/route_antenna.tcl
 	@for round in $(TOP_ECO_ROUNDS); do \
 	    source=route; [ $$round -gt 1 ] && source=eco$$((round - 1))_route; \
 	    FLOW_ECO_ROUND=$$round \
