@@ -531,69 +531,61 @@ account at each partition clock pin.
 10. Results
 ===========
 
-The first synthesis of the partition gave 32,446 cells, of which 2 are SRAMs,
-6,318 are synthesis buffers and 3,084 are flops. The current netlist and its
-placement are summarized below.
+The figures below are those of run RC8 (RTL of commit 2aaa709), from
+``build/dme_ant/reports/synth_stat.txt`` and
+``build/dme_ant/reports/place/summary.txt``; the cell counts by
+``make cell-count``.
 
 ==========================================  ===============
 Figure                                      Value
 ==========================================  ===============
-Cells after synthesis                       31,971
-of which synthesis buffers                  6,200
-Flops                                       3,033
-Cells after placement and repair            29,238
-Cell area after placement                   435,893 um2
-Utilization after placement                 53.5 %
+Cells after synthesis                       28,971
+of which buffers                            5,614
+Flops                                       2,943
+Cells after placement and repair            26,720 (2 SRAMs)
+Cell area after placement (SRAMs apart)     406,997 um2
+Utilization after placement                 53.55 %
 Global route overflow                       0
-Worst global route usage (Metal2)           47 %
+Global route usage, Metal2                  29.5 %
 ==========================================  ===============
 
 The setup slack after placement at the slow corner, with ideal clocks and
-estimated parasitics, is given below by clock pair.
+estimated parasitics, is given below by clock pair (run RC8).
 
 ==========  ==========  ==========  ==========  ========
 From        To          WNS (ns)    TNS (ns)    Failing
 ==========  ==========  ==========  ==========  ========
-clk_smp     clk_smp      0.087       0.000      0
-clk_smp     clk_s2       1.514       0.000      0
-clk_smp     clk_s4      -0.024      -0.064      6
-clk_s2      clk_s2       7.678       0.000      0
-clk_s2      clk_s4       6.977       0.000      0
-clk_s4      clk_smp      3.465       0.000      0
-clk_s4      clk_s4      23.231       0.000      0
+clk_smp     clk_smp     -0.002      -0.002      2
+clk_smp     clk_s2       0.989       0.000      0
+clk_smp     clk_s4      -0.086      -0.373      6
+clk_s2      clk_s2       5.966       0.000      0
+clk_s2      clk_s4       6.976       0.000      0
+clk_s4      clk_smp      2.324       0.000      0
+clk_s4      clk_s4      14.882       0.000      0
 ==========  ==========  ==========  ==========  ========
 
-Hold is not repaired before the clock tree. With ideal clocks the estimate is
--0.38 ns worst over 566 endpoints at the fast corner, most of them on the
-paths between clocks, which carry the 0.45 ns allowance.
+The misses after placement are repaired after the tree and in the timing
+ECO; the routed partition's figures are in ``runs/rc8.rst``.
 
-The routed partition was built from the pin plan that had every port on the
-east edge below the SRAM strip. Its figures at the slow corner, after
-extraction, are listed below. Insertion is the nominal arrival at every
-register and SRAM clock pin, midway between the early and late arrival.
+Hold is not repaired before the clock tree; the tree stage repairs it with
+a margin of 0.05 ns once the tree is built.
 
-==========  ==========  ==========  ==========  ==========
-Clock       Min (ns)    Mean (ns)   Max (ns)    Spread (ns)
-==========  ==========  ==========  ==========  ==========
-clk_smp     2.052       2.223       2.302       0.251
-clk_s2      1.993       2.123       2.163       0.170
-clk_s4      2.036       2.189       2.229       0.193
-==========  ==========  ==========  ==========  ==========
+The routed partition of run RC8 is summarized below (``runs/rc8.rst``,
+section 1). Mean tree insertion is the mean arrival at every register and
+SRAM clock pin at the slow corner after extraction, as the view records it.
 
-The two SRAM branches span 2.082 to 2.120 ns and 2.052 to 2.157 ns. The
-other figures of the routed partition are listed below.
-
-==========================================  ===============
+==========================================  ===============================
 Figure                                      Value
-==========================================  ===============
-Global route overflow                       0
-Detailed route violations                   0
-Antenna violations                          0
-Wire length                                 1,110,615 um
-Vias                                        192,380
-Hold violations in the flow, both corners   0
-==========================================  ===============
-
-The routed partition with the ports in the south 190 um of the east edge did
-not reach a clean detailed route. Its results and the sign-off of the routed
-partition are kept in the run records.
+==========================================  ===============================
+Detailed route markers                      0 after iteration 6
+Antenna violations, final database          0
+Cells, final database (fill apart)          28,783 (70 antenna diodes,
+                                            2 SRAMs)
+Mean tree insertion, clk_smp                2.218 ns
+Mean tree insertion, clk_s2                 2.154 ns
+Mean tree insertion, clk_s4                 2.172 ns
+Sign-off setup slack (worst corner)         +0.104 ns
+Sign-off hold slack (worst corner)          +0.022 ns
+Sign-off power                              22.81 mW
+Sign-off wire length                        1,244,200 um
+==========================================  ===============================

@@ -116,22 +116,34 @@ output flops stand in that channel.
 The ports are placed on the edges below, on Metal3 and Metal5 across and
 Metal2 and Metal4 up, at least two tracks apart.
 
-=============================================  =======  ============================================
-Ports                                          Edge     Span
-=============================================  =======  ============================================
-``in*`` (69)                                   west     west channel
-``out_*`` (34)                                 east     east channel
-``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,   north    west of the coefficient SRAMs
-``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``,
-``ahb_hprot``, ``ahb_hready``, ``ahb_hwdata``
-(61)
-``ahb_hrdata``, ``ahb_hreadyout``,             north    east of the coefficient SRAMs
-``ahb_hresp``, ``rst_n``, ``hresetn`` (36)
-``clk_smp``, ``hclk``                          north    just east of the coefficient SRAMs,
-                                                        4.8 um apart
-``test_mode``, ``scan_en``, ``scan_in``,       south    between ``u_ant1`` and the FIFO SRAMs
-``scan_out`` (22)
-=============================================  =======  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 7 44
+
+   * - Ports
+     - Edge
+     - Span
+   * - ``in*`` (69)
+     - west
+     - west channel
+   * - ``out_*`` (34)
+     - east
+     - east channel
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hready``,
+       ``ahb_hwdata`` (61)
+     - north
+     - west of the coefficient SRAMs
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``rst_n``,
+       ``hresetn`` (36)
+     - north
+     - east of the coefficient SRAMs
+   * - ``clk_smp``, ``hclk``
+     - north
+     - just east of the coefficient SRAMs, 4.8 um apart
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (22)
+     - south
+     - between ``u_ant1`` and the FIFO SRAMs
 
 The clock ports enter beside the coefficient SRAMs, and their feeds run down
 beside them to the clock generator at the die's centre.
