@@ -432,51 +432,25 @@ proc eco_diode_guides {net diode gate} {
     return 1
 }
 
-# The gate pins that an antenna report marks as violated, as a dictionary
-# from net name to pin names. The report lists every gate pin of a net that
-# breaks the ratio, each with its layers; a pin counts when one of its
-# layers carries "(VIOLATED)". On RC9's route stage, 145 pins were listed
-# for 43 nets and 47 of them were violated. A listed net without a violated
-# pin, or a report without any, means the format was not understood.
-proc eco_antenna_pins {report} {
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set pins {}
-    set nets {}
-    set net_name ""
-    set pin ""
-    foreach line [split $text \n] {
-        if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
-            lappend nets $net_name
-            set pin ""
-        } elseif {$net_name ne "" && [regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-            continue
-        } elseif {$pin ne "" && [string match "*(VIOLATED)*" $line]} {
-            if {![dict exists $pins $net_name] || $pin ni [dict get $pins $net_name]} {
-                dict lappend pins $net_name $pin
-            }
-        }
-    }
-    foreach net_name $nets {
-        if {![dict exists $pins $net_name]} {
-            error "antenna report $report lists net $net_name without a violated pin"
-        }
-    }
-    if {[llength $nets] == 0} {
-        error "antenna report $report names no net"
-    }
-    return $pins
-}
-
-# Antennas: a diode beside each violated gate pin of a violating net, placed
-# with every other cell locked, and only that net rerouted. repair_antennas,
-# which legalizes its diodes among unlocked cells, took the reroute of run
-# E1a from 0 markers back to 865 for 10 nets and 19 diodes. The diodes'
-# names begin with the prefix and the round.
+# Antennas: a diode beside each gate of a violating net, placed with every
+# other cell locked, and only that net rerouted. repair_antennas, which
+# legalizes its diodes among unlocked cells, took the reroute of run E1a
+# from 0 markers back to 865 for 10 nets and 19 diodes. The diodes' names
+# begin with the prefix and the round.
 proc eco_antenna_diodes {report round {prefix eco}} {
     set block [ord::get_db_block]
-    set pins [eco_antenna_pins $report]
+    set channel [open $report]
+    set pins {}
+    set net_name ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+            continue
+        }
+        if {$net_name ne "" && [regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            dict lappend pins $net_name $pin
+        }
+    }
+    close $channel
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
