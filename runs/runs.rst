@@ -783,3 +783,14 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 0 (partition)
      - 449,097 (partition)
      - rc8.rst
+   * - RC9
+     - RC8's build folder, clone brought to d574597 (12 threads); partition sign-off from main at d574597
+     - both
+     - ``make ant-sign-off THREADS=3`` on RC8's partition: SIGNOFF PASS dme_ant, 29 passed with lock; partition own checks pass; ``make top-final`` from the route stage in three stages: detailed route 0 markers after iteration 28 in 3 h 11 min, antenna rounds with guided diodes (43 nets, 145 diodes, 0 after iteration 16; 4 nets, 13 diodes, 0 after iteration 3; 1 h 26 min); timing ECO round 1 setup -2.640 to -0.245 ns, 240 nets rerouted, 39 markers at the east meeting point after iterations 13 to 15, stopped at the end of the session; no top final database or sign-off; runs/rc9.rst
+     - +0.104 (partition)
+     - 0
+     - +0.022 (partition)
+     - 0
+     - 0 (partition)
+     - 449,097 (partition)
+     - rc9.rst

@@ -177,11 +177,22 @@ that RTL, with the timing ECO's clock split of 715bfdb, which places the
 clone beside the buffer it splits (RC7's hold miss). Its partition passed
 sign-off (SIGNOFF PASS dme_ant, 28 passed, setup +0.104 ns, hold +0.022 ns,
 views 2.218, 2.154 and 2.172 ns, as RC6's). Its top's detailed route
-reached 0 markers after iteration 28 in 2 h 33 min (RC6: 39, RC7: 55), and
-the route stage's first antenna round (43 nets, 73 diodes) was still
-at 87 markers after 13 iterations when this revision was written
-(runs/rc8.rst). No layout of the changed RTL has been signed off
-at the top.
+reached 0 markers after iteration 28, and the route stage's
+`repair_antennas` round (43 nets) had not ended after three hours
+(runs/rc8.rst). Since d574597 the top's route is three stages, each kept
+as a database (global route and repair, detailed route, antenna rounds),
+and the antenna rounds place guided diodes and reroute only the violating
+nets, as the ECO's rounds do. Run RC9 took RC8's build up at the route
+stage with that flow: the partition's sign-off from this tree passed
+(**SIGNOFF PASS dme_ant**, 29 passed with lock, recorded in
+`runs/signoff.csv`; `make tree-window`, `ant-check`, the partition's scan
+shift, `fourstate` and `coverage` pass); the top's detailed route reached 0
+markers after iteration 28 (3 h 11 min), the antenna rounds took 43 nets
+and then 4 to none (1 h 26 min), and the first timing ECO round (setup
+-2.640 to -0.245 ns, 240 nets rerouted) stood at 39 markers at the east
+partitions' meeting point when the session ended (runs/rc9.rst). No layout
+of the changed RTL has been signed off at the top, and the top's own
+checks have not run on it.
 
 ## Status
 
@@ -249,9 +260,14 @@ Open, each in `signoff/pending` or the run records with its figure:
 - The top's reset distribution is still the fanout chain that placement's
   repair builds; B1 meets recovery by +0.276 ns, but it is not designed as
   the partition's was.
-- The route stage's own antenna rounds still use the global-route repair
-  (B1: 3,214 first markers for 36 nets); the ECO's rounds draw guides to
-  their diodes.
+- The top's sign-off and own checks on the RTL of 2aaa709: RC9's first
+  timing ECO reroute stood at 39 markers at the east partitions' meeting
+  point (x 2,350 to 2,400 um, y 900 to 950 um) when the session ended
+  (runs/rc9.rst).
+- The antenna rounds put a diode beside every gate pin of a violating net
+  that the check lists (RC9: 145 for 47 violated pins); diodes at the
+  violated pins only began a trial reroute at 858 and 66 markers against
+  1,036 and 301 (runs/rc9.rst, section 2), and are not in the flow.
 - The top's earlier stages cut the hclk scan links and read the SDC before
   the parasitics in the final stage's reports (the final log of B1 shows
   -0.339 ns and -0.418 ns that the ECO's timer and sign-off do not).
