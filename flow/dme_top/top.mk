@@ -79,7 +79,8 @@ TOP_HOLD_PASSES := fast:func typ:func fast:shift typ:shift slow:shift slow:func
 # wires of the round before. E1h's second round mended every miss of its
 # first and left eight electrical items on nets it rerouted
 # (runs/top_eco_e1.rst, section 7); a round with nothing to mend costs its
-# sessions' start-up only.
+# sessions' start-up only. The last round's first session repairs setup by
+# sizing and swaps only (eco_timing_last.tcl).
 TOP_ECO := flow/dme_top/constraints.tcl flow/dme_top/reports.tcl flow/common/spef.tcl \
            flow/dme_top/route_room.tcl flow/dme_top/eco_common.tcl \
            flow/dme_ant/clocks.tcl flow/dme_top/clocks.tcl
@@ -120,11 +121,12 @@ top-route: top-cts
 	    $(OPENROAD) flow/dme_top/route_antenna.tcl
 	@for round in $(TOP_ECO_ROUNDS); do \
 	    source=route; [ $$round -gt 1 ] && source=eco$$((round - 1))_route; \
+	    last=; [ $$round = $(lastword $(TOP_ECO_ROUNDS)) ] && last=flow/dme_top/eco_timing_last.tcl; \
 	    FLOW_ECO_ROUND=$$round \
 	    $(STAGE) $(TOP_BUILD)/eco$${round}_setup.odb $(TOP_LOGS)/eco$${round}_timing.log \
 	        $(TOP_BUILD)/$$source.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/extract.tcl \
-	        flow/dme_top/eco_timing.tcl -- \
-	        $(OPENROAD) flow/dme_top/eco_timing.tcl || exit 1; \
+	        flow/dme_top/eco_timing.tcl $$last -- \
+	        $(OPENROAD) $${last:-flow/dme_top/eco_timing.tcl} || exit 1; \
 	    from=eco$${round}_setup; \
 	    for pass in $(TOP_HOLD_PASSES); do \
 	        corner=$${pass%:*}; mode=$${pass#*:}; \
