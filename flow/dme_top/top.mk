@@ -80,7 +80,7 @@ TOP_HOLD_PASSES := fast:func typ:func fast:shift typ:shift slow:shift slow:func
 # first and left eight electrical items on nets it rerouted
 # (runs/top_eco_e1.rst, section 7); a round with nothing to mend costs its
 # sessions' start-up only. The last round's first session repairs setup by
-# sizing and swaps only (eco_timing_last.tcl).
+# removing buffers, sizing and swaps only, to 0.15 ns (eco_timing_last.tcl).
 TOP_ECO := flow/dme_top/constraints.tcl flow/dme_top/reports.tcl flow/common/spef.tcl \
            flow/dme_top/route_room.tcl flow/dme_top/eco_common.tcl \
            flow/dme_ant/clocks.tcl flow/dme_top/clocks.tcl
