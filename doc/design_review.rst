@@ -299,7 +299,14 @@ not run is marked so; none of those counts as passed.
        top rebuilt from its route stage on the same partition
        (``runs/top_rc7.rst``), reached a final top whose own sign-off
        fails hold (-1.193 ns), so the window is not yet met at both
-       levels of one signed-off run.
+       levels of one signed-off run. RC9, the top of RTL 2aaa709 on RC8's
+       partition (views 2.218 / 2.154 / 2.172 ns, window met), reached a
+       final top whose ``make clock-check`` fails at the slow corner:
+       largest arrival 5.210 ns against 5.1 and clk_smp spread 0.808 ns
+       over every level against 0.7, set by the partition's late branches
+       (``u_ant3/u_dbuf/ram1_q``, 5.210 ns; clk_smp spans 0.572 ns inside
+       each partition, 0.424 ns on B1); the fast corner and every other
+       item pass (``runs/rc9.rst``, section 4). The cover fails on RC9.
    * - DR-2
      - Top placement; ``make top-check``
      - ``make top-check-final`` on the routed top of the 2:1 outline (runs

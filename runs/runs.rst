@@ -784,13 +784,13 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 449,097 (partition)
      - rc8.rst
    * - RC9
-     - RC8's build folder, clone brought to d574597 (12 threads); partition sign-off from main at d574597
+     - RC8's build folder, clone brought to d574597, then 1e147c6 for the last ECO round (12 threads); sign-offs from main at the same flow
      - both
-     - ``make ant-sign-off THREADS=3`` on RC8's partition: SIGNOFF PASS dme_ant, 29 passed with lock; partition own checks pass; ``make top-final`` from the route stage in three stages: detailed route 0 markers after iteration 28 in 3 h 11 min, antenna rounds with guided diodes (43 nets, 145 diodes, 0 after iteration 16; 4 nets, 13 diodes, 0 after iteration 3; 1 h 26 min); timing ECO round 1 setup -2.640 to -0.245 ns, 240 nets rerouted, 39 markers at the east meeting point after iterations 13 to 15, stopped at the end of the session; no top final database or sign-off; runs/rc9.rst
-     - +0.104 (partition)
+     - ``make ant-sign-off THREADS=3`` on RC8's partition: SIGNOFF PASS dme_ant, 29 passed with lock; partition own checks pass; ``make top-final`` from the route stage in three stages: detailed route 0 markers after iteration 28 in 3 h 11 min, antenna rounds with guided diodes (43 nets, 145 diodes, then 4 nets, 13 diodes; 1 h 26 min); timing ECO rounds 1 to 3 (240, 92 and 44 nets rerouted, the first two 1 h 18 min and 1 h 42 min at the east channel's mouth; round 3 without the buffering move after RSZ-0074); ``make top-sign-off`` on the final top: SIGNOFF FAIL dme_top, 28 passed, crossings (store reset on the synchronizer's first stage, RTL 2aaa709) and slack (setup -0.067 ns on 3 endpoints) failed; clock-check (5.210 ns, spread 0.808 ns) and top-flat-final fail, top-check-final, tm2-final and the top's scan shift pass; runs/rc9.rst
+     - -0.067 (top)
+     - -0.145 (top)
+     - +0.052 (top)
      - 0
-     - +0.022 (partition)
      - 0
-     - 0 (partition)
-     - 449,097 (partition)
+     - 474,760 (top)
      - rc9.rst

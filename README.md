@@ -188,11 +188,22 @@ stage with that flow: the partition's sign-off from this tree passed
 `runs/signoff.csv`; `make tree-window`, `ant-check`, the partition's scan
 shift, `fourstate` and `coverage` pass); the top's detailed route reached 0
 markers after iteration 28 (3 h 11 min), the antenna rounds took 43 nets
-and then 4 to none (1 h 26 min), and the first timing ECO round (setup
--2.640 to -0.245 ns, 240 nets rerouted) stood at 39 markers at the east
-partitions' meeting point when the session ended (runs/rc9.rst). No layout
-of the changed RTL has been signed off at the top, and the top's own
-checks have not run on it.
+and then 4 to none (1 h 26 min), and the three timing ECO rounds ended
+clean, the first two after reroutes of 1 h 18 min and 1 h 42 min at the
+mouth of the channel between the east partitions (runs/rc9.rst, section 3).
+Since 1e147c6 the ECO's last round repairs setup without the buffering
+move, which stopped RC9's third round (RSZ-0074), and since 07c4d73 it may
+remove buffers and repairs to 0.15 ns. The top's sign-off on its first
+final database gave **SIGNOFF FAIL dme_top**: 28 passed; every hold item
+passed (least +0.052 ns), setup missed by 0.067 ns on 3 endpoints of
+`u_combiner`, and `crossings` failed on the RTL of 2aaa709 itself: the
+coefficient store reset takes the sample-domain synchronizer's first
+stage, which sign-off allows to feed its second stage only (runs/rc9.rst,
+sections 4 to 6). `make clock-check` fails at the slow corner (insertion
+5.210 ns, clk_smp spread 0.808 ns over every level, set by the partition's
+late branches) and `make top-flat-final` on the setup miss; `make
+top-check-final`, `make tm2-final` and the top's scan shift pass. No layout
+of the changed RTL is signed off at the top.
 
 ## Status
 
@@ -260,10 +271,21 @@ Open, each in `signoff/pending` or the run records with its figure:
 - The top's reset distribution is still the fanout chain that placement's
   repair builds; B1 meets recovery by +0.276 ns, but it is not designed as
   the partition's was.
-- The top's sign-off and own checks on the RTL of 2aaa709: RC9's first
-  timing ECO reroute stood at 39 markers at the east partitions' meeting
-  point (x 2,350 to 2,400 um, y 900 to 950 um) when the session ended
-  (runs/rc9.rst).
+- The top's sign-off on the RTL of 2aaa709 (RC9): `crossings` fails on the
+  coefficient store reset, which takes the sample-domain synchronizer's
+  first stage; each way to feed it from the second stage changes its
+  assertion or its release against the first clk_s4 edge, so the mend is
+  an RTL change to the divider's start or to the store reset and a new top
+  layout (runs/rc9.rst, section 6). Setup missed by 0.067 ns on RC9's first
+  final top.
+- `make clock-check` on RC9 at the slow corner: insertion 5.210 ns and
+  clk_smp spread 0.808 ns over every level; the partition's trees, at
+  2.218 ns for their window, span 0.572 ns inside each partition and set
+  the top's latest sinks.
+- The ECO's reroutes stall at the mouth of the channel between the east
+  partitions (x 2,383 um, y 918 to 968 um), where the partitions' port
+  stretches meet and 157 channel cells have nets into the centre column
+  (RC9: 1 h 18 min and 1 h 42 min); changing it needs a new floorplan run.
 - The antenna rounds put a diode beside every gate pin of a violating net
   that the check lists (RC9: 145 for 47 violated pins); diodes at the
   violated pins only began a trial reroute at 858 and 66 markers against
