@@ -75,16 +75,19 @@ TOP_SRAM_VIEWS := $(SRAM_KIT)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 TOP_HOLD_PASSES := fast:func typ:func fast:shift typ:shift slow:shift slow:func
 
 # The timing ECO on the routed top: repair in sessions, then one reroute and
-# three antenna rounds, each a session; three rounds, each on the extracted
+# three antenna rounds, each a session; four rounds, each on the extracted
 # wires of the round before. E1h's second round mended every miss of its
 # first and left eight electrical items on nets it rerouted
 # (runs/top_eco_e1.rst, section 7); a round with nothing to mend costs its
-# sessions' start-up only. The last round's first session repairs setup by
-# removing buffers, sizing and swaps only, to 0.15 ns (eco_timing_last.tcl).
+# sessions' start-up only. From the third round on, the first session
+# repairs setup by removing buffers, sizing and swaps only, to 0.15 ns
+# (eco_timing_last.tcl). RC9's third round read +0.132 ns on its wires and
+# sign-off -0.072 ns after its reroute of 118 nets, so a fourth round reads
+# the wires that the third left.
 TOP_ECO := flow/dme_top/constraints.tcl flow/dme_top/reports.tcl flow/common/spef.tcl \
            flow/dme_top/route_room.tcl flow/dme_top/eco_common.tcl \
            flow/dme_ant/clocks.tcl flow/dme_top/clocks.tcl
-TOP_ECO_ROUNDS := 1 2 3
+TOP_ECO_ROUNDS := 1 2 3 4
 # the routed database of the last round
 TOP_ECO_FINAL := eco$(lastword $(TOP_ECO_ROUNDS))_route
 
@@ -121,7 +124,7 @@ top-route: top-cts
 	    $(OPENROAD) flow/dme_top/route_antenna.tcl
 	@for round in $(TOP_ECO_ROUNDS); do \
 	    source=route; [ $$round -gt 1 ] && source=eco$$((round - 1))_route; \
-	    last=; [ $$round = $(lastword $(TOP_ECO_ROUNDS)) ] && last=flow/dme_top/eco_timing_last.tcl; \
+	    last=; [ $$round -ge 3 ] && last=flow/dme_top/eco_timing_last.tcl; \
 	    FLOW_ECO_ROUND=$$round \
 	    $(STAGE) $(TOP_BUILD)/eco$${round}_setup.odb $(TOP_LOGS)/eco$${round}_timing.log \
 	        $(TOP_BUILD)/$$source.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/extract.tcl \
