@@ -205,17 +205,57 @@ sit at 2.218 ns (B1: 1.995 ns) to pass their window, and their late
 branches carry the top's insertion over 5.1 ns. The top's own clk_smp
 spread is 0.417 ns.
 
-5. Last round with buffer removal, RC9b
-=======================================
+5. Rounds 3 and 4 without the buffering move, RC9b and RC9c
+============================================================
 
 Since 07c4d73 the last round may also remove buffers and repairs setup to
 0.15 ns, the 0.098 ns gap between the ECO's session and sign-off measured
 on RC9a and the 0.05 ns of the rounds before. Only round 3 and what follows
 it were run again. Its setup repair removed no buffer, resized 14 cells and
-swapped 40 pins (+0.132 ns on its wires) and rerouted 118 nets.
+swapped 40 pins (+0.132 ns on its wires) and rerouted 118 nets, 0 markers
+after iteration 9 in 32 minutes (361, 86, 100, 45, 45, 4, 4, 1, 1, 0; the 4
+after iteration 5 at the channel's mouth). The top's sign-off on this final
+database (RC9b), 40 minutes::
 
-Its reroute, final database and sign-off were running when this revision
-of the record was written.
+    figures: setup_slack_ns=-0.072377 hold_slack_ns=0.052051 power_mw=117.72
+             cell_area_um2=4.7482e+05 wire_length_um=2.7576e+06
+    SIGNOFF FAIL dme_top (not signed off): 28 passed; failed: slack;
+             open: crossings; not applicable: frozen, rebuilt, faults, record
+
+Setup missed by 0.072 ns on 2 of 6,898 endpoints (``u_combiner/weight1[0]``
+to ``u_combiner/product_i1[27]``, slow corner), where the ECO's session had
+read +0.132 ns; ``crossings`` failed as in RC9a, under its pending row
+(section 6); every other item passed as in RC9a (DRC, LVS, antenna,
+equivalence, RTL and gate-level runs, electrical, clocks, IR, power
+117.72 mW). ``make clock-check`` failed as in RC9a (5.209 ns, clk_smp
+spread 0.807 ns over every level) and ``make top-flat-final`` on the same
+setup miss (-0.072 ns on 16 endpoints at the slow corner, func; every other
+corner and mode passes, least hold +0.052 ns); ``make top-check-final``,
+``make tm2-final`` and the top's scan shift passed.
+
+Each round's own reading after its repair has come out above the next
+extraction of the rerouted top:
+
+=======================  =====================  ==============================
+round                    after its repair       next extraction (sign-off)
+=======================  =====================  ==============================
+1                        -0.245 ns              -0.351 ns
+2                        +0.057 ns              -0.184 ns
+3 (1e147c6)              +0.031 ns              (-0.067 ns)
+3 (07c4d73)              +0.132 ns              -0.148 ns (-0.072 ns)
+=======================  =====================  ==============================
+
+The session judges its resized cells and swapped pins on the extraction of
+the wires before them, and the reroute then draws new wires for every net
+on them: 0.11 to 0.28 ns of difference in these rounds. Limiting the last
+rounds to sizing, and judging each swap on the wires it will get, has not
+been tried. Since 2585e52 a fourth round reads the wires that round 3
+left: it read -0.148 ns, resized 6 cells and swapped 37 pins (+0.109 ns on
+its wires) and rerouted 91 nets.
+
+Round 4's reroute (RC9c) stood at 71 markers after iteration 4, its first
+guides tiles iteration (357, 130, 120, 73, 71), when this record was last
+revised at 19:25; its final database and sign-off had not been reached.
 
 6. The coefficient store reset and the synchronizer rule
 ========================================================
@@ -245,8 +285,13 @@ and RC9a's timing, each change what the change of 2aaa709 was for:
   reset would then move the SRAM inputs within that edge's travel.
 
 A mend has to move the divider's start or the store reset's timing
-together, and then the top has to be laid out again. Neither was done in
-this run; signoff/pending lists the item.
+together, and then the top has to be laid out again. One candidate, not
+simulated: two store flip-flops after stage 2, and the divider's ``run``
+set one clk_smp cycle later, so that the release again comes one cycle
+before the first clk_s4 edge; every clk_s2 and clk_s4 register would then
+start one clk_smp cycle later after rst_n, which the bench's reset runs
+would have to show harmless. Neither was done in this run;
+signoff/pending lists the item.
 
 7. What is open
 ===============
@@ -254,12 +299,18 @@ this run; signoff/pending lists the item.
 - The top's sign-off on the RTL of 2aaa709: ``crossings`` fails on the
   store reset (section 6), an RTL change, after which the top is laid out
   again.
-- ``make clock-check`` at the slow corner: insertion 5.210 ns and clk_smp
-  spread 0.808 ns over every level (section 4), from the partition's late
-  branches.
+- ``make clock-check`` at the slow corner: insertion 5.209 ns and clk_smp
+  spread 0.807 ns over every level on RC9b (5.210 and 0.808 ns on RC9a,
+  section 4), from the partition's late branches.
 - The ECO reroutes at the channel mouth (section 3): RC9's first two took
   1 h 18 min and 1 h 42 min there. Keeping the channels' cells off the
   mouth or moving the partitions' corner pins along their stretches would
   need a new floorplan run.
+- Setup at the slow corner: -0.072 ns on RC9b; the ECO's rounds read their
+  repairs 0.11 to 0.28 ns better than the extraction after their reroutes
+  (section 5).
 - Diodes beside violated pins only (section 2), measured at the first two
   iterations only.
+
+The layout picture ``runs/top_route_rc9.png`` is drawn from RC9b's GDS
+(``scripts/layout_png.py``).

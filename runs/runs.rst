@@ -784,13 +784,13 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 449,097 (partition)
      - rc8.rst
    * - RC9
-     - RC8's build folder, clone brought to d574597, then 1e147c6 for the last ECO round (12 threads); sign-offs from main at the same flow
+     - RC8's build folder, clone brought to d574597, then 1e147c6, 07c4d73 and 2585e52 for the later ECO rounds (12 threads); sign-offs from main at the same flow
      - both
-     - ``make ant-sign-off THREADS=3`` on RC8's partition: SIGNOFF PASS dme_ant, 29 passed with lock; partition own checks pass; ``make top-final`` from the route stage in three stages: detailed route 0 markers after iteration 28 in 3 h 11 min, antenna rounds with guided diodes (43 nets, 145 diodes, then 4 nets, 13 diodes; 1 h 26 min); timing ECO rounds 1 to 3 (240, 92 and 44 nets rerouted, the first two 1 h 18 min and 1 h 42 min at the east channel's mouth; round 3 without the buffering move after RSZ-0074); ``make top-sign-off`` on the final top: SIGNOFF FAIL dme_top, 28 passed, crossings (store reset on the synchronizer's first stage, RTL 2aaa709) and slack (setup -0.067 ns on 3 endpoints) failed; clock-check (5.210 ns, spread 0.808 ns) and top-flat-final fail, top-check-final, tm2-final and the top's scan shift pass; runs/rc9.rst
-     - -0.067 (top)
-     - -0.145 (top)
+     - ``make ant-sign-off THREADS=3`` on RC8's partition: SIGNOFF PASS dme_ant, 29 passed with lock; partition own checks pass; ``make top-final`` from the route stage in three stages: detailed route 0 markers after iteration 28 in 3 h 11 min, antenna rounds with guided diodes (43 nets, 145 diodes, then 4 nets, 13 diodes; 1 h 26 min); timing ECO rounds 1 and 2 (240 and 92 nets rerouted in 1 h 18 min and 1 h 42 min at the east channel's mouth); round 3 without the buffering move after RSZ-0074 (RC9a: 22 swaps, 44 nets; RC9b: 14 resized, 40 swaps, 118 nets); ``make top-sign-off`` on each final top: SIGNOFF FAIL dme_top, 28 passed; RC9a failed crossings (store reset on the synchronizer's first stage, RTL 2aaa709) and setup -0.067 ns; RC9b setup -0.072 ns on 2 endpoints with crossings open under its pending row; every hold item passes; clock-check (5.209 ns, spread 0.807 ns) and top-flat-final fail, top-check-final, tm2-final and the top's scan shift pass; round 4 (RC9c) in its reroute when recorded; runs/rc9.rst
+     - -0.072 (top, RC9b)
+     - -0.101 (top, RC9b)
      - +0.052 (top)
      - 0
      - 0
-     - 474,760 (top)
+     - 474,820 (top, RC9b)
      - rc9.rst

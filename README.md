@@ -191,19 +191,21 @@ markers after iteration 28 (3 h 11 min), the antenna rounds took 43 nets
 and then 4 to none (1 h 26 min), and the three timing ECO rounds ended
 clean, the first two after reroutes of 1 h 18 min and 1 h 42 min at the
 mouth of the channel between the east partitions (runs/rc9.rst, section 3).
-Since 1e147c6 the ECO's last round repairs setup without the buffering
-move, which stopped RC9's third round (RSZ-0074), and since 07c4d73 it may
-remove buffers and repairs to 0.15 ns. The top's sign-off on its first
-final database gave **SIGNOFF FAIL dme_top**: 28 passed; every hold item
-passed (least +0.052 ns), setup missed by 0.067 ns on 3 endpoints of
-`u_combiner`, and `crossings` failed on the RTL of 2aaa709 itself: the
+Since 1e147c6 the ECO's rounds from the third on repair setup without the
+buffering move, which stopped RC9's third round (RSZ-0074); since 07c4d73
+they may remove buffers and repair to 0.15 ns, and since 2585e52 there is a
+fourth round. The top's sign-off on its final databases gave **SIGNOFF FAIL
+dme_top**, 28 passed, each time: every hold item passed (least +0.052 ns),
+setup missed by 0.067 ns (RC9a) and 0.072 ns (RC9b, 2 endpoints of
+`u_combiner`), and `crossings` failed on the RTL of 2aaa709 itself: the
 coefficient store reset takes the sample-domain synchronizer's first
 stage, which sign-off allows to feed its second stage only (runs/rc9.rst,
-sections 4 to 6). `make clock-check` fails at the slow corner (insertion
-5.210 ns, clk_smp spread 0.808 ns over every level, set by the partition's
-late branches) and `make top-flat-final` on the setup miss; `make
-top-check-final`, `make tm2-final` and the top's scan shift pass. No layout
-of the changed RTL is signed off at the top.
+sections 4 to 6). Each ECO round read its repair 0.11 to 0.28 ns better
+than the extraction after its reroute. `make clock-check` fails at the slow
+corner (insertion 5.209 ns, clk_smp spread 0.807 ns over every level, set
+by the partition's late branches) and `make top-flat-final` on the setup
+miss; `make top-check-final`, `make tm2-final` and the top's scan shift
+pass. No layout of the changed RTL is signed off at the top.
 
 ## Status
 
@@ -276,10 +278,14 @@ Open, each in `signoff/pending` or the run records with its figure:
   first stage; each way to feed it from the second stage changes its
   assertion or its release against the first clk_s4 edge, so the mend is
   an RTL change to the divider's start or to the store reset and a new top
-  layout (runs/rc9.rst, section 6). Setup missed by 0.067 ns on RC9's first
-  final top.
-- `make clock-check` on RC9 at the slow corner: insertion 5.210 ns and
-  clk_smp spread 0.808 ns over every level; the partition's trees, at
+  layout (runs/rc9.rst, section 6).
+- Setup at the top's slow corner: -0.072 ns on RC9b. The ECO's rounds read
+  their repairs on the wires before them and came out 0.11 to 0.28 ns
+  better than the extraction after their reroutes (runs/rc9.rst, section
+  5); judging resizes and swaps on the wires they will get, or limiting the
+  last rounds to sizing, has not been tried.
+- `make clock-check` on RC9 at the slow corner: insertion 5.209 ns and
+  clk_smp spread 0.807 ns over every level (RC9b); the partition's trees, at
   2.218 ns for their window, span 0.572 ns inside each partition and set
   the top's latest sinks.
 - The ECO's reroutes stall at the mouth of the channel between the east
