@@ -112,7 +112,7 @@ electrical changes                     62               4                0
 setup after repair                     -0.245 ns        +0.057 ns        +0.031 ns (see below)
 clock nets split                       2                0                0
 nets rerouted                          240              92               44
-reroute                                1 h 18 min       1 h 42 min       3 min
+reroute                                1 h 18 min       1 h 42 min       2 min
 antenna rounds                         1 net, 3 diodes  none             none
 =====================================  ===============  ===============  ====================
 
