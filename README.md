@@ -25,8 +25,11 @@ output FIFO SRAMs at its south edge; the channels between the partitions.
 
 ## Targets and results
 
-Both levels pass sign-off: **SIGNOFF PASS dme_ant** and **SIGNOFF PASS
-dme_top**, recorded in `runs/signoff.csv` from run B1. B1 is `make signoff`
+Release 1.0 passes sign-off at both levels: **SIGNOFF PASS dme_ant** and
+**SIGNOFF PASS dme_top**, from run B1. `runs/signoff.csv` holds B1's
+dme_top figures and RC9's dme_ant figures (SIGNOFF PASS, recorded at
+3617776); no top on the RTL of 2aaa709 has passed, so none is recorded
+(runs/rc9.rst). B1 is `make signoff`
 in a clean clone: started at a0bb00c, each later commit pulled before the
 stage that reads it, its top ECO, final database and sign-off run with the
 flow of 086bd83 at 09c121c (stages whose inputs' content had not changed
