@@ -18,16 +18,23 @@ does not reach inside the design, override a parameter or write a file. It
 reads the model's cases from ``tests/cases/``. The same runs check the
 partition ``dme_ant`` through its four instances.
 
-The build of ``tb/sim.mk`` adds one checker, ``tb/dme_coef_ram_check.sv``,
-which is bound into ``dme_top`` and watches the enable, write enable, read
+The build of ``tb/sim.mk`` adds two checkers. The first,
+``tb/dme_coef_ram_check.sv``, is bound into ``dme_top`` and watches the enable, write enable, read
 enable and address pins of the two coefficient SRAMs (``u_coef_ram0`` and
 ``u_coef_ram1``). A clk_s4 edge reaches these macros up to 5.1 ns after the
 clk_smp edge that launched it, so a pin that changes at any other time can
 meet an edge in flight, and zero-delay simulation would not show the damage.
 The checker fails the run on any change away from the time step of a rising
-clk_smp edge at the port, from the first such edge on. It reaches inside the
-design, so ``design.json`` does not list it and the sign-off bench, which is
-also run on netlists, runs without it.
+clk_smp edge at the port, from the first such edge on. The second,
+``tb/dme_store_reset_check.sv``, is bound into ``dme_rstgen`` and counts the
+coefficient store reset in clk_smp edges, which the first cannot see in
+zero-delay simulation: after each edge ``rst_store_n`` must be low exactly
+when two or more edges in a row have sampled rst_smp_n low (asserted at the
+second edge, when no clk_s4 edge can be in flight, and released at the first
+edge that samples rst_smp_n high), it must change only at clk_smp edges, and
+in shift mode it must equal rst_n. It judges from the first full reset on.
+Both reach inside the design, so ``design.json`` does not list them and the
+sign-off bench, which is also run on netlists, runs without them.
 
 Each run is selected by plusargs (``+test=NAME``, optionally ``+seed=N``), and
 the clk_smp period is taken from ``+period_ns``. A run ends with ``BENCH PASS``
@@ -132,8 +139,8 @@ section 1.2. ``make -f tb/sim.mk sim-all`` and the coverage build run all
 seventeen. ``design.json`` names twelve of them for the sign-off bench, its
 mutants and its gate-level runs, because the specification's limits allow
 twelve there, and ``upper_clamp``, ``antiphase``, ``arm_epoch``, ``arm_clear``
-and ``rst_coef`` are left out of that list. ``rst_coef`` also needs the SRAM
-pin checker, which the sign-off bench does not have. Spec refers to the sections of the specification, and DR, R2 and D to the
+and ``rst_coef`` are left out of that list. ``rst_coef`` also needs both
+checkers, which the sign-off bench does not have. Spec refers to the sections of the specification, and DR, R2 and D to the
 findings of the design review record.
 
 +--------------------------+------------+--------------------------------------------------+---------------+-------------+
@@ -604,13 +611,18 @@ other twelve runs still pass.
 9. Mutation check
 =================
 
-The sign-off mutation check of ``dme_top`` catches 26 of the 30 mutants of its
-main draw (26 needed) and 16 of the 20 of its control draw (14 needed). The
-four survivors of the main draw are listed below with the reason that no
-test of the specification reaches them.
+The sign-off mutation check of ``dme_top`` on the RTL of this revision
+(``signoff run signoff/dme_top.toml --only lock,design,bench,mutants``, the
+bench of ``design.json``) catches 26 of the 30 mutants of its main draw
+(26 needed; one more proved equivalent, one set aside) and 15 of the 20 of
+its control draw (14 needed; two more proved equivalent). The survivors
+are listed below. Those of the store reset are caught by the store reset
+check that the bench's own build binds in (``tb/dme_store_reset_check.sv``,
+``runs/rtl_changes.rst``); sign-off's bench does not carry it, because it
+reaches inside the design and sign-off also runs that bench on netlists.
 
 =====================================  =========================================================
-Survivor                               Reason
+Survivor (main draw)                   Reason
 =====================================  =========================================================
 ``u_combiner.rot_q0`` never reset      Its old value reaches ``product_q0`` only at the first edge
                                        after the release, where it is multiplied by ``weight0``,
@@ -618,14 +630,29 @@ Survivor                               Reason
 ``u_ant1.u_rotator.sine_mag`` never    It is reloaded from the table at every edge, and its old
 reset                                  value meets only interpolator outputs that are still zero
                                        after the reset.
-``u_ant0.u_model.next_f1`` never       Every ARM broadcasts all coefficients of bank segment 0
-reset                                  before the multiplier or the forward differences read it,
-                                       and every later use follows a complete preload.
 Preload tick compare of ``u_ant0``,    The preload moves 4 ticks later. The coefficients still
 bit 2 of ``seg_len - 96`` inverted     arrive long before the preparation tick. The bank swap
                                        check moves by 16 slots, while the specification places a
                                        host access only within 64 slots, so no test can put a
                                        SWAP_REQ or a STATUS read between the two ticks.
+``u_rstgen.store_stage1`` inverted     The store reset is then released during rst_n. In zero-
+                                       delay simulation the divider has stopped, so no SRAM input
+                                       moves. The store reset check fails it in every run, at the
+                                       power-up reset.
+=====================================  =========================================================
+
+=====================================  =========================================================
+Survivor (control draw)                Reason
+=====================================  =========================================================
+``store_stage1`` stuck at 0 in         The store reset asserts one clk_smp edge early, which only
+``store_stage1 | smp_sync_n``          path delays make harmful (``runs/rtl_changes.rst``). The
+                                       store reset check fails it in every run.
+``u_ant0.u_model.tick`` never reset;   Not analysed in this revision: no test of the bench
+``u_ant3.u_corr.part_valid`` stuck at  catches them, and no reason that the specification leaves
+1 in the dump toggle; bit 1 of         them unobservable has been worked out. They are open.
+``u_ant0.u_slot.group_phase + 1``
+stuck at 1; ``u_ant2.u_model``'s
+F2 load condition stuck at 0
 =====================================  =========================================================
 
 10. Clock insertion and skew

@@ -7,7 +7,7 @@ module dme_rst_sync (
     input  wire rst_in_n,
     input  wire test_mode,
     output wire rst_out_n,
-    output wire rst_first_n
+    output wire rst_sync_n
 );
 
     reg stage1;
@@ -27,7 +27,8 @@ module dme_rst_sync (
     // into it would clear the chain being shifted.
     assign rst_out_n = test_mode ? rst_in_n : stage2;
 
-    // first stage, for a reset that must assert late
-    assign rst_first_n = stage1;
+    // the last stage without the test bypass, for logic that must see the
+    // synchronized reset in the clock domain
+    assign rst_sync_n = stage2;
 
 endmodule

@@ -13,10 +13,12 @@ does not match the divider flop's clock-to-output time (about 0.45 ns short
 at the slow corner), and the top's clock tree stage pads the root muxes
 instead, because the padding follows the loads that only layout fixes.
 
-One change has been made since the freeze, commit 2aaa709. It touches the
-top level only (``dme_ant`` is unchanged, so its layout stands), and it
-mends three faults that the bench did not reach. The table lists the change
-by fault.
+Two changes have been made since the freeze, both at the top level only
+(``dme_ant`` is unchanged, so its layout stands). Commit 2aaa709 mends three
+faults that the bench did not reach; the commit that adds section
+"The store reset reads the synchronizer's last stage" below mends a fault
+of 2aaa709's own store reset that the top's sign-off found. The table lists
+the first change by fault.
 
 =========================  ===============================  ==========================================
 Fault                      Files                            Found by
@@ -53,7 +55,7 @@ still reached the macros 4.5 to 5.1 ns later, so the controls could move
 inside the macro's setup and hold window (A_MEN setup up to 0.85 ns and hold
 up to 0.38 ns at the slow corner) and corrupt a word. Those flops now take
 ``rst_store_n``, which ``dme_rstgen`` asserts two clk_smp edges after the
-synchronizer's first stage clears, when the divider has stopped and no
+synchronizer clears, when the divider has stopped and no
 clk_s4 edge is in flight, and releases one clk_smp cycle before the first
 clk_s4 edge. In shift mode it is bypassed to rst_n like the other resets.
 The coefficient SRAMs are the only macros whose contents the interface keeps
@@ -67,3 +69,51 @@ due, ``arm_clear`` reads DCORR and PCORR non-zero after the ARM, and
 clk_smp edge. On the changed RTL all 17 bench runs pass, as do the
 four-state reset simulation and the sign-off's ``bench`` and ``mutants``
 groups at both levels.
+
+The store reset reads the synchronizer's last stage
+====================================================
+
+2aaa709 clocked ``store_stage1`` from the sample synchronizer's first stage
+(``u_rstgen.u_sync_smp.stage1``), so that the store reset asserted two
+clk_smp edges after the synchronizer cleared and released one clk_smp cycle
+before the first clk_s4 edge. A first stage that feeds two flip-flops can
+let them resolve a metastable release differently, and the top's sign-off
+(``crossings``, scheme ``reset`` for ``rst_n``) failed on it in run RC9
+(``runs/rc9.rst``, section 6). A plain chain from the last stage cannot keep
+both times: two flip-flops release at the clk_smp edge that launches the
+first clk_s4 edge, and one asserts at the first clk_smp edge after the
+clear, when a clk_s4 edge can still leave the divider because ``run`` is
+cleared through the rst_smp_n tree.
+
+Files: ``dme_rstgen.v``, ``dme_rst_sync.v``. ``dme_rst_sync`` gives its last
+stage without the test bypass (``rst_sync_n``, in place of ``rst_first_n``).
+``store_stage1`` samples it, and ``store_stage2`` takes
+``store_stage1 | rst_sync_n``: it clears after two low samples in a row and
+sets on the first high one. The assertion stays at the second clk_smp edge
+after the synchronizer clears and the release at the first edge after its
+release, one clk_smp cycle before the first clk_s4 edge. When the
+synchronizer clears asynchronously, ``store_stage1`` may go metastable while
+``store_stage2``'s input is held high by ``store_stage1``'s earlier value,
+and ``store_stage2`` reads ``store_stage1`` one cycle later. The divider's
+start is unchanged.
+
+Zero-delay simulation cannot tell the two times apart at the SRAM pins,
+since there the divider stops at once. The bench's own build
+(``tb/sim.mk``) therefore binds ``tb/dme_store_reset_check.sv`` into
+``dme_rstgen``: after every clk_smp edge ``rst_store_n`` must be low exactly
+when at least two edges in a row have sampled rst_smp_n low, it must change
+only at clk_smp edges, and in shift mode it must equal rst_n. The two
+mutants of the new logic that survived the sign-off bench (``store_stage1``
+inverted; ``store_stage1`` stuck at 0 in the OR, which asserts one edge
+early) each fail this check in ``rst_coef``, ``rst_smp`` and ``workload``,
+at the power-up reset (build copies of the RTL, ``make -f tb/sim.mk``). On
+the changed RTL all 17 bench runs pass with the check built in, as do the
+four-state reset simulation and the sign-off's ``lock``, ``design``,
+``bench`` and ``mutants`` groups of ``dme_top``.
+
+The top laid out on 2aaa709 (run RC9c) took the change as a netlist ECO on
+its routed database (``make top-store-eco``, ``flow/dme_top/eco_store_reset.tcl``):
+``store_stage1``'s D pin moves to ``u_sync_smp/stage2``, and a new
+sg13g2_or2_1 drives ``store_stage2``'s D pin; four nets are rerouted. Run
+RC10 (``runs/rc10.rst``) signs that layout off against the changed RTL
+(sign-off ``equiv`` and ``rtl``).

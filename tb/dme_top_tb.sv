@@ -178,6 +178,7 @@ module dme_top_tb;
 
     int     watchdog_cycles = WATCHDOG_CYCLES;
     bit     ram_check_bound = 1'b0;
+    bit     store_check_bound = 1'b0;
 
     // Read through a variable: Verilator 5.046 takes $realtime inside the
     // cast as whole nanoseconds.
@@ -2394,6 +2395,7 @@ module dme_top_tb;
 
         power_on();
         if (!ram_check_bound) fatal("the coefficient SRAM pin check is not built in (tb/sim.mk)");
+        if (!store_check_bound) fatal("the store reset check is not built in (tb/sim.mk)");
         watchdog_cycles = 200000;
         wait_sample_ready();
 

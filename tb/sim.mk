@@ -13,10 +13,10 @@ CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 SIM_RTL      := $(wildcard rtl/*.v)
 
-# The coefficient SRAM pin check is bound into dme_top from a file of its
-# own. It reaches inside the design, so design.json's bench, which sign-off
-# also runs on netlists, does not list it.
-SIM_BENCH    := tb/dme_top_tb.sv tb/dme_coef_ram_check.sv
+# The coefficient SRAM pin check and the store reset check are bound into
+# the design from files of their own. They reach inside it, so design.json's
+# bench, which sign-off also runs on netlists, does not list them.
+SIM_BENCH    := tb/dme_top_tb.sv tb/dme_coef_ram_check.sv tb/dme_store_reset_check.sv
 SIM_MODELS   := $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
