@@ -20,6 +20,7 @@ TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  WORK_HOME=$(abspath $(TOP_ORFS)) NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: top-synth top-floorplan top-grid top-place top-cts top-route top-final top-views
+.PHONY: top-eco-hold top-eco-reroute top-final-stage top-store-eco top-store-route top-capture-eco top-capture-route top-feed-eco
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -130,34 +131,46 @@ top-route: top-cts
 	        $(TOP_BUILD)/$$source.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/extract.tcl \
 	        flow/dme_top/eco_timing.tcl $$last -- \
 	        $(OPENROAD) $${last:-flow/dme_top/eco_timing.tcl} || exit 1; \
-	    from=eco$${round}_setup; \
-	    for pass in $(TOP_HOLD_PASSES); do \
-	        corner=$${pass%:*}; mode=$${pass#*:}; \
-	        to=eco$${round}_hold_$${mode}_$$corner; \
-	        FLOW_ECO_ROUND=$$round FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_FROM=$$from FLOW_TO=$$to \
-	        $(STAGE) $(TOP_BUILD)/$$to.odb $(TOP_LOGS)/$$to.log \
-	            $(TOP_BUILD)/$$from.odb $(ANT_VIEWS)/dme_ant_$$corner.lib $(TOP_COMMON) $(TOP_ECO) \
-	            $(TOP_BUILD)/eco$$round/route_$$corner.spef constraints/dme_top_shift.sdc \
-	            flow/dme_top/eco_hold.tcl -- \
-	            $(OPENROAD) flow/dme_top/eco_hold.tcl || exit 1; \
-	        from=$$to; \
-	    done; \
-	    FLOW_ECO_ROUND=$$round FLOW_FROM=$$from FLOW_TO=eco$${round}_route0 \
-	    $(STAGE) $(TOP_BUILD)/eco$${round}_route0.odb $(TOP_LOGS)/eco$${round}_route.log \
-	        $(TOP_BUILD)/$$from.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/eco_route.tcl -- \
-	        $(OPENROAD) flow/dme_top/eco_route.tcl || exit 1; \
-	    from=eco$${round}_route0; \
-	    for pass in 1 2 3; do \
-	        to=eco$${round}_ant$$pass; [ $$pass = 3 ] && to=eco$${round}_route; \
-	        FLOW_ECO_ROUND=$$round FLOW_FROM=$$from FLOW_TO=$$to \
-	        $(STAGE) $(TOP_BUILD)/$$to.odb $(TOP_LOGS)/eco$${round}_antenna$$pass.log \
-	            $(TOP_BUILD)/$$from.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/eco_antenna.tcl -- \
-	            $(OPENROAD) flow/dme_top/eco_antenna.tcl || exit 1; \
-	        from=$$to; \
-	    done; \
+	    $(MAKE) --no-print-directory -f flow/flow.mk top-eco-hold TOP_ECO_ROUND=$$round || exit 1; \
 	done
-
+# The hold sessions of ECO round TOP_ECO_ROUND, one corner and mode each, from
+# its first session's database and on its extraction, then its reroute
+top-eco-hold:
+	@round=$(TOP_ECO_ROUND); \
+	from=eco$${round}_setup; \
+	for pass in $(TOP_HOLD_PASSES); do \
+	    corner=$${pass%:*}; mode=$${pass#*:}; \
+	    to=eco$${round}_hold_$${mode}_$$corner; \
+	    FLOW_ECO_ROUND=$$round FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_FROM=$$from FLOW_TO=$$to \
+	    $(STAGE) $(TOP_BUILD)/$$to.odb $(TOP_LOGS)/$$to.log \
+	        $(TOP_BUILD)/$$from.odb $(ANT_VIEWS)/dme_ant_$$corner.lib $(TOP_COMMON) $(TOP_ECO) \
+	        $(TOP_BUILD)/eco$$round/route_$$corner.spef constraints/dme_top_shift.sdc \
+	        flow/dme_top/eco_hold.tcl -- \
+	        $(OPENROAD) flow/dme_top/eco_hold.tcl || exit 1; \
+	    from=$$to; \
+	done; \
+	$(MAKE) --no-print-directory -f flow/flow.mk top-eco-reroute TOP_ECO_ROUND=$$round TOP_ECO_FROM=$$from
+# The reroute of ECO round TOP_ECO_ROUND from the database TOP_ECO_FROM, and
+# its three antenna rounds, each a session
+top-eco-reroute:
+	@round=$(TOP_ECO_ROUND); \
+	FLOW_ECO_ROUND=$$round FLOW_FROM=$(TOP_ECO_FROM) FLOW_TO=eco$${round}_route0 \
+	$(STAGE) $(TOP_BUILD)/eco$${round}_route0.odb $(TOP_LOGS)/eco$${round}_route.log \
+	    $(TOP_BUILD)/$(TOP_ECO_FROM).odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/eco_route.tcl -- \
+	    $(OPENROAD) flow/dme_top/eco_route.tcl || exit 1; \
+	from=eco$${round}_route0; \
+	for pass in 1 2 3; do \
+	    to=eco$${round}_ant$$pass; [ $$pass = 3 ] && to=eco$${round}_route; \
+	    FLOW_ECO_ROUND=$$round FLOW_FROM=$$from FLOW_TO=$$to \
+	    $(STAGE) $(TOP_BUILD)/$$to.odb $(TOP_LOGS)/eco$${round}_antenna$$pass.log \
+	        $(TOP_BUILD)/$$from.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/eco_antenna.tcl -- \
+	        $(OPENROAD) flow/dme_top/eco_antenna.tcl || exit 1; \
+	    from=$$to; \
+	done
 top-final: top-route
+	@$(MAKE) --no-print-directory -f flow/flow.mk top-final-stage
+# The final files from the routed database TOP_ECO_FINAL
+top-final-stage:
 	@FLOW_FROM=$(TOP_ECO_FINAL) \
 	$(STAGE) $(TOP_BUILD)/final/6_final.odb $(TOP_LOGS)/final.log \
 	    $(TOP_BUILD)/$(TOP_ECO_FINAL).odb $(TOP_VIEWS) $(TOP_COMMON) flow/dme_top/constraints.tcl \
@@ -166,7 +179,45 @@ top-final: top-route
 	@$(STAGE) $(TOP_BUILD)/final/6_final.gds $(TOP_LOGS)/gds.log \
 	    $(TOP_BUILD)/final/6_final.odb $(TOP_SRAM_VIEWS) flow/common/gds.sh -- \
 	    flow/common/gds.sh dme_top $(TOP_BUILD)/final $(TOP_SRAM_VIEWS)
-
+# ECO rounds on a top that TOP_ECO_ROUNDS routed, outside the build and CI,
+# each with the final files from its routed database:
+# - top-store-eco, round 5: the coefficient store reset's netlist change
+#   (rtl/dme_rstgen.v) on a top routed from the RTL before it
+#   (flow/dme_top/eco_store_reset.tcl). A top laid out from the present RTL
+#   has the change from synthesis. No stage before eco4_route.odb is checked
+#   or rebuilt.
+# - top-capture-eco, round 6 on round 5's database: a capture clock delay for
+#   the registers that still miss setup (flow/dme_top/eco_capture_delay.tcl),
+#   then the round's hold sessions and reroute.
+# - top-feed-eco, round 7 on round 6's database: a faster last pad on each
+#   partition's clk_smp trunk, for the insertion limit
+#   (flow/dme_top/eco_partition_feed.tcl), then hold sessions and reroute.
+top-store-eco: top-store-route
+	@$(MAKE) --no-print-directory -f flow/flow.mk top-final-stage TOP_ECO_FINAL=eco5_route
+top-store-route:
+	@FLOW_ECO_ROUND=5 \
+	$(STAGE) $(TOP_BUILD)/eco5_setup.odb $(TOP_LOGS)/eco5_store_reset.log \
+	    $(TOP_BUILD)/eco4_route.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) \
+	    flow/dme_top/eco_store_reset.tcl -- \
+	    $(OPENROAD) flow/dme_top/eco_store_reset.tcl
+	@$(MAKE) --no-print-directory -f flow/flow.mk top-eco-reroute TOP_ECO_ROUND=5 TOP_ECO_FROM=eco5_setup
+top-capture-eco: top-capture-route
+	@$(MAKE) --no-print-directory -f flow/flow.mk top-final-stage TOP_ECO_FINAL=eco6_route
+top-capture-route: top-store-route
+	@FLOW_ECO_ROUND=6 \
+	$(STAGE) $(TOP_BUILD)/eco6_setup.odb $(TOP_LOGS)/eco6_capture_delay.log \
+	    $(TOP_BUILD)/eco5_route.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/extract.tcl \
+	    flow/dme_top/eco_capture_delay.tcl -- \
+	    $(OPENROAD) flow/dme_top/eco_capture_delay.tcl
+	@$(MAKE) --no-print-directory -f flow/flow.mk top-eco-hold TOP_ECO_ROUND=6
+top-feed-eco: top-capture-route
+	@FLOW_ECO_ROUND=7 \
+	$(STAGE) $(TOP_BUILD)/eco7_setup.odb $(TOP_LOGS)/eco7_partition_feed.log \
+	    $(TOP_BUILD)/eco6_route.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/extract.tcl \
+	    flow/dme_top/clocks.tcl flow/dme_top/eco_partition_feed.tcl -- \
+	    $(OPENROAD) flow/dme_top/eco_partition_feed.tcl
+	@$(MAKE) --no-print-directory -f flow/flow.mk top-eco-hold TOP_ECO_ROUND=7
+	@$(MAKE) --no-print-directory -f flow/flow.mk top-final-stage TOP_ECO_FINAL=eco7_route
 # Views of the routed top, one session a corner as for the partition
 top-views: top-final
 	@for corner in slow typ fast; do \
