@@ -20,7 +20,7 @@ TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  WORK_HOME=$(abspath $(TOP_ORFS)) NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: top-synth top-floorplan top-grid top-place top-cts top-route top-final top-views
-.PHONY: top-eco-hold top-eco-reroute top-final-stage top-store-eco top-store-route top-capture-eco top-capture-route top-feed-eco
+.PHONY: top-eco-hold top-eco-reroute top-final-stage top-store-eco top-store-route top-capture-eco top-capture-route top-insertion-eco
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -189,9 +189,10 @@ top-final-stage:
 # - top-capture-eco, round 6 on round 5's database: a capture clock delay for
 #   the registers that still miss setup (flow/dme_top/eco_capture_delay.tcl),
 #   then the round's hold sessions and reroute.
-# - top-feed-eco, round 7 on round 6's database: a faster last pad on each
-#   partition's clk_smp trunk, for the insertion limit
-#   (flow/dme_top/eco_partition_feed.tcl), then hold sessions and reroute.
+# - top-insertion-eco, round 7 on round 6's database: a faster last pad on
+#   each partition's clk_smp trunk and larger repeaters on the clock paths
+#   of the latest top registers, for the insertion limit
+#   (flow/dme_top/eco_insertion.tcl), then hold sessions and reroute.
 top-store-eco: top-store-route
 	@$(MAKE) --no-print-directory -f flow/flow.mk top-final-stage TOP_ECO_FINAL=eco5_route
 top-store-route:
@@ -210,12 +211,12 @@ top-capture-route: top-store-route
 	    flow/dme_top/eco_capture_delay.tcl -- \
 	    $(OPENROAD) flow/dme_top/eco_capture_delay.tcl
 	@$(MAKE) --no-print-directory -f flow/flow.mk top-eco-hold TOP_ECO_ROUND=6
-top-feed-eco: top-capture-route
+top-insertion-eco: top-capture-route
 	@FLOW_ECO_ROUND=7 \
-	$(STAGE) $(TOP_BUILD)/eco7_setup.odb $(TOP_LOGS)/eco7_partition_feed.log \
+	$(STAGE) $(TOP_BUILD)/eco7_setup.odb $(TOP_LOGS)/eco7_insertion.log \
 	    $(TOP_BUILD)/eco6_route.odb $(TOP_VIEWS) $(TOP_COMMON) $(TOP_ECO) flow/dme_top/extract.tcl \
-	    flow/dme_top/clocks.tcl flow/dme_top/eco_partition_feed.tcl -- \
-	    $(OPENROAD) flow/dme_top/eco_partition_feed.tcl
+	    flow/dme_top/clocks.tcl flow/dme_top/eco_insertion.tcl -- \
+	    $(OPENROAD) flow/dme_top/eco_insertion.tcl
 	@$(MAKE) --no-print-directory -f flow/flow.mk top-eco-hold TOP_ECO_ROUND=7
 	@$(MAKE) --no-print-directory -f flow/flow.mk top-final-stage TOP_ECO_FINAL=eco7_route
 # Views of the routed top, one session a corner as for the partition
