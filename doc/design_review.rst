@@ -306,7 +306,16 @@ not run is marked so; none of those counts as passed.
        over every level against 0.7, set by the partition's late branches
        (``u_ant3/u_dbuf/ram1_q``, 5.210 ns; clk_smp spans 0.572 ns inside
        each partition, 0.424 ns on B1); the fast corner and every other
-       item pass (``runs/rc9.rst``, section 4). The cover fails on RC9.
+       item pass (``runs/rc9.rst``, section 4). The cover fails on RC9. On
+       RC12, RC9's top taken through ECO rounds 5 to 7, the partitions'
+       clk_smp trunks come 0.17 ns earlier and the repeaters on the latest
+       top clock paths are larger (round 7, ``eco_insertion.tcl``), and
+       every item passes: slow corner 5.034 ns largest arrival, clk_smp
+       0.629 ns and clk_s4 0.523 ns over every level, crossing registers
+       0.574 ns (clk_smp and clk_s4) and 0.429 ns (clk_smp and clk_s2),
+       roots 0.021 ns apart; fast corner 2.112 ns. The partition's window
+       passes on the same partition (2.218, 2.154, 2.172 ns). The cover
+       passes on RC12 (``runs/rc10.rst``, section 4).
    * - DR-2
      - Top placement; ``make top-check``
      - ``make top-check-final`` on the routed top of the 2:1 outline (runs

@@ -466,13 +466,15 @@ markers and stood at 83 after 14 iterations and three hours
 (``runs/rc8.rst``). Global-route capacity is set in ``route_room.tcl``,
 shared with the timing ECO.
 
-The timing ECO runs in three rounds on the routed database
+The timing ECO runs in four rounds on the routed database
 (``TOP_ECO_ROUNDS`` in ``top.mk``): round 1 starts from ``route.odb`` and
 each later round from the round before's rerouted ``ecoN_route.odb``, so
-that it repairs on wires that are all extracted. On E1h a second round
-mended every miss of the first and left eight electrical items on nets that
-it rerouted; the third round is there for such leftovers (two rounds until
-this revision, and run B1 runs two). Each round runs in sessions of its
+that it repairs on wires that are all extracted. From the third round on,
+the setup repair removes buffers, sizes cells and swaps pins only, to
+0.15 ns (``eco_timing_last.tcl``): the buffering move stopped RC9's third
+round (RSZ-0074). Each round reads its repair on the wires before its
+reroute, and RC9's rounds read 0.11 to 0.28 ns better than the extraction
+after it (``runs/rc9.rst``, ``runs/rc10.rst``). Each round runs in sessions of its
 own, with its files in ``build/dme_top/ecoN``:
 
 1. ``extract.tcl`` extracts the routed top at the three RC corners in a
@@ -534,7 +536,28 @@ sessions' nets and routed none, and 103 of them were left open. The
 reroute stops if a touched net has no guides. Only new, moved and resized
 cells are legalized in each session; the rest are locked meanwhile
 (``eco_common.tcl``). ``final.tcl`` then writes the final files from the
-last round's database. The runs at the 2:1 outline are recorded in
+last round's database (``top-final-stage``).
+
+Three more rounds are kept outside the build, each a first session of its
+own followed by the sessions above, and run only on a top that the four
+rounds routed (``runs/rc10.rst``):
+
+- round 5, ``make top-store-eco`` (``eco_store_reset.tcl``): the netlist
+  change of the coefficient store reset of e1fb3d2 on a top routed from the
+  RTL before it, four nets rerouted; a top synthesized from the present RTL
+  has it already;
+- round 6, ``make top-capture-eco`` (``eco_capture_delay.tcl``): every
+  clk_smp register within 0.10 ns of setup whose own paths keep 1 ns takes
+  its clock through a sg13g2_dlygate4sd1_1 on its leaf net, so that the
+  last multiplier paths into ``u_combiner`` meet setup without a repair
+  judged on old wires;
+- round 7, ``make top-insertion-eco`` (``eco_insertion.tcl``): each
+  partition's clk_smp trunk pad becomes a sg13g2_buf_2, and each
+  sg13g2_buf_1, _2 or _4 on the clock path of a top register whose sample
+  clock arrives after 5.0 ns a sg13g2_buf_8, for the 5.1 ns insertion
+  limit, which the partition's 0.572 ns internal span had passed.
+
+The runs at the 2:1 outline are recorded in
 ``runs/top_route_t6.rst``, ``runs/top_route_t7.rst``,
 ``runs/top_route_t19.rst`` and ``runs/top_eco_e1.rst``.
 

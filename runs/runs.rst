@@ -794,3 +794,36 @@ clocks before the clock tree; a dash means the stage does not give the figure.
      - 0
      - 474,820 (top, RC9b)
      - rc9.rst
+   * - RC10
+     - RC9c's build folder (round 4 final, flow of 2585e52, RTL 2aaa709) copied; rounds 5 and 6 with the flow of b34122b, sign-off from main at b34122b
+     - dme_top
+     - ECO round 5 (store reset netlist change, 4 nets) and round 6 (capture clock delay on 5 ``u_combiner`` registers, 6 nets): SIGNOFF FAIL dme_top, 27 passed, only on two pending rows with nothing under them and ``levels`` (partition report older than the RTL); ``make clock-check`` fails (5.209 ns), ``make top-flat-final`` fails (-0.058 ns in ``u_ant3``); partition sign-off on this tree SIGNOFF PASS dme_ant, 30 passed
+     - +0.108 (top)
+     - 0
+     - +0.053 (top)
+     - 0
+     - 0
+     - 474,880 (top)
+     - rc10.rst
+   * - RC11
+     - RC10's build folder copied; round 7 with the partition pads only (flow of b34122b), sign-off from a copy of the tree
+     - dme_top
+     - ECO round 7a: SIGNOFF FAIL dme_top on ``levels`` alone (28 passed); ``make top-flat-final`` passes; ``make clock-check`` fails on one item (clk_s4 5.104 ns at ``u_ahb``)
+     - +0.108 (top)
+     - 0
+     - +0.053 (top)
+     - 0
+     - 0
+     - 474,860 (top)
+     - rc10.rst
+   * - RC12
+     - RC10's build folder copied; round 7 with the flow of a007f0a; sign-off from main at a007f0a with the partition's report of this tree
+     - dme_top
+     - ECO round 7 (partition pads and 4 clock repeaters): **SIGNOFF PASS dme_top**, 30 passed, recorded; every own check passes (clock-check 5.034 ns, top-flat-final, top-check-final, tm2-final, scan shift)
+     - +0.108 (top)
+     - 0
+     - +0.050 (top)
+     - 0
+     - 0
+     - 474,896 (top)
+     - rc10.rst

@@ -13,16 +13,16 @@ dme_ant,synth_cells,28969
 dme_ant,timed_endpoints,18232
 dme_ant,wire_length_um,1.24416e+06
 dme_top,bench_combined_per_kcycle,1000
-dme_top,cell_area_um2,472849
+dme_top,cell_area_um2,474896
 dme_top,core_area_um2,7.29288e+06
 dme_top,die_area_um2,7.29288e+06
-dme_top,excepted_endpoints,4664
+dme_top,excepted_endpoints,4730
 dme_top,exceptions,17
-dme_top,hold_slack_ns,0.053588
+dme_top,hold_slack_ns,0.049907
 dme_top,max_delays_ns,26.3
 dme_top,period_ns,8.695
-dme_top,power_mw,117.386
-dme_top,setup_slack_ns,0.120703
-dme_top,synth_cells,23913
-dme_top,timed_endpoints,17650
-dme_top,wire_length_um,2.72725e+06
+dme_top,power_mw,117.738
+dme_top,setup_slack_ns,0.108359
+dme_top,synth_cells,23825
+dme_top,timed_endpoints,17711
+dme_top,wire_length_um,2.75833e+06
